@@ -1,0 +1,423 @@
+Lympstone-ETR specification
+===========================
+
+Lympstone-ETR is the acquisition block of a four-channel differential sampling oscilloscope.
+An equivalent-time sampler front end delivers sample sets, each holding four 12-bit samples and a 16-bit delay tag.
+The block measures the skew of channels 1 to 3 against channel 0 with a correlator, tracks it with an early-late loop, and accumulates the differential and common-mode waveforms of the channel pairs 0-1 and 2-3 into four records of 1,024 bins held in eight SRAM banks.
+A register port sets the block up, and the records leave on a valid/ready stream.
+
+The block is one flat level, `etr`, on sky130hd, clocked at 75 MHz, with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+Ports and registers are listed in the interface document, which is part of this specification.
+
+Data and timebase
+-----------------
+
+Samples are 12-bit two's complement.
+The tag counts equivalent time in sixteenths of a delay step (tag units).
+It advances by exactly 16 per trigger and wraps at 2^16, so the delay returns to zero at the wrap.
+
+Set n of the stream carries tag\ :sub:`n` and the samples x\ :sub:`c`\ [n] of channels c = 0 to 3.
+Set n continues the history of set n-1 when tag\ :sub:`n` = tag\ :sub:`n-1` + 16 as 17-bit integers.
+Any other tag either breaks the sequence (a tag error) or is the wrap, where tag\ :sub:`n-1` + 16 = 2^16 + tag\ :sub:`n`.
+A wrap is not an error, but the history restarts there as at a tag error, because the end of the sweep must not be interpolated into its start.
+
+Each channel c has a skew s\ :sub:`c` in tag units, signed, from -384 to +384 (24 delay steps), with s\ :sub:`0` = 0.
+The instant of sample x\ :sub:`c`\ [n] is t = tag\ :sub:`n` + s\ :sub:`c`, computed as a signed integer without wrapping.
+Its bin is t[15:6], so a bin is four delay steps wide, and an instant outside 0 to 65,535 has no bin.
+
+Correlator
+----------
+
+The correlator measures s\ :sub:`1` to s\ :sub:`3`.
+It works on 8-bit samples, the top eight bits x[11:4] of each sample.
+CONTROL.POLARITY inverts a channel's 8-bit sample by its ones' complement before the correlator, so that the two halves of a differential pair correlate positively.
+The reset value inverts channels 1 and 3.
+Polarity applies to the correlator only, never to the records.
+
+The correlator advances only on sets, never on idle cycles, so that its results depend on the sample stream alone.
+Let y\ :sub:`c`\ [n] be the 8-bit correlator sample.
+A delay line holds y\ :sub:`0`\ [n] to y\ :sub:`0`\ [n-51] and a second one holds y\ :sub:`c`\ [n-26] for each of channels 1 to 3.
+The run length is the number of sets taken since the correlator started or since the last tag error or wrap, counting the current set.
+A set is valid for correlation when the run length is at least 52, so that every tap holds a set of the same run.
+
+Skew search
+~~~~~~~~~~~
+
+COMMAND.SEARCH measures the three pairs (channel p against channel 0, p = 1, 2, 3) in turn.
+For pair p the correlation at lag L steps is
+
+   C(L) = sum over valid sets n of y\ :sub:`p`\ [n-26] * y\ :sub:`0`\ [n-26+L]
+
+and a channel with skew 16k peaks at L = k.
+Lags -25 to +25 are searched: the skew range of ±24 steps plus a guard lag at each end.
+LAGS multiply-accumulates (a build parameter from 8 to 24, 16 as built, readable in register LAGS) cover LAGS lags at a time.
+The search of one pair takes W = ceil(51 / LAGS) windows.
+Window w covers lags L0 to L0 + LAGS - 1 with L0 = min(-25 + w * LAGS, 26 - LAGS), so the last window is moved back to end at +25.
+
+A window accumulates its LAGS correlations over 2^ACQ_SHIFT valid sets (CONTROL.ACQ_SHIFT, read when the window starts).
+The window's peak is its largest sum, with the smallest lag winning a tie.
+A later window's peak replaces the pair's best only when its sum is strictly larger.
+After the last window the best lag L\ :sub:`p` is the result.
+A result of -25 or +25 lies on a guard lag, so it sets the pair's RANGE status bit, leaves its LOCK bit clear and leaves its skew unchanged.
+Any other result sets s\ :sub:`p` = 16 * L\ :sub:`p`, sets LOCK and clears RANGE.
+SEARCH clears LOCK and RANGE of all three pairs when it starts.
+IRQ_STATUS.SEARCH_DONE is set when the third pair's result is applied.
+
+Tracking
+~~~~~~~~
+
+After the search, with CONTROL.TRACK_EN set, or after COMMAND.TRACK, the correlator tracks the pairs whose LOCK bit is set, in the order 1, 2, 3 and around again.
+With no pair locked it returns to idle.
+A tracking window for pair p takes the pair's skew s at its first set and accumulates over 2^TRACK_SHIFT valid sets
+
+   E = sum of y\ :sub:`p`\ [n-26] * z(s - 16)     and     Lt = sum of y\ :sub:`p`\ [n-26] * z(s + 16)
+
+where z(l) is channel 0 interpolated at a lag of l tag units.
+With k = floor(l / 16) and f = l - 16k,
+
+   z(l) = y\ :sub:`0`\ [n-26+k] + (((y\ :sub:`0`\ [n-25+k] - y\ :sub:`0`\ [n-26+k]) * f) >>> 4)
+
+(>>> is an arithmetic shift, rounding towards minus infinity).
+If Lt > E the skew rises by 1 tag unit, if E > Lt it falls by 1, and on a tie it stays.
+The result is clamped to ±384.
+
+Windows and results
+~~~~~~~~~~~~~~~~~~~
+
+Search and tracking windows follow each other in the same way.
+A window starts at the first valid set after it is due, and ends on its last accumulated set n.
+The next eight sets taken (valid or not) are a gap, in which no window accumulates and the result is formed.
+The result is applied when the eighth set of the gap is taken, and the next window is due from the following set.
+The front uses, for each set, the skews applied before that set was taken, so a result of a window ending on set n first affects set n+9.
+
+A write of SKEW1 to SKEW3 is accepted only while the correlator is idle.
+It sets the skew, clamped to ±384, sets LOCK and clears RANGE, and the front uses it from the next set taken.
+COMMAND.CORR_STOP ends a search or tracking at once and leaves the applied skews as they are.
+
+Front: binning and interpolation
+--------------------------------
+
+The front takes sets during an acquisition only.
+Every set taken by the core while no acquisition is running is discarded, so an acquisition never starts with old samples.
+
+Effective skews
+~~~~~~~~~~~~~~~
+
+A differential pair must lie within one delay step.
+The front first clamps the applied skews: e\ :sub:`0` = 0, e\ :sub:`1` = clamp(s\ :sub:`1`, -16, +16), e\ :sub:`2` = s\ :sub:`2`, e\ :sub:`3` = clamp(s\ :sub:`3`, s\ :sub:`2` - 16, s\ :sub:`2` + 16).
+Channel 1 is moved towards channel 0 and channel 3 towards channel 2.
+STATUS.CLAMP shows, for each pair, that the clamp is active.
+Bins, order and weights all use the effective skews.
+
+Updates of one set
+~~~~~~~~~~~~~~~~~~
+
+For pair (a, b), which is (0, 1) or (2, 3), the earlier channel E is a when e\ :sub:`a` <= e\ :sub:`b` and b otherwise, and the other channel is the later one, L.
+In the cycle of set n, with a valid set n-1, the pair makes two updates.
+The partner is always interpolated between its samples of sets n-1 and n, never extrapolated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - update of
+     - own sample
+     - instant
+     - partner value p
+     - weight w
+   * - E
+     - x\ :sub:`E`\ [n]
+     - tag\ :sub:`n` + e\ :sub:`E`
+     - x\ :sub:`L`\ [n-1] + (((x\ :sub:`L`\ [n] - x\ :sub:`L`\ [n-1]) * w) >>> 4)
+     - 16 + e\ :sub:`E` - e\ :sub:`L`
+   * - L
+     - x\ :sub:`L`\ [n-1]
+     - tag\ :sub:`n-1` + e\ :sub:`L`
+     - x\ :sub:`E`\ [n-1] + (((x\ :sub:`E`\ [n] - x\ :sub:`E`\ [n-1]) * w) >>> 4)
+     - e\ :sub:`L` - e\ :sub:`E`
+
+The weight runs from 0 to 16 and is five bits wide, so a weight of 16 gives exactly the partner's later sample.
+Each update gives two values.
+The differential value, always channel a minus channel b, is own - p when the own channel is a and p - own when it is b (13 bits).
+The common-mode value is (own + p) >>> 1 (12 bits).
+Pair 0-1 writes record 0 (differential) and record 1 (common mode), and pair 2-3 writes records 2 and 3.
+So each set makes up to eight updates, two in each record.
+
+Discards
+~~~~~~~~
+
+An update is discarded, and counted in DISCARDS, in these cases.
+
+* The set has no valid set n-1: it is the first set of an acquisition, it breaks the tag sequence, or it is the wrap. All eight updates of its cycle are discarded. A tag error also counts in TAG_ERRORS.
+* The pair's order (whether a is earlier) differs from its order in the previous set. Both channels' updates of that pair, four in all, are discarded. Otherwise one sample would be used twice and one never.
+* The update's instant lies outside 0 to 65,535. Its two values are discarded.
+* The acquisition is stopped by command. The later channels' samples of the last set taken would have been binned with the next set, and these four updates are counted as discarded.
+
+Merge and dispatch
+~~~~~~~~~~~~~~~~~~
+
+The two instants of a pair differ by 16 + e\ :sub:`E` - e\ :sub:`L`, from 0 to 16 tag units, so their bins are equal or adjacent.
+Equal bins merge into one update of the record, whose value is the sum of the two and whose count increment is 2.
+Adjacent bins have opposite parity, so each record's even bank and odd bank each take at most one update per cycle, and no stall is ever needed.
+
+Banks
+-----
+
+Record r (0 to 3) is held in two banks, the even bins and the odd bins, and bin b is word b >> 1 of bank (r, b & 1).
+A bin word is {count[7:0], sum[23:0]}, with a two's complement sum.
+An update adds its value to the sum and its increment to the count by read-modify-write.
+An update that would take the count past 255 is dropped whole, and counts one in SAT_DROPS, so the sum can never overflow (255 * 8,190 < 2^23).
+
+The same bin can be updated in consecutive cycles.
+Every update is applied exactly once, in any order, since additions commute, including a write at the same edge as a read of that address, where the SRAM result is undefined and the bank forwards its own write data instead.
+
+SRAM contents are not cleared by any reset.
+COMMAND.CLEAR writes zero to every word of every bank in 512 cycles.
+
+Sequencer
+---------
+
+The sequencer accepts commands from the COMMAND register and runs one operation at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state (STATUS.STATE)
+     - code
+     - leaves when
+   * - IDLE
+     - 0
+     - ACQ_START, CLEAR or READOUT is accepted
+   * - ACQUIRE
+     - 1
+     - N + 1 sets are taken, or ACQ_STOP is accepted
+   * - DRAIN
+     - 2
+     - no update is left in the front or the banks
+   * - CLEAR
+     - 3
+     - the 512 words of every bank are written
+   * - READOUT
+     - 4
+     - 4,096 beats have left the record FIFO, or the clk_rd side is reset
+
+An acquisition of N sets (ACQ_SETS, latched by ACQ_START) takes N + 1 sets, numbered 0 to N.
+Set 0 only opens the history, so its eight updates are discarded and counted.
+ACQ_START clears SETS_TAKEN, TAG_ERRORS, DISCARDS and SAT_DROPS, and FIRST_TAG takes the tag of set 0.
+Every update that a taken set makes is written to its bank within 12 cycles of that set's pop, and the sequencer leaves DRAIN only when the front and the banks hold nothing, then sets IRQ_STATUS.ACQ_DONE.
+An acquisition waits for sets as long as it takes, since records depend on the stream alone.
+
+A readout sends records 0 to 3, each in bin order 0 to 1,023, through the record FIFO to the stream.
+It reads without clearing and runs only while no acquisition runs.
+READOUT_DONE is set when the last beat has left the record FIFO for the clk_rd side.
+
+The correlator runs beside the sequencer: a search and tracking can run during an acquisition.
+
+Command rules
+~~~~~~~~~~~~~
+
+A COMMAND write must set exactly one bit.
+A write with no bit or several bits set, or a command not accepted in the present state, changes nothing but IRQ_STATUS.CMD_REJECTED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - accepted in
+   * - ACQ_START, CLEAR, READOUT
+     - IDLE
+   * - ACQ_STOP
+     - ACQUIRE
+   * - SEARCH
+     - correlator idle or tracking
+   * - TRACK
+     - correlator idle
+   * - CORR_STOP
+     - always
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_core.
+The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds them until reg_ack.
+reg_ack is high for exactly one cycle, 2 to 4 cycles after reg_req is first seen high, with the read data on reg_rdata in that cycle (reg_rdata is zero in every other cycle).
+The block then takes no new request until it has seen reg_req low for at least one cycle.
+A write takes effect in the cycle of reg_ack.
+Reads of a write-only or unused address return zero, and writes there are acknowledged and have no effect.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - logic
+   * - clk_core
+     - 13.333 ns
+     - FIFO read side of the samples and write side of the records, correlator, front, banks, readout, registers, sequencer
+   * - clk_smp
+     - 14.285 ns
+     - sample input register, sample FIFO write side, drop counter
+   * - clk_rd
+     - 20 ns
+     - record FIFO read side, stream output register
+   * - scan_clk
+     - 40 ns
+     - every flop, in scan shift only
+
+The three functional clocks are asynchronous to each other.
+Each passes a clock mux at its root that selects scan_clk while test_mode is high.
+Two 8-entry FIFOs with Gray-coded pointers cross between them: the sample FIFO (64 bits, clk_smp to clk_core) and the record FIFO (33 bits, clk_core to clk_rd).
+Both FIFOs' clk_core sides, their synchronizers and their reset exchange run on the ungated clock, so that they keep working while the regions are stopped.
+The core pops a set whenever the sample FIFO holds one, so the sample FIFO never fills while clk_core runs.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each region of clk_core has one clock gate, enabled directly from a sequencer register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contains
+     - enabled while
+   * - CORR
+     - correlator
+     - the correlator searches or tracks, or a SKEW write is being made
+   * - FRONT
+     - set register, history, binner, interpolator, merge and dispatch, front counters
+     - ACQUIRE or DRAIN
+   * - CSR
+     - configuration and status registers, read mux
+     - a register access, an interrupt event, or a counter update
+   * - OUT
+     - readout address and pipeline
+     - CLEAR or READOUT
+   * - BANK0 to BANK3
+     - the two banks of record 0 to 3
+     - ACQUIRE, DRAIN, CLEAR or READOUT
+
+The sequencer, the FIFOs' clk_core sides and the reset synchronizers are ungated.
+A gate is opened one cycle before its region is needed and closed one cycle after, so the enables are ordinary single-cycle paths.
+
+Resets
+------
+
+Each domain has its own active-low reset pin: rst_core_n, rst_smp_n and rst_rd_n.
+Each is asserted asynchronously and released through a two-stage reset synchronizer of its own clock.
+In test_mode the synchronized resets follow the pins.
+Every reset pin must be held low for at least 4 cycles of its own clock, with that clock running: 53.3 ns for rst_core_n, 57.1 ns for rst_smp_n and 80 ns for rst_rd_n.
+Nothing else limits the order or overlap of the resets.
+
+FIFO reset exchange
+~~~~~~~~~~~~~~~~~~~
+
+A reset of either side of a FIFO stops both sides.
+Each side raises a stop request while its domain is in reset.
+The request reaches the other side through a two-stage synchronizer, so the running side stops its pushes or pops on a clock edge of its own and its logic is never disturbed asynchronously.
+Each side acknowledges through a second synchronizer, and a side clears its pointer only after it has seen the other side stopped, so no side ever samples a pointer that is being cleared.
+The side in reset keeps its request up until its pointer is clear and two further cycles have passed, so a reset of the minimum length still completes the exchange.
+Both sides resume once neither request is seen, within 16 cycles of the slower clock after the last reset ends.
+STATUS.SMP_HOLD and STATUS.RD_HOLD show the sample and record FIFOs stopped.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - rst_core_n
+     - All clk_core logic takes its reset values: registers, counters, skews (zero), LOCK, sequencer and correlator idle. A bank write in flight may be lost, but SRAM contents are kept. Both FIFOs are emptied through the exchange. The sample side drops, and counts in SMP_DROPS, every set offered while its FIFO is stopped. The stream completes the beat it is offering under the valid/ready rule and offers nothing more. If the stream was inside a record, STATUS.REC_ABORT reads 1 until the next beat is taken.
+   * - rst_smp_n
+     - The sample side and SMP_DROPS reset. Sets offered while the sample side is in reset are lost, and sets offered while its FIFO is still stopped afterwards are dropped and counted. The core sees no sets meanwhile. An acquisition or search waits, and the next set normally breaks the tag sequence.
+   * - rst_rd_n
+     - rec_valid falls at once and the record FIFO is emptied. A readout in progress is aborted: the sequencer returns to IDLE and sets IRQ_STATUS.READOUT_ABORT.
+
+No port accepts a transfer while the logic behind it is in reset.
+reg_ack is not raised while clk_core is in reset; a request held across the end of a reset is acknowledged once the synchronized reset has ended, within 6 cycles.
+rec_valid stays low while clk_rd is in reset, and until the FIFO exchange has finished.
+
+Pipeline and latency
+--------------------
+
+Counting the pop of a set as cycle 0, an update of the earlier channel is written as below.
+The later channel's sample of set n is binned in the cycle of set n+1, and its update follows the same table from that set's pop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - set registered, history shifted, skews taken
+   * - 2
+     - instants, bins, weights, own sample selection, tag checks
+   * - 3
+     - interpolation, differential and common-mode values
+   * - 4
+     - merge and dispatch by parity
+   * - 5
+     - update registered at the bank
+   * - 6
+     - read address on port 1
+   * - 7
+     - read data captured, after the SRAM's falling-edge read
+   * - 8
+     - forward, add, saturate, write register
+   * - 9
+     - write on port 0
+
+The bin compares that select forwarding are made one cycle early, so the loop closed in one cycle is the forward mux and the 24-bit add.
+The sustained rate is one set and eight bin updates per clk_core cycle, with no stall anywhere after the sample FIFO.
+
+Record stream
+-------------
+
+The stream is ordinary valid/ready on clk_rd.
+A beat is transferred in a cycle in which rec_valid and rec_ready are both high.
+Once raised, rec_valid stays high and rec_data and rec_last stay unchanged until the beat is taken.
+A readout sends 4,096 beats: records 0 to 3 in order, each in bin order, with rec_last on bin 1,023 of each record.
+
+Scan
+----
+
+Every flop is a scan flop.
+Six chains are stitched by location after placement: four in clk_core, one in clk_smp and one in clk_rd, so no chain crosses a clock domain and no lockup latch is needed.
+No chain ends on a synchronizer's first stage.
+In shift mode (test_mode and scan_en high) every flop is clocked by scan_clk, and the regional clock gates are held open by scan_en on their test enables.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east.
+The sample port and its input registers sit on the west edge beside the front end, then the correlator and the front, then the eight banks in two columns of four rows (one record a row, even banks west), and the readout and record stream on the east edge.
+The register port and status outputs leave on the north edge at its west end, near the registers and the sequencer.
+clk_core and rst_core_n enter at the southwest corner, and the scan ports sit on the south edge.
+
+The macros are 683.1 by 416.54 um.
+Two columns and four rows need 1,366 by 1,666 um, and a channel of at least 60 um on every macro edge makes the array about 1,550 by 1,970 um.
+Every macro edge has pins and met1 to met4 are blocked over the macro, so no macro edge may lie on the core boundary.
+Utilization counts standard cells, taps and macros over the core area.
+At 45% with 2.28 mm\ :sup:`2` of macros and about 0.45 mm\ :sup:`2` of cells, the core is about 6.0 mm\ :sup:`2`, which is about 2,690 by 2,240 um at a width of 1.2 times the height.
+The outline is fixed from the synthesized area at RTL freeze.
+
+Signals use met1 to met4.
+met5 carries power only.
+The grid has met1 rails and met4 and met5 straps, and is fed from the block's met5 pins.
+Each SRAM counts 5 mW for the static IR-drop analysis, whose limit is 3% of the supply on each rail.
+
+Clock distribution
+------------------
+
+clk_core is distributed as a planned trunk from the southwest pin to one tap for each regional gate, balanced so that the gate outputs arrive within 0.25 ns of each other.
+The tree builder makes the local trees below each gate.
+The ungated logic hangs from a tap delayed to the same mean arrival as the gated flops, and no flop is clocked from a tap ahead of its gate.
+clk_smp and clk_rd have small local trees at their edges.
+
+The farthest sink lies about 4.1 mm (Manhattan) from the clock pin.
+At the slow corner the budget is 0.6 ns for the input buffer and clock mux, 1.9 ns for the repeated trunk (about 0.47 ns/mm), 0.45 ns for a gate with its load and 0.35 ns for the local tree, which with the 5% late derate is 3.5 ns against the limit of 3.6 ns.
+A gate sees its clock about 1 ns before its flops, so its enable path has about 13.333 - 0.4 - 1.2 ns before wire and logic, and it is timed as a single-cycle path with no exception.
