@@ -93,6 +93,9 @@ The front uses, for each set, the skews applied before that set was taken, so a 
 A write of SKEW1 to SKEW3 is accepted only while the correlator is idle.
 It sets the skew, clamped to ±384, sets LOCK and clears RANGE, and the front uses it from the next set taken.
 COMMAND.CORR_STOP ends a search or tracking at once and leaves the applied skews as they are.
+SEARCH or TRACK from idle restarts the run length at zero.
+SEARCH during tracking abandons the tracking window, keeps the run, and starts with pair 1 at the next valid set.
+A tag error or wrap inside a window does not end it: the window goes on accumulating once sets are valid again.
 
 Front: binning and interpolation
 --------------------------------
