@@ -1,0 +1,107 @@
+Design review
+=============
+
+The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
+Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
+Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
+Bench runs are named by their ``+test`` argument (see the testbench section of the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With equal skews, or a pair at its limit of 16 tag units, a four-bit weight wraps 16 to 0 and takes the partner one delay step off, so an edge of 500 LSB per step reads about 250 LSB wrong.
+     - high
+     - The weight is five bits, 0 to 16, and 16 gives the partner's later sample.
+     - bench run ``pairs`` (ramps at pair skews 0, +16, -16 and a clamped skew against the model)
+   * - R2
+     - Taking own minus partner for both channels of a pair puts x0 - x1 and x1 - x0 into one record, so a constant differential input sums to zero.
+     - high
+     - The differential value is always channel a minus channel b.
+     - bench run ``pairs`` (constant differential input on both pairs)
+   * - R3
+     - Macros flush with the north or east core edge leave their top-edge and east-edge pins unreachable, because met1 to met4 are blocked over the macro.
+     - high
+     - Every macro edge faces a channel of at least 60 um, and the array sits inside the core.
+     - floorplan check in CI, seen to fail on a macro moved to the boundary; global route without overflow at the macros
+   * - R4
+     - The north-east macro's clock pin is 4.9 mm from the southwest clock pin, which gives 3.85 ns of insertion with OCV against 3.6 ns.
+     - high
+     - The array moves west and low, the free area lies in the north-east, far macros are oriented to keep clock pins off that corner, and the budget is derived from the slow Liberty.
+     - clock report after the first placed trunk, per region and per gate
+   * - R5
+     - Enable flops clocked at a trunk tap arrive about 1.15 ns before the flops around them, beyond the 0.6 ns skew limit.
+     - high
+     - No flop hangs ahead of its gate, and each enable comes from a sequencer register at the common mean arrival.
+     - clock report (skew over all clk_core sinks); sign-off timing of every gate enable
+   * - R6
+     - After a tag break the two updates of one record can fall in bins of the same parity, so one bank gets two updates in one cycle.
+     - high
+     - Every update formed in the cycle of a set without a valid previous set is discarded and counted.
+     - bench run ``tags`` (drops of 1, 3 and 7 sets, a tag jump across the wrap)
+   * - R7
+     - A reset of the sample side clears its Gray pointer from 1011 to 0000 while the core samples it, so the core can read 0011 and pop seven stale sets.
+     - medium
+     - A reset stops both sides through synchronized requests, and each side clears its pointer only after it has seen the other stopped.
+     - bench run ``resets``; crossings check
+   * - R8
+     - The later channel's sample waits for the next set, so after a gap a sequencer that trusts a fixed latency reads out while updates are still pending.
+     - medium
+     - Records depend on the stream alone, an acquisition of N sets takes N + 1, the sequencer drains the front and the banks, and a stop command discards and counts the pending updates.
+     - bench run ``gaps``
+   * - R9
+     - A clear on read with a reset in mid-readout loses bins and resumes the stream mid-record with a rec_last that ends a short record.
+     - medium
+     - No clear on read, clear is its own command, a reset aborts a readout, and a status bit reports the abort.
+     - bench run ``resets`` (each reset in mid-readout, a readout right after each reset)
+   * - R10
+     - A host registered on clk_core still holds reg_req in the cycle after reg_ack, so a two-phase block serves the request twice.
+     - medium
+     - The register port is four-phase and waits for reg_req low.
+     - bench run ``regs`` (registered host, back-to-back accesses, W1C and commands)
+   * - R11
+     - A search over 48 positions cannot acquire a skew of +384 tag units, which needs lag +25 for tracking.
+     - medium
+     - The search covers lags -25 to +25 in ceil(51 / LAGS) windows, and a peak on a guard lag is out of range.
+     - bench run ``search`` (skews of ±384 and ±376 tag units and a guard case)
+   * - R12
+     - The plan's cell estimates add up to about 30,000 as placed even at 24 lags, short of the planned 35,000.
+     - medium
+     - The correlator is counted at 8, 16 and 24 lags and a bank at the first synthesis, and the lag count is set nearest the planned size without padding.
+     - cell counts in the first synthesis run record
+   * - R13
+     - In shift mode every flop runs on scan_clk, and the kit's scan flops check D whatever SCE holds, so the clock crossings become same-clock paths with about 2 ns of hold.
+     - medium
+     - The shift constraints treat those paths as the constraints document states, with the choice and its cost written there.
+     - sign-off run in shift mode at ff; scan shift simulation through every chain
+   * - S1
+     - Channel 1 of a true differential pair is the complement of channel 0, so the correlation at lag 0 is the most negative and the search finds a false peak 16 steps away.
+     - high
+     - A polarity bit per channel inverts the correlator's samples only, with channels 1 and 3 inverted at reset.
+     - bench run ``search`` (complementary pairs)
+   * - S2
+     - At the tag wrap the delay returns to zero, but the tag passes the sequence check, so the end of the sweep is interpolated into its start and low bins mix with high ones.
+     - high
+     - The wrap restarts the history without a tag error, and updates whose instant lies outside 0 to 65,535 are discarded and counted.
+     - bench run ``tags``
+   * - S3
+     - With the sample FIFO's read side on a gated clock, the FIFO fills while no acquisition runs, and the next acquisition starts with eight old sets. A reset exchange also needs clock edges on both sides.
+     - high
+     - Both FIFOs' clk_core sides are on the ungated clock, and sets popped while no acquisition runs are discarded.
+     - bench run ``gaps`` (acquisition started after a pause with the front end sending)
+   * - S4
+     - An asynchronous stop flag changing inside the running domain's setup window splits a pop across flops and can pass a mixed set into the records.
+     - high
+     - The stop request passes a two-stage synchronizer in the running domain, and the exchange is part of the reset rules.
+     - bench run ``resets``; crossings check
+   * - S5
+     - A skew clamped for interpolation only still bins with the measured skew, so both updates of a pair can fall in bins of one parity.
+     - high
+     - The skews are clamped once, ahead of the binner, moving channel 1 towards 0 and channel 3 towards 2, and bins, order and weights use the clamped values.
+     - bench run ``pairs`` (clamped skews)
