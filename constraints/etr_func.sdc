@@ -1,0 +1,110 @@
+# clk_core
+create_clock -name clk_core -period 13.333 [get_ports clk_core]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_smp
+create_clock -name clk_smp -period 14.285 [get_ports clk_smp]
+set_clock_uncertainty -setup 0.429 [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
+
+# clk_rd
+create_clock -name clk_rd -period 20.0 [get_ports clk_rd]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_rd]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_rd]
+
+# functional mode
+# test_mode low makes every clock mux pass its functional clock and the reset synchronizers drive the resets
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects D at every scan flop and leaves each regional gate to its enable
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the sram has a typical view only, so its own delays get twice the margin
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# drivers, loads and slew
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+# the sram address and mask pins carry a 0.04 ns limit that no cell meets; they are held to this one
+set_max_transition 1.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# west edge, from the clk_smp pin
+set sample_inputs [get_ports {smp_valid smp_ch0[*] smp_ch1[*] smp_ch2[*] smp_ch3[*] smp_tag[*]}]
+set_input_delay -clock clk_smp -max 6.0 $sample_inputs
+set_input_delay -clock clk_smp -min 1.0 $sample_inputs
+
+# north edge, register port and status
+set core_outside [at_mean_arrival clk_core]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$core_outside -max 5.3 $register_inputs
+set_input_delay {*}$core_outside -min 0.0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata[*] sts_busy sts_lock sts_irq}]
+set_output_delay {*}$core_outside -max 6.0 $register_outputs
+set_output_delay {*}$core_outside -min 0.0 $register_outputs
+
+# east edge, record stream
+set read_outside [at_mean_arrival clk_rd]
+set_input_delay {*}$read_outside -max 8.0 [get_ports rec_ready]
+set_input_delay {*}$read_outside -min 0.0 [get_ports rec_ready]
+set record_outputs [get_ports {rec_valid rec_data[*] rec_last}]
+set_output_delay {*}$read_outside -max 9.0 $record_outputs
+set_output_delay {*}$read_outside -min 0.0 $record_outputs
+
+# south edge, chain ends in their own domains
+set sample_outside [at_mean_arrival clk_smp]
+set_input_delay {*}$core_outside -max 5.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$sample_outside -max 5.0 [get_ports {scan_in[4]}]
+set_input_delay {*}$sample_outside -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$sample_outside -max 5.0 [get_ports {scan_out[4]}]
+set_output_delay {*}$sample_outside -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay {*}$read_outside -max 5.0 [get_ports {scan_in[5]}]
+set_input_delay {*}$read_outside -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$read_outside -max 5.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$read_outside -min 0.0 [get_ports {scan_out[5]}]
+
+# resets
+# the reset pins are asynchronous and reach only the reset synchronizers here, so their wires get a bound in place of a timed path
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
+# no hold check on the asynchronous reset pins
+set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
+
+# sample fifo, clk_smp to clk_core
+# the gray write pointer and the stop handshake reach clk_core only through two-flop synchronizers; the bound keeps the pointer bits within one sample period of each other
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_smp] -to [get_pins {u_smp_fifo.u_sync_to_r.meta*/D}]
+# no hold check into the synchronizers' first stage
+set_false_path -hold -from [get_clocks clk_smp] -to [get_pins {u_smp_fifo.u_sync_to_r.meta*/D}]
+# the entries are read only behind the synchronized write pointer, two clk_core cycles after they settle; one clk_core period bounds them
+set_max_delay -ignore_clock_latency 13.333 -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
+# no hold check on the entries, which are stable whenever they are read
+set_false_path -hold -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
+
+# sample fifo, clk_core to clk_smp
+# the gray read pointer and the handshake reach clk_smp only through two-flop synchronizers
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_pins {u_smp_fifo.u_sync_to_w.meta*/D}]
+# no hold check into the synchronizers' first stage
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_smp_fifo.u_sync_to_w.meta*/D}]
+
+# record fifo, clk_core to clk_rd
+# the gray write pointer and the stop handshake reach clk_rd only through two-flop synchronizers
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_pins {u_rec_fifo.u_sync_to_r.meta*/D}]
+# no hold check into the synchronizers' first stage
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_rec_fifo.u_sync_to_r.meta*/D}]
+# the entries are read only behind the synchronized write pointer; one clk_rd period bounds them
+set_max_delay -ignore_clock_latency 20.0 -from [get_cells {u_rec_fifo.store*}] -to [get_clocks clk_rd]
+# no hold check on the entries, which are stable whenever they are read
+set_false_path -hold -from [get_cells {u_rec_fifo.store*}] -to [get_clocks clk_rd]
+
+# record fifo, clk_rd to clk_core
+# the gray read pointer and the handshake reach clk_core only through two-flop synchronizers
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rd] -to [get_pins {u_rec_fifo.u_sync_to_w.meta*/D}]
+# no hold check into the synchronizers' first stage
+set_false_path -hold -from [get_clocks clk_rd] -to [get_pins {u_rec_fifo.u_sync_to_w.meta*/D}]

@@ -1,0 +1,56 @@
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# shift mode
+# test_mode high puts scan_clk on every clock mux and takes the resets straight from their pins
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan input at every flop and holds every regional gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the sram has a typical view only, so its own delays get twice the margin
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# drivers, loads and slew
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.01 [all_outputs]
+# the sram address and mask pins carry a 0.04 ns limit that no cell meets; they are held to this one
+set_max_transition 1.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# chain ends
+set shift_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$shift_outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$shift_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$shift_outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# functional ports, held by the tester while it shifts
+set functional_inputs [get_ports {smp_* reg_req reg_we reg_addr[*] reg_wdata[*] rec_ready}]
+set_input_delay {*}$shift_outside -max 10.0 $functional_inputs
+set_input_delay {*}$shift_outside -min 0.0 $functional_inputs
+set functional_outputs [get_ports {reg_ack reg_rdata[*] sts_* rec_valid rec_data[*] rec_last}]
+set_output_delay {*}$shift_outside -max 10.0 $functional_outputs
+set_output_delay {*}$shift_outside -min 0.0 $functional_outputs
+
+# resets
+# in test_mode the reset pins reach every flop directly and stay asynchronous, so their wires get a bound in place of a timed path
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
+# no hold check on the asynchronous reset pins
+set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
+
+# functional crossings
+# every flop runs on scan_clk here, so the fifo crossings become scan_clk paths between trees of unlike insertion
+# (about 1 ns at the clk_smp and clk_rd edges against 3.5 ns in clk_core); scan_en deselects D at every flop while
+# shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each
+set_false_path -hold -to [get_pins {u_smp_fifo.u_sync_to_r.meta*/D u_smp_fifo.u_sync_to_w.meta*/D}]
+# the same holds for the record fifo's synchronizers
+set_false_path -hold -to [get_pins {u_rec_fifo.u_sync_to_r.meta*/D u_rec_fifo.u_sync_to_w.meta*/D}]
+# and for the fifo entries, which reach D pins of the reading side only
+set_false_path -hold -from [get_cells {u_smp_fifo.store* u_rec_fifo.store*}]
