@@ -1,0 +1,47 @@
+export DESIGN_NAME = etr
+export DESIGN_NICKNAME = etr
+export PLATFORM = sky130hd
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(ETR_ROOT)/build/synth/etr.v
+export SDC_FILE = $(ETR_ROOT)/constraints/etr_flow.sdc
+
+# sram macros, each corner with the typical view in a copy without the 0.04 ns pin slew limit
+export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export SRAM_LIB = $(ETR_ROOT)/build/flow/lib/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# corners, placement at the slow one
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export HOLD_SLACK_MARGIN = 0.1
+
+# floorplan: 45% of the core is standard cells, taps and macros, at a width of 1.2 times the height
+export DIE_AREA = 0 0 2732.60 2282.24
+export CORE_AREA = 10.12 10.88 2722.48 2271.36
+export FOOTPRINT_TCL = $(ETR_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(ETR_ROOT)/flow/scan_swap.tcl
+
+# macros
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(ETR_ROOT)/flow/macro_place.tcl
+
+# taps and power grid
+export TAPCELL_TCL = $(ETR_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(ETR_ROOT)/flow/pdn.tcl
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+
+# routing layers: signals on met1 to met4, met5 for power only
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
