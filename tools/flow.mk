@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# synthesis
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) design.json tools/synth.tcl constraints/etr_func.sdc $(SRAM_FLOW_LIB)
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SLOW_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS=$(SRAM_FLOW_LIB) \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/etr_func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# place and route through the stock flow, with the layout tool in place of openroad
+ABS_RESULTS := $(CURDIR)/$(RESULTS)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	ETR_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	-o $(ABS_RESULTS)/1_2_yosys.v -o $(ABS_RESULTS)/1_2_yosys.sdc
+
+# a changed hook or layout script reruns its own stage and those after it
+STAGE_SCRIPTS := \
+	2_1_floorplan:flow/pins.tcl,flow/scan_swap.tcl,flow/config.mk \
+	2_2_floorplan_macro:flow/macro_place.tcl \
+	2_3_floorplan_tapcell:flow/tapcell.tcl \
+	2_4_floorplan_pdn:flow/pdn.tcl \
+	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
+	3_3_place_gp:flow/config.mk
+
+$(ABS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(dir $@)
+	cp $< $@
+	rm -f $(ABS_RESULTS)/1_synth.odb
+
+$(ABS_RESULTS)/1_2_yosys.sdc: constraints/etr_func.sdc constraints/etr_flow.sdc
+	mkdir -p $(dir $@)
+	cp constraints/etr_flow.sdc $@
+	rm -f $(ABS_RESULTS)/1_synth.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(ABS_RESULTS)/1_2_yosys.v $(ABS_RESULTS)/1_2_yosys.sdc $(SRAM_FLOW_LIB) FORCE
+	for entry in $(STAGE_SCRIPTS); do \
+	  stage=$${entry%%:*}; \
+	  for script in $$(tr , ' ' <<< $${entry#*:}); do \
+	    if [ $$script -nt $(RESULTS)/$$stage.odb ]; then rm -f $(RESULTS)/$$stage.odb; fi; \
+	  done; \
+	done
+	$(ORFS) $(ABS_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_DIR)/place_check.log: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl $(wildcard constraints/*.sdc)
+	ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/check_place.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
+	RESULTS_DIR=$(RESULTS) VIEW_STEM=$(FLOW_DIR)/$(TOP)_place \
+	$(LAYPNR) -no_init -exit flow/write_views.tcl 2>&1 | tail -5
+
+# equivalence of the placed netlist with the rtl, scan held off; the checker refuses paths through links
+EQ_DIR = $(shell readlink -f $(SYNTH_DIR))/equivalence
+$(SYNTH_DIR)/equivalence/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/eqcheck.yaml
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_FLOW_LIB) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	sed -e '/^    scan_out,$$/d' -e '/^ output \[5:0\] scan_out;$$/d' -e 's/\.X(scan_out\[[0-9]\])/.X()/' \
+	  $(FLOW_DIR)/$(TOP)_place.v > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(CURDIR)/$(SRAM_FLOW_LIB)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	touch $@
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,29 @@
+set top $::env(DESIGN_TOP)
+set out $::env(SYNTH_DIR)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries
+read_liberty $::env(SYNTH_SLOW_LIB)
+read_liberty $::env(SYNTH_MACRO_LIBS)
+read_lef $::env(SYNTH_TECH_LEF)
+
+# scan flops are swapped in after the floorplan, and enable flops would become the slow sedfxtp there
+set_dont_use {*probe* *lpflow* *__sdf* *__sedf* *__edf* *__dlxb* *__dlrb*}
+
+# registers pair by name with the rtl for the rtl equivalence check
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$::env(SYNTH_RTL_FILES)
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+
+# the regional clock gates stay as instantiated
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+
+synthesize -stages $out/stages
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+write_netlist $out/$top.v
