@@ -118,6 +118,7 @@ Updates of one set
 For pair (a, b), which is (0, 1) or (2, 3), the earlier channel E is a when e\ :sub:`a` <= e\ :sub:`b` and b otherwise, and the other channel is the later one, L.
 In the cycle of set n, with a valid set n-1, the pair makes two updates.
 The partner is always interpolated between its samples of sets n-1 and n, never extrapolated.
+Both updates use the effective skews of set n, including the later channel's instant and weight.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +152,7 @@ Discards
 An update is discarded, and counted in DISCARDS, in these cases.
 
 * The set has no valid set n-1: it is the first set of an acquisition, it breaks the tag sequence, or it is the wrap. All eight updates of its cycle are discarded. A tag error also counts in TAG_ERRORS.
-* The pair's order (whether a is earlier) differs from its order in the previous set. Both channels' updates of that pair, four in all, are discarded. Otherwise one sample would be used twice and one never.
+* The pair's order (whether a is earlier) differs from its order in the previous set taken, which is kept for every set, discarded or not. Both channels' updates of that pair, four in all, are discarded. Otherwise one sample would be used twice and one never.
 * The update's instant lies outside 0 to 65,535. Its two values are discarded.
 * The acquisition is stopped by command. The later channels' samples of the last set taken would have been binned with the next set, and these four updates are counted as discarded.
 
