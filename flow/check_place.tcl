@@ -35,6 +35,19 @@ foreach mode {func shift} {
   }
 }
 
+# setup at the slow corner, by capture clock
+set_mode func
+foreach clock {clk_core clk_smp clk_rd} {
+  set worst 0.0
+  set total 0.0
+  foreach path [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  puts [format "setup %-8s wns %7.3f ns  tns %9.3f ns" $clock $worst $total]
+}
+
 # macros fixed, inside the core, on the manufacturing grid, in the R0 family, apart
 set dbu [$block getDbUnitsPerMicron]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
