@@ -77,34 +77,28 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_core_n rst_smp_n 
 # no hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
 
-# sample fifo, clk_smp to clk_core
-# the gray write pointer and the stop handshake reach clk_core only through two-flop synchronizers; the bound keeps the pointer bits within one sample period of each other
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_smp] -to [get_pins {u_smp_fifo.u_sync_to_r.meta*/D}]
-# no hold check into the synchronizers' first stage
-set_false_path -hold -from [get_clocks clk_smp] -to [get_pins {u_smp_fifo.u_sync_to_r.meta*/D}]
-# the entries are read only behind the synchronized write pointer, two clk_core cycles after they settle; one clk_core period bounds them
+# synchronizers
+# every two-flop synchronizer (fifo pointers and handshakes, drop count, abort flag) takes its input from another clock;
+# the bound keeps the bits of a gray word within one period of the fastest clock of each other
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_smp] -to [get_pins {*sync*.meta*/D}]
+# no hold check into a synchronizer's first stage
+set_false_path -hold -from [get_clocks clk_smp] -to [get_pins {*sync*.meta*/D}]
+# the same bound on the synchronizers fed from clk_core
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_pins {*sync*.meta*/D}]
+# no hold check into a synchronizer's first stage
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {*sync*.meta*/D}]
+# the same bound on the synchronizers fed from clk_rd
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rd] -to [get_pins {*sync*.meta*/D}]
+# no hold check into a synchronizer's first stage
+set_false_path -hold -from [get_clocks clk_rd] -to [get_pins {*sync*.meta*/D}]
+
+# fifo entries
+# the sample fifo's entries are read only behind the synchronized write pointer, two clk_core cycles after they settle;
+# one clk_core period bounds them
 set_max_delay -ignore_clock_latency 13.333 -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
 # no hold check on the entries, which are stable whenever they are read
 set_false_path -hold -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
-
-# sample fifo, clk_core to clk_smp
-# the gray read pointer and the handshake reach clk_smp only through two-flop synchronizers
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_pins {u_smp_fifo.u_sync_to_w.meta*/D}]
-# no hold check into the synchronizers' first stage
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_smp_fifo.u_sync_to_w.meta*/D}]
-
-# record fifo, clk_core to clk_rd
-# the gray write pointer and the stop handshake reach clk_rd only through two-flop synchronizers
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_pins {u_rec_fifo.u_sync_to_r.meta*/D}]
-# no hold check into the synchronizers' first stage
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_rec_fifo.u_sync_to_r.meta*/D}]
-# the entries are read only behind the synchronized write pointer; one clk_rd period bounds them
+# the record fifo's entries likewise, bounded by one clk_rd period
 set_max_delay -ignore_clock_latency 20.0 -from [get_cells {u_rec_fifo.store*}] -to [get_clocks clk_rd]
 # no hold check on the entries, which are stable whenever they are read
 set_false_path -hold -from [get_cells {u_rec_fifo.store*}] -to [get_clocks clk_rd]
-
-# record fifo, clk_rd to clk_core
-# the gray read pointer and the handshake reach clk_core only through two-flop synchronizers
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rd] -to [get_pins {u_rec_fifo.u_sync_to_w.meta*/D}]
-# no hold check into the synchronizers' first stage
-set_false_path -hold -from [get_clocks clk_rd] -to [get_pins {u_rec_fifo.u_sync_to_w.meta*/D}]

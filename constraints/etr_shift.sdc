@@ -46,11 +46,9 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_smp_n 
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
 
 # functional crossings
-# every flop runs on scan_clk here, so the fifo crossings become scan_clk paths between trees of unlike insertion
+# every flop runs on scan_clk here, so the crossings become scan_clk paths between trees of unlike insertion
 # (about 1 ns at the clk_smp and clk_rd edges against 3.5 ns in clk_core); scan_en deselects D at every flop while
 # shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each
-set_false_path -hold -to [get_pins {u_smp_fifo.u_sync_to_r.meta*/D u_smp_fifo.u_sync_to_w.meta*/D}]
-# the same holds for the record fifo's synchronizers
-set_false_path -hold -to [get_pins {u_rec_fifo.u_sync_to_r.meta*/D u_rec_fifo.u_sync_to_w.meta*/D}]
-# and for the fifo entries, which reach D pins of the reading side only
+set_false_path -hold -to [get_pins {*sync*.meta*/D}]
+# the same holds for the fifo entries, which reach D pins of the reading side only
 set_false_path -hold -from [get_cells {u_smp_fifo.store* u_rec_fifo.store*}]
