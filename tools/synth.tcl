@@ -20,6 +20,13 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# margin for what the layout adds: the scan flops' setup is about 0.35 ns longer than the plain flops' at ss,
+# and a late derate 5% over the layout's leaves room for wires and repair
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period] + 0.4}] $clock
+}
+set_timing_derate -late 1.10
+
 # the regional clock gates stay as instantiated
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
