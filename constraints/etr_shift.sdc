@@ -50,5 +50,5 @@ set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
 # (about 1 ns at the clk_smp and clk_rd edges against 3.5 ns in clk_core); scan_en deselects D at every flop while
 # shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each
 set_false_path -hold -to [get_pins {*sync*.meta*/D}]
-# the same holds for the fifo entries, which reach D pins of the reading side only
-set_false_path -hold -from [get_cells {u_smp_fifo.store* u_rec_fifo.store*}]
+# the same holds for the fifo entries into the D pins of the reading side; their scan paths keep the check
+set_false_path -hold -from [get_cells {u_smp_fifo.store* u_rec_fifo.store*}] -to [get_pins */D]
