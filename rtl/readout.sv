@@ -32,6 +32,7 @@ module readout (
   logic        issued_all;
   logic [8:0]  address;
   logic [3:0]  in_flight;
+  logic        flushing;
   logic        issue;
 
   // one address register serves both ports, since clear and readout never overlap
@@ -41,10 +42,12 @@ module readout (
   // read issue against the record FIFO's free space
   // Every read in flight or waiting in the push register holds one entry of
   // free space, so the FIFO can never overflow and w_ready is not needed.
+  // After an abort no read is issued until the aborted ones have returned,
+  // so a new readout never takes their data.
   logic [4:0] credit_used;
 
   assign credit_used = {1'b0, in_flight} + {4'd0, fifo_w_en};
-  assign issue = reading & ~issued_all & (credit_used < {1'b0, fifo_w_space});
+  assign issue = reading & ~flushing & ~issued_all & (credit_used < {1'b0, fifo_w_space});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,13 +112,13 @@ module readout (
       fifo_w_data <= 33'd0;
     end else begin
       in_flight <= in_flight + {3'd0, issue} - {3'd0, returned};
-      fifo_w_en <= returned & reading;
+      fifo_w_en <= returned & reading & ~flushing;
       fifo_w_data <= {beats[9:0] == 10'd1023, word};
 
       if (start_readout) begin
         beats <= 12'd0;
         captured_all <= 1'b0;
-      end else if (returned & reading) begin
+      end else if (returned & reading & ~flushing) begin
         beats <= beats + 12'd1;
         if (beats == 12'd4095) begin
           captured_all <= 1'b1;
@@ -124,13 +127,20 @@ module readout (
     end
   end
 
-  // completion
+  // start, abort and completion
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      flushing <= 1'b0;
       readout_done <= 1'b0;
     end else begin
       readout_done <= 1'b0;
+      if (abort) begin
+        flushing <= 1'b1;
+      end else if (in_flight == 4'd0) begin
+        flushing <= 1'b0;
+      end
+
       if (start_readout) begin
         reading <= 1'b1;
       end else if (abort) begin
@@ -142,6 +152,6 @@ module readout (
     end
   end
 
-  assign busy = clearing | clr_en | reading | (|rd_en) | (in_flight != 4'd0) | fifo_w_en;
+  assign busy = clearing | clr_en | reading | flushing | (|rd_en) | (in_flight != 4'd0) | fifo_w_en;
 
 endmodule

@@ -156,17 +156,24 @@ module seq (
   // idle in three consecutive cycles, which covers the registered busy
   // flags and the hand-off from the front to the banks.
   logic       finishing;
-  logic       aborted;
   logic [1:0] quiet;
   logic       units_idle;
   logic       winding;
   logic       settled;
-  logic       abort_now;
 
   assign units_idle = ~front_busy & ~|bank_busy & ~readout_busy;
   assign winding = (state == DRAIN) | finishing;
   assign settled = winding & units_idle & (quiet == 2'd2);
-  assign abort_now = (state == READOUT) & ~finishing & ~readout_done & rec_stopped;
+
+  // readout abort
+  // Only a stop that begins during READOUT aborts it, so a readout accepted
+  // while the record FIFO still finishes an earlier exchange waits for it.
+  // The state returns to IDLE at once and the reads still in flight drain
+  // behind the open OUT and BANK gates.
+  logic rec_stopped_before;
+  logic abort_now;
+
+  assign abort_now = (state == READOUT) & ~finishing & ~readout_done & rec_stopped & ~rec_stopped_before;
 
   // state
   logic [2:0] state_next;
@@ -186,6 +193,11 @@ module seq (
       ACQUIRE: begin
         if (take_acq_stop | last_set) begin
           state_next = DRAIN;
+        end
+      end
+      READOUT: begin
+        if (settled | abort_now) begin
+          state_next = IDLE;
         end
       end
       default: begin
@@ -208,8 +220,8 @@ module seq (
       start_readout <= 1'b0;
       readout_abort <= 1'b0;
       finishing <= 1'b0;
-      aborted <= 1'b0;
       quiet <= 2'd0;
+      rec_stopped_before <= 1'b0;
     end else begin
       state <= state_next;
       acq_start <= take_acq_start;
@@ -217,6 +229,7 @@ module seq (
       start_clear <= take_clear;
       start_readout <= take_readout;
       readout_abort <= abort_now;
+      rec_stopped_before <= rec_stopped;
 
       // the front sees acq_start one edge before the first set
       if (acq_start) begin
@@ -235,10 +248,8 @@ module seq (
 
       if (state_next == IDLE) begin
         finishing <= 1'b0;
-        aborted <= 1'b0;
-      end else if (clear_done | readout_done | abort_now) begin
+      end else if (clear_done | readout_done) begin
         finishing <= 1'b1;
-        aborted <= abort_now;
       end
 
       if (winding & units_idle & (quiet != 2'd2)) begin
@@ -280,9 +291,9 @@ module seq (
 
   assign irq_event[IRQ_ACQ_DONE] = leaving & (state == DRAIN);
   assign irq_event[IRQ_CLEAR_DONE] = leaving & (state == CLEAR);
-  assign irq_event[IRQ_READOUT_DONE] = leaving & (state == READOUT) & ~aborted;
+  assign irq_event[IRQ_READOUT_DONE] = leaving & (state == READOUT) & ~abort_now;
   assign irq_event[IRQ_SEARCH_DONE] = search_done;
-  assign irq_event[IRQ_READOUT_ABORT] = leaving & (state == READOUT) & aborted;
+  assign irq_event[IRQ_READOUT_ABORT] = abort_now;
   assign irq_event[IRQ_CMD_REJECTED] = cmd_write & ~take_any;
 
   assign irq_next = (irq_status & ~irq_clear) | irq_event;
@@ -304,6 +315,7 @@ module seq (
   // regional clock gate enables
   // Each enable rises with the command that needs its region and falls one
   // cycle after the region is left, so a one-cycle pulse inside it clears.
+  // OUT and BANK also stay open while the readout drains an aborted read.
   logic front_region;
   logic front_region_next;
   logic out_region;
@@ -323,8 +335,8 @@ module seq (
     end else begin
       en_corr <= take_search | take_track | take_corr_stop | take_skew | corr_need | corr_need_late;
       en_front <= front_region_next | front_region;
-      en_out <= out_region_next | out_region;
-      en_bank <= {4{(state_next != IDLE) | (state != IDLE)}};
+      en_out <= out_region_next | out_region | readout_busy;
+      en_bank <= {4{(state_next != IDLE) | (state != IDLE) | readout_busy}};
     end
   end
 
