@@ -96,6 +96,11 @@ COMMAND.CORR_STOP ends a search or tracking at once and leaves the applied skews
 SEARCH or TRACK from idle restarts the run length at zero.
 SEARCH during tracking abandons the tracking window, keeps the run, and starts with pair 1 at the next valid set.
 A tag error or wrap inside a window does not end it: the window goes on accumulating once sets are valid again.
+A set taken in the same cycle as a command counts as taken before the command.
+From idle, such a set is not part of the new run, and during tracking it counts in the run but opens no window of the new search.
+A result due on that set is still applied before CORR_STOP or SEARCH takes effect.
+POLARITY applies to a set as it is taken, ACQ_SHIFT and TRACK_SHIFT are read when a window takes its first set, and TRACK_EN is read when the third pair's result is applied.
+Tracking starts with the lowest locked pair, after a search and after TRACK alike.
 
 Front: binning and interpolation
 --------------------------------
