@@ -150,7 +150,7 @@ module etr_tb;
   realtime phase_smp;
   realtime phase_rd;
   logic    scan_running;
-  bit      settings_ready;
+  bit      settings_ready = 1'b0;
 
   initial begin
     clk_core = 1'b0;
@@ -205,14 +205,21 @@ module etr_tb;
   logic [31:0] rdata_sampled;
   logic        ack_before;
   logic        request_open;
+  logic        arm_on_ack;
   logic        host_busy;
   int          host_hold;
   int          host_spacing;
   realtime     acq_start_ack;
 
+  // a readout is armed in its acknowledge cycle, so that beats still due from an aborted one are not taken for new ones
   always @(negedge clk_core) begin
     ack_sampled <= reg_ack === 1'b1;
     rdata_sampled <= reg_rdata;
+    if (reg_ack === 1'b1 && arm_on_ack) begin
+      beat_count = 0;
+      readout_armed = 1'b1;
+      arm_on_ack = 1'b0;
+    end
   end
 
   always @(negedge clk_core) begin
@@ -233,7 +240,7 @@ module etr_tb;
 
   // one access; latency is checked from the launch unless the request waits out a reset
   task automatic host_access(input logic write, input logic [7:0] address, input logic [31:0] data,
-                             output logic [31:0] result, input bit check_latency = 1, output int cycles);
+                             output logic [31:0] result, input bit check_latency, output int cycles, input bit arm = 0);
     wait (!host_busy);
     host_busy = 1'b1;
     // outputs change 1 ns after the edge, as from the host's own registers
@@ -244,6 +251,7 @@ module etr_tb;
     reg_addr = address;
     reg_wdata = write ? data : $urandom();
     request_open = 1'b1;
+    arm_on_ack = arm;
     cycles = 0;
     forever begin
       @(posedge clk_core);
@@ -446,12 +454,7 @@ module etr_tb;
       wait (domain == DOMAIN_READ ? rst_rd_n === 1'b0 : rst_core_n === 1'b0);
       wait (domain == DOMAIN_READ ? rst_rd_n === 1'b1 : rst_core_n === 1'b1);
     end
-    host_access(readout, readout ? ADDR_COMMAND : ADDR_ID, COMMAND_READOUT, data, 0, cycles);
-    // armed after the acknowledge, so that beats of the aborted readout are not taken for new ones
-    if (readout) begin
-      beat_count = 0;
-      readout_armed = 1'b1;
-    end
+    host_access(readout, readout ? ADDR_COMMAND : ADDR_ID, COMMAND_READOUT, data, 0, cycles, readout);
     ended = released_at(domain);
     since = int'(($realtime - ended) / period_core + 0.5);
     if (!readout && data !== ID_VALUE)
@@ -591,11 +594,10 @@ module etr_tb;
   task automatic start_readout(input bit eager);
     logic [31:0] status;
     int attempts;
+    int cycles;
     attempts = 0;
     forever begin
-      beat_count = 0;
-      readout_armed = 1'b1;
-      reg_write(ADDR_COMMAND, COMMAND_READOUT);
+      host_access(1'b1, ADDR_COMMAND, COMMAND_READOUT, status, 1, cycles, 1);
       if (!eager)
         break;
       reg_read(ADDR_STATUS, status);
@@ -843,6 +845,7 @@ module etr_tb;
     core_checks = 1'b0;
     read_checks = 1'b0;
     request_open = 1'b0;
+    arm_on_ack = 1'b0;
     ack_before = 1'b0;
     host_busy = 1'b0;
     host_hold = 0;
