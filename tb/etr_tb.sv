@@ -437,7 +437,7 @@ module etr_tb;
   endtask
 
   // an access in the first cycle after the release, or one held across it
-  task automatic access_after(input int kind, input logic [7:0] domain, input realtime assert_time);
+  task automatic access_after(input int kind, input logic [7:0] domain);
     logic [31:0] data;
     int cycles;
     int since;
@@ -464,7 +464,6 @@ module etr_tb;
   endtask
 
   realtime release_core;
-  realtime release_sample;
   realtime release_read;
 
   function automatic realtime released_at(input logic [7:0] domain);
@@ -476,8 +475,7 @@ module etr_tb;
     int offset;
     int access;
     int stagger;
-    realtime start;
-    realtime last;
+    realtime sample_ended;
     align = settings[7:0];
     offset = settings[15:8];
     access = settings[19:16];
@@ -493,15 +491,14 @@ module etr_tb;
     offered_sample_low = 0;
     offered_core_low = 0;
     offered_after = 0;
-    start = $realtime;
     fork
       if (domains & DOMAIN_CORE)
         hold_reset(DOMAIN_CORE, stagger == 1 ? 2 * period_smp : 0.0, cycles, release_core);
       if (domains & DOMAIN_SAMPLE)
-        hold_reset(DOMAIN_SAMPLE, stagger == 2 ? 2 * period_core : 0.0, cycles, release_sample);
+        hold_reset(DOMAIN_SAMPLE, stagger == 2 ? 2 * period_core : 0.0, cycles, sample_ended);
       if (domains & DOMAIN_READ)
         hold_reset(DOMAIN_READ, 0.0, cycles, release_read);
-      access_after(access, domains & DOMAIN_CORE ? DOMAIN_CORE : DOMAIN_READ, start);
+      access_after(access, domains & DOMAIN_CORE ? DOMAIN_CORE : DOMAIN_READ);
     join
     after_window = 1'b1;
     repeat (20) @(posedge clk_smp);
