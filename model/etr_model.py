@@ -1,10 +1,6 @@
-"""Bit-exact reference model of the acquisition block, set by set.
+"""Bit-exact model of the block, advanced by register writes and by the sets that the core takes, in order.
 
-The model sees what the core sees: register writes and commands, and the sets
-that the core takes from the sample FIFO, in order.  It holds the records, the
-counters, the applied skews and the correlator state.  Cycle timing is not
-modelled, since the specification makes every result depend on the order of
-sets and commands alone.
+No cycle timing is modelled, because every result depends on that order alone.
 """
 
 TAG_WRAP = 1 << 16

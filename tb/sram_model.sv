@@ -1,6 +1,3 @@
-// Behaviour of the kit's 512x32 two-port SRAM as the bench needs it: inputs
-// registered on the rising edge, write and read after the falling edge, read
-// data held until shortly after the next rising edge.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -41,7 +38,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     edge1 = -2.0;
   end
 
-  // port 0
+  // port 0, inputs registered on the rising edge, access after the falling edge
   always @(posedge clk0) begin
     csb0_q = csb0;
     web0_q = web0;
