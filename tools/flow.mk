@@ -67,7 +67,7 @@ $(SYNTH_DIR)/equivalence/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_FLOW_LIB) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-	sed -e '/^    scan_out,$$/d' -e '/^ output \[5:0\] scan_out;$$/d' -e 's/\.X(scan_out\[[0-9]\])/.X()/' \
+	sed -e '/^    scan_out,$$/d' -e '/^ output \[5:0\] scan_out;$$/d' -e 's/\.\([XY]\)(scan_out\[[0-9]\])/.\1()/' \
 	  $(FLOW_DIR)/$(TOP)_place.v > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(CURDIR)/$(SRAM_FLOW_LIB)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
