@@ -92,10 +92,11 @@ def control(polarity=0xA, track_enable=1, acq_shift=10, track_shift=8):
     return polarity | track_enable << 4 | acq_shift << 8 | track_shift << 12
 
 
-def preamble(program):
+def preamble(program, interrupts=0x3F):
     program.step("identity, lag count and a first clear of the banks")
     program.read(etr.ID)
     program.read(etr.LAGS)
+    program.write(etr.IRQ_ENABLE, interrupts)
     program.clear()
 
 
@@ -107,7 +108,9 @@ def acquire(program, sets, check=True):
     program.wait_idle()
     if check:
         program.counters()
+        program.pins()
         program.irq(etr.ACQ_DONE)
+        program.pins()
 
 
 def write_skews(program, skews):
