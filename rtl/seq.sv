@@ -89,13 +89,11 @@ module seq (
     if (!rst_n) begin
       armed <= 1'b1;
       stage <= 2'b00;
-      en_csr <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
       armed <= ~reg_req | (armed & ~access_start);
       stage <= {stage[0], access_start};
-      en_csr <= access_start | stage[0];
       reg_ack <= stage[1];
       reg_rdata <= stage[1] ? csr_rdata : 32'd0;
     end
@@ -316,6 +314,8 @@ module seq (
   // Each enable rises with the command that needs its region and falls one
   // cycle after the region is left, so a one-cycle pulse inside it clears.
   // OUT and BANK also stay open while the readout drains an aborted read.
+  // Every gate is open during reset, because a simulator that acts on clock
+  // edges applies an asynchronous reset only when the region is clocked.
   logic front_region;
   logic front_region_next;
   logic out_region;
@@ -328,13 +328,15 @@ module seq (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_corr <= 1'b0;
-      en_front <= 1'b0;
-      en_out <= 1'b0;
-      en_bank <= 4'b0000;
+      en_corr <= 1'b1;
+      en_front <= 1'b1;
+      en_csr <= 1'b1;
+      en_out <= 1'b1;
+      en_bank <= 4'b1111;
     end else begin
       en_corr <= take_search | take_track | take_corr_stop | take_skew | corr_need | corr_need_late;
       en_front <= front_region_next | front_region;
+      en_csr <= access_start | stage[0];
       en_out <= out_region_next | out_region | readout_busy;
       en_bank <= {4{(state_next != IDLE) | (state != IDLE) | readout_busy}};
     end
