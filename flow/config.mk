@@ -21,8 +21,8 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 export HOLD_SLACK_MARGIN = 0.1
 
 # floorplan: 45% of the core is standard cells, taps and macros, at a width of 1.2 times the height
-export DIE_AREA = 0 0 2732.60 2282.24
-export CORE_AREA = 10.12 10.88 2722.48 2271.36
+export DIE_AREA = 0 0 2677.66 2235.84
+export CORE_AREA = 10.12 10.88 2667.54 2224.96
 export FOOTPRINT_TCL = $(ETR_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(ETR_ROOT)/flow/scan_swap.tcl
 
