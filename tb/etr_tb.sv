@@ -134,6 +134,8 @@ module etr_tb;
   int      step;
   int      pc;
   logic [79:0] program_lines [0:PROGRAM_LINES-1];
+  logic    readout_armed;
+  int      beat_count;
 
   task automatic fail(input string text);
     errors++;
@@ -350,8 +352,6 @@ module etr_tb;
   logic [31:0] expected_beats [0:BEATS-1];
   int          ready_percent;
   logic        force_ready;
-  logic        readout_armed;
-  int          beat_count;
   int          beats_since_core_reset;
   int          beats_since_read_release;
   event        beat_taken;
