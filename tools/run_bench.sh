@@ -23,14 +23,17 @@ else
   mapfile -t runs < <(field '"\n".join(design["bench"]["plusargs"])')
 fi
 
+# the clock gate and clock mux cells that the RTL instantiates, from the kit's own models
+cells=("$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v" "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
+
 # verilator, as the sign-off bench check builds it
 rm -rf "$build/verilator"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  --x-initial unique --x-assign unique -j "$threads" --top-module "$top" --Mdir "$build/verilator" -o bench \
-  "${rtl[@]}" "${bench[@]}" > "$build/logs/verilator.build.log" 2>&1 \
+  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j "$threads" --top-module "$top" \
+  --Mdir "$build/verilator" -o bench "${cells[@]}" "${rtl[@]}" "${bench[@]}" > "$build/logs/verilator.build.log" 2>&1 \
   || { grep -m 5 '%Error' "$build/logs/verilator.build.log"; echo "verilator build failed"; exit 1; }
 
-printf '%s\n' "${rtl[@]}" "${bench[@]}" > "$build/poppy.f"
+printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= "${cells[@]}" "${rtl[@]}" "${bench[@]}" > "$build/poppy.f"
 
 name_of() {
   echo "$1" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g'
@@ -39,7 +42,7 @@ name_of() {
 # a run passes when its last line of its own is BENCH PASS and nothing failed
 verdict() {
   local log=$1 status=$2 last
-  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^\s*$' "$log" | tail -n 1)
+  last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^poppy: ' -e ': warning: ' -e '^\s*$' "$log" | tail -n 1)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then
     echo pass
   else
