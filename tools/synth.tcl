@@ -28,7 +28,7 @@ foreach clock [all_clocks] {
 set_timing_derate -late 1.10
 
 # the regional clock gates stay as instantiated
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+set_dont_touch [get_cells {u_gate_*.u_gate}]
 
 synthesize -stages $out/stages
 report_results > $out/results.rpt
