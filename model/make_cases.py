@@ -551,6 +551,25 @@ def run_search(lags):
     program.status()
     program.irq(etr.ACQ_DONE | etr.SEARCH_DONE)
 
+    program.step("CONTROL written in mid-window: polarity from the next set, shifts at the next window")
+    program.write(etr.ACQ_SETS, 300)
+    program.command(etr.ACQ_START)
+    sent = 0
+    while not (correlator.mode == etr.CORR_TRACK and correlator.phase == "window" and correlator.accumulated == 5):
+        one = front.set(tag)
+        tag = (tag + 16) & 0xFFFF
+        program.send([one])
+        sent += 1
+        assert sent < 200
+    program.write(etr.CONTROL, control(polarity=0xC, acq_shift=6, track_shift=3))
+    sets, tag = search_sets(front, tag, 301 - sent)
+    program.send(sets)
+    program.wait_idle()
+    program.counters()
+    program.skews()
+    program.status()
+    program.irq()
+
     program.step("CORR_STOP in mid-search keeps the applied skews")
     program.command(etr.SEARCH)
     program.write(etr.ACQ_SETS, 200)
@@ -607,7 +626,7 @@ def run_banks(lags):
     program.gaps(0, 0)
     front.configure([lambda tag: 5, lambda tag: -5, lambda tag: 7, lambda tag: -7])
     acquire(program, front.sweep(64 * 1023, 4))
-    program.readout()
+    program.readout(ready=15)
     program.irq(etr.READOUT_DONE)
     program.end()
     return program
@@ -648,7 +667,7 @@ def run_resets(lags):
         program.command(etr.ACQ_START)
         program.send(sweep(48), taken=False)
         program.op(prog.OP_SENT, 0, 0, 24)
-        reset(prog.SAMPLE, prog.ALIGN_SET, 4 * cycle + cycle % 4)
+        reset(prog.SAMPLE, prog.ALIGN_SET, 4 * cycle + cycle % 4, prog.ACCESS_HOLD if cycle % 2 else prog.ACCESS_NONE)
         program.flush()
         program.idle(40)
         program.op(prog.OP_LOSS_CHECK)
@@ -698,7 +717,8 @@ def run_resets(lags):
     for cycle in range(5):
         program.op(prog.OP_READOUT)
         program.op(prog.OP_BEATS, 0, 0, 40 + 151 * cycle)
-        program.op(prog.OP_RESET, prog.READ, prog.ALIGN_BEAT | (4 * cycle + cycle % 4) << 8 | 1 << 24, 4)
+        access = prog.ACCESS_HOLD if cycle % 2 else prog.ACCESS_NONE
+        program.op(prog.OP_RESET, prog.READ, prog.ALIGN_BEAT | (4 * cycle + cycle % 4) << 8 | access << 16 | 1 << 24, 4)
         program.op(prog.OP_ABORT_CHECK, prog.READ)
         model.irq_status |= etr.READOUT_ABORT
         program.idle(20)

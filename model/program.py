@@ -49,8 +49,8 @@ CORE, SAMPLE, READ = 1, 2, 4
 # OP_RESET alignment
 ALIGN_NOW, ALIGN_SET, ALIGN_BEAT = 0, 1, 2
 
-# OP_RESET access in the first cycle after the core or read reset
-ACCESS_NONE, ACCESS_ID, ACCESS_ID_HELD, ACCESS_READOUT, ACCESS_READOUT_HELD = 0, 1, 2, 3, 4
+# OP_RESET access in the first cycle after the core or read reset, or a STATUS read during a FIFO stop
+ACCESS_NONE, ACCESS_ID, ACCESS_ID_HELD, ACCESS_READOUT, ACCESS_READOUT_HELD, ACCESS_HOLD = 0, 1, 2, 3, 4, 5
 
 # OP_PINS bits
 PIN_BUSY, PIN_LOCK, PIN_IRQ = 1, 2, 4

@@ -436,9 +436,10 @@ module etr_tb;
     ended = $realtime;
   endtask
 
-  // an access in the first cycle after the release, or one held across it
-  task automatic access_after(input int kind, input logic [7:0] domain);
+  // an access in the first cycle after the release, or one held across it, or a STATUS read while a FIFO is stopped
+  task automatic access_after(input int kind, input logic [7:0] domains);
     logic [31:0] data;
+    logic [7:0] domain;
     int cycles;
     int since;
     bit held;
@@ -446,6 +447,20 @@ module etr_tb;
     realtime ended;
     if (kind == 0)
       return;
+    if (kind == 5) begin
+      if (domains & DOMAIN_SAMPLE)
+        wait (rst_smp_n === 1'b0);
+      else
+        wait (rst_rd_n === 1'b0);
+      repeat (2) @(posedge clk_core);
+      host_access(1'b0, ADDR_STATUS, 32'd0, data, 1, cycles);
+      if ((domains & DOMAIN_SAMPLE) && !data[13])
+        fail($sformatf("STATUS %h shows no SMP_HOLD during the sample reset", data));
+      if ((domains & DOMAIN_READ) && !data[14])
+        fail($sformatf("STATUS %h shows no RD_HOLD during the read reset", data));
+      return;
+    end
+    domain = domains & DOMAIN_CORE ? DOMAIN_CORE : DOMAIN_READ;
     held = kind == 2 || kind == 4;
     readout = kind >= 3;
     if (held) begin
@@ -498,7 +513,7 @@ module etr_tb;
         hold_reset(DOMAIN_SAMPLE, stagger == 2 ? 2 * period_core : 0.0, cycles, sample_ended);
       if (domains & DOMAIN_READ)
         hold_reset(DOMAIN_READ, 0.0, cycles, release_read);
-      access_after(access, domains & DOMAIN_CORE ? DOMAIN_CORE : DOMAIN_READ);
+      access_after(access, domains);
     join
     after_window = 1'b1;
     repeat (20) @(posedge clk_smp);
