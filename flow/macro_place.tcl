@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
   set orientation [lindex $row_orientation $row]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  set_macro_halo -macro_name $name -halo {10 10}
   puts [format "macro %-24s record %d %-4s %8.3f %8.3f %s" $name $record [expr {$bank % 2 ? "odd" : "even"}] $x $y $orientation]
 }
 
