@@ -52,6 +52,7 @@ module etr_tb;
   localparam int PROGRAM_LINES = 16384;
   localparam int OFFER_LOG = 8192;
   localparam int MAX_ERRORS = 10;
+  localparam real WATCHDOG_NS = 4.0e6;
 
   // reset domains
   localparam logic [7:0] DOMAIN_CORE = 8'h1;
@@ -485,12 +486,51 @@ module etr_tb;
     return domain == DOMAIN_READ ? release_read : release_core;
   endfunction
 
+  // each reset and the access after it run as processes of their own, started by their go flags
+  int      reset_cycles;
+  realtime core_delay;
+  realtime sample_delay;
+  int      access_kind;
+  logic [7:0] access_domains;
+  bit      core_go = 1'b0;
+  bit      sample_go = 1'b0;
+  bit      read_go = 1'b0;
+  bit      access_go = 1'b0;
+
+  initial forever begin
+    realtime ended;
+    wait (core_go);
+    hold_reset(DOMAIN_CORE, core_delay, reset_cycles, ended);
+    release_core = ended;
+    core_go = 1'b0;
+  end
+
+  initial forever begin
+    realtime ended;
+    wait (sample_go);
+    hold_reset(DOMAIN_SAMPLE, sample_delay, reset_cycles, ended);
+    sample_go = 1'b0;
+  end
+
+  initial forever begin
+    realtime ended;
+    wait (read_go);
+    hold_reset(DOMAIN_READ, 0.0, reset_cycles, ended);
+    release_read = ended;
+    read_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (access_go);
+    access_after(access_kind, access_domains);
+    access_go = 1'b0;
+  end
+
   task automatic apply_reset(input logic [7:0] domains, input logic [31:0] settings, input int cycles);
     int align;
     int offset;
     int access;
     int stagger;
-    realtime sample_ended;
     align = settings[7:0];
     offset = settings[15:8];
     access = settings[19:16];
@@ -506,15 +546,16 @@ module etr_tb;
     offered_sample_low = 0;
     offered_core_low = 0;
     offered_after = 0;
-    fork
-      if (domains & DOMAIN_CORE)
-        hold_reset(DOMAIN_CORE, stagger == 1 ? 2 * period_smp : 0.0, cycles, release_core);
-      if (domains & DOMAIN_SAMPLE)
-        hold_reset(DOMAIN_SAMPLE, stagger == 2 ? 2 * period_core : 0.0, cycles, sample_ended);
-      if (domains & DOMAIN_READ)
-        hold_reset(DOMAIN_READ, 0.0, cycles, release_read);
-      access_after(access, domains);
-    join
+    reset_cycles = cycles;
+    core_delay = stagger == 1 ? 2 * period_smp : 0.0;
+    sample_delay = stagger == 2 ? 2 * period_core : 0.0;
+    access_kind = access;
+    access_domains = domains;
+    core_go = domains[0];
+    sample_go = domains[1];
+    read_go = domains[2];
+    access_go = 1'b1;
+    wait (!core_go && !sample_go && !read_go && !access_go);
     after_window = 1'b1;
     repeat (20) @(posedge clk_smp);
     after_window = 1'b0;
@@ -526,7 +567,14 @@ module etr_tb;
   longint  figure_total;
   longint  figure_first;
   bit      figure_done;
+  bit      figure_go = 1'b0;
   realtime figure_from;
+
+  initial forever begin
+    wait (figure_go);
+    measure_throughput();
+    figure_go = 1'b0;
+  end
 
   function automatic longint offered_before(input realtime limit);
     longint count = 0;
@@ -780,10 +828,7 @@ module etr_tb;
           figure_first = offered;
           figure_done = 1'b0;
           figure_from = $realtime;
-          fork
-            measure_throughput();
-          join_none
-          #0;
+          figure_go = 1'b1;
         end
         OP_FIGURE_END: wait (figure_done);
         OP_STEP: begin
@@ -817,7 +862,36 @@ module etr_tb;
   // power-up, with all three resets together at their minimum length
 
   initial begin
-    realtime watchdog_ns;
+    wait (settings_ready);
+    #(phase_core + 2 * period_core);
+    core_checks = 1'b1;
+    #(2 * period_core + 0.1);
+    rst_core_n = 1'b1;
+  end
+
+  initial begin
+    wait (settings_ready);
+    #(phase_smp + 4 * period_smp + 0.1);
+    rst_smp_n = 1'b1;
+  end
+
+  initial begin
+    wait (settings_ready);
+    #(phase_rd + 2 * period_rd);
+    read_checks = 1'b1;
+    #(2 * period_rd + 0.1);
+    rst_rd_n = 1'b1;
+  end
+
+  initial begin
+    wait (settings_ready);
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: the program did not end within %0.0f ns", WATCHDOG_NS));
+    $display("BENCH FAIL: %0d errors in +test=%s", errors, test_name);
+    $finish;
+  end
+
+  initial begin
     errors = 0;
     step = 0;
     pc = 0;
@@ -877,35 +951,9 @@ module etr_tb;
     $readmemh({case_folder, "/", test_name, ".hex"}, program_lines);
     settings_ready = 1'b1;
 
-    fork
-      begin
-        #(phase_core + 2 * period_core);
-        core_checks = 1'b1;
-        #(2 * period_core + 0.1);
-        rst_core_n = 1'b1;
-      end
-      begin
-        #(phase_smp + 4 * period_smp + 0.1);
-        rst_smp_n = 1'b1;
-      end
-      begin
-        #(phase_rd + 2 * period_rd);
-        read_checks = 1'b1;
-        #(2 * period_rd + 0.1);
-        rst_rd_n = 1'b1;
-      end
-    join
+    wait (rst_core_n === 1'b1 && rst_smp_n === 1'b1 && rst_rd_n === 1'b1);
     repeat (40) @(posedge clk_core);
-
-    watchdog_ns = 4.0e6;
-    fork
-      run_program();
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: the program did not end within %0.0f ns", watchdog_ns));
-      end
-    join_any
-    disable fork;
+    run_program();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
