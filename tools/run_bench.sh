@@ -28,10 +28,11 @@ cells=("$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v" "$PDK_R
 
 # verilator, as the sign-off bench check builds it
 rm -rf "$build/verilator"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j "$threads" --top-module "$top" \
-  --Mdir "$build/verilator" -o bench "${cells[@]}" "${rtl[@]}" "${bench[@]}" > "$build/logs/verilator.build.log" 2>&1 \
-  || { grep -m 5 '%Error' "$build/logs/verilator.build.log"; echo "verilator build failed"; exit 1; }
+verilator --cc --main --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --output-groups "$threads" \
+  --output-split-cfuncs 1000 -j "$threads" --top-module "$top" --Mdir "$build/verilator" -o bench \
+  "${cells[@]}" "${rtl[@]}" "${bench[@]}" > "$build/logs/verilator.build.log" 2>&1 \
+  || { grep -m 5 -e '%Error' -e 'error:' "$build/logs/verilator.build.log"; echo "verilator build failed"; exit 1; }
 
 printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= "${cells[@]}" "${rtl[@]}" "${bench[@]}" > "$build/poppy.f"
 
