@@ -486,7 +486,8 @@ module etr_tb;
     return domain == DOMAIN_READ ? release_read : release_core;
   endfunction
 
-  // each reset and the access after it run as processes of their own, started by their go flags
+  // each reset and the access after it run as processes of their own, started by go flags. They avoid fork,
+  // whose join counter Verilator lost across split output functions.
   int      reset_cycles;
   realtime core_delay;
   realtime sample_delay;
@@ -584,8 +585,8 @@ module etr_tb;
     return count;
   endfunction
 
-  // Sets taken are polled back to back. An interval counts every cycle as waiting when more than one set offered
-  // at least the shortest observed latency before its end is not yet taken, and counts only its taken sets otherwise.
+  // sets taken are polled back to back. An interval counts every cycle as waiting when more than one set offered
+  // at least the shortest observed latency before its end is not yet taken, and only its taken sets otherwise.
   task automatic measure_throughput();
     logic [31:0] value;
     longint  taken [$];
