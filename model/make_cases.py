@@ -642,6 +642,7 @@ def run_resets(lags):
     wave = Knots(82, 1200)
     front.configure([seen(wave, 0), seen(wave, 3), seen(wave, -20), seen(wave, -12)])
     state = {"tag": 512}
+    write_skews(program, (3, -20, -12))
 
     def sweep(count):
         sets = front.sweep(state["tag"], count)
@@ -671,6 +672,8 @@ def run_resets(lags):
         program.flush()
         program.idle(40)
         program.op(prog.OP_LOSS_CHECK)
+        for address in (etr.CONTROL, etr.ACQ_SETS, etr.SKEW1, etr.SKEW2, etr.SKEW3):
+            program.read(address)
         model.forget_counters()
         program.command(etr.ACQ_STOP)
         program.wait_idle()
@@ -724,6 +727,8 @@ def run_resets(lags):
         program.idle(20)
         program.status(mask=0x7FFF)
         program.irq()
+        program.counters()
+        program.skews()
 
     program.step("read reset in mid-readout, then a readout in the first cycle after it")
     program.expect_image()
