@@ -19,29 +19,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_smp", "period_ns": 14.285, "target_ns": 14.285},
-    {"port": "clk_rd", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 14.285,
+      "target_ns": 14.285
+    },
+    {
+      "port": "clk_rd",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_smp_n", "active": "low", "sync": false},
-    {"port": "rst_rd_n", "active": "low", "sync": false}
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rd_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "etr_tb",
-    "files": ["tb/sram_model.sv", "tb/etr_tb.sv"],
+    "files": [
+      "tb/sram_model.sv",
+      "tb/etr_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=pairs",
+      "+test=tags",
+      "+test=gaps",
+      "+test=banks",
+      "+test=search",
+      "+test=regs",
+      "+test=resets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/etr_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/etr_func.sdc", "constraints/etr_shift.sdc"]},
-  "goal": {"figure": "bench_sets_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/etr_func.sdc",
+      "constraints/etr_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sets_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
