@@ -262,9 +262,10 @@ def run_gaps(lags):
     front.configure([seen(wave, 0), seen(wave, -7), seen(wave, 50), seen(wave, 61)])
     write_skews(program, (-7, 50, 61))
 
+    # both acquisitions end just after the wrap, so that their last updates fall in the first bin read out
     program.step("gaps in the stream and a long wait for the last set")
     program.gaps(30, 25)
-    sets = front.sweep(3000, 64)
+    sets = front.sweep(65536 - 16 * 60, 64)
     program.write(etr.ACQ_SETS, len(sets) - 1)
     program.command(etr.ACQ_START)
     program.send(sets[:-1])
@@ -279,7 +280,7 @@ def run_gaps(lags):
     program.irq(etr.ACQ_DONE | etr.READOUT_DONE)
 
     program.step("an acquisition stopped by command, then a readout at once")
-    sets = front.sweep(3000 + 16 * 80, 50)
+    sets = front.sweep(65536 - 16 * 46, 50)
     program.write(etr.ACQ_SETS, 1000)
     program.command(etr.ACQ_START)
     program.send(sets)
@@ -570,6 +571,22 @@ def run_search(lags):
     program.status()
     program.irq()
 
+    program.step("equal peaks in two windows: the earlier window wins, and the smaller lag within one")
+    program.command(etr.CORR_STOP)
+    program.write(etr.CONTROL, control(polarity=0, track_enable=0, acq_shift=5, track_shift=4))
+    periodic = Knots(63, 1500)
+    period = lambda instant: periodic(instant % (32 * 16))
+    quiet = FrontEnd()
+    quiet.configure([seen(period, 0), seen(period, -12 * 16), seen(period, 3 * 16), seen(period, -9 * 16)])
+    program.command(etr.SEARCH)
+    sets, tag = search_sets(quiet, tag, 540)
+    acquire(program, sets)
+    if lags == 16:
+        assert model.skew[1:] == [-192, 48, -144], model.skew
+    program.skews()
+    program.status()
+    program.irq(etr.SEARCH_DONE)
+
     program.step("CORR_STOP in mid-search keeps the applied skews")
     program.command(etr.SEARCH)
     program.write(etr.ACQ_SETS, 200)
@@ -746,7 +763,8 @@ def run_resets(lags):
         program.op(prog.OP_READOUT)
         program.op(prog.OP_BEATS, 0, 0, 900 + 211 * cycle)
         access = prog.ACCESS_ID_HELD if cycle % 2 else prog.ACCESS_ID
-        program.op(prog.OP_RESET, prog.CORE, prog.ALIGN_BEAT | (4 * cycle + (cycle + 1) % 4) << 8 | access << 16 | 1 << 24, 4)
+        ready = 1 << 25 if cycle % 2 else 1 << 24
+        program.op(prog.OP_RESET, prog.CORE, prog.ALIGN_BEAT | (4 * cycle + (cycle + 1) % 4) << 8 | access << 16 | ready, 4)
         model.reset_core()
         program.op(prog.OP_ABORT_CHECK, prog.CORE)
         program.idle(20)
@@ -779,6 +797,26 @@ def run_resets(lags):
     return program
 
 
+def run_testmode(lags):
+    model = Etr(lags)
+    program = Program("testmode", model)
+    program.gaps(10, 2)
+    program.ready(60)
+    preamble(program)
+    front = FrontEnd(seed=91, noise=30)
+    front.configure([triangle, lambda tag: triangle(tag + 5), lambda tag: -triangle(tag, 40), lambda tag: -triangle(tag + 11, 40)])
+
+    program.step("an acquisition and a readout with every domain on scan_clk")
+    write_skews(program, (5, -30, -19))
+    acquire(program, front.sweep(9000, 200))
+    program.skews()
+    program.status()
+    program.readout()
+    program.irq(etr.READOUT_DONE)
+    program.end()
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "pairs": run_pairs,
@@ -788,6 +826,7 @@ RUNS = {
     "search": run_search,
     "banks": run_banks,
     "resets": run_resets,
+    "testmode": run_testmode,
 }
 
 

@@ -37,6 +37,7 @@ module etr_tb;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_COMMAND = 8'h02;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_IRQ_STATUS = 8'h05;
   localparam logic [7:0] ADDR_SETS_TAKEN = 8'h10;
   localparam logic [7:0] ADDR_TAG_ERRORS = 8'h11;
   localparam logic [7:0] ADDR_DISCARDS = 8'h12;
@@ -153,13 +154,14 @@ module etr_tb;
   realtime phase_smp;
   realtime phase_rd;
   logic    scan_running;
+  bit      test_run;
   bit      settings_ready = 1'b0;
 
   initial begin
     clk_core = 1'b0;
     wait (settings_ready);
     #(phase_core);
-    forever begin
+    while (!test_run) begin
       #(period_core / 2.0) clk_core = 1'b1;
       #(period_core - period_core / 2.0) clk_core = 1'b0;
     end
@@ -169,7 +171,7 @@ module etr_tb;
     clk_smp = 1'b0;
     wait (settings_ready);
     #(phase_smp);
-    forever begin
+    while (!test_run) begin
       #(period_smp / 2.0) clk_smp = 1'b1;
       #(period_smp - period_smp / 2.0) clk_smp = 1'b0;
     end
@@ -179,19 +181,25 @@ module etr_tb;
     clk_rd = 1'b0;
     wait (settings_ready);
     #(phase_rd);
-    forever begin
+    while (!test_run) begin
       #(period_rd / 2.0) clk_rd = 1'b1;
       #(period_rd - period_rd / 2.0) clk_rd = 1'b0;
     end
   end
 
-  // scan_clk only runs where a program asks for it, with test_mode low
+  // scan_clk only runs where a program asks for it, with test_mode low, or in the test-mode run, where every
+  // bench clock follows it so that host, source and sink stay in step with the design
   initial begin
     scan_clk = 1'b0;
     wait (settings_ready);
     forever begin
       #(period_scan / 2.0);
-      scan_clk = scan_running ? ~scan_clk : 1'b0;
+      scan_clk = scan_running || test_run ? ~scan_clk : 1'b0;
+      if (test_run) begin
+        clk_core = scan_clk;
+        clk_smp = scan_clk;
+        clk_rd = scan_clk;
+      end
     end
   end
 
@@ -353,7 +361,9 @@ module etr_tb;
   logic [31:0] expected_beats [0:BEATS-1];
   int          ready_percent;
   logic        force_ready;
+  logic        hold_ready_low;
   int          beats_since_core_reset;
+  int          beat_limit;
   int          beats_since_read_release;
   event        beat_taken;
   logic        beat_held;
@@ -363,7 +373,7 @@ module etr_tb;
 
   always @(posedge clk_rd) begin
     #(1.0);
-    rec_ready = force_ready || $urandom_range(0, 99) < ready_percent;
+    rec_ready = !hold_ready_low && (force_ready || $urandom_range(0, 99) < ready_percent);
   end
 
   always @(negedge rst_rd_n)
@@ -537,11 +547,17 @@ module etr_tb;
     access = settings[19:16];
     stagger = settings[23:20];
     force_ready = settings[24];
+    beat_limit = settings[25] ? 1 : 3;
     if (align == 1) begin
       @(set_offered);
       #((offset + $urandom_range(0, 999) / 1000.0) * period_smp / 4.0);
     end else if (align == 2) begin
       @(beat_taken);
+      // a beat held by a low rec_ready across the reset must still complete, and no other may follow it
+      if (settings[25]) begin
+        hold_ready_low = 1'b1;
+        repeat (2) @(posedge clk_rd);
+      end
       #((offset + $urandom_range(0, 999) / 1000.0) * period_rd / 4.0);
     end
     offered_sample_low = 0;
@@ -557,6 +573,10 @@ module etr_tb;
     read_go = domains[2];
     access_go = 1'b1;
     wait (!core_go && !sample_go && !read_go && !access_go);
+    if (hold_ready_low) begin
+      repeat (8) @(posedge clk_rd);
+      hold_ready_low = 1'b0;
+    end
     after_window = 1'b1;
     repeat (20) @(posedge clk_smp);
     after_window = 1'b0;
@@ -744,7 +764,7 @@ module etr_tb;
         fail($sformatf("%0d beats after rst_rd_n ended", beats_since_read_release));
     end else begin
       $display("core reset in mid-readout: %0d beats completed after it", beats_since_core_reset);
-      if (beats_since_core_reset > 3)
+      if (beats_since_core_reset > beat_limit)
         fail($sformatf("%0d beats offered after rst_core_n", beats_since_core_reset));
       reg_read(ADDR_STATUS, status);
       if (status[15] !== (beat_count % 1024 != 0))
@@ -814,6 +834,15 @@ module etr_tb;
         OP_EXPECT_CLEAR: for (int index = 0; index < BEATS; index++) expected_beats[index] = 32'd0;
         OP_READOUT: start_readout(aux[0]);
         OP_READOUT_WAIT: begin
+          for (int part = 0; part < 2; part++) begin
+            wait_beats(part == 0 ? 2100 : 4000);
+            reg_read(ADDR_STATUS, data);
+            if (data[2:0] != STATE_READOUT)
+              fail($sformatf("STATE %0d with %0d beats of the readout taken", data[2:0], beat_count));
+            reg_read(ADDR_IRQ_STATUS, data);
+            if (data[2])
+              fail($sformatf("READOUT_DONE with %0d beats of the readout taken", beat_count));
+          end
           wait_beats(BEATS);
           readout_armed = 1'b0;
         end
@@ -907,13 +936,19 @@ module etr_tb;
     period_smp = 14.285;
     period_rd = 20.0;
     period_scan = 40.0;
+    test_run = $test$plusargs("test_mode");
+    if (test_run) begin
+      period_core = period_scan;
+      period_smp = period_scan;
+      period_rd = period_scan;
+    end
     void'($urandom(seed));
     phase_core = $urandom_range(0, 999) / 1000.0 * period_core;
     phase_smp = $urandom_range(0, 999) / 1000.0 * period_smp;
     phase_rd = $urandom_range(0, 999) / 1000.0 * period_rd;
     scan_running = 1'b0;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test_run;
     scan_in = '0;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
@@ -924,6 +959,8 @@ module etr_tb;
     reg_wdata = '0;
     rec_ready = 1'b0;
     force_ready = 1'b0;
+    hold_ready_low = 1'b0;
+    beat_limit = 3;
     ready_percent = 100;
     readout_armed = 1'b0;
     beat_count = 0;
