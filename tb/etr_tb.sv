@@ -672,26 +672,23 @@ module etr_tb;
       fail($sformatf("the first set taken (tag %h) was offered %0.1f ns from the acknowledge of ACQ_START", learned_tag, offered_at - acq_start_ack));
   endtask
 
+  // an eager readout is attempted back to back and armed once, since rejected attempts give no beats
   task automatic start_readout(input bit eager);
-    logic [31:0] status;
+    logic [31:0] ignored;
     int attempts;
     int cycles;
     attempts = 0;
-    forever begin
-      host_access(1'b1, ADDR_COMMAND, COMMAND_READOUT, status, 1, cycles, 1);
-      if (!eager)
-        break;
-      reg_read(ADDR_STATUS, status);
-      if (status[2:0] == STATE_READOUT)
-        break;
+    host_access(1'b1, ADDR_COMMAND, COMMAND_READOUT, ignored, 1, cycles, 1);
+    while (eager && beat_count == 0 && rec_valid !== 1'b1) begin
+      host_access(1'b1, ADDR_COMMAND, COMMAND_READOUT, ignored, 1, cycles, 0);
       attempts++;
-      if (attempts > 100) begin
-        fail("READOUT still rejected after 100 attempts");
+      if (attempts > 200) begin
+        fail("no readout after 200 attempts");
         break;
       end
     end
     if (eager)
-      $display("readout accepted after %0d rejected attempts", attempts);
+      $display("readout began after %0d further attempts", attempts);
   endtask
 
   task automatic wait_beats(input int count);
