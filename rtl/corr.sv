@@ -273,6 +273,16 @@ module corr #(
   logic signed [7:0] tap_choice [LAGS][WINDOWS];
   logic signed [7:0] tap [LAGS];
   logic signed [7:0] pair_sample;
+  logic signed [7:0] pair_last;
+
+  // pair never reaches 3, so the last choice covers pair 3 to keep the read inside the array
+  always_comb begin
+    case (pair)
+      2'd0: pair_last = pair_delay[0][25];
+      2'd1: pair_last = pair_delay[1][25];
+      default: pair_last = pair_delay[2][25];
+    endcase
+  end
 
   for (genvar lag = 0; lag < LAGS; lag++) begin : search_tap
     for (genvar choice = 0; choice < WINDOWS; choice++) begin : window_tap
@@ -290,7 +300,7 @@ module corr #(
       for (int lag = 0; lag < LAGS; lag++) begin
         tap[lag] <= tap_choice[lag][window];
       end
-      pair_sample <= pair_delay[pair][25];
+      pair_sample <= pair_last;
     end
   end
 
@@ -298,7 +308,7 @@ module corr #(
   logic signed [9:0] tracked_skew;
   logic [5:0]        track_offset;
   logic [3:0]        track_fraction;
-  logic signed [7:0] track_group [13][7];
+  logic signed [7:0] track_group [16][7];
   logic signed [7:0] group_taps [7];
   logic signed [7:0] track_tap [4];
   logic signed [7:0] early_base;
@@ -314,9 +324,15 @@ module corr #(
   logic signed [7:0]  early_sum;
   logic signed [7:0]  late_sum;
 
-  assign tracked_skew = skew[pair];
+  always_comb begin
+    case (pair)
+      2'd0: tracked_skew = skew[0];
+      2'd1: tracked_skew = skew[1];
+      default: tracked_skew = skew[2];
+    endcase
+  end
 
-  for (genvar group = 0; group < 13; group++) begin : funnel_group
+  for (genvar group = 0; group < 16; group++) begin : funnel_group
     for (genvar member = 0; member < 7; member++) begin : funnel_member
       if (4 * group + member < 52) begin : present
         assign track_group[group][member] = reference_delay[4 * group + member];
