@@ -832,7 +832,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lags", type=int, default=16, help="lag count of the correlator as built")
+    parser.add_argument("--lags", type=int, default=24, help="lag count of the correlator as built")
     parser.add_argument("--out", default="tests/cases", help="folder of the programs")
     parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to write")
     arguments = parser.parse_args()

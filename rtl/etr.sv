@@ -1,5 +1,5 @@
 module etr #(
-  parameter int LAGS = 16
+  parameter int LAGS = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

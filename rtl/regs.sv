@@ -1,5 +1,5 @@
 module regs #(
-  parameter int LAGS = 16
+  parameter int LAGS = 24
 ) (
   input  logic              clk,
   input  logic              rst_n,
