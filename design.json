@@ -73,10 +73,11 @@
       "+test=pairs",
       "+test=tags",
       "+test=gaps",
-      "+test=banks",
-      "+test=search",
       "+test=regs",
-      "+test=resets"
+      "+test=search",
+      "+test=banks",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=testmode +test_mode"
     ]
   },
   "spec": "doc/specification.rst",
