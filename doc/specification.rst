@@ -34,7 +34,8 @@ CONTROL.POLARITY inverts a channel's 8-bit sample by its ones' complement before
 The reset value inverts channels 1 and 3.
 Polarity applies to the correlator only, never to the records.
 
-The correlator advances only on sets, never on idle cycles, so that its results depend on the sample stream alone.
+The correlator takes every set that the core pops, whether an acquisition runs or not.
+It advances only on sets, never on idle cycles, so that its results depend on the sample stream alone.
 Let y\ :sub:`c`\ [n] be the 8-bit correlator sample.
 A delay line holds y\ :sub:`0`\ [n] to y\ :sub:`0`\ [n-51] and a second one holds y\ :sub:`c`\ [n-26] for each of channels 1 to 3.
 The run length is the number of sets taken since the correlator started or since the last tag error or wrap, counting the current set.
@@ -212,6 +213,8 @@ The sequencer accepts commands from the COMMAND register and runs one operation 
 An acquisition of N sets (ACQ_SETS, latched by ACQ_START) takes N + 1 sets, numbered 0 to N.
 Set 0 only opens the history, so its eight updates are discarded and counted.
 ACQ_START clears SETS_TAKEN, TAG_ERRORS, DISCARDS and SAT_DROPS, and FIRST_TAG takes the tag of set 0.
+SETS_TAKEN counts set 0, so it ends at N + 1, and set 0 is never a tag error, whatever tag it carries.
+Set 0 is the first set popped after the cycle in which ACQ_START is acknowledged, and a set popped in the cycle in which ACQ_STOP is acknowledged is no longer taken.
 Every update that a taken set makes is written to its bank within 12 cycles of that set's pop, and the sequencer leaves DRAIN only when the front and the banks hold nothing, then sets IRQ_STATUS.ACQ_DONE.
 An acquisition waits for sets as long as it takes, since records depend on the stream alone.
 
@@ -340,7 +343,7 @@ Each reset alone
    * - reset
      - outcome
    * - rst_core_n
-     - All clk_core logic takes its reset values: registers, counters, skews (zero), LOCK, sequencer and correlator idle. A bank write in flight may be lost, but SRAM contents are kept. Both FIFOs are emptied through the exchange. The sample side drops, and counts in SMP_DROPS, every set offered while its FIFO is stopped. The stream completes the beat it is offering under the valid/ready rule and offers nothing more. If the stream was inside a record, STATUS.REC_ABORT reads 1 until the next beat is taken.
+     - All clk_core logic takes its reset values: registers, counters, skews (zero), LOCK, sequencer and correlator idle. A bank write in flight may be lost, but SRAM contents are kept. Both FIFOs are emptied through the exchange. The sample side drops, and counts in SMP_DROPS, every set offered while its FIFO is stopped. The stream completes the beat it is offering under the valid/ready rule, may deliver up to two more beats that were already in the record FIFO before the stop reached the clk_rd side, and then offers nothing more. If the stream was inside a record, STATUS.REC_ABORT reads 1 until the next beat is taken.
    * - rst_smp_n
      - The sample side and SMP_DROPS reset. Sets offered while the sample side is in reset are lost, and sets offered while its FIFO is still stopped afterwards are dropped and counted. The core sees no sets meanwhile. An acquisition or search waits, and the next set normally breaks the tag sequence.
    * - rst_rd_n
