@@ -30,7 +30,19 @@ STAGE_SCRIPTS := \
 	2_3_floorplan_tapcell:flow/tapcell.tcl \
 	2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
-	3_3_place_gp:flow/config.mk
+	3_3_place_gp:flow/config.mk \
+	3_5_place_dp:flow/padding.tcl \
+	4_1_cts:flow/clock_trunk.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
+	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
+
+define stale_stages
+	for entry in $(STAGE_SCRIPTS); do \
+	  stage=$${entry%%:*}; \
+	  for script in $$(tr , ' ' <<< $${entry#*:}); do \
+	    if [ -e $$script ] && [ $$script -nt $(RESULTS)/$$stage.odb ]; then rm -f $(RESULTS)/$$stage.odb; fi; \
+	  done; \
+	done
+endef
 
 $(ABS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(dir $@)
@@ -42,14 +54,20 @@ $(ABS_RESULTS)/1_2_yosys.sdc: constraints/etr_func.sdc constraints/etr_flow.sdc
 	cp constraints/etr_flow.sdc $@
 	rm -f $(ABS_RESULTS)/1_synth.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(ABS_RESULTS)/1_2_yosys.v $(ABS_RESULTS)/1_2_yosys.sdc $(SRAM_FLOW_LIB) FORCE
-	for entry in $(STAGE_SCRIPTS); do \
-	  stage=$${entry%%:*}; \
-	  for script in $$(tr , ' ' <<< $${entry#*:}); do \
-	    if [ $$script -nt $(RESULTS)/$$stage.odb ]; then rm -f $(RESULTS)/$$stage.odb; fi; \
-	  done; \
-	done
+FLOW_INPUTS := $(ABS_RESULTS)/1_2_yosys.v $(ABS_RESULTS)/1_2_yosys.sdc $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF)
+
+$(RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS) FORCE
+	$(stale_stages)
 	$(ORFS) $(ABS_RESULTS)/3_3_place_gp.odb
+
+# routing, fill and the final database
+$(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
+	$(stale_stages)
+	$(ORFS) $(ABS_RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(FLOW_INPUTS) FORCE
+	$(stale_stages)
+	$(ORFS) $(ABS_RESULTS)/6_final.gds
 
 $(FLOW_DIR)/place_check.log: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl $(wildcard constraints/*.sdc)
 	ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
