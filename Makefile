@@ -7,14 +7,26 @@ THREADS ?= 8
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_FLOW_LIB := $(FLOW_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place early-def eqcheck check-floorplan clean-flow
+.PHONY: synth place route gds early-def eqcheck check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
 place: $(RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/place_check.log check-floorplan
+
+route: $(RESULTS)/5_route.odb
+
+gds: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/$(TOP).def
+
+$(FLOW_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds flow/gds_pins.py
+	klayout -zz -r flow/gds_pins.py -rd source=$< -rd target=$@
+
+$(FLOW_DIR)/$(TOP).def: $(RESULTS)/6_final.def
+	cp $< $@
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
@@ -24,6 +36,11 @@ eqcheck: $(SYNTH_DIR)/equivalence/pass
 $(SRAM_FLOW_LIB): $(SRAM_LIB)
 	mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# the lef has no antenna figures, so the copy gives every input the gate area that the router's antenna check reads
+$(SRAM_FLOW_LEF): $(SRAM_LEF)
+	mkdir -p $(dir $@)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 check-floorplan: $(FLOW_DIR)/$(TOP)_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk

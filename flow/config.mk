@@ -9,7 +9,8 @@ export SDC_FILE = $(ETR_ROOT)/constraints/etr_flow.sdc
 # sram macros, each corner with the typical view in a copy without the 0.04 ns pin slew limit
 export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 export SRAM_LIB = $(ETR_ROOT)/build/flow/lib/$(SRAM)_TT_1p8V_25C.lib
-export ADDITIONAL_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+# the lef copy gives each sram input a gate area, so that antenna repair sees those nets
+export ADDITIONAL_LEFS = $(ETR_ROOT)/build/flow/lib/$(SRAM).lef
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
@@ -45,3 +46,14 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+export PRE_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/padding.tcl
+
+# clock tree, with timing repaired once the port budgets follow it
+export PRE_CTS_TCL = $(ETR_ROOT)/flow/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ETR_ROOT)/flow/post_cts.tcl
+export ETR_SDC = $(ETR_ROOT)/constraints/etr_flow.sdc
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(ETR_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ETR_ROOT)/flow/antennas.tcl
