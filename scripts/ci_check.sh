@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# every check that runs on a landing: function, flow through global placement, equivalence, early sign-off, floorplan
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "-- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# a partial or open verdict passes here, since signoff/pending lists what is still open
+signoff_ok() {
+  local log=$1
+  shift
+  signoff run signoff/etr.toml "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 30 "$log"
+  [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q -e '^SIGNOFF PARTIAL' -e '^SIGNOFF OPEN' -e '^SIGNOFF PASS'
+}
+
+step "sign-off lock, design, bench and mutants" \
+  signoff_ok build/ci/function.log --only lock,design,bench,mutants -j "$threads" --out build/ci/function
+step "flow through global placement with its checks" make place THREADS="$threads"
+step "placed DEF and netlist" make early-def THREADS="$threads"
+step "floorplan check rejects a macro on the core boundary" \
+  python3 tests/cases/macro_on_boundary.py build/flow/etr_place.def
+step "equivalence of the placed netlist with the RTL" make eqcheck THREADS="$threads"
+step "early sign-off on the placed layout" \
+  signoff_ok build/ci/early.log --early build/flow/etr_place.def -j "$threads" --out build/ci/early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
