@@ -235,9 +235,10 @@ module etr_tb;
 
   always @(negedge clk_core) begin
     if (core_checks) begin
-      if ($isunknown({reg_ack, sts_busy, sts_lock, sts_irq}))
-        fail($sformatf("unknown control output: reg_ack %b sts_busy %b sts_lock %b sts_irq %b", reg_ack, sts_busy, sts_lock, sts_irq));
-      if (reg_ack !== 1'b1 && reg_rdata !== 32'd0)
+      if ($isunknown({reg_ack, reg_rdata, sts_busy, sts_lock, sts_irq}))
+        fail($sformatf("unknown control output: reg_ack %b reg_rdata %h sts_busy %b sts_lock %b sts_irq %b",
+                       reg_ack, reg_rdata, sts_busy, sts_lock, sts_irq));
+      else if (reg_ack !== 1'b1 && reg_rdata !== 32'd0)
         fail($sformatf("reg_rdata is %h outside reg_ack", reg_rdata));
       if (reg_ack === 1'b1 && ack_before)
         fail("reg_ack high for more than one cycle");
@@ -381,12 +382,10 @@ module etr_tb;
 
   always @(negedge clk_rd) begin
     if (read_checks) begin
-      if ($isunknown(rec_valid))
-        fail("rec_valid unknown");
+      if ($isunknown({rec_valid, rec_data, rec_last}))
+        fail($sformatf("unknown record output: rec_valid %b rec_data %h rec_last %b", rec_valid, rec_data, rec_last));
       else if (rec_valid && rst_rd_n !== 1'b1)
         fail("rec_valid high while rst_rd_n is low");
-      else if (rec_valid && $isunknown({rec_data, rec_last}))
-        fail($sformatf("unknown beat %h last %b", rec_data, rec_last));
       if (beat_held && !read_reset_seen && (rec_valid !== 1'b1 || rec_data !== held_data || rec_last !== held_last))
         fail($sformatf("beat %h last %b changed to valid %b %h last %b before it was taken", held_data, held_last, rec_valid, rec_data, rec_last));
       if (rec_valid === 1'b1 && rec_ready === 1'b1)
