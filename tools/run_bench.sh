@@ -4,7 +4,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 threads=${THREADS:-4}
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
