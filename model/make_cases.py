@@ -602,6 +602,23 @@ def run_search(lags):
     program.status()
     program.irq()
 
+    program.step("tracking with one or two pairs locked: the rotation skips the others")
+    program.write(etr.CONTROL, control(polarity=0x8, track_enable=0, acq_shift=5, track_shift=0))
+    for written in ({etr.SKEW1: -380}, {etr.SKEW2: 370}, {etr.SKEW3: 5}, {etr.SKEW1: -380, etr.SKEW3: -6}):
+        program.command(etr.CORR_STOP)
+        program.command(etr.SEARCH)
+        program.command(etr.CORR_STOP)
+        for address, skew in written.items():
+            program.write(address, skew & 0x3FF)
+        program.command(etr.TRACK)
+        program.status()
+        sets, tag = search_sets(front, tag, 90)
+        program.send(sets)
+        program.skews()
+        program.status()
+    program.command(etr.CORR_STOP)
+    program.irq()
+
     program.step("records read out and checked")
     program.readout()
     program.irq(etr.READOUT_DONE)
