@@ -32,7 +32,7 @@ STAGE_SCRIPTS := \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
 	3_3_place_gp:flow/config.mk \
 	3_5_place_dp:flow/padding.tcl \
-	4_1_cts:flow/clock_trunk.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
+	4_1_cts:flow/clock_trunk.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
 	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
 
 define stale_stages
@@ -73,6 +73,13 @@ $(FLOW_DIR)/place_check.log: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl $(
 	ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/check_place.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+# the clock report reads the routed database with its extracted parasitics
+$(FLOW_DIR)/clock_report.txt: $(RESULTS)/6_final.def flow/clock_report.tcl
+	ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT_OUT=$@.tmp \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1 || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
