@@ -11,7 +11,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds early-def eqcheck check-floorplan clean-flow
+.PHONY: synth place route gds clock-report early-def eqcheck check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -27,6 +27,8 @@ $(FLOW_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds flow/gds_pins.py
 
 $(FLOW_DIR)/$(TOP).def: $(RESULTS)/6_final.def
 	cp $< $@
+
+clock-report: $(FLOW_DIR)/clock_report.txt
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 

@@ -1,3 +1,7 @@
+# groups of sinks brought to one mean arrival
+set_propagated_clock [all_clocks]
+source $::env(ETR_ROOT)/flow/clock_balance.tcl
+
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(ETR_SDC)
