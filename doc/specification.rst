@@ -297,13 +297,13 @@ Each region of clk_core has one clock gate, enabled directly from a sequencer re
      - enabled while
    * - CORR
      - correlator
-     - the correlator searches or tracks, or a SKEW write is being made
+     - a correlator command or SKEW write, and while the correlator searches or tracks
    * - FRONT
      - set register, history, binner, interpolator, merge and dispatch, front counters
      - ACQUIRE or DRAIN
    * - CSR
      - configuration and status registers, read mux
-     - a register access, an interrupt event, or a counter update
+     - a register access
    * - OUT
      - readout address and pipeline
      - CLEAR or READOUT
@@ -312,7 +312,10 @@ Each region of clk_core has one clock gate, enabled directly from a sequencer re
      - ACQUIRE, DRAIN, CLEAR or READOUT
 
 The sequencer, the FIFOs' clk_core sides and the reset synchronizers are ungated.
-A gate is opened one cycle before its region is needed and closed one cycle after, so the enables are ordinary single-cycle paths.
+The sequencer also holds IRQ_STATUS, SETS_TAKEN and the synchronizers of SMP_DROPS and REC_ABORT, because their events can come at any time.
+A gate is opened one cycle before its region is needed and closed at least one cycle after the region reports idle, so that a one-cycle pulse of the region sees a further edge to clear it.
+Every gate is open while clk_core is in reset, so each region takes its reset values and sees one edge after the reset ends.
+The enables are ordinary single-cycle paths.
 
 Resets
 ------
