@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# One bench run in Poppy from an all-unknown start. The bench fails it when reg_ack, reg_rdata, sts_*, rec_valid,
-# rec_last or rec_data is unknown once the reset of its domain has acted.
 # usage: tools/four_state.sh [RTL_FOLDER [RUN [BUILD_FOLDER]]]
 set -euo pipefail
 

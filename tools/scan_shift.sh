@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Shifts a pattern through every scan chain of a stitched netlist in Poppy and checks that it leaves each
-# chain after exactly the chain's length, uninverted.
 # usage: tools/scan_shift.sh [NETLIST [PLACE_LOG [BUILD_FOLDER]]]
 set -euo pipefail
 
