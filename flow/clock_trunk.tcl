@@ -4,10 +4,8 @@ set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
-# trunk figures at ss, derived in the clocking document
+# repeater pitch at ss, derived in the clocking document
 set pitch 1000.0
-set stage_delay 0.20
-set wire_delay_per_um 0.00031
 set macro_clearance 15.0
 
 proc microns {value} { expr {$value / double($::dbu)} }
@@ -23,16 +21,21 @@ proc sink_pins {net} {
   return $found
 }
 
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
+# middle of the span of a group of sinks, ignoring the outer twentieth on each side, which the farthest sinks sit at
+# equal distances from
+proc span_middle {iterms} {
+  set xs {}
+  set ys {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    lappend xs $x
+    lappend ys $y
   }
-  set count [llength $iterms]
-  list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low [expr {int(0.05 * [llength $xs])}]
+  set high [expr {int(0.95 * [llength $xs])}]
+  list [microns [expr {([lindex $xs $low] + [lindex $xs $high]) / 2.0}]] [microns [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]]
 }
 
 # macro outlines grown by their keep-out, to keep trunk cells on rows
@@ -123,7 +126,7 @@ set root_net [odb::dbNet_create $block clock_trunk_root]
 $root_net setSigType CLOCK
 [$root_buffer findITerm X] connect $root_net
 
-# branches: each regional gate at the centroid of its flops, and the ungated sinks west and east of the macros
+# branches: each regional gate in the middle of its sinks, and the ungated sinks west and east of the macros
 set macro_west 1e9
 set macro_east 0.0
 foreach box $::keepouts {
@@ -136,7 +139,7 @@ set ungated {west {} east {}}
 foreach iterm $clock_sinks {
   set inst [$iterm getInst]
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    set target [clear_of_macros [centroid [sink_pins [driven_net $inst GCLK]]]]
+    set target [clear_of_macros [span_middle [sink_pins [driven_net $inst GCLK]]]]
     lappend branches [list [$inst getName] $target [list $iterm] $inst]
   } else {
     set side [expr {[microns [lindex [$inst getLocation] 0]] > $middle ? "east" : "west"}]
@@ -145,30 +148,18 @@ foreach iterm $clock_sinks {
 }
 dict for {side iterms} $ungated {
   if {![llength $iterms]} continue
-  lappend branches [list ungated_$side [clear_of_macros [centroid $iterms]] $iterms ""]
-}
-
-# stage counts: every branch reaches its end at the latest branch's time, which sets the pace
-set latest 0.0
-foreach branch $branches {
-  lassign $branch name target
-  set length [expr {abs([lindex $target 0] - [lindex $root 0]) + abs([lindex $target 1] - [lindex $root 1])}]
-  set stages [expr {max(1, int(ceil($length / $pitch)))}]
-  set latest [expr {max($latest, $stages * $stage_delay + $length * $wire_delay_per_um)}]
+  lappend branches [list ungated_$side [clear_of_macros [span_middle $iterms]] $iterms ""]
 }
 
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 
 set tree_nets {}
+set gate_inputs {}
 set branch_ends {}
 foreach branch $branches {
   lassign $branch name target loads gate
   set length [expr {abs([lindex $target 0] - [lindex $root 0]) + abs([lindex $target 1] - [lindex $root 1])}]
   set stages [expr {max(1, int(ceil($length / $pitch)))}]
-  set stages [expr {max($stages, round(($latest - $length * $wire_delay_per_um) / $stage_delay))}]
-
-  # an ungated branch ends in one more buffer, which stands for the gate
-  if {$gate eq ""} { incr stages }
 
   set points [stage_points $root $target $stages]
   set driver_net $root_net
@@ -191,10 +182,10 @@ foreach branch $branches {
   if {$gate ne ""} {
     place_cell $gate $target
     lappend tree_nets [[driven_net $gate GCLK] getName]
+    lappend gate_inputs [$driver_net getName]
     dict set branch_ends $name [$gate getName]/CLK
   } else {
     lappend tree_nets [$driver_net getName]
-    dict set branch_ends $name [$buffer getName]/A
   }
   dict set branch_stages $name $stages
   dict set branch_heads $name 0
@@ -203,10 +194,11 @@ foreach branch $branches {
 
 detailed_placement
 
-# the timer evens out what the stage counts leave: an early branch gets a smaller first buffer, or one more stage at the root
+# the timer brings the gate inputs together: an early branch gets a smaller first buffer, or one more stage at the root;
+# the ungated taps are evened out after the tree, with the rest of the sinks
 set_propagated_clock [all_clocks]
 set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 100} {incr round} {
   estimate_parasitics -placement
   set arrivals {}
   dict for {name pin} $branch_ends {
@@ -215,11 +207,12 @@ for {set round 0} {$round < 30} {incr round} {
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] earliest name
   set latest [lindex $arrivals end 0]
-  if {$latest - $earliest < 0.04} break
+  if {$latest - $earliest < 0.1} break
 
   set first [$block findInst clock_trunk_${name}_0]
   set size [lsearch $sizes [[$first getMaster] getName]]
-  if {$latest - $earliest < 0.2 && $size < [llength $sizes] - 1} {
+  if {$latest - $earliest < 0.25} {
+    if {$size == [llength $sizes] - 1} break
     $first swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
     continue
   }
@@ -251,7 +244,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   if {[string match clock_trunk_* [$net getName]] && [$net getName] ni $tree_nets} {
-    set_dont_touch [$net getName]
+    if {[$net getName] ni $gate_inputs} { set_dont_touch [$net getName] }
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
