@@ -31,7 +31,7 @@ def main():
     if result.returncode == 0 or not re.search(r"unknown record output: .* rec_last x", result.stdout):
         print(f"the four-state run did not reject the unknown rec_last (exit {result.returncode})")
         return 1
-    print("the four-state run rejects rec_last unknown after the read reset")
+    print("the four-state run rejects rec_last unknown once the read reset has acted")
     return 0
 
 
