@@ -75,12 +75,42 @@ $(FLOW_DIR)/place_check.log: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl $(
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/check_place.tcl 2>&1 | tee $@.tmp
 	mv $@.tmp $@
 
+# hand-off views of the routed block, each timing model in a session with its corner alone
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ENV = ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) VIEW_DIR=$(FLOW_DIR) DESIGN_NAME=$(TOP) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB)
+
+$(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).spef $(FLOW_DIR)/$(TOP)_func.sdc $(FLOW_DIR)/$(TOP)_shift.sdc &: \
+		$(RESULTS)/6_final.def flow/write_handoff.tcl $(wildcard constraints/*.sdc)
+	$(VIEW_ENV) SLOW_LIB=$(SLOW_LIB) $(LAYPNR) -no_init -exit flow/write_handoff.tcl > $(FLOW_DIR)/handoff.log 2>&1 || { tail $(FLOW_DIR)/handoff.log; exit 1; }
+
+$(FLOW_DIR)/$(TOP)_%.lib: $(RESULTS)/6_final.def flow/write_model.tcl constraints/etr_func.sdc
+	$(VIEW_ENV) MODEL_CORNER=$* MODEL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	$(LAYPNR) -no_init -exit flow/write_model.tcl > $(FLOW_DIR)/model_$*.log 2>&1 || { tail $(FLOW_DIR)/model_$*.log; exit 1; }
+
+# the clock report must refuse a bad limit and fail a layout with the correlator's flops on an ungated tap
+CASE_DIR := $(FLOW_DIR)/cases
+REPORT_ENV = ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR)
+test-clock-report: $(RESULTS)/6_final.def flow/clock_report.tcl tests/cases/clock_report_ungated_region.tcl
+	mkdir -p $(CASE_DIR)
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_limit.txt CLOCK_LIMIT_GATE_SPREAD_NS=-0.25 \
+	  $(LAYPNR) -no_init -exit flow/clock_report.tcl > $(CASE_DIR)/bad_limit.log 2>&1; test $$? -eq 2
+	grep -q 'CLOCK_LIMIT_GATE_SPREAD_NS is -0.25, not a positive number' $(CASE_DIR)/bad_limit.log
+	CASE_DB_IN=$(RESULTS)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/ungated_region.odb \
+	  $(LAYPNR) -no_init -exit tests/cases/clock_report_ungated_region.tcl > $(CASE_DIR)/ungated_region_edit.log 2>&1
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/ungated_region.odb CLOCK_REPORT_OUT=$(CASE_DIR)/ungated_region.txt \
+	  $(LAYPNR) -no_init -exit flow/clock_report.tcl > $(CASE_DIR)/ungated_region.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL gated share' $(CASE_DIR)/ungated_region.txt
+	@echo "clock report cases: pass"
+
+.PRECIOUS: $(FLOW_DIR)/clock_report.txt
+
 # the clock report reads the routed database with its extracted parasitics
 $(FLOW_DIR)/clock_report.txt: $(RESULTS)/6_final.def flow/clock_report.tcl
 	ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT_OUT=$@.tmp \
-	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1 || { cat $@.tmp; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+	  status=$$?; mv $@.tmp $@ 2>/dev/null; tail -3 $@; exit $$status
 
 $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
 	RESULTS_DIR=$(RESULTS) VIEW_STEM=$(FLOW_DIR)/$(TOP)_place \
