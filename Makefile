@@ -11,7 +11,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds clock-report early-def eqcheck check-floorplan clean-flow
+.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -29,6 +29,10 @@ $(FLOW_DIR)/$(TOP).def: $(RESULTS)/6_final.def
 	cp $< $@
 
 clock-report: $(FLOW_DIR)/clock_report.txt
+
+# every hand-off view: layout, abstract, timing models, netlist, parasitics, constraints and the clock report
+views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
