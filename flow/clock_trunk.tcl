@@ -252,11 +252,56 @@ assign_ndr -ndr clock_trunk -net [$root_net getName]
 assign_ndr -ndr clock_trunk -net [$mux_net getName]
 
 # the other functional clocks get their own trees at their edges
+set muxes [list $mux]
 foreach clock {clk_smp clk_rd} {
   foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
     if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set clock_mux [$iterm getInst] }
   }
   lappend tree_nets [[driven_net $clock_mux X] getName]
+  lappend muxes $clock_mux
 }
 
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 0.1 -apply_ndr none]
+# scan_clk reaches the three muxes at about one time, so that the trees keep their balance in shift mode; scan_clk is no
+# clock in the functional constraints, so the stage counts come from the trunk's own figures (0.2 ns a stage and
+# 0.31 ns/mm at ss), and shift mode's 1.2 ns of port skew covers their error
+set scan_net [[[lindex $muxes 0] findITerm A1] getNet]
+set scan_box [[$block findBTerm scan_clk] getBBox]
+set scan_root [list [microns [$scan_box xMin]] [microns [$scan_box yMin]]]
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    set scan_root [list [microns $x] [microns $y]]
+  }
+}
+set scan_loads {}
+foreach clock_mux $muxes {
+  set pin [$clock_mux findITerm A1]
+  lassign [$clock_mux getLocation] x y
+  set target [list [microns $x] [microns $y]]
+  dict set scan_loads [$clock_mux getName] [list $pin $target [expr {abs([lindex $target 0] - [lindex $scan_root 0]) + abs([lindex $target 1] - [lindex $scan_root 1])}]]
+}
+set scan_longest [tcl::mathfunc::max {*}[lmap {name load} $scan_loads { lindex $load 2 }]]
+set scan_time [expr {max(1, int(ceil($scan_longest / $pitch))) * 0.2 + 0.00031 * $scan_longest}]
+dict for {name load} $scan_loads {
+  lassign $load pin target length
+  set stages [expr {max(1, round(($scan_time - 0.00031 * $length) / 0.2))}]
+  set branch [lindex [split $name .] 0]
+  set driver_net $scan_net
+  set stage 0
+  foreach point [stage_points $scan_root $target $stages] {
+    set buffer [odb::dbInst_create $block $buffer_master clock_scan_${branch}_$stage]
+    place_cell $buffer $point
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block clock_scan_${branch}_$stage]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm X] connect $driver_net
+    set_dont_touch [$buffer getName]
+    incr stage
+  }
+  $pin disconnect
+  $pin connect $driver_net
+  puts [format "clock trunk: scan_clk to %-16s %2d stages, %.0f um" $name $stages $length]
+}
+detailed_placement
+
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 0 -apply_ndr none]
