@@ -77,15 +77,18 @@ $(FLOW_DIR)/place_check.log: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl $(
 
 # hand-off views of the routed block, each timing model in a session with its corner alone
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 VIEW_ENV = ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) VIEW_DIR=$(FLOW_DIR) DESIGN_NAME=$(TOP) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB)
 
 $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).spef $(FLOW_DIR)/$(TOP)_func.sdc $(FLOW_DIR)/$(TOP)_shift.sdc &: \
 		$(RESULTS)/6_final.def flow/write_handoff.tcl $(wildcard constraints/*.sdc)
-	$(VIEW_ENV) SLOW_LIB=$(SLOW_LIB) $(LAYPNR) -no_init -exit flow/write_handoff.tcl > $(FLOW_DIR)/handoff.log 2>&1 || { tail $(FLOW_DIR)/handoff.log; exit 1; }
+	$(VIEW_ENV) SLOW_LIB=$(SLOW_LIB) NOMINAL_RC_RULES=$(NOMINAL_RC_RULES) $(LAYPNR) -no_init -exit flow/write_handoff.tcl > $(FLOW_DIR)/handoff.log 2>&1 || { tail $(FLOW_DIR)/handoff.log; exit 1; }
 
 $(FLOW_DIR)/$(TOP)_%.lib: $(RESULTS)/6_final.def flow/write_model.tcl constraints/etr_func.sdc
-	$(VIEW_ENV) MODEL_CORNER=$* MODEL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	$(VIEW_ENV) MODEL_CORNER=$* MODEL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib MODEL_RC_RULES=$(RC_RULES_$*) \
 	$(LAYPNR) -no_init -exit flow/write_model.tcl > $(FLOW_DIR)/model_$*.log 2>&1 || { tail $(FLOW_DIR)/model_$*.log; exit 1; }
 
 # the clock report must refuse a bad limit and fail a layout with the correlator's flops on an ungated tap
@@ -105,10 +108,12 @@ test-clock-report: $(RESULTS)/6_final.def flow/clock_report.tcl tests/cases/cloc
 
 .PRECIOUS: $(FLOW_DIR)/clock_report.txt
 
-# the clock report reads the routed database with its extracted parasitics
+# the clock report extracts the routed database with the kit's maximum rules, as sign-off does at ss
+SLOW_RC_RULES := $(RC_RULES_ss_100C_1v60)
+NOMINAL_RC_RULES := $(RC_RULES_tt_025C_1v80)
 $(FLOW_DIR)/clock_report.txt: $(RESULTS)/6_final.def flow/clock_report.tcl
 	ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
-	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef CLOCK_REPORT_OUT=$@.tmp \
+	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
 	  status=$$?; mv $@.tmp $@ 2>/dev/null; tail -3 $@; exit $$status
 
