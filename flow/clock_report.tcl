@@ -28,7 +28,11 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)
-  set parasitics "extracted ([file tail $::env(CLOCK_REPORT_SPEF)])"
+  set parasitics "read from [file tail $::env(CLOCK_REPORT_SPEF)]"
+} elseif {[info exists ::env(CLOCK_REPORT_RULES)] && $::env(CLOCK_REPORT_RULES) ne ""} {
+  define_process_corner -ext_model_index 0 slow
+  extract_parasitics -ext_model_file $::env(CLOCK_REPORT_RULES) -for_timing
+  set parasitics "extracted with [file tail $::env(CLOCK_REPORT_RULES)]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -14,7 +14,8 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 read_sdc $constraints
-read_spef $::env(RESULTS_DIR)/6_final.spef
+define_process_corner -ext_model_index 0 $::env(MODEL_CORNER)
+extract_parasitics -ext_model_file $::env(MODEL_RC_RULES) -for_timing
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
