@@ -122,7 +122,7 @@ foreach iterm $clock_sinks {
   $iterm disconnect
 }
 [$root_buffer findITerm A] connect $mux_net
-set root_net [odb::dbNet_create $block clock_trunk_root]
+set root_net [odb::dbNet_create $block clock_trunk_root_net]
 $root_net setSigType CLOCK
 [$root_buffer findITerm X] connect $root_net
 
@@ -168,7 +168,7 @@ foreach branch $branches {
     set buffer [odb::dbInst_create $block $buffer_master clock_trunk_${name}_$stage]
     place_cell $buffer $point
     [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clock_trunk_${name}_$stage]
+    set driver_net [odb::dbNet_create $block clock_trunk_${name}_${stage}_net]
     $driver_net setSigType CLOCK
     [$buffer findITerm X] connect $driver_net
     incr stage
@@ -220,7 +220,7 @@ for {set round 0} {$round < 100} {incr round} {
   set head [$block findInst clock_trunk_${name}_[dict get $branch_heads $name]]
   set buffer [odb::dbInst_create $block $buffer_master clock_trunk_${name}_$stage]
   place_cell $buffer [list [expr {[lindex $root 0] + 20.0}] [lindex $root 1]]
-  set net [odb::dbNet_create $block clock_trunk_${name}_$stage]
+  set net [odb::dbNet_create $block clock_trunk_${name}_${stage}_net]
   $net setSigType CLOCK
   set input [$head findITerm A]
   $input disconnect
@@ -292,7 +292,7 @@ dict for {name load} $scan_loads {
     set buffer [odb::dbInst_create $block $buffer_master clock_scan_${branch}_$stage]
     place_cell $buffer $point
     [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clock_scan_${branch}_$stage]
+    set driver_net [odb::dbNet_create $block clock_scan_${branch}_${stage}_net]
     $driver_net setSigType CLOCK
     [$buffer findITerm X] connect $driver_net
     set_dont_touch [$buffer getName]
