@@ -109,7 +109,7 @@ proc balance_gates {gates} {
       lassign [$gate getLocation] x y
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $name/CLK] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_gate_delay -net_name clock_gate_delay
+        -buffer_name clock_gate_delay -net_name clock_gate_delay_net
       set arrivals [gate_outputs $gates]
     } else {
       lappend settled $name
@@ -142,7 +142,7 @@ for {set round 0} {$round < 80} {incr round} {
   set dbu [$block getDbUnitsPerMicron]
   set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[root_net $inst] getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_delay_$step -net_name clock_delay_$step]
+    -buffer_name clock_delay_$step -net_name clock_delay_net_$step]
   dict set roots $name [$block findInst [get_full_name $buffer]]
   incr step
 }
