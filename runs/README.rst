@@ -1,0 +1,68 @@
+Runs
+====
+
+Each layout run below went from the synthesized netlist to GDS with ``make gds THREADS=8`` (about 1.5 minutes) and was judged by the sign-off command on a copy of its DEF and GDS.
+Timing figures are sign-off's, on parasitics that it extracted: setup is the worst slack at ss over both modes, hold the worst at any corner in either mode.
+Overflow is the global router's count of tracks over the adjusted capacity (every such edge still had free tracks), and DRC counts the detailed router's markers and, where a whole run was made, the kit's deck.
+Area is the standard-cell area without fill and taps, and utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2), utilization
+   * - `r1 <r1_stock_tree.rst>`_
+     - stock tree from the mux
+     - GDS, whole sign-off
+     - +1.282
+     - 0
+     - -0.982 (shift, output)
+     - 2,011
+     - 0, deck 0
+     - 395,564, 46.4%
+   * - `r2 <r2_first_trunk.rst>`_
+     - trunk, regions evened by delay buffers
+     - GDS, slack and clocks
+     - +1.440
+     - 0
+     - -0.294 (shift, input)
+     - not kept
+     - 0
+     - not measured
+   * - `r3 <r3_skew_bound.rst>`_
+     - trunk, gates in the middle of their sinks, 0.1 ns skew bound
+     - GDS, slack and clocks
+     - +1.582
+     - 0
+     - -0.329 (shift, input)
+     - 958
+     - 0
+     - not measured
+   * - `r4 <r4_scan_chains.rst>`_
+     - trunk, scan_clk chains, no skew bound
+     - GDS, whole sign-off stopped by the netlist
+     - +1.076
+     - 0
+     - +0.008
+     - 833
+     - 0
+     - not measured
+   * - `r5 <r5_whole.rst>`_
+     - as r4, net names apart from instance names
+     - GDS, whole sign-off
+     - see record
+     - 
+     - 
+     - 833
+     - 
+     - 
+
+The synthesis and first placement are recorded in ``synthesis.rst``.
+``routed_layout.png`` shows the routed block of r5.
