@@ -126,7 +126,7 @@ The sample port's input registers therefore sit about 4.5 ns down the clk_smp tr
 Target latencies
 ----------------
 
-All figures are late arrivals of the rising edge at ss_100C_1v60 with the 5% derates, on the routed layout with its extracted parasitics.
+All figures are late arrivals of the rising edge at ss_100C_1v60 with the 5% derates, on the routed layout extracted with the kit's maximum RC rules, as sign-off extracts it at ss.
 
 .. list-table::
    :header-rows: 1
@@ -135,26 +135,29 @@ All figures are late arrivals of the rising edge at ss_100C_1v60 with the 5% der
      - plan (ns)
      - routed (ns)
    * - root buffer output
-     - 0.9
-     - 0.91
-   * - gate clock inputs
-     - 2.5, within 0.1
-     - 2.37 to 2.59
+     - 0.7
+     - 0.66
+   * - last trunk stage, ahead of each gate
+     - 2.55, within 0.15
+     - 2.51 to 2.67
    * - gate outputs
-     - 2.95, within 0.25
-     - 2.89 to 3.01 (0.12)
+     - 3.05, within 0.25
+     - 2.96 to 3.18 (0.23)
    * - flops and SRAM pins of every region, mean
-     - 4.45, within 0.3
-     - 4.37 to 4.59
+     - 4.6, within 0.35
+     - 4.47 to 4.80
    * - largest insertion
      - 3.6 (requirement)
-     - 4.62
+     - 4.84
    * - skew within clk_core
      - 0.6
-     - 0.30
-   * - clk_smp and clk_rd means
-     - 4.45, within 0.3
-     - 4.50 and 4.42
+     - 0.41
+   * - clk_smp and clk_rd, largest insertion
+     - 4.6, within 0.35
+     - 4.57 and 4.49
+   * - clk_smp and clk_rd, skew
+     - 0.5
+     - 0.09 and 0.02
 
 ``make clock-report`` writes ``build/flow/clock_report.txt`` from the routed database and fails on any miss of the requirements.
 ``make test-clock-report`` checks that the report refuses a bad limit and fails a layout with the correlator's flops moved onto an ungated tap.
@@ -163,7 +166,7 @@ Insertion delay
 ---------------
 
 The insertion delay misses the 3.6 ns requirement by about 1 ns.
-The trunk and gates are within their plan (gate outputs at 2.9 ns against 2.95), but the local trees are not.
+The trunk and gates come to 3.0 to 3.2 ns, near the plan's 2.95 ns at the gate outputs, but the local trees do not.
 The plan allowed 0.35 ns below a gate, and the tree builder's local trees take 1.1 to 1.7 ns at ss, because each region spreads over 0.6 to 1.2 mm and the builder uses a binary tree of 6 to 8 levels.
 The slowest, BANK1 and BANK2, reach sinks on both sides of an SRAM row and its SRAM clock pins at opposite corners.
 Every other group is padded to the slowest one, so the slowest local tree sets the insertion.

@@ -152,7 +152,8 @@ foreach clock {clk_core clk_smp clk_rd} {
 
 # trunk stages, from the mux to each gate
 note ""
-note "clk_core trunk, late arrival at each stage output from the root buffer onwards (ns)"
+note "clk_core trunk, late arrival at each stage output (ns)"
+note [format "  %-16s %.3f" root [late_arrival clock_trunk_root/X]]
 set stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_trunk_(.+)_(\d+)$} [$inst getName] -> branch stage]} {
