@@ -57,12 +57,12 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
    * - `r5 <r5_whole.rst>`_
      - as r4, net names apart from instance names
      - GDS, whole sign-off
-     - see record
-     - 
-     - 
+     - +1.075
+     - 0
+     - +0.165
      - 833
-     - 
-     - 
+     - 0, deck 0
+     - 404,063, 46.5%
 
 The synthesis and first placement are recorded in ``synthesis.rst``.
 ``routed_layout.png`` shows the routed block of r5.
