@@ -330,12 +330,15 @@ FIFO reset exchange
 ~~~~~~~~~~~~~~~~~~~
 
 A reset of either side of a FIFO stops both sides.
-Each side raises a stop request while its domain is in reset.
-The request reaches the other side through a two-stage synchronizer, so the running side stops its pushes or pops on a clock edge of its own and its logic is never disturbed asynchronously.
-Each side acknowledges through a second synchronizer, and a side clears its pointer only after it has seen the other side stopped, so no side ever samples a pointer that is being cleared.
-The side in reset keeps its request up until its pointer is clear and two further cycles have passed, so a reset of the minimum length still completes the exchange.
-Both sides resume once neither request is seen, within 16 cycles of the slower clock after the last reset ends.
-STATUS.SMP_HOLD and STATUS.RD_HOLD show the sample and record FIFOs stopped.
+Each side has a halt flag and a request flag, which its own reset sets asynchronously together with clearing its own pointer.
+The flags reach the other side through two-stage synchronizers, and the pointers through two-stage synchronizers and one more register, so a side always sees a halt or a request before it can see a pointer that a reset has torn.
+A running side stops its pushes or pops on an edge of its own clock as soon as it sees the other side's halt or request, so its logic is never disturbed asynchronously.
+On seeing a request it also halts and clears its own pointer on the same edge.
+The side in reset keeps its request up until it has seen the other side halted with a zero pointer for three of its own cycles, so a reset of the minimum length still completes the exchange.
+A halted side resumes once its own request is down and it no longer sees the other side's request, within 16 cycles of the slower clock after the last reset pin is released.
+Entries already in the FIFO can still be delivered for up to three cycles after the other side's reset asserts, until the halt has crossed, and every other entry is discarded.
+The exchange assumes that both clocks keep running.
+STATUS.SMP_HOLD and STATUS.RD_HOLD show the sample and record FIFOs stopped, from the clk_core side's own halt or the other side's halt or request as seen there.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
