@@ -48,7 +48,7 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
    * - R7
      - A reset of the sample side clears its Gray pointer from 1011 to 0000 while the core samples it, so the core can read 0011 and pop seven stale sets.
      - medium
-     - A reset stops both sides through synchronized requests, and each side clears its pointer only after it has seen the other stopped.
+     - A reset halts both sides through synchronized flags, and the pointers cross behind one more register than the flags, so a side sees the halt before any torn pointer and never uses one.
      - bench run ``resets``; crossings check
    * - R8
      - The later channel's sample waits for the next set, so after a gap a sequencer that trusts a fixed latency reads out while updates are still pending.
