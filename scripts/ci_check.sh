@@ -32,8 +32,8 @@ signoff_ok() {
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q -e '^SIGNOFF PARTIAL' -e '^SIGNOFF OPEN' -e '^SIGNOFF PASS'
 }
 
-step "sign-off lock, design, bench and mutants" \
-  signoff_ok build/ci/function.log --only lock,design,bench,mutants -j "$threads" --out build/ci/function
+step "sign-off lock, design, bench, coverage and mutants" \
+  signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "flow through global placement with its checks" make place THREADS="$threads"
 step "placed DEF and netlist" make early-def THREADS="$threads"
 step "floorplan check rejects a macro on the core boundary" \
