@@ -64,5 +64,15 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 0, deck 0
      - 404,063, 46.5%
 
+   * - `r6 <r6_recorded.rst>`_
+     - as r5
+     - GDS, whole sign-off, recorded
+     - +1.075
+     - 0
+     - +0.165
+     - 833
+     - 0, deck 0
+     - 404,063, 46.5%
+
 The synthesis and first placement are recorded in ``synthesis.rst``.
 ``routed_layout.png`` shows the routed block of r5.
