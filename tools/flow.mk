@@ -35,24 +35,27 @@ STAGE_SCRIPTS := \
 	4_1_cts:flow/clock_trunk.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
 	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
 
+# a stage is redone when the content of one of its scripts changes, whatever the files' dates
 define stale_stages
+	mkdir -p $(RESULTS); \
 	for entry in $(STAGE_SCRIPTS); do \
 	  stage=$${entry%%:*}; \
-	  for script in $$(tr , ' ' <<< $${entry#*:}); do \
-	    if [ -e $$script ] && [ $$script -nt $(RESULTS)/$$stage.odb ]; then rm -f $(RESULTS)/$$stage.odb; fi; \
-	  done; \
+	  digest=$$(for script in $$(tr , ' ' <<< $${entry#*:}); do [ -e $$script ] && cat $$script; done | sha256sum | cut -d ' ' -f 1); \
+	  if [ "$$(cat $(RESULTS)/$$stage.inputs 2>/dev/null)" != "$$digest" ]; then \
+	    rm -f $(RESULTS)/$$stage.odb; \
+	    echo $$digest > $(RESULTS)/$$stage.inputs; \
+	  fi; \
 	done
 endef
 
+# the copies are renewed only when their content changes, so an unchanged netlist leaves the layout stages alone
 $(ABS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(dir $@)
-	cp $< $@
-	rm -f $(ABS_RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@; rm -f $(ABS_RESULTS)/1_synth.odb; }
 
 $(ABS_RESULTS)/1_2_yosys.sdc: constraints/etr_func.sdc constraints/etr_flow.sdc
 	mkdir -p $(dir $@)
-	cp constraints/etr_flow.sdc $@
-	rm -f $(ABS_RESULTS)/1_synth.odb
+	cmp -s constraints/etr_flow.sdc $@ || { cp constraints/etr_flow.sdc $@; rm -f $(ABS_RESULTS)/1_synth.odb; }
 
 FLOW_INPUTS := $(ABS_RESULTS)/1_2_yosys.v $(ABS_RESULTS)/1_2_yosys.sdc $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF)
 
