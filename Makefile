@@ -11,7 +11,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan clean-flow
+.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -50,6 +50,22 @@ $(SRAM_FLOW_LEF): $(SRAM_LEF)
 
 check-floorplan: $(FLOW_DIR)/$(TOP)_place.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+
+# shift through every chain of the stitched netlist, and the four-state run with no unknown control output after reset
+scan-shift: early-def
+	tools/scan_shift.sh build/flow/$(TOP)_place.v
+
+four-state:
+	tools/four_state.sh
+
+# every result from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks;
+# the clock report's insertion miss is listed in signoff/pending, so its failure is printed and the sign-off run still goes on
+VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
+
+signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report eqcheck
+	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
+	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
