@@ -105,3 +105,13 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - high
      - The skews are clamped once, ahead of the binner, moving channel 1 towards 0 and channel 3 towards 2, and bins, order and weights use the clamped values.
      - bench run ``pairs`` (clamped skews)
+   * - R14
+     - In shift mode every flop runs on scan_clk, and with clk_smp and clk_rd on short trees at their edges the sample and record registers clock about 3 ns before the clk_core flops, so the port skew reads 2.34 ns against 1.2 ns and output hold misses by 0.98 ns (layout run r1).
+     - medium
+     - clk_smp and clk_rd are delayed to the clk_core mean arrival, and scan_clk reaches the three clock muxes through delay-matched repeater chains. The sample registers now sit about 4.5 ns down the clk_smp tree, and the flow pads their inputs with hold buffers.
+     - whole sign-off runs r4 to r6 (port skew and hold in both modes)
+   * - R15
+     - The local trees below the regional gates take 1.1 to 1.7 ns at the slow corner against the 0.35 ns planned, so clk_core insertion reaches 4.84 ns against the limit of 3.6 ns.
+     - high
+     - None yet. Four trunk and tree variants missed (layout runs r1 to r4), and the miss is listed in the pending items with its cause in the clocking document.
+     - clock report (``make clock-report``)
