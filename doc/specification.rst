@@ -439,3 +439,10 @@ clk_smp and clk_rd have small local trees at their edges.
 The farthest sink lies about 4.1 mm (Manhattan) from the clock pin.
 At the slow corner the budget is 0.6 ns for the input buffer and clock mux, 1.9 ns for the repeated trunk (about 0.47 ns/mm), 0.45 ns for a gate with its load and 0.35 ns for the local tree, which with the 5% late derate is 3.5 ns against the limit of 3.6 ns.
 A gate sees its clock about 1 ns before its flops, so its enable path has about 13.333 - 0.4 - 1.2 ns before wire and logic, and it is timed as a single-cycle path with no exception.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``e2aff97`` with LAGS 24, and the outline of 2,657.42 by 2,214.08 um gives 45.7% utilization at the floorplan (cells, scan flops, taps and macros over the core).
+The trunk plan of the clocking document was committed with the freeze.
+A later change to the RTL needs a reason from a report, a review or a failing test.
