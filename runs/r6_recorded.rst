@@ -14,5 +14,5 @@ Its figures are in ``signoff.csv``::
 Every sign-off check passed but the mutant score, which stands in ``signoff/pending``.
 The design is not signed off: the project's own clock target on clk_core insertion (4.84 ns against 3.6 ns) is still missed, as ``doc/clocking.rst`` explains.
 
-make signoff THREADS=8 from a clean clone of commit ``c464f23`` rebuilt the layout from the RTL and gave the same verdict, SIGNOFF OPEN with 28 checks passing, and its record check found every main figure within 2% of ``signoff.csv``.
+``make signoff THREADS=8`` from a clean clone of commit ``c464f23`` rebuilt the layout from the RTL and gave the same verdict, SIGNOFF OPEN with 28 checks passing, and its record check found every main figure within 2% of ``signoff.csv``.
 The scan shift and four-state checks passed in that run, and the clock report failed on the insertion miss alone (4.840 ns over 3.600 ns).
