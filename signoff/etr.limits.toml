@@ -83,3 +83,9 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_sets_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: 45% utilization of the core by cells, taps and macros at a width of 1.2 times the height,
+# about 2,678 um by 2,236 um
+[[goal]]
+figure = "die_area_um2"
+max = 6.0e6
