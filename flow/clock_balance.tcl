@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
 
 proc tree_sinks {net} {
   set found {}
@@ -19,137 +20,187 @@ proc tree_sinks {net} {
   return $found
 }
 
-proc root_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-}
-
-# tree roots: each regional gate, the ungated taps, and the muxes of clk_smp and clk_rd
-set roots {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    dict set roots $name $inst
-  } elseif {[string match clock_trunk_ungated_* $name] && [root_net $inst] ne "NULL"} {
-    set tap 1
-    foreach iterm [[root_net $inst] getITerms] {
-      if {![$iterm isOutputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} { set tap 0 }
-    }
-    if {$tap} { dict set roots $name $inst }
-  }
-}
-foreach clock {clk_smp clk_rd} {
-  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { dict set roots $clock [$iterm getInst] }
-  }
-}
-
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
   expr {$total / [llength $pins]}
 }
 
-proc gate_outputs {gates} {
+proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
+
+proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+# a delay buffer ahead of the given loads, of the size that brings its loads nearest to the aim
+proc delay_loads {loads location name aim measure} {
+  set held {}
+  foreach load $loads {
+    set owner [lindex [split $load /] 0]
+    if {[[[ord::get_db_block] findInst $owner] isDoNotTouch]} { unset_dont_touch $owner; lappend held $owner }
+  }
+  set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  set best ""
+  foreach size {16 8 4 2 1} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+    estimate_parasitics -placement
+    set error [expr {abs([eval $measure] - $aim)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $size] }
+  }
+  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
+  estimate_parasitics -placement
+  set result [eval $measure]
+  if {$result > $aim + 0.1} {
+    remove_delay $inst
+    set inst ""
+  } else {
+    set_dont_touch [$inst getName]
+  }
+  foreach owner $held { set_dont_touch $owner }
+  return $inst
+}
+
+# a delay buffer that overshoots its aim is taken out again
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [sink_pins $output]
+  foreach iterm $loads { $iterm disconnect }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads { $iterm connect $input }
+}
+
+proc gate_outputs {} {
   estimate_parasitics -placement
   set arrivals {}
-  foreach name $gates {
-    lappend arrivals [list [get_property [get_pins $name/GCLK] arrival_max_rise] $name]
+  dict for {name entry} $::local_roots {
+    set gate [lindex $entry 2]
+    if {$gate ne ""} { lappend arrivals [list [arrival [$gate getName]/GCLK] $name] }
   }
   lsort -real -index 0 $arrivals
 }
 
-proc spread {arrivals} { expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]} }
-
-proc next_size {inst sizes} {
-  set size [lsearch $sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $sizes] - 1} { return "" }
-  lindex $sizes $size+1
-}
-
-# gate outputs: the earliest gate is made smaller, then the trunk buffer ahead of it, each step kept only where it
-# narrows the spread; a gate far ahead gets one more buffer at its clock input
-proc balance_gates {gates} {
-  set block [ord::get_db_block]
-  set gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
-  set buffer_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-  set dbu [$block getDbUnitsPerMicron]
-  set settled {}
-  set arrivals [gate_outputs $gates]
-  for {set round 0} {$round < 40 && [spread $arrivals] >= 0.12} {incr round} {
-    set name ""
-    foreach entry $arrivals {
-      if {[lindex $entry 1] ni $settled} { set name [lindex $entry 1]; break }
-    }
-    if {$name eq ""} break
-    set gate [$block findInst $name]
-    set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
-
-    set changed 0
-    foreach {inst sizes} [list $gate $gate_sizes $driver $buffer_sizes] {
-      set smaller [next_size $inst $sizes]
-      if {$smaller eq ""} continue
-      set master [$inst getMaster]
-      unset_dont_touch [$inst getName]
-      $inst swapMaster [[ord::get_db] findMaster $smaller]
-      set trial [gate_outputs $gates]
-      if {[spread $trial] < [spread $arrivals]} {
-        set arrivals $trial
-        set changed 1
-        break
-      }
-      $inst swapMaster $master
-    }
-    if {[string match clock_trunk_* [$driver getName]]} { set_dont_touch [$driver getName] }
-    if {$changed} continue
-
-    set lag [expr {[lindex $arrivals end 0] - [lindex [lsearch -inline -index 1 $arrivals $name] 0]}]
-    if {$lag > 0.3} {
-      lassign [$gate getLocation] x y
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $name/CLK] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_gate_delay -net_name clock_gate_delay_net
-      set arrivals [gate_outputs $gates]
-    } else {
-      lappend settled $name
-    }
+# a region's sinks are those below the first cells of its local tree, since a local root net can feed other taps
+proc region_sinks {name} {
+  set sinks {}
+  foreach top [dict get $::local_tops $name] {
+    lappend sinks {*}[tree_sinks [[[[ord::get_db_block] findInst $top] findITerm Y] getNet]]
   }
-  return $arrivals
+  return $sinks
 }
 
-set gates [dict keys [dict filter $roots key *u_gate*]]
-balance_gates $gates
-
-
-# every group is brought up to the latest clk_core group by buffers at its root, so that registers of all clocks meet
-# near one mean in shift mode as well
-set step 0
-for {set round 0} {$round < 80} {incr round} {
+proc core_means {} {
   estimate_parasitics -placement
   set means {}
-  set latest 0.0
-  dict for {name inst} $roots {
-    set mean [mean_arrival [tree_sinks [root_net $inst]]]
-    dict set means $name $mean
-    if {$name ni {clk_smp clk_rd}} { set latest [expr {max($latest, $mean)}] }
+  dict for {name entry} $::local_roots {
+    if {$name in {clk_smp clk_rd}} continue
+    lappend means [list [mean_arrival [region_sinks $name]] $name]
   }
-  lassign [lsort -real -stride 2 -index 1 $means] name earliest
-  if {$latest - $earliest < 0.25} break
+  lsort -real -index 0 $means
+}
 
-  set inst [dict get $roots $name]
-  lassign [$inst getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[root_net $inst] getName] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_delay_$step -net_name clock_delay_net_$step]
-  dict set roots $name [$block findInst [get_full_name $buffer]]
+# gate outputs within 0.2 ns: an early gate gets a delay buffer at its clock input
+set step 0
+set settled {}
+for {set round 0} {$round < 20} {incr round} {
+  set arrivals [gate_outputs]
+  set latest [lindex $arrivals end 0]
+  set name ""
+  foreach entry $arrivals {
+    if {[lindex $entry 1] ni $settled} { lassign $entry earliest name; break }
+  }
+  if {$name eq "" || $latest - $earliest < 0.2} break
+  set gate [lindex [dict get $::local_roots $name] 2]
+  lassign [$gate getLocation] x y
+  if {[delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_gate_delay_$step \
+      [expr {$latest - 0.05}] "arrival [$gate getName]/GCLK"] eq ""} { lappend settled $name }
   incr step
 }
-# the buffers behind the gates change their loads, so the gate outputs are evened out once more
-foreach entry [balance_gates $gates] {
-  puts [format "clock balance: %-24s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]]
+foreach entry [gate_outputs] { puts [format "clock balance: %-14s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
+
+# region means within 0.2 ns of the latest, a third of the skew limit: an early region gets a delay buffer at its local root
+set settled {}
+for {set round 0} {$round < 40} {incr round} {
+  set means [core_means]
+  set latest [lindex $means end 0]
+  set name ""
+  foreach entry $means {
+    if {[lindex $entry 1] ni $settled} { lassign $entry earliest name; break }
+  }
+  if {$name eq "" || $latest - $earliest < 0.2} break
+  lassign [dict get $::local_roots $name] net point gate
+  set loads [lmap top [dict get $::local_tops $name] { string cat $top /A }]
+  set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.1}] \
+    "mean_arrival \[region_sinks $name\]"]
+  if {$inst eq ""} { lappend settled $name }
+  incr step
 }
-dict for {name mean} $means { puts [format "clock balance: %-24s mean %.3f ns" $name $mean] }
+foreach entry [core_means] { puts [format "clock balance: %-14s mean %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
+
+# scan_clk reaches the three muxes through buffer chains, and the early ones are delayed until every tree's sinks
+# meet near one mean in shift mode; the trees below the muxes are the functional ones, so a probe clock on scan_clk
+# gives each mux input's arrival
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_box [[$block findBTerm scan_clk] getBBox]
+set scan_root [list [microns [$scan_box xMin]] [expr {[microns [[$block getCoreArea] yMin]] + 5.0}]]
+set scan_pins {}
+foreach clock {clk_core clk_smp clk_rd} {
+  foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
+    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set clock_mux [$iterm getInst] }
+  }
+  set pin [$clock_mux findITerm A1]
+  lassign [$clock_mux getLocation] x y
+  set target [list [microns $x] [microns $y]]
+  set length [distance $scan_root $target]
+  set lengths {}
+  for {set at 0.0} {$at < $length - 20.0} {set at [expr {$at + $::pitch}]} { lappend lengths $at }
+  set net $scan_net
+  set stage 0
+  foreach point [path_points $scan_root $target $lengths] {
+    set inst [odb::dbInst_create $block $buffer clock_scan_${clock}_$stage]
+    place_cell $inst $point
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_scan_${clock}_${stage}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    set_dont_touch [$inst getName]
+    incr stage
+  }
+  $pin disconnect
+  $pin connect $net
+  dict set scan_pins $clock [list [$clock_mux getName]]
+  puts [format "clock balance: scan_clk to %-8s %d buffers, %.0f um" $clock $stage $length]
+}
+detailed_placement
+
+proc shift_means {scan_pins} {
+  estimate_parasitics -placement
+  set means {}
+  foreach clock {clk_core clk_smp clk_rd} {
+    set mux [lindex [dict get $scan_pins $clock] 0]
+    set sinks [tree_sinks [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
+    set tree [expr {[mean_arrival $sinks] - [arrival $mux/X]}]
+    lappend means [list [expr {[arrival $mux/A1] + $tree}] $clock]
+  }
+  lsort -real -index 0 $means
+}
+
+create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+for {set round 0} {$round < 20} {incr round} {
+  set means [shift_means $scan_pins]
+  lassign [lindex $means 0] earliest clock
+  set latest [lindex $means end 0]
+  if {$latest - $earliest < 0.3} break
+  set mux [lindex [dict get $scan_pins $clock] 0]
+  lassign [[$block findInst $mux] getLocation] x y
+  if {[delay_loads [list $mux/A1] [list [microns $x] [microns $y]] clock_scan_delay_$step [expr {$latest - 0.1}] \
+    "lindex \[lsearch -inline -index 1 \[shift_means [list $scan_pins]\] $clock\] 0"] eq ""} break
+  incr step
+}
+foreach entry [shift_means $scan_pins] { puts [format "clock balance: %-8s shift-mode mean %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
+delete_clock [get_clocks scan_probe]
+
 puts "clock balance: $step delay buffers"
 detailed_placement

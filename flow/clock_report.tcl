@@ -150,19 +150,20 @@ foreach clock {clk_core clk_smp clk_rd} {
   }
 }
 
-# trunk stages, from the mux to each gate
+# trunk stages, from the mux to each gate and region
 note ""
 note "clk_core trunk, late arrival at each stage output (ns)"
-note [format "  %-16s %.3f" root [late_arrival clock_trunk_root/X]]
 set stages {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_trunk_(.+)_(\d+)$} [$inst getName] -> branch stage]} {
-    dict set stages $branch $stage [late_arrival [$inst getName]/X]
+  if {[regexp {^clock_(root|trunk_[a-z_]+?|tap_[a-z]+|post_[a-z0-9_]+?)(_head|_\d+|_polarity)?$} [$inst getName] -> branch]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { dict lappend stages $branch [late_arrival [$inst getName]/[[$iterm getMTerm] getName]] }
+    }
   }
 }
 foreach branch [lsort [dict keys $stages]] {
-  set text [lmap arrival [lsort -real [dict values [dict get $stages $branch]]] { format %.3f $arrival }]
-  note [format "  %-16s %s" $branch [join $text " "]]
+  set text [lmap arrival [lsort -real [dict get $stages $branch]] { format %.3f $arrival }]
+  note [format "  %-20s %s" $branch [join $text " "]]
 }
 
 note ""

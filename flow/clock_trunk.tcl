@@ -2,10 +2,10 @@ source $::env(ETR_ROOT)/flow/padding.tcl
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
-# repeater pitch at ss, derived in the clocking document
-set pitch 1000.0
+# wire that one clkinv_16 drives at most, derived in the clocking document
+set ::pitch 1000.0
 set macro_clearance 15.0
 
 proc microns {value} { expr {$value / double($::dbu)} }
@@ -21,8 +21,11 @@ proc sink_pins {net} {
   return $found
 }
 
-# middle of the span of a group of sinks, ignoring the outer twentieth on each side, which the farthest sinks sit at
-# equal distances from
+proc distance {from to} {
+  expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+
+# middle of the span of a group of sinks, ignoring the outer twentieth on each side
 proc span_middle {iterms} {
   set xs {}
   set ys {}
@@ -38,7 +41,7 @@ proc span_middle {iterms} {
   list [microns [expr {([lindex $xs $low] + [lindex $xs $high]) / 2.0}]] [microns [expr {([lindex $ys $low] + [lindex $ys $high]) / 2.0}]]
 }
 
-# macro outlines grown by their keep-out, to keep trunk cells on rows
+# macro outlines grown by their keep-out, to keep clock cells on rows
 set ::keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -61,35 +64,32 @@ proc clear_of_macros {point} {
   list $x $y
 }
 
-# point at a distance along an L path from the root: first along one axis, then the other
-proc along {root target order distance} {
-  lassign $root x0 y0
-  lassign $target x1 y1
+# point at a distance along an L path: first along one axis, then the other
+proc along {from to order length} {
+  lassign $from x0 y0
+  lassign $to x1 y1
   if {$order eq "vertical"} {
     set first [expr {abs($y1 - $y0)}]
-    if {$distance <= $first} { return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]] }
-    set rest [expr {$distance - $first}]
+    if {$length <= $first} { return [list $x0 [expr {$y0 + ($y1 > $y0 ? $length : -$length)}]] }
+    set rest [expr {$length - $first}]
     return [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
   }
   set first [expr {abs($x1 - $x0)}]
-  if {$distance <= $first} { return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0] }
-  set rest [expr {$distance - $first}]
+  if {$length <= $first} { return [list [expr {$x0 + ($x1 > $x0 ? $length : -$length)}] $y0] }
+  set rest [expr {$length - $first}]
   list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
 }
 
-# buffer places for one branch, on the L path that the macros disturb least
-proc stage_points {root target stages} {
-  lassign $root x0 y0
-  lassign $target x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+# places at the given distances along the L path that the macros disturb least
+proc path_points {from to lengths} {
   set best {}
   foreach order {vertical horizontal} {
     set points {}
     set displacement 0.0
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set ideal [along $root $target $order [expr {$length * $stage / $stages}]]
+    foreach length $lengths {
+      set ideal [along $from $to $order $length]
       set point [clear_of_macros $ideal]
-      set displacement [expr {$displacement + abs([lindex $point 0] - [lindex $ideal 0]) + abs([lindex $point 1] - [lindex $ideal 1])}]
+      set displacement [expr {$displacement + [distance $ideal $point]}]
       lappend points $point
     }
     if {$best eq "" || $displacement < [lindex $best 0]} { set best [list $displacement $points] }
@@ -103,7 +103,51 @@ proc place_cell {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-# root: the functional clock mux of clk_core, moved to its pin
+# inversions from the clock mux to each clock net
+set ::inversions {}
+
+proc add_inverter {name point input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::inverter $name]
+  place_cell $inst $point
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  dict set ::inversions [$net getName] [expr {[dict get $::inversions [$input_net getName]] + 1}]
+  return $net
+}
+
+# an inverter chain along the path, the first inverter at first_span from the driver and then one a pitch
+proc chain {name driver_net from to first_span} {
+  set length [distance $from $to]
+  set lengths {}
+  for {set at $first_span} {$at < $length - 20.0} {set at [expr {$at + $::pitch}]} { lappend lengths $at }
+  set net $driver_net
+  set stage 0
+  foreach point [path_points $from $to $lengths] {
+    set net [add_inverter ${name}_$stage $point $net]
+    incr stage
+  }
+  return $net
+}
+
+# one more inverter at the load where the chain has the wrong polarity
+proc with_polarity {name net point odd} {
+  if {[dict get $::inversions [$net getName]] % 2 != $odd} {
+    set net [add_inverter ${name}_polarity $point $net]
+  }
+  return $net
+}
+
+proc connect_loads {iterms net} {
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+  }
+}
+
+# root: the functional clock mux of clk_core, moved to its pin, drives one inverter beside it
 set port [$block findBTerm clk_core]
 foreach iterm [sink_pins [$port getNet]] {
   if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
@@ -112,21 +156,12 @@ set pin_box [$port getBBox]
 set core [$block getCoreArea]
 set root [list [microns [expr {max([$pin_box xMin], [$core xMin])}]] [expr {[microns [$core yMin]] + 5.0}]]
 place_cell $mux $root
-
-# the mux is a weak driver at ss, so it drives one root buffer beside it
-set root_buffer [odb::dbInst_create $block $buffer_master clock_trunk_root]
-place_cell $root_buffer [list [expr {[lindex $root 0] + 10.0}] [lindex $root 1]]
 set mux_net [driven_net $mux X]
 set clock_sinks [sink_pins $mux_net]
-foreach iterm $clock_sinks {
-  $iterm disconnect
-}
-[$root_buffer findITerm A] connect $mux_net
-set root_net [odb::dbNet_create $block clock_trunk_root_net]
-$root_net setSigType CLOCK
-[$root_buffer findITerm X] connect $root_net
+foreach iterm $clock_sinks { $iterm disconnect }
+dict set ::inversions [$mux_net getName] 0
 
-# branches: each regional gate in the middle of its sinks, and the ungated sinks west and east of the macros
+# regions: each gate's sinks, and the ungated sinks west and east of the middle of the array
 set macro_west 1e9
 set macro_east 0.0
 foreach box $::keepouts {
@@ -134,13 +169,14 @@ foreach box $::keepouts {
   set macro_east [expr {max($macro_east, [lindex $box 2])}]
 }
 set middle [expr {($macro_west + $macro_east) / 2}]
-set branches {}
+set regions {}
 set ungated {west {} east {}}
 foreach iterm $clock_sinks {
   set inst [$iterm getInst]
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    set target [clear_of_macros [span_middle [sink_pins [driven_net $inst GCLK]]]]
-    lappend branches [list [$inst getName] $target [list $iterm] $inst]
+    set name [regsub {^u_gate_} [lindex [split [$inst getName] .] 0] {}]
+    set loads [sink_pins [driven_net $inst GCLK]]
+    dict set regions $name [list [clear_of_macros [span_middle $loads]] $iterm $inst $loads]
   } else {
     set side [expr {[microns [lindex [$inst getLocation] 0]] > $middle ? "east" : "west"}]
     dict lappend ungated $side $iterm
@@ -148,160 +184,108 @@ foreach iterm $clock_sinks {
 }
 dict for {side iterms} $ungated {
   if {![llength $iterms]} continue
-  lappend branches [list ungated_$side [clear_of_macros [span_middle $iterms]] $iterms ""]
+  dict set regions ungated_$side [list [clear_of_macros [span_middle $iterms]] "" "" $iterms]
 }
 
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-
-set tree_nets {}
-set gate_inputs {}
-set branch_ends {}
-foreach branch $branches {
-  lassign $branch name target loads gate
-  set length [expr {abs([lindex $target 0] - [lindex $root 0]) + abs([lindex $target 1] - [lindex $root 1])}]
-  set stages [expr {max(1, int(ceil($length / $pitch)))}]
-
-  set points [stage_points $root $target $stages]
-  set driver_net $root_net
-  set stage 0
-  foreach point $points {
-    set buffer [odb::dbInst_create $block $buffer_master clock_trunk_${name}_$stage]
-    place_cell $buffer $point
-    [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clock_trunk_${name}_${stage}_net]
-    $driver_net setSigType CLOCK
-    [$buffer findITerm X] connect $driver_net
-    incr stage
-  }
-  foreach iterm $loads {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $driver_net
-  }
-
-  # the last trunk net feeds the gate or the ungated sinks; the tree builder takes over below the gate
-  if {$gate ne ""} {
-    place_cell $gate $target
-    lappend tree_nets [[driven_net $gate GCLK] getName]
-    lappend gate_inputs [$driver_net getName]
-    dict set branch_ends $name [$gate getName]/CLK
+# array regions lie east of the middle of the west SRAM column; their gates sit together at the array tap, the
+# south-west corner of their sinks' middles, so that every gate sees its clock at about one time
+set array_edge 1e9
+foreach box $::keepouts {
+  set array_edge [expr {min($array_edge, ([lindex $box 0] + [lindex $box 2]) / 2)}]
+}
+set array_regions {}
+set west_targets {}
+set tap_x 1e9
+set tap_y 1e9
+dict for {name region} $regions {
+  lassign [lindex $region 0] x y
+  if {$x > $array_edge} {
+    lappend array_regions $name
+    set tap_x [expr {min($tap_x, $x)}]
+    set tap_y [expr {min($tap_y, $y)}]
   } else {
-    lappend tree_nets [$driver_net getName]
+    lappend west_targets $name
   }
-  dict set branch_stages $name $stages
-  dict set branch_heads $name 0
-  puts [format "clock trunk: %-16s %2d stages to (%.0f, %.0f), %.0f um" $name $stages {*}$target $length]
+}
+set array_tap [clear_of_macros [list $tap_x $tap_y]]
+
+# the west band's regions are fed from the west tap, the south-west corner of theirs
+set west_x 1e9
+set west_y 1e9
+foreach name $west_targets {
+  lassign [lindex [dict get $regions $name] 0] x y
+  set west_x [expr {min($west_x, $x)}]
+  set west_y [expr {min($west_y, $y)}]
+}
+set west_tap [clear_of_macros [list $west_x $west_y]]
+puts [format "clock trunk: array tap (%.0f, %.0f) for %s" {*}$array_tap $array_regions]
+puts [format "clock trunk: west tap (%.0f, %.0f) for %s" {*}$west_tap $west_targets]
+
+# the mux drives one inverter beside it for each tap, and each chain has an inverter at its tap only where the
+# polarity asks for one
+set array_net [add_inverter clock_trunk_array_head [list [expr {[lindex $root 0] + 8.0}] [lindex $root 1]] $mux_net]
+set array_net [chain clock_trunk_array $array_net $root $array_tap $::pitch]
+set array_net [with_polarity clock_tap_array $array_net $array_tap 0]
+set west_net [add_inverter clock_trunk_west_head [list [expr {[lindex $root 0] + 14.0}] [lindex $root 1]] $mux_net]
+set west_net [chain clock_trunk_west $west_net $root $west_tap $::pitch]
+
+# the local root of each region is a true-polarity net at the middle of its sinks
+set ::local_roots {}
+set gate_loads {}
+foreach name $west_targets {
+  lassign [dict get $regions $name] point iterm gate loads
+  set first [expr {$::pitch / [llength $west_targets]}]
+  set net [chain clock_trunk_$name $west_net $west_tap $point $first]
+  if {$gate ne ""} {
+    set net [with_polarity clock_trunk_$name $net $point 0]
+    place_cell $gate $point
+    connect_loads [list $iterm] $net
+    set local [driven_net $gate GCLK]
+    dict set ::inversions [$local getName] 0
+    dict set ::local_roots $name [list $local $point $gate]
+  } else {
+    set net [with_polarity clock_trunk_$name $net $point 0]
+    connect_loads $loads $net
+    dict set ::local_roots $name [list $net $point ""]
+  }
+  puts [format "clock trunk: %-16s from the west tap to (%.0f, %.0f)" $name {*}$point]
 }
 
-detailed_placement
-
-# the timer brings the gate inputs together: an early branch gets a smaller first buffer, or one more stage at the root;
-# the ungated taps are evened out after the tree, with the rest of the sinks
-set_propagated_clock [all_clocks]
-set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-for {set round 0} {$round < 100} {incr round} {
-  estimate_parasitics -placement
-  set arrivals {}
-  dict for {name pin} $branch_ends {
-    lappend arrivals [list [get_property [get_pins $pin] arrival_max_rise] $name]
+# gates of the array regions at the array tap, each gated clock carried on to its region
+set slot 0
+set array_loads {}
+foreach name $array_regions {
+  lassign [dict get $regions $name] point iterm gate loads
+  set start [clear_of_macros [list [expr {[lindex $array_tap 0] + 6.0 * $slot}] [expr {[lindex $array_tap 1] + 12.0}]]]
+  incr slot
+  if {$gate ne ""} {
+    place_cell $gate $start
+    lappend array_loads $iterm
+    set gated [driven_net $gate GCLK]
+    foreach load $loads { $load disconnect }
+    dict set ::inversions [$gated getName] 0
+    set net [add_inverter clock_post_${name}_head $start $gated]
+    set net [chain clock_post_$name $net $start $point $::pitch]
+    set net [with_polarity clock_post_$name $net $point 0]
+    connect_loads $loads $net
+    dict set ::local_roots $name [list $net $point $gate]
+  } else {
+    set net [chain clock_trunk_$name $array_net $array_tap $point [expr {$::pitch / 2}]]
+    set net [with_polarity clock_trunk_$name $net $point 0]
+    connect_loads $loads $net
+    dict set ::local_roots $name [list $net $point ""]
   }
-  set arrivals [lsort -real -index 0 $arrivals]
-  lassign [lindex $arrivals 0] earliest name
-  set latest [lindex $arrivals end 0]
-  if {$latest - $earliest < 0.1} break
-
-  set first [$block findInst clock_trunk_${name}_0]
-  set size [lsearch $sizes [[$first getMaster] getName]]
-  if {$latest - $earliest < 0.25} {
-    if {$size == [llength $sizes] - 1} break
-    $first swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
-    continue
-  }
-  set stage [dict get $branch_stages $name]
-  set head [$block findInst clock_trunk_${name}_[dict get $branch_heads $name]]
-  set buffer [odb::dbInst_create $block $buffer_master clock_trunk_${name}_$stage]
-  place_cell $buffer [list [expr {[lindex $root 0] + 20.0}] [lindex $root 1]]
-  set net [odb::dbNet_create $block clock_trunk_${name}_${stage}_net]
-  $net setSigType CLOCK
-  set input [$head findITerm A]
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm X] connect $net
-  $first swapMaster $buffer_master
-  dict set branch_heads $name $stage
-  dict incr branch_stages $name
-  detailed_placement
+  puts [format "clock trunk: %-16s from the array tap to (%.0f, %.0f)" $name {*}$point]
 }
-foreach entry $arrivals {
-  puts [format "clock trunk: %-16s ends at %.3f ns" [lindex $entry 1] [lindex $entry 0]]
-}
+connect_loads $array_loads $array_net
 
-# later repair keeps the trunk as built
+# trunk nets keep a wide rule and are left alone by later repair
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]] && [[[$inst findITerm X] getNet] getName] ni $tree_nets} {
+  if {[regexp {^clock_(trunk|tap|post)} [$inst getName]]} {
     set_dont_touch [$inst getName]
+    assign_ndr -ndr clock_trunk -net [[driven_net $inst Y] getName]
   }
 }
-foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]] && [$net getName] ni $tree_nets} {
-    if {[$net getName] ni $gate_inputs} { set_dont_touch [$net getName] }
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-assign_ndr -ndr clock_trunk -net [$root_net getName]
 assign_ndr -ndr clock_trunk -net [$mux_net getName]
-
-# the other functional clocks get their own trees at their edges
-set muxes [list $mux]
-foreach clock {clk_smp clk_rd} {
-  foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
-    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set clock_mux [$iterm getInst] }
-  }
-  lappend tree_nets [[driven_net $clock_mux X] getName]
-  lappend muxes $clock_mux
-}
-
-# scan_clk reaches the three muxes at about one time, so that the trees keep their balance in shift mode; scan_clk is no
-# clock in the functional constraints, so the stage counts come from the trunk's own figures (0.2 ns a stage and
-# 0.31 ns/mm at ss), and shift mode's 1.2 ns of port skew covers their error
-set scan_net [[[lindex $muxes 0] findITerm A1] getNet]
-set scan_box [[$block findBTerm scan_clk] getBBox]
-set scan_root [list [microns [$scan_box xMin]] [microns [$scan_box yMin]]]
-foreach iterm [$scan_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    set scan_root [list [microns $x] [microns $y]]
-  }
-}
-set scan_loads {}
-foreach clock_mux $muxes {
-  set pin [$clock_mux findITerm A1]
-  lassign [$clock_mux getLocation] x y
-  set target [list [microns $x] [microns $y]]
-  dict set scan_loads [$clock_mux getName] [list $pin $target [expr {abs([lindex $target 0] - [lindex $scan_root 0]) + abs([lindex $target 1] - [lindex $scan_root 1])}]]
-}
-set scan_longest [tcl::mathfunc::max {*}[lmap {name load} $scan_loads { lindex $load 2 }]]
-set scan_time [expr {max(1, int(ceil($scan_longest / $pitch))) * 0.2 + 0.00031 * $scan_longest}]
-dict for {name load} $scan_loads {
-  lassign $load pin target length
-  set stages [expr {max(1, round(($scan_time - 0.00031 * $length) / 0.2))}]
-  set branch [lindex [split $name .] 0]
-  set driver_net $scan_net
-  set stage 0
-  foreach point [stage_points $scan_root $target $stages] {
-    set buffer [odb::dbInst_create $block $buffer_master clock_scan_${branch}_$stage]
-    place_cell $buffer $point
-    [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clock_scan_${branch}_${stage}_net]
-    $driver_net setSigType CLOCK
-    [$buffer findITerm X] connect $driver_net
-    set_dont_touch [$buffer getName]
-    incr stage
-  }
-  $pin disconnect
-  $pin connect $driver_net
-  puts [format "clock trunk: scan_clk to %-16s %2d stages, %.0f um" $name $stages $length]
-}
 detailed_placement
-
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 0 -apply_ndr none]

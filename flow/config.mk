@@ -48,8 +48,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/padding.tcl
 
-# clock trunk to the regional gates, local trees by the tree builder, timing repaired once the port budgets follow it
-export PRE_CTS_TCL = $(ETR_ROOT)/flow/clock_trunk.tcl
+# the project's own clock trees, kept by the tree builder, then timing repaired once the port budgets follow them
+export PRE_CTS_TCL = $(ETR_ROOT)/flow/pre_cts.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ETR_ROOT)/flow/post_cts.tcl
 export ETR_SDC = $(ETR_ROOT)/constraints/etr_flow.sdc

@@ -1,5 +1,4 @@
-# groups of sinks brought to one mean arrival
-set_propagated_clock [all_clocks]
+# gate outputs, region means and the shift-mode means brought together
 source $::env(ETR_ROOT)/flow/clock_balance.tcl
 
 # port budgets count from the mean arrival of the built tree

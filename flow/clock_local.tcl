@@ -1,0 +1,151 @@
+set block [ord::get_db_block]
+
+# loads that one leaf and one branch inverter drive at most, branches that one inverter drives, and the clock wire's capacitance, from the clocking
+# document
+set ::leaf_load 0.28
+set ::branch_load 0.30
+set ::root_fanout 8
+set ::buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::wire_cap 0.000215
+
+set ::pin_caps {}
+set ::local_tops {}
+proc pin_cap {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::pin_caps $key]} {
+    dict set ::pin_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  dict get $::pin_caps $key
+}
+
+proc item_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [microns $x] [microns $y]
+}
+
+# a group's load: its pins, the wire among them, and the wire from the driver when one is given
+proc group_load {items origin} {
+  set count [llength $items]
+  set caps 0.0
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lassign $item x y cap
+    set caps [expr {$caps + $cap}]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {max($width + $height, 0.7 * sqrt($count * $width * $height))}]
+  if {$origin ne ""} {
+    set wire [expr {$wire + [distance $origin [group_middle $items]]}]
+  }
+  expr {$caps + $wire * $::wire_cap}
+}
+
+proc group_middle {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# halves along the longer side until every group is within its load
+proc split_groups {items limit origin} {
+  if {[llength $items] == 1 || [group_load $items $origin] <= $limit} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 $half-1] $limit $origin] [split_groups [lrange $sorted $half end] $limit $origin]
+}
+
+# two levels below each local root: branch inverters beside it, each driving the leaf inverters of one part of the
+# region, and every leaf at the middle of its sinks; a gate drives a pair of inverters beside it, which keep the
+# polarity, and where more branches are needed than one inverter drives, the pair's second stage is a set of stems
+proc build_local {name net point weak} {
+  set sinks {}
+  foreach iterm [sink_pins $net] {
+    lappend sinks [concat [item_location $iterm] [pin_cap $iterm] $iterm]
+  }
+  foreach sink $sinks { [lindex $sink 3] disconnect }
+
+  set input_cap [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__clkinv_16/A] 0] capacitance]
+  set leaves {}
+  set index 0
+  foreach group [split_groups $sinks $::leaf_load ""] {
+    lappend leaves [concat [clear_of_macros [group_middle $group]] $input_cap [list $group] $index]
+    incr index
+  }
+  set branches [split_groups $leaves $::branch_load $point]
+
+  set stems 0
+  set drivers [list $net]
+  set tops {}
+  if {$weak || [llength $branches] > $::root_fanout} {
+    set first [add_inverter clock_head_$name [clear_of_macros [list [expr {[lindex $point 0] + 4.0}] [lindex $point 1]]] $net]
+    lappend tops clock_head_$name
+    set stems [expr {int(ceil([llength $branches] / double($::root_fanout)))}]
+    set drivers {}
+    for {set stem 0} {$stem < $stems} {incr stem} {
+      set stem_point [clear_of_macros [list [expr {[lindex $point 0] + 8.0 + 4.0 * $stem}] [lindex $point 1]]]
+      lappend drivers [add_inverter clock_stem_${name}_$stem $stem_point $first]
+    }
+  }
+  set branch_index 0
+  foreach branch $branches {
+    set driver [lindex $drivers [expr {$branch_index % [llength $drivers]}]]
+    set branch_point [clear_of_macros [list [expr {[lindex $point 0] + 4.0 * $branch_index}] [expr {[lindex $point 1] + 3.0}]]]
+    set branch_net [add_inverter clock_branch_${name}_$branch_index $branch_point $driver]
+    if {$driver eq $net} { lappend tops clock_branch_${name}_$branch_index }
+    foreach leaf $branch {
+      lassign $leaf x y cap group leaf_index
+      set leaf_net [add_inverter clock_leaf_${name}_$leaf_index [list $x $y] $branch_net]
+      foreach sink $group { [lindex $sink 3] connect $leaf_net }
+    }
+    incr branch_index
+  }
+  dict set ::local_tops $name $tops
+  puts [format "clock local: %-14s %5d sinks, %2d stems, %2d branches, %3d leaves" $name [llength $sinks] \
+    $stems [llength $branches] [llength $leaves]]
+}
+
+dict for {name entry} $::local_roots {
+  lassign $entry net point gate
+  build_local $name $net $point [expr {[dict get $::inversions [$net getName]] == 0 && $gate ne "" && [$net getName] eq [[driven_net $gate GCLK] getName]}]
+}
+
+# the edge clocks: each mux drives one buffer beside it, and that buffer a local tree at the middle of its sinks
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach clock {clk_smp clk_rd} {
+  foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
+    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set clock_mux [$iterm getInst] }
+  }
+  set mux_net [driven_net $clock_mux X]
+  set loads [sink_pins $mux_net]
+  set point [clear_of_macros [span_middle $loads]]
+  lassign [$clock_mux getLocation] x y
+  set head [odb::dbInst_create $block $buffer clock_edge_$clock]
+  place_cell $head [list [expr {[microns $x] + 6.0}] [microns $y]]
+  foreach iterm $loads { $iterm disconnect }
+  [$head findITerm A] connect $mux_net
+  set net [odb::dbNet_create $block clock_edge_${clock}_net]
+  $net setSigType CLOCK
+  [$head findITerm X] connect $net
+  connect_loads $loads $net
+  dict set ::inversions [$mux_net getName] 0
+  dict set ::inversions [$net getName] 0
+  build_local $clock $net $point 0
+  dict set ::local_roots $clock [list $net $point ""]
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(branch|leaf|head|stem|edge)_} [$inst getName]]} { set_dont_touch [$inst getName] }
+}
+detailed_placement
