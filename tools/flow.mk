@@ -32,7 +32,7 @@ STAGE_SCRIPTS := \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
 	3_3_place_gp:flow/config.mk \
 	3_5_place_dp:flow/padding.tcl \
-	4_1_cts:flow/clock_trunk.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
+	4_1_cts:flow/pre_cts.tcl,flow/clock_trunk.tcl,flow/clock_local.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
 	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
 
 # a stage is redone when the content of one of its scripts changes, whatever the files' dates
