@@ -11,7 +11,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state signoff clean-flow \
+.PHONY: synth place route gds views clock-report test-clock-report early-def equivalence check-floorplan scan-shift four-state signoff clean-flow \
 	integration-tables
 .DELETE_ON_ERROR:
 
@@ -37,7 +37,7 @@ views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
-eqcheck: $(SYNTH_DIR)/equivalence/pass
+equivalence: $(SYNTH_DIR)/equivalence/pass
 
 # the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy without it
 $(SRAM_FLOW_LIB): $(SRAM_LIB)
@@ -64,7 +64,7 @@ four-state:
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report eqcheck
+signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report equivalence
 	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
 	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
 

@@ -32,13 +32,14 @@ signoff_ok() {
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q -e '^SIGNOFF PARTIAL' -e '^SIGNOFF OPEN' -e '^SIGNOFF PASS'
 }
 
+step "tool check rejects a machine without the tools" tests/cases/tools_missing.sh
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "flow through global placement with its checks" make place THREADS="$threads"
 step "placed DEF and netlist" make early-def THREADS="$threads"
 step "floorplan check rejects a macro on the core boundary" \
   python3 tests/cases/macro_on_boundary.py build/flow/etr_place.def
-step "equivalence of the placed netlist with the RTL" make eqcheck THREADS="$threads"
+step "equivalence of the placed netlist with the RTL" make equivalence THREADS="$threads"
 step "early sign-off on the placed layout" \
   signoff_ok build/ci/early.log --early build/flow/etr_place.def -j "$threads" --out build/ci/early
 
