@@ -215,8 +215,7 @@ A chip that drives a pin more weakly, or loads it more heavily, must time that p
      - 0.0 / 10.0
      - 0.0 / 10.0
 
-The reset pins have no port budget.
-They are asynchronous.
+The reset pins are asynchronous and have no port budget.
 The path from each pin is bounded to 10 ns into its reset synchronizer in the functional mode, and to 20 ns into each flop in shift mode.
 test_mode and scan_en are held constant in each mode, so neither has a budget, and the change of scan_en between shift and capture is not timed.
 
@@ -323,7 +322,7 @@ The static IR analysis of r6 drew the power of the workload run from the 162 fee
      - SRAM of ``u_bank4``, at 1011.77, 820.93 um
 
 The specification's limit of 3% per rail covers the whole path from the chip's supply to a cell, because the drops of the chip and of the block add.
-The block takes at most 0.31 points of it on either rail in r6, which leaves at most 2.69% (48.4 mV at 1.8 V) for the chip grid, the package and its supply up to the ends of the straps.
+The block takes at most 0.31 points of it on either rail in r6, which leaves at most 2.69% (48.4 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
 
 The power of the block over 151.3 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 112.7 mW at tt_025C_1v80 in r6.
 
