@@ -38,10 +38,11 @@ early-def: $(FLOW_DIR)/$(TOP)_place.def
 
 eqcheck: $(SYNTH_DIR)/equivalence/pass
 
-# the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy without it
-$(SRAM_FLOW_LIB): $(SRAM_LIB)
+# the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy, which holds
+# every sram input to the view's default of 0.5 ns instead
+$(SRAM_FLOW_LIB): $(SRAM_LIB) flow/sram_lib.sed
 	mkdir -p $(dir $@)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed -f flow/sram_lib.sed $< > $@
 
 # the lef has no antenna figures, so the copy gives every input the gate area that the router's antenna check reads
 $(SRAM_FLOW_LEF): $(SRAM_LEF)

@@ -29,7 +29,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 # drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
-# the sram address and mask pins carry a 0.04 ns limit that no cell meets; they are held to this one
+# set_max_transition can't name a macro pin, so the flow's copy of the sram view holds every sram input to 0.5 ns,
+# the default limit of that view, in place of its 0.04 ns on the address and mask pins, and the sram slew report
+# checks it on the routed layout; sign-off holds those pins to this design limit only
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -6,7 +6,7 @@ export PLATFORM = sky130hd
 export SYNTH_NETLIST_FILES = $(ETR_ROOT)/build/synth/etr.v
 export SDC_FILE = $(ETR_ROOT)/constraints/etr_flow.sdc
 
-# sram macros, each corner with the typical view in a copy without the 0.04 ns pin slew limit
+# sram macros, each corner with the typical view, in a copy that holds every sram input to 0.5 ns of slew
 export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 export SRAM_LIB = $(ETR_ROOT)/build/flow/lib/$(SRAM)_TT_1p8V_25C.lib
 # the lef copy gives each sram input a gate area, so that antenna repair sees those nets
