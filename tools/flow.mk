@@ -30,7 +30,7 @@ STAGE_SCRIPTS := \
 	2_3_floorplan_tapcell:flow/tapcell.tcl \
 	2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
-	3_3_place_gp:flow/config.mk \
+	3_3_place_gp:flow/config.mk,flow/sram_lib.sed \
 	3_5_place_dp:flow/padding.tcl \
 	4_1_cts:flow/clock_trunk.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
 	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
@@ -109,7 +109,7 @@ test-clock-report: $(RESULTS)/6_final.def flow/clock_report.tcl tests/cases/cloc
 	grep -q 'FAIL gated share' $(CASE_DIR)/ungated_region.txt
 	@echo "clock report cases: pass"
 
-.PRECIOUS: $(FLOW_DIR)/clock_report.txt
+.PRECIOUS: $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/sram_slew.txt
 
 # the clock report extracts the routed database with the kit's maximum rules, as sign-off does at ss
 SLOW_RC_RULES := $(RC_RULES_ss_100C_1v60)
@@ -119,6 +119,23 @@ $(FLOW_DIR)/clock_report.txt: $(RESULTS)/6_final.def flow/clock_report.tcl
 	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
 	  status=$$?; mv $@.tmp $@ 2>/dev/null; tail -3 $@; exit $$status
+
+# the slew at every sram input at ss, on the clock report's parasitics, against the view's default of 0.5 ns
+$(FLOW_DIR)/sram_slew.txt: $(RESULTS)/6_final.def flow/sram_slew.tcl
+	$(REPORT_ENV) SRAM_SLEW_DB=$(RESULTS)/6_final.odb SRAM_SLEW_RULES=$(SLOW_RC_RULES) SRAM_SLEW_OUT=$@.tmp \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/sram_slew.tcl > $(FLOW_DIR)/sram_slew.log 2>&1; \
+	  status=$$?; mv $@.tmp $@ 2>/dev/null && sed -n '/^  pins/,/^$$/p' $@ && tail -1 $@ || tail $(FLOW_DIR)/sram_slew.log; \
+	  exit $$status
+
+# the slew report must fail a layout whose sram data inputs hang on one weak buffer
+test-sram-slew: $(RESULTS)/6_final.def flow/sram_slew.tcl tests/cases/sram_slew_overloaded.tcl
+	mkdir -p $(CASE_DIR)
+	CASE_DB_IN=$(RESULTS)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/sram_overloaded.odb \
+	  $(LAYPNR) -no_init -exit tests/cases/sram_slew_overloaded.tcl > $(CASE_DIR)/sram_overloaded_edit.log 2>&1
+	$(REPORT_ENV) SRAM_SLEW_DB=$(CASE_DIR)/sram_overloaded.odb SRAM_SLEW_RULES=$(SLOW_RC_RULES) SRAM_SLEW_OUT=$(CASE_DIR)/sram_overloaded.txt \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) flow/sram_slew.tcl > $(CASE_DIR)/sram_overloaded.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL u_bank0.memory.u_sram/din0\[31\] .* from case_weak_driver' $(CASE_DIR)/sram_overloaded.txt
+	@echo "sram slew case: pass"
 
 $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
 	RESULTS_DIR=$(RESULTS) VIEW_STEM=$(FLOW_DIR)/$(TOP)_place \
