@@ -11,7 +11,8 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state signoff clean-flow
+.PHONY: synth place route gds views clock-report test-clock-report sram-slew test-sram-slew early-def eqcheck check-floorplan \
+	scan-shift four-state signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -30,9 +31,12 @@ $(FLOW_DIR)/$(TOP).def: $(RESULTS)/6_final.def
 
 clock-report: $(FLOW_DIR)/clock_report.txt
 
-# every hand-off view: layout, abstract, timing models, netlist, parasitics, constraints and the clock report
+sram-slew: $(FLOW_DIR)/sram_slew.txt
+
+# every hand-off view: layout, abstract, timing models, netlist, parasitics, constraints, the clock report and the
+# sram input slew
 views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
-	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report sram-slew
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
@@ -60,12 +64,14 @@ four-state:
 	tools/four_state.sh
 
 # every result from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks;
-# the clock report's insertion miss is listed in signoff/pending, so its failure is printed and the sign-off run still goes on
+# the clock report's insertion miss and the sram slew of the recorded layout are listed in signoff/pending, so their
+# failures are printed and the sign-off run still goes on
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report eqcheck
+signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report test-sram-slew eqcheck
 	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
+	if $(MAKE) --no-print-directory sram-slew; then echo "sram slew: pass"; else echo "sram slew: FAIL, listed in signoff/pending"; fi
 	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
 
 clean-flow:
