@@ -42,10 +42,10 @@ set_output_delay {*}$shift_outside -max 10.0 $functional_outputs
 set_output_delay {*}$shift_outside -min 0.0 $functional_outputs
 
 # resets
-# in test_mode the reset pins reach every flop directly and stay asynchronous, so their wires get a bound in place of a timed path
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
-# no hold check on the asynchronous reset pins
-set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
+# in test_mode the reset pins bypass their synchronizers and reach every flop, so a reset pin low while shifting
+# would clear the chains; the test procedure holds all three high whenever scan_en is high and changes them only
+# with scan_en low and scan_clk stopped, so here they are constant and have no recovery or removal check
+set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_rd_n}]
 
 # functional crossings
 # every flop runs on scan_clk here, so the crossings become scan_clk paths between trees of unlike insertion

@@ -144,7 +144,7 @@ Outputs are driven from registers.
      - 1
      - in
      - static
-     - selects scan_clk for every domain and lets the reset pins through unsynchronized
+     - selects scan_clk for every domain and lets the reset pins through unsynchronized, so the reset pins must stay high while scan_en is high and may change only while scan_clk is stopped
    * - scan_in
      - 6
      - in

@@ -408,6 +408,10 @@ Six chains are stitched by location after placement: four in clk_core, one in cl
 No chain ends on a synchronizer's first stage.
 In shift mode (test_mode and scan_en high) every flop is clocked by scan_clk, and the regional clock gates are held open by scan_en on their test enables.
 
+In test_mode the reset pins bypass their synchronizers and reach the flops directly, so a reset pin held low stops its domain's chains from shifting.
+The test procedure therefore holds rst_core_n, rst_smp_n and rst_rd_n high whenever scan_en is high.
+A reset in test mode is applied only with scan_en low, and is asserted and released while scan_clk is stopped low, because neither timed mode checks the reset pins against scan_clk.
+
 Floorplan
 ---------
 

@@ -5,13 +5,13 @@ etr,bench_workload_to_ns,37883
 etr,cell_area_um2,404063
 etr,core_area_um2,5.88374e+06
 etr,die_area_um2,5.98682e+06
-etr,excepted_endpoints,13056
-etr,exceptions,20
+etr,excepted_endpoints,1358
+etr,exceptions,19
 etr,hold_slack_ns,0.16533
 etr,max_delays_ns,43.333
 etr,period_ns,13.333
 etr,power_mw,112.73
 etr,setup_slack_ns,1.07546
 etr,synth_cells,27577
-etr,timed_endpoints,39195
+etr,timed_endpoints,33346
 etr,wire_length_um,2.22095e+06
