@@ -50,7 +50,10 @@ set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_rd_n}]
 # functional crossings
 # every flop runs on scan_clk here, so the crossings become scan_clk paths between trees of unlike insertion
 # (about 1 ns at the clk_smp and clk_rd edges against 3.5 ns in clk_core); scan_en deselects D at every flop while
-# shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each
+# shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each;
+# flow/check_scan_exceptions.tcl proves it on the stitched netlist, where every endpoint of both false paths must be
+# the D pin of a scan flop whose SCE scan_en drives through buffers and an even number of inverters
 set_false_path -hold -to [get_pins {*sync*.meta*/D}]
-# the same holds for the fifo entries into the D pins of the reading side; their scan paths keep the check
+# the same holds for the fifo entries into the D pins that they feed, their own and those of the reading side;
+# their scan paths keep the check
 set_false_path -hold -from [get_cells {u_smp_fifo.store* u_rec_fifo.store*}] -to [get_pins */D]
