@@ -137,6 +137,25 @@ test-sram-slew: $(RESULTS)/6_final.def flow/sram_slew.tcl tests/cases/sram_slew_
 	grep -q 'FAIL u_bank0.memory.u_sram/din0\[31\] .* from case_weak_driver' $(CASE_DIR)/sram_overloaded.txt
 	@echo "sram slew case: pass"
 
+# the hold false paths of shift mode must end on scan flops that scan_en switches to their scan input
+SCAN_CHECK_ENV = ETR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
+	SRAM_FLOW_LEF=$(SRAM_FLOW_LEF)
+check-scan-exceptions: $(FLOW_DIR)/$(TOP)_place.def flow/check_scan_exceptions.tcl constraints/etr_shift.sdc
+	$(SCAN_CHECK_ENV) SCAN_NETLIST=$(FLOW_DIR)/$(TOP)_place.v \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/check_scan_exceptions.tcl > $(FLOW_DIR)/scan_exceptions.log 2>&1; \
+	  status=$$?; grep -e '^  -' -e '^FAIL' -e '^scan exceptions' $(FLOW_DIR)/scan_exceptions.log | head -n 40 || tail $(FLOW_DIR)/scan_exceptions.log; \
+	  exit $$status
+
+# and fail a netlist in which one synchronizer stage has its scan enable tied low
+test-scan-exceptions: $(FLOW_DIR)/$(TOP)_place.def flow/check_scan_exceptions.tcl tests/cases/scan_enable_tied.py
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/scan_enable_tied.py $(FLOW_DIR)/$(TOP)_place.v $(CASE_DIR)/scan_enable_tied.v > $(CASE_DIR)/scan_enable_tied.flop
+	$(SCAN_CHECK_ENV) SCAN_NETLIST=$(CASE_DIR)/scan_enable_tied.v \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) flow/check_scan_exceptions.tcl > $(CASE_DIR)/scan_enable_tied.log 2>&1; test $$? -eq 1
+	grep -qF "FAIL $$(sed 's/: SCE tied low$$//' $(CASE_DIR)/scan_enable_tied.flop)/D: SCE is driven by nothing" $(CASE_DIR)/scan_enable_tied.log
+	grep -q '^scan exceptions: 1 failures$$' $(CASE_DIR)/scan_enable_tied.log
+	@echo "scan exception case: pass"
+
 $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
 	RESULTS_DIR=$(RESULTS) VIEW_STEM=$(FLOW_DIR)/$(TOP)_place \
 	$(LAYPNR) -no_init -exit flow/write_views.tcl 2>&1 | tail -5
