@@ -12,7 +12,7 @@ SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: synth place route gds views clock-report test-clock-report sram-slew test-sram-slew early-def eqcheck check-floorplan \
-	scan-shift four-state signoff clean-flow
+	check-scan-exceptions test-scan-exceptions scan-shift four-state signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -69,7 +69,7 @@ four-state:
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report test-sram-slew eqcheck
+signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report test-sram-slew check-scan-exceptions test-scan-exceptions eqcheck
 	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
 	if $(MAKE) --no-print-directory sram-slew; then echo "sram slew: pass"; else echo "sram slew: FAIL, listed in signoff/pending"; fi
 	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr

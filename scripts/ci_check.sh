@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# every check that runs on a landing: function, flow through global placement, equivalence, early sign-off, floorplan
+# every check that runs on a landing: function, flow through global placement, scan exceptions, equivalence, early sign-off,
+# floorplan
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -36,6 +37,8 @@ step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "flow through global placement with its checks" make place THREADS="$threads"
 step "placed DEF and netlist" make early-def THREADS="$threads"
+step "shift-mode hold false paths end on scan flops under scan_en" make check-scan-exceptions THREADS="$threads"
+step "scan exception check rejects a tied scan enable" make test-scan-exceptions THREADS="$threads"
 step "floorplan check rejects a macro on the core boundary" \
   python3 tests/cases/macro_on_boundary.py build/flow/etr_place.def
 step "equivalence of the placed netlist with the RTL" make eqcheck THREADS="$threads"
