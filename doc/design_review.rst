@@ -4,6 +4,7 @@ Design review
 The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
+Rows R16 to R18 come from the review of the constraints at hand-off.
 Bench runs are named by their ``+test`` argument (see the testbench section of the README).
 
 .. list-table::
@@ -115,3 +116,18 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - high
      - None yet. Four trunk and tree variants missed (layout runs r1 to r4), and the miss is listed in the pending items with its cause in the clocking document.
      - clock report (``make clock-report``)
+   * - R16
+     - The SRAM's address and mask pins were held to the design's 1.5 ns maximum transition, but its Liberty is characterized to 0.04 ns of input slew and gives 0.5 ns as its default limit, so setup and hold at those pins were extrapolated far beyond the tables. On layout run r6, 194 of the 472 SRAM inputs exceed 0.5 ns at ss, the worst u_bank2.memory.u_sram/addr1[4] at 1.082 ns.
+     - medium
+     - The flow's copy of the SRAM view holds every SRAM input to 0.5 ns, so the layout's repair works to it. The SDC cannot name a limit for a macro pin, so sign-off still holds these pins to 1.5 ns, and a report of the routed layout holds them to 0.5 ns. The SRAM timing stays an estimate from its typical view.
+     - SRAM slew report (``make sram-slew``), which fails on r6 and is listed in the pending items; ``make test-sram-slew``
+   * - R17
+     - In shift mode the reset pins reach every flop through the synchronizers' bypass, and the 5,849 asynchronous reset and set pins of the flops had a 20 ns bound with the hold check dropped, so a release near a scan_clk edge had no removal check. These two exceptions made 11,698 of the 13,056 excepted endpoints of r6.
+     - low
+     - A reset pin low while shifting would clear the chains, so the specification states that the test procedure holds the reset pins high while scan_en is high and changes them only with scan_en low and scan_clk stopped. Shift mode holds them at 1 by case analysis.
+     - sign-off's timing checks of r6 under the new constraints (``runs/r6_constraints.rst``, 1,358 excepted endpoints); scan shift simulation, which holds the resets high
+   * - R18
+     - The shift-mode hold false paths into the synchronizers' first stages and from the FIFO entries lie inside scan_clk, and rested on scan_en deselecting D at every flop that they end on, which nothing checked endpoint by endpoint.
+     - medium
+     - A check of the stitched netlist finds every endpoint of these false paths as the SDC does, and fails unless each is the D pin of a scan flop whose SCE scan_en drives through buffers and an even number of inverters.
+     - ``make check-scan-exceptions`` in CI (964 endpoints on the r6 netlists); ``make test-scan-exceptions``, whose synchronizer stage with SCE tied low fails
