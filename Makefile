@@ -11,8 +11,8 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds views clock-report test-clock-report early-def equivalence check-floorplan scan-shift four-state signoff clean-flow \
-	integration-tables
+.PHONY: synth place route gds views clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
+	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state signoff clean-flow integration-tables
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -31,18 +31,22 @@ $(FLOW_DIR)/$(TOP).def: $(RESULTS)/6_final.def
 
 clock-report: $(FLOW_DIR)/clock_report.txt
 
-# every hand-off view: layout, abstract, timing models, netlist, parasitics, constraints and the clock report
+sram-slew: $(FLOW_DIR)/sram_slew.txt
+
+# every hand-off view: layout, abstract, timing models, netlist, parasitics, constraints, the clock report and the
+# sram input slew
 views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
-	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report sram-slew
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
 equivalence: $(SYNTH_DIR)/equivalence/pass
 
-# the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy without it
-$(SRAM_FLOW_LIB): $(SRAM_LIB)
+# the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy, which holds
+# every sram input to the view's default of 0.5 ns instead
+$(SRAM_FLOW_LIB): $(SRAM_LIB) flow/sram_lib.sed
 	mkdir -p $(dir $@)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed -f flow/sram_lib.sed $< > $@
 
 # the lef has no antenna figures, so the copy gives every input the gate area that the router's antenna check reads
 $(SRAM_FLOW_LEF): $(SRAM_LEF)
@@ -60,12 +64,14 @@ four-state:
 	tools/four_state.sh
 
 # every result from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks;
-# the clock report's insertion miss is listed in signoff/pending, so its failure is printed and the sign-off run still goes on
+# the clock report's insertion miss and the sram slew of the recorded layout are listed in signoff/pending, so their
+# failures are printed and the sign-off run still goes on
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report equivalence
+signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report test-sram-slew check-scan-exceptions test-scan-exceptions equivalence
 	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
+	if $(MAKE) --no-print-directory sram-slew; then echo "sram slew: pass"; else echo "sram slew: FAIL, listed in signoff/pending"; fi
 	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
 
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN

@@ -19,7 +19,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 # drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
-# the sram address and mask pins carry a 0.04 ns limit that no cell meets; they are held to this one
+# set_max_transition can't name a macro pin, so the flow's copy of the sram view holds every sram input to 0.5 ns,
+# the default limit of that view, in place of its 0.04 ns on the address and mask pins, and the sram slew report
+# checks it on the routed layout; sign-off holds those pins to this design limit only
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -40,15 +42,18 @@ set_output_delay {*}$shift_outside -max 10.0 $functional_outputs
 set_output_delay {*}$shift_outside -min 0.0 $functional_outputs
 
 # resets
-# in test_mode the reset pins reach every flop directly and stay asynchronous, so their wires get a bound in place of a timed path
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
-# no hold check on the asynchronous reset pins
-set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_rd_n}]
+# in test_mode the reset pins bypass their synchronizers and reach every flop, so a reset pin low while shifting
+# would clear the chains; the test procedure holds all three high whenever scan_en is high and changes them only
+# with scan_en low and scan_clk stopped, so here they are constant and have no recovery or removal check
+set_case_analysis 1 [get_ports {rst_core_n rst_smp_n rst_rd_n}]
 
 # functional crossings
 # every flop runs on scan_clk here, so the crossings become scan_clk paths between trees of unlike insertion
 # (about 1 ns at the clk_smp and clk_rd edges against 3.5 ns in clk_core); scan_en deselects D at every flop while
-# shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each
+# shifting, so these paths carry nothing and their hold checks are dropped in place of about 2 ns of hold buffers each;
+# flow/check_scan_exceptions.tcl proves it on the stitched netlist, where every endpoint of both false paths must be
+# the D pin of a scan flop whose SCE scan_en drives through buffers and an even number of inverters
 set_false_path -hold -to [get_pins {*sync*.meta*/D}]
-# the same holds for the fifo entries into the D pins of the reading side; their scan paths keep the check
+# the same holds for the fifo entries into the D pins that they feed, their own and those of the reading side;
+# their scan paths keep the check
 set_false_path -hold -from [get_cells {u_smp_fifo.store* u_rec_fifo.store*}] -to [get_pins */D]
