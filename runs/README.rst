@@ -76,3 +76,27 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
 
 The synthesis and first placement are recorded in ``synthesis.rst``.
 ``routed_layout.png`` shows the routed block of r5.
+
+Pictures
+--------
+
+``make pictures`` draws a routed DEF (``build/flow/etr.def`` unless ``PICTURE_DEF`` names another) in four pictures.
+``scripts/layout_pictures.py`` reads the layout in OpenROAD's Python session and ImageMagick renders its drawings.
+Units come from the top-level instance names, and a cell named by synthesis or repair takes the unit of the registers that it feeds.
+Clock cells, regions and sinks are found by tracing the clock nets from the clock ports through buffers, inverters, muxes and gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``r6_layout_units.png``
+     - standard cells coloured by unit, with the SRAMs and pin groups labelled
+   * - ``r6_layout_clock_regions.png``
+     - flops and SRAM clock pins coloured by the regional gate or clock that drives them
+   * - ``r6_layout_clock_trunk.png``
+     - clock ports, muxes, trunk, gates and local trees, each net drawn from its driver to every load
+   * - ``r6_layout_small.png``
+     - the unit picture at 320 pixels, without a legend
+
+The r6 pictures were drawn from the routed DEF of r6 with ``make pictures PICTURE_DEF=<r6 DEF> PICTURE_STEM=runs/r6_layout PICTURE_TITLE="r6, routed"``.
