@@ -139,3 +139,30 @@ $(SYNTH_DIR)/equivalence/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).
 
 .PHONY: FORCE
 FORCE:
+
+# each corner's timing model against flat timing of the hand-off netlist, on parasitics extracted from the routed DEF
+# with that corner's rules, one session a corner (MODEL_VIEWS may name another folder of hand-off views)
+MODEL_VIEWS ?= $(FLOW_DIR)
+MODEL_CHECK_DIR ?= $(FLOW_DIR)/model_check
+MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: model-check
+.PRECIOUS: $(MODEL_CHECK_DIR)/$(TOP)_%.spef
+
+model-check: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_DIR)/$(corner).txt)
+
+$(MODEL_CHECK_DIR)/$(TOP)_%.spef: $(MODEL_VIEWS)/$(TOP).def flow/write_spef.tcl $(SRAM_FLOW_LEF) $(SRAM_FLOW_LIB)
+	mkdir -p $(MODEL_CHECK_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_FLOW_LEF=$(SRAM_FLOW_LEF) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
+	CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib SPEF_DEF=$< SPEF_CORNER=$* SPEF_RULES=$(RC_RULES_$*) SPEF_OUT=$@ \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/write_spef.tcl > $(MODEL_CHECK_DIR)/spef_$*.log 2>&1 \
+	  || { tail $(MODEL_CHECK_DIR)/spef_$*.log; exit 1; }
+
+$(MODEL_CHECK_DIR)/%.txt: $(MODEL_CHECK_DIR)/$(TOP)_%.spef $(MODEL_VIEWS)/$(TOP)_%.lib $(MODEL_VIEWS)/$(TOP).v \
+		flow/model_check.tcl constraints/etr_func.sdc $(SRAM_FLOW_LIB)
+	mkdir -p $(MODEL_CHECK_DIR)/$*
+	ETR_ROOT=$(CURDIR) MODEL_CORNER=$* MODEL_LIB=$(MODEL_VIEWS)/$(TOP)_$*.lib CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib \
+	SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) NETLIST=$(MODEL_VIEWS)/$(TOP).v SPEF=$< CHECK_DIR=$(MODEL_CHECK_DIR)/$* CHECK_OUT=$@.tmp \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/model_check.tcl > $(MODEL_CHECK_DIR)/$*.log 2>&1 \
+	  || { tail $(MODEL_CHECK_DIR)/$*.log; exit 1; }
+	mv $@.tmp $@
+	cat $@
