@@ -74,7 +74,7 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 0, deck 0
      - 404,063, 46.5%
 
-The synthesis and first placement are recorded in ``synthesis.rst``.
+The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
 ``routed_layout.png`` shows the routed block of r5.
 
 Pictures
