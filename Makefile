@@ -12,7 +12,7 @@ SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: synth place route gds views clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
-	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state signoff clean-flow integration-tables
+	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state signoff clean-flow integration-tables pictures model-check
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -77,6 +77,23 @@ signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report test-sram-sle
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN
 integration-tables: $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).def
 	python3 scripts/integration_tables.py --lef $(FLOW_DIR)/$(TOP).lef --def $(FLOW_DIR)/$(TOP).def --run $(RUN) --out doc
+
+# pictures of a routed layout: cells by unit, flops by clock region, the clock trunk, and a small one for the README
+PICTURE_DEF ?= $(FLOW_DIR)/$(TOP).def
+PICTURE_STEM ?= build/pictures/$(TOP)
+PICTURE_TITLE ?= $(TOP)
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+PICTURE_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+pictures: $(PICTURE_DEF) scripts/layout_pictures.py
+	mkdir -p $(dir $(PICTURE_STEM))
+	openroad -python -exit scripts/layout_pictures.py $(addprefix --lef ,$(PICTURE_LEFS)) --liberty $(PICTURE_LIB) \
+	  --def $(PICTURE_DEF) --title "$(PICTURE_TITLE)" --stem $(PICTURE_STEM) 2>&1 | grep -v -e "^\[WARNING" -e "^\[INFO" -e "memory leak"
+	for picture in units:800 clock_regions:800 clock_trunk:800 small:320; do \
+	  magick mvg:$(PICTURE_STEM)_$${picture%:*}.mvg -resize $${picture#*:}x -depth 8 -define png:exclude-chunks=date,time \
+	    -set comment "drawn by scripts/layout_pictures.py from $(notdir $(PICTURE_DEF)), $(PICTURE_TITLE)" $(PICTURE_STEM)_$${picture%:*}.png; \
+	done
+	rm -f $(PICTURE_STEM)_*.mvg
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
