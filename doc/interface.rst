@@ -164,6 +164,12 @@ reg_ack is high for exactly one cycle, 2 to 4 cycles after reg_req is first seen
 The block takes no new request until it has seen reg_req low for at least one cycle, so a host that drops reg_req one cycle late is not served twice.
 A write takes effect in the cycle of reg_ack.
 
+Status outputs
+--------------
+
+CLEAR has a fixed length, so a driver can wait for its end without polling STATUS.
+Counting the cycle of reg_ack for the CLEAR write as cycle 0, sts_busy is high in cycles 0 to 517 and low from cycle 518, unless a search runs.
+
 Registers
 ---------
 
@@ -267,6 +273,8 @@ Outcomes of meeting requests
      - acknowledged once the synchronized reset has ended, within 6 cycles of the release
    * - reg_req still high in the cycle after reg_ack
      - not served again; the next request is taken after reg_req has been low
+   * - rst_smp_n asserted while clk_smp is stopped
+     - the sample side is reset at once and SMP_HOLD is set as with the clock running; the core takes no set until clk_smp has run again and the FIFO exchange has finished
    * - set offered in the first cycle after rst_smp_n ends
      - lost (the sample side is still in reset), or dropped and counted while the FIFO exchange finishes; the first set accepted is counted in SETS_TAKEN when an acquisition runs
    * - rec_ready in the first cycle after rst_rd_n ends

@@ -218,6 +218,10 @@ Set 0 is the first set popped after the cycle in which ACQ_START is acknowledged
 Every update that a taken set makes is written to its bank within 12 cycles of that set's pop, and the sequencer leaves DRAIN only when the front and the banks hold nothing, then sets IRQ_STATUS.ACQ_DONE.
 An acquisition waits for sets as long as it takes, since records depend on the stream alone.
 
+CLEAR has the fixed length that the interface document gives under Status outputs, so that a driver can wait for it instead of polling.
+It is made of the 512 bank writes, three cycles of the clear pipeline into the banks, and the three cycles in which the banks and the readout must report idle before the sequencer returns to IDLE.
+The ends of DRAIN and READOUT follow the sample stream and the clk_rd side, so no fixed cycle is given for them.
+
 A readout sends records 0 to 3, each in bin order 0 to 1,023, through the record FIFO to the stream.
 It reads without clearing and runs only while no acquisition runs.
 READOUT_DONE is set when the last beat has left the record FIFO for the clk_rd side.
@@ -326,6 +330,10 @@ In test_mode the synchronized resets follow the pins.
 Every reset pin must be held low for at least 4 cycles of its own clock, with that clock running: 53.3 ns for rst_core_n, 57.1 ns for rst_smp_n and 80 ns for rst_rd_n.
 Nothing else limits the order or overlap of the resets.
 
+The front end may stop clk_smp, held low, while rst_smp_n is low, because a forwarded clock can stop while its source is reset.
+The reset then still acts at once on the sample side, and the core sees it as with the clock running (SMP_HOLD set, no further sets).
+The 4 cycles of clk_smp that rst_smp_n needs may all come after the clock restarts, and the FIFO exchange finishes after the release as usual.
+
 FIFO reset exchange
 ~~~~~~~~~~~~~~~~~~~
 
@@ -337,8 +345,9 @@ On seeing a request it also halts and clears its own pointer on the same edge.
 The side in reset keeps its request up until it has seen the other side halted with a zero pointer for three of its own cycles, so a reset of the minimum length still completes the exchange.
 A halted side resumes once its own request is down and it no longer sees the other side's request, within 16 cycles of the slower clock after the last reset pin is released.
 Entries already in the FIFO can still be delivered for up to three cycles after the other side's reset asserts, until the halt has crossed, and every other entry is discarded.
-The exchange assumes that both clocks keep running.
+The exchange assumes that both clocks keep running, apart from a stop of clk_smp while rst_smp_n is low.
 STATUS.SMP_HOLD and STATUS.RD_HOLD show the sample and record FIFOs stopped, from the clk_core side's own halt or the other side's halt or request as seen there.
+The other side's request reaches the clk_core side through a two-stage synchronizer, so a STATUS read requested two or more clk_core cycles after rst_smp_n or rst_rd_n falls shows the hold.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~

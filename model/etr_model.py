@@ -1,6 +1,7 @@
 """Bit-exact model of the block, advanced by register writes and by the sets that the core takes, in order.
 
 No cycle timing is modelled, because every result depends on that order alone.
+The one fixed length that the interface gives, that of CLEAR, is a constant here.
 """
 
 TAG_WRAP = 1 << 16
@@ -54,6 +55,9 @@ IDLE, ACQUIRE, DRAIN, CLEARING, READING = 0, 1, 2, 3, 4
 
 # correlator modes
 CORR_IDLE, CORR_SEARCH, CORR_TRACK = 0, 1, 2
+
+# reg_ack of CLEAR is cycle 0, and sts_busy is low from this cycle while no search runs
+CLEAR_CYCLES = 518
 
 # correlator delay lines
 LINE = 52
