@@ -38,6 +38,9 @@ OP_LOSS_CHECK = 0x21
 OP_DROPS_BASE = 0x22
 OP_DROPS_CHECK = 0x23
 OP_ABORT_CHECK = 0x24
+OP_TIMED_WRITE = 0x25
+OP_NEXT_ACCESS = 0x26
+OP_BUSY_CHECK = 0x27
 OP_END = 0xFF
 
 # OP_READOUT flags
@@ -49,8 +52,12 @@ CORE, SAMPLE, READ = 1, 2, 4
 # OP_RESET alignment
 ALIGN_NOW, ALIGN_SET, ALIGN_BEAT = 0, 1, 2
 
-# OP_RESET access in the first cycle after the core or read reset, or a STATUS read during a FIFO stop
-ACCESS_NONE, ACCESS_ID, ACCESS_ID_HELD, ACCESS_READOUT, ACCESS_READOUT_HELD, ACCESS_HOLD = 0, 1, 2, 3, 4, 5
+# OP_RESET access in the first cycle after the core or read reset, or a STATUS read during a FIFO stop;
+# ACCESS_WRITE_HELD makes the write of the last OP_NEXT_ACCESS
+ACCESS_NONE, ACCESS_ID, ACCESS_ID_HELD, ACCESS_READOUT, ACCESS_READOUT_HELD, ACCESS_HOLD, ACCESS_WRITE_HELD = range(7)
+
+# OP_RESET flag: clk_smp is stopped from before rst_smp_n falls until 16 clk_core cycles later
+RESET_SAMPLE_CLOCK_STOP = 1 << 26
 
 # OP_PINS bits
 PIN_BUSY, PIN_LOCK, PIN_IRQ = 1, 2, 4
@@ -154,7 +161,13 @@ class Program:
     # records
 
     def clear(self):
-        self.command(etr.CLEAR)
+        if self.model.correlator.mode == etr.CORR_SEARCH:
+            self.command(etr.CLEAR)
+        else:
+            # sts_busy then follows the sequencer alone, so its fall is timed
+            self.quiet()
+            self.op(OP_TIMED_WRITE, etr.COMMAND, etr.CLEAR_CYCLES, etr.CLEAR)
+            self.model.command(etr.CLEAR)
         self.wait_idle()
         self.irq(etr.CLEAR_DONE)
         self.op(OP_EXPECT_CLEAR)

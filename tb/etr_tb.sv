@@ -31,6 +31,9 @@ module etr_tb;
   localparam logic [7:0] OP_DROPS_BASE = 8'h22;
   localparam logic [7:0] OP_DROPS_CHECK = 8'h23;
   localparam logic [7:0] OP_ABORT_CHECK = 8'h24;
+  localparam logic [7:0] OP_TIMED_WRITE = 8'h25;
+  localparam logic [7:0] OP_NEXT_ACCESS = 8'h26;
+  localparam logic [7:0] OP_BUSY_CHECK = 8'h27;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // registers
@@ -54,6 +57,7 @@ module etr_tb;
   localparam int OFFER_LOG = 8192;
   localparam int MAX_ERRORS = 10;
   localparam real WATCHDOG_NS = 4.0e6;
+  localparam int SAMPLE_STOP_CYCLES = 16;
 
   // reset domains
   localparam logic [7:0] DOMAIN_CORE = 8'h1;
@@ -167,11 +171,20 @@ module etr_tb;
     end
   end
 
+  // the front end may park clk_smp low while rst_smp_n is low
+  logic smp_stop;
+  logic smp_parked;
+
   initial begin
     clk_smp = 1'b0;
     wait (settings_ready);
     #(phase_smp);
     while (!test_run) begin
+      if (smp_stop) begin
+        smp_parked = 1'b1;
+        wait (!smp_stop);
+        smp_parked = 1'b0;
+      end
       #(period_smp / 2.0) clk_smp = 1'b1;
       #(period_smp - period_smp / 2.0) clk_smp = 1'b0;
     end
@@ -221,11 +234,21 @@ module etr_tb;
   int          host_hold;
   int          host_spacing;
   realtime     acq_start_ack;
+  longint      ack_cycle;
+  longint      busy_fall;
+  logic [7:0]  reg_addr_acked;
 
   // a readout is armed in its acknowledge cycle, so that beats still due from an aborted one are not taken for new ones
   always @(negedge clk_core) begin
     ack_sampled <= reg_ack === 1'b1;
     rdata_sampled <= reg_rdata;
+    if (reg_ack === 1'b1) begin
+      ack_cycle = core_cycle;
+      reg_addr_acked = reg_addr;
+      busy_fall = -1;
+    end
+    if (busy_fall < 0 && sts_busy !== 1'b1)
+      busy_fall = core_cycle;
     if (reg_ack === 1'b1 && arm_on_ack) begin
       beat_count = 0;
       readout_armed = 1'b1;
@@ -429,7 +452,16 @@ module etr_tb;
         rst_core_n = 1'b1;
       end
       DOMAIN_SAMPLE: begin
-        rst_smp_n = 1'b0;
+        if (sample_clock_stop) begin
+          smp_stop = 1'b1;
+          wait (smp_parked);
+          #($urandom_range(1, 999) / 1000.0 * period_smp);
+          rst_smp_n = 1'b0;
+          repeat (SAMPLE_STOP_CYCLES) @(posedge clk_core);
+          smp_stop = 1'b0;
+        end else begin
+          rst_smp_n = 1'b0;
+        end
         #(cycles * period_smp + 0.1);
         rst_smp_n = 1'b1;
       end
@@ -446,6 +478,10 @@ module etr_tb;
     ended = $realtime;
   endtask
 
+  // the write that a later reset holds across its end
+  logic [7:0]  next_address;
+  logic [31:0] next_data;
+
   // an access in the first cycle after the release, or one held across it, or a STATUS read while a FIFO is stopped
   task automatic access_after(input int kind, input logic [7:0] domains);
     logic [31:0] data;
@@ -454,6 +490,7 @@ module etr_tb;
     int since;
     bit held;
     bit readout;
+    bit written;
     realtime ended;
     if (kind == 0)
       return;
@@ -465,24 +502,30 @@ module etr_tb;
       repeat (2) @(posedge clk_core);
       host_access(1'b0, ADDR_STATUS, 32'd0, data, 1, cycles);
       if ((domains & DOMAIN_SAMPLE) && !data[13])
-        fail($sformatf("STATUS %h shows no SMP_HOLD during the sample reset", data));
+        fail($sformatf("STATUS %h shows no SMP_HOLD during the sample reset%s", data, sample_clock_stop ? " with clk_smp stopped" : ""));
+      if (sample_clock_stop && !smp_parked)
+        fail("the STATUS read ended after clk_smp had restarted");
       if ((domains & DOMAIN_READ) && !data[14])
         fail($sformatf("STATUS %h shows no RD_HOLD during the read reset", data));
       return;
     end
     domain = domains & DOMAIN_CORE ? DOMAIN_CORE : DOMAIN_READ;
-    held = kind == 2 || kind == 4;
-    readout = kind >= 3;
+    held = kind == 2 || kind == 4 || kind == 6;
+    readout = kind == 3 || kind == 4;
+    written = readout || kind == 6;
     if (held) begin
       wait (rst_core_n === 1'b0);
     end else begin
       wait (domain == DOMAIN_READ ? rst_rd_n === 1'b0 : rst_core_n === 1'b0);
       wait (domain == DOMAIN_READ ? rst_rd_n === 1'b1 : rst_core_n === 1'b1);
     end
-    host_access(readout, readout ? ADDR_COMMAND : ADDR_ID, COMMAND_READOUT, data, 0, cycles, readout);
+    if (kind == 6)
+      host_access(1'b1, next_address, next_data, data, 0, cycles);
+    else
+      host_access(readout, readout ? ADDR_COMMAND : ADDR_ID, COMMAND_READOUT, data, 0, cycles, readout);
     ended = released_at(domain);
     since = int'(($realtime - ended) / period_core + 0.5);
-    if (!readout && data !== ID_VALUE)
+    if (!written && data !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after the reset gave %h", data));
     if (since > (held ? 7 : 8))
       fail($sformatf("reg_ack %0d cycles after the release of the reset", since));
@@ -498,6 +541,7 @@ module etr_tb;
   // each reset and the access after it run as processes of their own, started by go flags. They avoid fork,
   // whose join counter Verilator lost across split output functions.
   int      reset_cycles;
+  bit      sample_clock_stop;
   realtime core_delay;
   realtime sample_delay;
   int      access_kind;
@@ -547,6 +591,7 @@ module etr_tb;
     stagger = settings[23:20];
     force_ready = settings[24];
     beat_limit = settings[25] ? 1 : 3;
+    sample_clock_stop = settings[26];
     if (align == 1) begin
       @(set_offered);
       #((offset + $urandom_range(0, 999) / 1000.0) * period_smp / 4.0);
@@ -580,6 +625,7 @@ module etr_tb;
     repeat (20) @(posedge clk_smp);
     after_window = 1'b0;
     force_ready = 1'b0;
+    sample_clock_stop = 1'b0;
   endtask
 
   // throughput of the workload
@@ -771,6 +817,18 @@ module etr_tb;
     readout_armed = 1'b0;
   endtask
 
+  // sts_busy must be high from the last reg_ack until exactly the given cycle after it
+  task automatic busy_check(input int expected);
+    longint limit;
+    limit = ack_cycle + expected + 20;
+    while (busy_fall < 0 && core_cycle < limit)
+      @(negedge clk_core);
+    if (busy_fall < 0)
+      fail($sformatf("sts_busy still high %0d cycles after reg_ack of address %h", limit - ack_cycle, reg_addr_acked));
+    else if (busy_fall - ack_cycle != expected)
+      fail($sformatf("sts_busy fell %0d cycles after reg_ack of address %h, expected %0d", busy_fall - ack_cycle, reg_addr_acked, expected));
+  endtask
+
   task automatic check_pins(input logic [2:0] mask, input logic [2:0] expected);
     logic [2:0] pins;
     repeat (4) @(posedge clk_core);
@@ -875,6 +933,15 @@ module etr_tb;
         end
         OP_DROPS_CHECK: drops_check(aux);
         OP_ABORT_CHECK: abort_check(aux);
+        OP_TIMED_WRITE: begin
+          reg_write(aux, b);
+          busy_check(a);
+        end
+        OP_NEXT_ACCESS: begin
+          next_address = aux;
+          next_data = b;
+        end
+        OP_BUSY_CHECK: busy_check(a);
         OP_END: return;
         default: begin
           fail($sformatf("unknown opcode %h", code));
@@ -957,6 +1024,9 @@ module etr_tb;
     force_ready = 1'b0;
     hold_ready_low = 1'b0;
     beat_limit = 3;
+    smp_stop = 1'b0;
+    smp_parked = 1'b0;
+    sample_clock_stop = 1'b0;
     ready_percent = 100;
     readout_armed = 1'b0;
     beat_count = 0;
@@ -979,6 +1049,11 @@ module etr_tb;
     core_cycle = 0;
     figure_done = 1'b0;
     acq_start_ack = 0.0;
+    ack_cycle = 0;
+    busy_fall = 0;
+    reg_addr_acked = 0;
+    next_address = 0;
+    next_data = 0;
     drive_idle();
     for (int index = 0; index < PROGRAM_LINES; index++)
       program_lines[index] = 'x;
