@@ -11,7 +11,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state signoff clean-flow
+.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state bench-cases signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -58,12 +58,17 @@ scan-shift: early-def
 four-state:
 	tools/four_state.sh
 
+# the bench's own checks, each seen to fail on a copy of the RTL with one fault
+bench-cases:
+	python3 tests/cases/four_state_lost_reset.py
+	python3 tests/cases/bench_faults.py
+
 # every result from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks;
 # the clock report's insertion miss is listed in signoff/pending, so its failure is printed and the sign-off run still goes on
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report eqcheck
+signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report eqcheck
 	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
 	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
 

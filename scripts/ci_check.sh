@@ -34,6 +34,7 @@ signoff_ok() {
 
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
+step "bench checks fail on copies of the RTL with one fault each" make bench-cases
 step "flow through global placement with its checks" make place THREADS="$threads"
 step "placed DEF and netlist" make early-def THREADS="$threads"
 step "floorplan check rejects a macro on the core boundary" \
