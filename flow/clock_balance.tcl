@@ -50,7 +50,7 @@ proc delay_loads {loads location name aim measure} {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
   estimate_parasitics -placement
   set result [eval $measure]
-  if {$result > $aim + 0.1} {
+  if {$result > $aim + 0.2} {
     remove_delay $inst
     set inst ""
   } else {
@@ -70,6 +70,8 @@ proc remove_delay {inst} {
   odb::dbNet_destroy $output
   foreach iterm $loads { $iterm connect $input }
 }
+
+proc spread {arrivals} { expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]} }
 
 proc gate_outputs {} {
   estimate_parasitics -placement
@@ -100,23 +102,28 @@ proc core_means {} {
   lsort -real -index 0 $means
 }
 
-# gate outputs within 0.2 ns: an early gate gets a delay buffer at its clock input
-set step 0
-set settled {}
-for {set round 0} {$round < 20} {incr round} {
-  set arrivals [gate_outputs]
-  set latest [lindex $arrivals end 0]
-  set name ""
-  foreach entry $arrivals {
-    if {[lindex $entry 1] ni $settled} { lassign $entry earliest name; break }
+# gate outputs within 0.15 ns, for 0.1 ns that routing adds: an early gate gets a delay buffer at its clock input
+proc balance_gates {} {
+  global step
+  set settled {}
+  for {set round 0} {$round < 20} {incr round} {
+    set arrivals [gate_outputs]
+    set latest [lindex $arrivals end 0]
+    set name ""
+    foreach entry $arrivals {
+      if {[lindex $entry 1] ni $settled} { lassign $entry earliest name; break }
+    }
+    if {$name eq "" || $latest - $earliest < 0.15} break
+    set gate [lindex [dict get $::local_roots $name] 2]
+    lassign [$gate getLocation] x y
+    if {[delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_gate_delay_$step \
+        [expr {$latest - 0.05}] "arrival [$gate getName]/GCLK"] eq ""} { lappend settled $name }
+    incr step
   }
-  if {$name eq "" || $latest - $earliest < 0.2} break
-  set gate [lindex [dict get $::local_roots $name] 2]
-  lassign [$gate getLocation] x y
-  if {[delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_gate_delay_$step \
-      [expr {$latest - 0.05}] "arrival [$gate getName]/GCLK"] eq ""} { lappend settled $name }
-  incr step
 }
+
+set step 0
+balance_gates
 foreach entry [gate_outputs] { puts [format "clock balance: %-14s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
 
 # region means within 0.2 ns of the latest, a third of the skew limit: an early region gets a delay buffer at its local root
@@ -130,13 +137,29 @@ for {set round 0} {$round < 40} {incr round} {
   }
   if {$name eq "" || $latest - $earliest < 0.2} break
   lassign [dict get $::local_roots $name] net point gate
-  set loads [lmap top [dict get $::local_tops $name] { string cat $top /A }]
-  set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.1}] \
-    "mean_arrival \[region_sinks $name\]"]
+
+  # a gated region is delayed ahead of its gate where the gate outputs stay together, else below the gate
+  set inst ""
+  if {$gate ne ""} {
+    lassign [$gate getLocation] x y
+    set inst [delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_region_delay_$step \
+      [expr {$latest - 0.1}] "mean_arrival \[region_sinks $name\]"]
+    if {$inst ne "" && [spread [gate_outputs]] > 0.15} {
+      unset_dont_touch [$inst getName]
+      remove_delay $inst
+      set inst ""
+    }
+  }
+  if {$inst eq ""} {
+    set loads [lmap top [dict get $::local_tops $name] { string cat $top /A }]
+    set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.1}] \
+      "mean_arrival \[region_sinks $name\]"]
+  }
   if {$inst eq ""} { lappend settled $name }
   incr step
 }
 foreach entry [core_means] { puts [format "clock balance: %-14s mean %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
+foreach entry [gate_outputs] { puts [format "clock balance: %-14s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
 
 # scan_clk reaches the three muxes through buffer chains, and the early ones are delayed until every tree's sinks
 # meet near one mean in shift mode; the trees below the muxes are the functional ones, so a probe clock on scan_clk

@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 
 # loads that one leaf and one branch inverter drive at most, branches that one inverter drives, and the clock wire's capacitance, from the clocking
 # document
-set ::leaf_load 0.28
+set ::leaf_load 0.11
+set ::split_load 0.10
 set ::branch_load 0.30
 set ::root_fanout 8
 set ::buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -68,10 +69,13 @@ proc split_groups {items limit origin} {
 
 # two levels below each local root: branch inverters beside it, each driving the leaf inverters of one part of the
 # region, and every leaf at the middle of its sinks; a gate drives a pair of inverters beside it, which keep the
-# polarity, and where more branches are needed than one inverter drives, the pair's second stage is a set of stems
+# polarity, and where more branches are needed than one inverter drives, the pair's second stage is a set of stems;
+# below a trunk that ends in a polarity inverter, the stems take its place
 proc build_local {name net point weak} {
   set sinks {}
   foreach iterm [sink_pins $net] {
+    set master [[$iterm getInst] getMaster]
+    if {!([$master isBlock] || ([$master isSequential] && ![string match *sdlclkp* [$master getName]]))} continue
     lappend sinks [concat [item_location $iterm] [pin_cap $iterm] $iterm]
   }
   foreach sink $sinks { [lindex $sink 3] disconnect }
@@ -89,13 +93,23 @@ proc build_local {name net point weak} {
   set drivers [list $net]
   set tops {}
   if {$weak || [llength $branches] > $::root_fanout} {
-    set first [add_inverter clock_head_$name [clear_of_macros [list [expr {[lindex $point 0] + 4.0}] [lindex $point 1]]] $net]
-    lappend tops clock_head_$name
+    set driver [[$net getFirstOutput] getInst]
+    if {!$weak && [string match *_polarity [$driver getName]]} {
+      set first [[$driver findITerm A] getNet]
+      unset_dont_touch [$driver getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $first
+    } else {
+      set first [add_inverter clock_head_$name [clear_of_macros [list [expr {[lindex $point 0] + 4.0}] [lindex $point 1]]] $net]
+      lappend tops clock_head_$name
+    }
     set stems [expr {int(ceil([llength $branches] / double($::root_fanout)))}]
     set drivers {}
     for {set stem 0} {$stem < $stems} {incr stem} {
       set stem_point [clear_of_macros [list [expr {[lindex $point 0] + 8.0 + 4.0 * $stem}] [lindex $point 1]]]
       lappend drivers [add_inverter clock_stem_${name}_$stem $stem_point $first]
+      if {$first eq $net} { lappend tops clock_stem_${name}_$stem }
     }
   }
   set branch_index 0
@@ -144,6 +158,34 @@ foreach clock {clk_smp clk_rd} {
   build_local $clock $net $point 0
   dict set ::local_roots $clock [list $net $point ""]
 }
+
+# a leaf whose estimated load still exceeds its limit is split in two along its longer side, because the tree's
+# estimate leaves out part of the wire and the typical corner holds clock pins to 150 ps
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set splits 0
+foreach inst [$block getInsts] {
+  if {![string match clock_leaf_* [$inst getName]]} continue
+  set output [driven_net $inst Y]
+  if {[get_property [get_nets [$output getName]] capacitance] <= $::split_load} continue
+  set sinks [lmap iterm [sink_pins $output] { concat [item_location $iterm] 0 $iterm }]
+  if {[llength $sinks] < 2} continue
+  set xs [lmap item $sinks { lindex $item 0 }]
+  set ys [lmap item $sinks { lindex $item 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+  lassign $halves first second
+  place_cell $inst [clear_of_macros [group_middle $first]]
+  set twin [add_inverter [$inst getName]_split [clear_of_macros [group_middle $second]] [[$inst findITerm A] getNet]]
+  foreach item $second {
+    [lindex $item 3] disconnect
+    [lindex $item 3] connect $twin
+  }
+  incr splits
+}
+puts "clock local: $splits leaves split"
 
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(branch|leaf|head|stem|edge)_} [$inst getName]]} { set_dont_touch [$inst getName] }

@@ -209,7 +209,8 @@ dict for {name region} $regions {
 }
 set array_tap [clear_of_macros [list $tap_x $tap_y]]
 
-# the west band's regions are fed from the west tap, the south-west corner of theirs
+# the west band's regions are fed from the west tap, the south-west corner of theirs; a gate within three quarters of a
+# pitch of it hangs on the tap's net itself, since a repeater there would need a second one for the polarity
 set west_x 1e9
 set west_y 1e9
 foreach name $west_targets {
@@ -235,6 +236,7 @@ set gate_loads {}
 foreach name $west_targets {
   lassign [dict get $regions $name] point iterm gate loads
   set first [expr {$::pitch / [llength $west_targets]}]
+  if {$gate ne "" && [distance $west_tap $point] <= 0.75 * $::pitch} { set first $::pitch }
   set net [chain clock_trunk_$name $west_net $west_tap $point $first]
   if {$gate ne ""} {
     set net [with_polarity clock_trunk_$name $net $point 0]
