@@ -30,8 +30,9 @@ proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
-# a delay buffer ahead of the given loads, of the size that brings its loads nearest to the aim
-proc delay_loads {loads location name aim measure} {
+# a delay buffer ahead of the given loads, of the size that brings its loads nearest to the aim, and none where they
+# would end past the ceiling
+proc delay_loads {loads location name aim ceiling measure} {
   set held {}
   foreach load $loads {
     set owner [lindex [split $load /] 0]
@@ -44,13 +45,15 @@ proc delay_loads {loads location name aim measure} {
   foreach size {16 8 4 2 1} {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
     estimate_parasitics -placement
-    set error [expr {abs([eval $measure] - $aim)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $size] }
+    set result [eval $measure]
+    set error [expr {abs($result - $aim)}]
+    if {$result <= $ceiling && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
   }
-  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
-  estimate_parasitics -placement
-  set result [eval $measure]
-  if {$result > $aim + 0.2} {
+  if {$best ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
+    estimate_parasitics -placement
+  }
+  if {$best eq ""} {
     remove_delay $inst
     set inst ""
   } else {
@@ -117,7 +120,7 @@ proc balance_gates {} {
     set gate [lindex [dict get $::local_roots $name] 2]
     lassign [$gate getLocation] x y
     if {[delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_gate_delay_$step \
-        [expr {$latest - 0.05}] "arrival [$gate getName]/GCLK"] eq ""} { lappend settled $name }
+        [expr {$latest - 0.05}] [expr {$latest + 0.02}] "arrival [$gate getName]/GCLK"] eq ""} { lappend settled $name }
     incr step
   }
 }
@@ -143,7 +146,7 @@ for {set round 0} {$round < 40} {incr round} {
   if {$gate ne ""} {
     lassign [$gate getLocation] x y
     set inst [delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_region_delay_$step \
-      [expr {$latest - 0.1}] "mean_arrival \[region_sinks $name\]"]
+      [expr {$latest - 0.08}] [expr {$latest + 0.02}] "mean_arrival \[region_sinks $name\]"]
     if {$inst ne "" && [spread [gate_outputs]] > 0.15} {
       unset_dont_touch [$inst getName]
       remove_delay $inst
@@ -151,8 +154,14 @@ for {set round 0} {$round < 40} {incr round} {
     }
   }
   if {$inst eq ""} {
-    set loads [lmap top [dict get $::local_tops $name] { string cat $top /A }]
-    set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.1}] \
+    # below a gate the delay follows the head inverter, so that the gate keeps its load and its output time
+    set tops [dict get $::local_tops $name]
+    if {[llength $tops] == 1 && [string match clock_head_* [lindex $tops 0]]} {
+      set loads [lmap iterm [sink_pins [driven_net [$block findInst [lindex $tops 0]] Y]] { pin_name $iterm }]
+    } else {
+      set loads [lmap top $tops { string cat $top /A }]
+    }
+    set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.08}] [expr {$latest + 0.02}] \
       "mean_arrival \[region_sinks $name\]"]
   }
   if {$inst eq ""} { lappend settled $name }
@@ -218,7 +227,7 @@ for {set round 0} {$round < 20} {incr round} {
   if {$latest - $earliest < 0.3} break
   set mux [lindex [dict get $scan_pins $clock] 0]
   lassign [[$block findInst $mux] getLocation] x y
-  if {[delay_loads [list $mux/A1] [list [microns $x] [microns $y]] clock_scan_delay_$step [expr {$latest - 0.1}] \
+  if {[delay_loads [list $mux/A1] [list [microns $x] [microns $y]] clock_scan_delay_$step [expr {$latest - 0.1}] [expr {$latest + 0.1}] \
     "lindex \[lsearch -inline -index 1 \[shift_means [list $scan_pins]\] $clock\] 0"] eq ""} break
   incr step
 }

@@ -70,7 +70,7 @@ proc split_groups {items limit origin} {
 # two levels below each local root: branch inverters beside it, each driving the leaf inverters of one part of the
 # region, and every leaf at the middle of its sinks; a gate drives a pair of inverters beside it, which keep the
 # polarity, and where more branches are needed than one inverter drives, the pair's second stage is a set of stems;
-# below a trunk that ends in a polarity inverter, the stems take its place
+# below a trunk inverter that feeds the region alone, the stems take its place
 proc build_local {name net point weak} {
   set sinks {}
   foreach iterm [sink_pins $net] {
@@ -94,7 +94,8 @@ proc build_local {name net point weak} {
   set tops {}
   if {$weak || [llength $branches] > $::root_fanout} {
     set driver [[$net getFirstOutput] getInst]
-    if {!$weak && [string match *_polarity [$driver getName]]} {
+    set own [expr {[llength [sink_pins $net]] == [llength $sinks]}]
+    if {!$weak && $own && [regexp {^clock_(trunk|post)_} [$driver getName]]} {
       set first [[$driver findITerm A] getNet]
       unset_dont_touch [$driver getName]
       odb::dbInst_destroy $driver

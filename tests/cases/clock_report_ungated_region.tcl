@@ -1,25 +1,26 @@
 read_db $::env(CASE_DB_IN)
 set block [ord::get_db_block]
 
-# the west ungated tap: the last trunk buffer of its branch
+# an ungated clock net: the one at the clock pin of a sequencer flop, which runs on the free clock
 set tap ""
 foreach inst [$block getInsts] {
-  if {![string match clock_trunk_ungated_west_* [$inst getName]]} continue
-  set last 1
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} { set last 0 }
+  if {![string match u_seq.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    set tap [$clock getNet]
+    break
   }
-  if {$last} { set tap [[$inst findITerm X] getNet] }
 }
 if {$tap eq ""} {
-  puts "no west ungated tap in the database"
+  puts "no ungated sequencer flop in the database"
   exit 1
 }
 
-# the correlator's whole tree moved from its gate onto that tap
+# the correlator's whole tree moved from its gate onto that net
 set gate_net [[[$block findInst u_gate_corr.u_gate] findITerm GCLK] getNet]
 foreach iterm [$gate_net getITerms] {
   if {[$iterm isOutputSignal]} continue
+  unset_dont_touch [[$iterm getInst] getName]
   $iterm disconnect
   $iterm connect $tap
 }
