@@ -6,6 +6,8 @@ LAYPNR := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # synthesis
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) design.json tools/synth.tcl constraints/etr_func.sdc $(SRAM_FLOW_LIB)
@@ -68,9 +70,32 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
 	$(stale_stages)
 	$(ORFS) $(ABS_RESULTS)/5_route.odb
 
-$(RESULTS)/6_final.def $(RESULTS)/6_final.gds &: $(FLOW_INPUTS) FORCE
-	$(stale_stages)
-	$(ORFS) $(ABS_RESULTS)/6_final.gds
+# the eco stage repairs the routed database into a flow variant of its own, from which the stock final report and
+# GDS merge make 6_final; it is redone when the routed database changes or the content of its scripts does
+ECO_SCRIPTS := flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc
+ECO_LOGS := $(FLOW_DIR)/logs/sky130hd/$(TOP)/eco
+ECO_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/eco
+# placed cells stay where they stand, and hold repair leaves ends that meet the margin alone
+ECO_ENV = ETR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
+	SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
+	SLOW_RC_RULES=$(RC_RULES_ss_100C_1v60) NOMINAL_RC_RULES=$(RC_RULES_tt_025C_1v80) FAST_RC_RULES=$(RC_RULES_ff_n40C_1v95) \
+	ECO_SETUP_OPTIONS=-skip_cell_moves ECO_HOLD_OPTIONS="-skip_cell_moves -hold_missed_only"
+
+$(FINAL)/eco.inputs: FORCE
+	mkdir -p $(FINAL)
+	digest=$$(cat $(ECO_SCRIPTS) | sha256sum | cut -d ' ' -f 1); \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+$(FINAL)/6_1_fill.odb: $(RESULTS)/5_route.odb $(FINAL)/eco.inputs $(SRAM_FLOW_LIB)
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) ECO_DB_IN=$(RESULTS)/5_route.odb ECO_DB_OUT=$@ ECO_WORK=$(FLOW_DIR)/objects/sky130hd/$(TOP)/eco/parasitics \
+	ECO_REPORT=$(ECO_REPORTS)/6_eco.txt $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
+	cp $(RESULTS)/5_route.sdc $(FINAL)/6_1_fill.sdc
+	cat $(ECO_REPORTS)/6_eco.txt
+
+$(FINAL)/6_final.def $(FINAL)/6_final.gds &: $(FINAL)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 $(FLOW_DIR)/place_check.log: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl $(wildcard constraints/*.sdc)
 	ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -84,25 +109,25 @@ RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-VIEW_ENV = ETR_ROOT=$(CURDIR) RESULTS_DIR=$(RESULTS) VIEW_DIR=$(FLOW_DIR) DESIGN_NAME=$(TOP) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB)
+VIEW_ENV = ETR_ROOT=$(CURDIR) RESULTS_DIR=$(FINAL) VIEW_DIR=$(FLOW_DIR) DESIGN_NAME=$(TOP) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB)
 
 $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).spef $(FLOW_DIR)/$(TOP)_func.sdc $(FLOW_DIR)/$(TOP)_shift.sdc &: \
-		$(RESULTS)/6_final.def flow/write_handoff.tcl $(wildcard constraints/*.sdc)
+		$(FINAL)/6_final.def flow/write_handoff.tcl $(wildcard constraints/*.sdc)
 	$(VIEW_ENV) SLOW_LIB=$(SLOW_LIB) NOMINAL_RC_RULES=$(NOMINAL_RC_RULES) $(LAYPNR) -no_init -exit flow/write_handoff.tcl > $(FLOW_DIR)/handoff.log 2>&1 || { tail $(FLOW_DIR)/handoff.log; exit 1; }
 
-$(FLOW_DIR)/$(TOP)_%.lib: $(RESULTS)/6_final.def flow/write_model.tcl constraints/etr_func.sdc
+$(FLOW_DIR)/$(TOP)_%.lib: $(FINAL)/6_final.def flow/write_model.tcl constraints/etr_func.sdc
 	$(VIEW_ENV) MODEL_CORNER=$* MODEL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib MODEL_RC_RULES=$(RC_RULES_$*) \
 	$(LAYPNR) -no_init -exit flow/write_model.tcl > $(FLOW_DIR)/model_$*.log 2>&1 || { tail $(FLOW_DIR)/model_$*.log; exit 1; }
 
 # the clock report must refuse a bad limit and fail a layout with the correlator's flops on an ungated tap
 CASE_DIR := $(FLOW_DIR)/cases
 REPORT_ENV = ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR)
-test-clock-report: $(RESULTS)/6_final.def flow/clock_report.tcl tests/cases/clock_report_ungated_region.tcl
+test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl tests/cases/clock_report_ungated_region.tcl
 	mkdir -p $(CASE_DIR)
-	$(REPORT_ENV) CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_limit.txt CLOCK_LIMIT_GATE_SPREAD_NS=-0.25 \
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_limit.txt CLOCK_LIMIT_GATE_SPREAD_NS=-0.25 \
 	  $(LAYPNR) -no_init -exit flow/clock_report.tcl > $(CASE_DIR)/bad_limit.log 2>&1; test $$? -eq 2
 	grep -q 'CLOCK_LIMIT_GATE_SPREAD_NS is -0.25, not a positive number' $(CASE_DIR)/bad_limit.log
-	CASE_DB_IN=$(RESULTS)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/ungated_region.odb \
+	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/ungated_region.odb \
 	  $(LAYPNR) -no_init -exit tests/cases/clock_report_ungated_region.tcl > $(CASE_DIR)/ungated_region_edit.log 2>&1
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/ungated_region.odb CLOCK_REPORT_OUT=$(CASE_DIR)/ungated_region.txt \
 	  $(LAYPNR) -no_init -exit flow/clock_report.tcl > $(CASE_DIR)/ungated_region.log 2>&1; test $$? -eq 1
@@ -114,11 +139,24 @@ test-clock-report: $(RESULTS)/6_final.def flow/clock_report.tcl tests/cases/cloc
 # the clock report extracts the routed database with the kit's maximum rules, as sign-off does at ss
 SLOW_RC_RULES := $(RC_RULES_ss_100C_1v60)
 NOMINAL_RC_RULES := $(RC_RULES_tt_025C_1v80)
-$(FLOW_DIR)/clock_report.txt: $(RESULTS)/6_final.def flow/clock_report.tcl
+$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl
 	ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
-	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
+	CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
 	  status=$$?; mv $@.tmp $@ 2>/dev/null; tail -3 $@; exit $$status
+
+# the eco stage must find and repair every miss of a routed copy with weakened drivers and bypassed hold delays
+test-eco: $(RESULTS)/5_route.odb flow/eco.tcl tests/cases/eco_weak_drivers.tcl $(SRAM_FLOW_LIB)
+	mkdir -p $(CASE_DIR)/eco
+	ETR_ROOT=$(CURDIR) FAST_LIB=$(FAST_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) FAST_RC_RULES=$(RC_RULES_ff_n40C_1v95) \
+	CASE_DB_IN=$(RESULTS)/5_route.odb CASE_DB_OUT=$(CASE_DIR)/eco_weak.odb \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/eco_weak_drivers.tcl > $(CASE_DIR)/eco_weak_edit.log 2>&1
+	$(ECO_ENV) ECO_DB_IN=$(CASE_DIR)/eco_weak.odb ECO_DB_OUT=$(CASE_DIR)/eco/6_1_fill.odb ECO_WORK=$(CASE_DIR)/eco \
+	ECO_REPORT=$(CASE_DIR)/eco/6_eco.txt $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(CASE_DIR)/eco/6_eco.log 2>&1
+	cat $(CASE_DIR)/eco/6_eco.txt
+	grep -q '^misses after each round' $(CASE_DIR)/eco/6_eco.txt
+	! grep -q '^misses remain' $(CASE_DIR)/eco/6_eco.txt
+	@echo "eco case: pass"
 
 $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
 	RESULTS_DIR=$(RESULTS) VIEW_STEM=$(FLOW_DIR)/$(TOP)_place \
