@@ -2,6 +2,7 @@ TOP := etr
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
+FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8
 
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -11,7 +12,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state signoff clean-flow
+.PHONY: synth place route eco test-eco gds views clock-report test-clock-report early-def eqcheck check-floorplan scan-shift four-state signoff clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -20,12 +21,15 @@ place: $(RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/place_check.log check-floorplan
 
 route: $(RESULTS)/5_route.odb
 
+# repairs of what misses on the routed database, which the final database, GDS and views are made from
+eco: $(FINAL)/6_1_fill.odb
+
 gds: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/$(TOP).def
 
-$(FLOW_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds flow/gds_pins.py
+$(FLOW_DIR)/$(TOP).gds: $(FINAL)/6_final.gds flow/gds_pins.py
 	klayout -zz -r flow/gds_pins.py -rd source=$< -rd target=$@
 
-$(FLOW_DIR)/$(TOP).def: $(RESULTS)/6_final.def
+$(FLOW_DIR)/$(TOP).def: $(FINAL)/6_final.def
 	cp $< $@
 
 clock-report: $(FLOW_DIR)/clock_report.txt
@@ -58,12 +62,12 @@ scan-shift: early-def
 four-state:
 	tools/four_state.sh
 
-# every result from a clean checkout to GDS, the hand-off views, the sign-off command and the project's own checks;
+# every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the project's own checks;
 # the clock report's insertion miss is listed in signoff/pending, so its failure is printed and the sign-off run still goes on
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report eqcheck
+signoff: gds $(VIEW_FILES) scan-shift four-state test-clock-report test-eco eqcheck
 	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
 	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
 
