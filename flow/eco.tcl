@@ -228,6 +228,7 @@ write_db $::env(ECO_DB_OUT)
 set lines {}
 lappend lines "eco of [file tail $::env(ECO_DB_IN)], [llength $rounds] repair rounds, [expr {[clock seconds] - $started}] s"
 lappend lines "setup and hold: endpoints under 0 ns and the worst slack (ns); slew, capacitance and fanout: pins over their limit"
+lappend lines "sram: the slew misses at SRAM pins"
 lappend lines [format "%-6s %-16s %-6s %6s %8s %6s %8s %6s %6s %6s %6s" mode corner when setup worst hold worst slew sram cap fanout]
 foreach scene $scenes {
   regexp {^([^_]+)_(.+)$} $scene -> mode corner
