@@ -73,6 +73,15 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 833
      - 0, deck 0
      - 404,063, 46.5%
+   * - `r7 <r7_eco.rst>`_
+     - as r6, with the ECO stage, which found no miss
+     - GDS from the routed database of r6, slack and electrical
+     - +1.075
+     - 0
+     - +0.165
+     - 833
+     - 0
+     - 404,063, 46.5%
 
 The synthesis and first placement are recorded in ``synthesis.rst``.
 ``routed_layout.png`` shows the routed block of r5.
