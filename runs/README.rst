@@ -73,6 +73,15 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 833
      - 0, deck 0
      - 404,063, 46.5%
+   * - `r6, ECO <eco_r6.rst>`_
+     - as r6, with the ECO stage, which found no miss
+     - GDS from the routed database of r6, slack and electrical
+     - +1.075
+     - 0
+     - +0.165
+     - 833
+     - 0
+     - 404,063, 46.5%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
