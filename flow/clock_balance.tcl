@@ -129,7 +129,7 @@ set step 0
 balance_gates
 foreach entry [gate_outputs] { puts [format "clock balance: %-14s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
 
-# region means within 0.2 ns of the latest, a third of the skew limit: an early region gets a delay buffer at its local root
+# region means within 0.12 ns of the latest, a fifth of the skew limit, since routing spreads them again: an early region gets a delay buffer at its local root
 set settled {}
 for {set round 0} {$round < 40} {incr round} {
   set means [core_means]
@@ -138,7 +138,7 @@ for {set round 0} {$round < 40} {incr round} {
   foreach entry $means {
     if {[lindex $entry 1] ni $settled} { lassign $entry earliest name; break }
   }
-  if {$name eq "" || $latest - $earliest < 0.2} break
+  if {$name eq "" || $latest - $earliest < 0.12} break
   lassign [dict get $::local_roots $name] net point gate
 
   # a gated region is delayed ahead of its gate where the gate outputs stay together, else below the gate
@@ -146,7 +146,7 @@ for {set round 0} {$round < 40} {incr round} {
   if {$gate ne ""} {
     lassign [$gate getLocation] x y
     set inst [delay_loads [list [$gate getName]/CLK] [list [microns $x] [microns $y]] clock_region_delay_$step \
-      [expr {$latest - 0.08}] [expr {$latest + 0.02}] "mean_arrival \[region_sinks $name\]"]
+      [expr {$latest - 0.04}] [expr {$latest + 0.02}] "mean_arrival \[region_sinks $name\]"]
     if {$inst ne "" && [spread [gate_outputs]] > 0.15} {
       unset_dont_touch [$inst getName]
       remove_delay $inst
@@ -161,10 +161,32 @@ for {set round 0} {$round < 40} {incr round} {
     } else {
       set loads [lmap top $tops { string cat $top /A }]
     }
-    set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.08}] [expr {$latest + 0.02}] \
+    set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.04}] [expr {$latest + 0.02}] \
       "mean_arrival \[region_sinks $name\]"]
   }
-  if {$inst eq ""} { lappend settled $name }
+
+  # where a buffer adds too much, a smaller inverter ahead of the local tree, or smaller ones at its top, add less
+  if {$inst eq ""} {
+    set tops [lmap top [dict get $::local_tops $name] { $block findInst $top }]
+    set feeder [[[[[lindex $tops 0] findITerm A] getNet] getFirstOutput] getInst]
+    if {[string match clock_post_* [$feeder getName]]} { set tops [list $feeder] }
+    foreach top $tops { unset_dont_touch [$top getName] }
+    set before [mean_arrival [region_sinks $name]]
+    set best [list [expr {abs($before - ($latest - 0.04))}] sky130_fd_sc_hd__clkinv_16]
+    foreach size {8 4 2} {
+      foreach top $tops { $top swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$size] }
+      estimate_parasitics -placement
+      set result [mean_arrival [region_sinks $name]]
+      if {$result <= $latest + 0.02 && abs($result - ($latest - 0.04)) < [lindex $best 0]} {
+        set best [list [expr {abs($result - ($latest - 0.04))}] sky130_fd_sc_hd__clkinv_$size]
+      }
+    }
+    foreach top $tops {
+      $top swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      set_dont_touch [$top getName]
+    }
+    lappend settled $name
+  }
   incr step
 }
 foreach entry [core_means] { puts [format "clock balance: %-14s mean %.3f ns" [lindex $entry 1] [lindex $entry 0]] }

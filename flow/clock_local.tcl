@@ -78,6 +78,7 @@ proc build_local {name net point weak} {
     if {!([$master isBlock] || ([$master isSequential] && ![string match *sdlclkp* [$master getName]]))} continue
     lappend sinks [concat [item_location $iterm] [pin_cap $iterm] $iterm]
   }
+  set own [expr {[llength [sink_pins $net]] == [llength $sinks]}]
   foreach sink $sinks { [lindex $sink 3] disconnect }
 
   set input_cap [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__clkinv_16/A] 0] capacitance]
@@ -94,7 +95,6 @@ proc build_local {name net point weak} {
   set tops {}
   if {$weak || [llength $branches] > $::root_fanout} {
     set driver [[$net getFirstOutput] getInst]
-    set own [expr {[llength [sink_pins $net]] == [llength $sinks]}]
     if {!$weak && $own && [regexp {^clock_(trunk|post)_} [$driver getName]]} {
       set first [[$driver findITerm A] getNet]
       unset_dont_touch [$driver getName]
