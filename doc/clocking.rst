@@ -2,173 +2,181 @@ Clock distribution
 ==================
 
 clk_core enters at the south-west corner and passes its clock mux (``u_mux_core``) beside the pin.
-The mux drives one root buffer, and the root buffer drives one trunk branch to each of the eight regional clock gates and two branches to the ungated sinks.
-Every branch is a chain of ``clkbuf_16`` on met3 and met4 at twice the width and twice the spacing of the layers' own rule.
-Below each gate, and below each ungated tap, the tree builder makes a local tree with no skew on purpose.
-clk_smp and clk_rd get local trees at their own edges.
-``flow/clock_trunk.tcl`` builds the trunk before the tree builder runs, and ``flow/clock_balance.tcl`` evens out the arrivals after it.
-Both find the gates, muxes and sinks by query.
+The mux drives two trunks of ``clkinv_16`` inverters, one to the array tap at the south-west corner of the SRAM array and one to the west tap in the west band.
+The gates of the five regions over the array (the four record banks and the output region) sit together at the array tap, so that they see their clock at one time, and each gated clock is carried on to the middle of its region by inverters of its own.
+The gates of the west band (CORR, FRONT and CSR) sit at the middles of their regions and hang on the west trunk.
+Below every gate, and below the two ungated taps, a local tree of two designed levels drives the sinks.
+clk_smp and clk_rd get local trees of the same kind at their own edges.
+The trees are built by ``flow/clock_trunk.tcl`` and ``flow/clock_local.tcl`` before the tree builder runs, which keeps them as built, and ``flow/clock_balance.tcl`` evens out the arrivals after it.
+All three find the gates, muxes and sinks by query.
 
-Regions and taps
-----------------
+This plan replaces the trunk plan of the RTL freeze (commit ``e2aff97``).
+That plan buffered a star of ``clkbuf_16`` branches from one root buffer and left the local trees to the tree builder, which built binary trees of 6 to 8 levels below each gate.
+Its routed layout (run r6) reached the gate outputs at 3.0 to 3.2 ns and the sinks at up to 4.84 ns, against the 3.6 ns that the requirements allow.
+The revised structure was introduced at commit ``43e0fd8`` and is described here as built at the commit of the release.
+The RTL is unchanged.
 
-Each gate is placed in the middle of the span of its sinks (flops and SRAM clock pins), ignoring the outer twentieth of them on each side.
-Where that point falls on a macro or its keep-out, the gate moves to the nearest macro edge, which for BANK1 and BANK2 is the channel between the two SRAM columns.
-The ungated sinks (``u_seq``, the clk_core sides of both FIFOs and ``u_rst_core``) are split at the middle of the SRAM array into a west and an east tap.
+Structure
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - region
-     - gate
-     - flops
-     - SRAM clock pins
-     - tap (um)
-     - trunk length (um)
-     - trunk stages
-   * - CORR
-     - u_gate_corr
-     - 2,608
-     - 0
-     - 282, 1262
-     - 1,499
-     - 2
-   * - FRONT
-     - u_gate_front
-     - 845
-     - 0
-     - 880, 1094
-     - 1,929
-     - 2
-   * - CSR
-     - u_gate_csr
-     - 100
-     - 0
-     - 409, 1695
-     - 2,058
-     - 3
-   * - OUT
-     - u_gate_out
-     - 87
-     - 0
-     - 1562, 1070
-     - 2,587
-     - 3
-   * - BANK0
-     - u_gate_bank0
-     - 464
-     - 4
-     - 1237, 1580
-     - 2,772
-     - 3
-   * - BANK1
-     - u_gate_bank1
-     - 464
-     - 4
-     - 1368, 1316
-     - 2,639
-     - 3
-   * - BANK2
-     - u_gate_bank2
-     - 464
-     - 4
-     - 1368, 824
-     - 2,147
-     - 3
-   * - BANK3
-     - u_gate_bank3
-     - 464
-     - 4
-     - 1257, 558
-     - 1,768
-     - 2
-   * - ungated, west
-     - none
-     - 251
-     - 0
-     - 518, 1281
-     - 1,753
-     - 2
-   * - ungated, east
-     - none
-     - 196
-     - 0
-     - 2170, 993
-     - 3,117
-     - 4
+   * - element
+     - cells
+     - placement
+   * - root
+     - ``u_mux_core`` (``mux2_4``)
+     - at the clk_core pin
+   * - trunk
+     - a head inverter beside the mux for each tap, then one inverter a pitch
+     - along the L path that the macros disturb least
+   * - array tap
+     - the gates of BANK0 to BANK3 and OUT, and the trunk to the east ungated sinks
+     - south-west corner of the middles of the regions east of the west SRAM column's middle
+   * - west tap
+     - the gates of CORR, FRONT and CSR, and the trunk to the west ungated sinks
+     - south-west corner of the middles of the west band's regions
+   * - post chain
+     - a head inverter beside each array gate, then one inverter a pitch to the region's middle
+     - along the L path from the tap
+   * - local tree
+     - branch inverters at the region's middle, leaf inverters at the middles of their sinks
+     - leaves placed at the middle of each group of sinks
+   * - head and stems
+     - a head inverter beside a gate and stem inverters beside it, where a gate drives the tree or more than eight branches are needed
+     - at the region's middle
 
-The gated regions hold 5,496 of the 5,943 clk_core flops (92.5%).
-Tap positions and stage counts follow the placement, so the script prints them at every run, and the clock report lists the stages that were built.
+A region's middle is the middle of the span of its sinks, with the outer twentieth of them on each side left out.
+The sinks of a local tree are split in halves along the longer side until every group's estimated load is within the leaf load, and the leaves are grouped under branches the same way.
+A leaf whose load estimated after placement still exceeds 0.10 pF is split in two.
+Every sink sees the polarity of the mux output, because each path from the mux to a gate, and from a gate to a sink, passes an even number of inverters.
+Where a chain would end with the wrong polarity, one more inverter is placed at its end, and where that inverter feeds one region alone, the region's stems take its place.
 
-Trunk pitch
------------
+Loads and pitch
+---------------
 
-The repeater pitch comes from the ss Liberty (``ss_100C_1v60``) and the met4 figures of the platform.
-``clkbuf_16`` has 7.45 fF of input capacitance, about 0.165 ns of delay unloaded and about 1.03 kOhm of drive (0.63 ns over the 0.61 pF between the Liberty's load points of 0.18 and 0.79 pF).
-A met4 wire at twice the width has about 0.078 Ohm/um and 0.16 fF/um.
-The wire's own RC is small against the buffer, so the pitch is set by the slew at the next buffer's input.
-At 1,000 um the load is about 0.17 pF, which gives about 0.27 ns of slew at ss, within the 0.3 ns aimed at for the trunk.
-The first placed trunk measured 0.2 ns per stage plus 0.31 ns/mm, so that a branch of 2.8 mm takes about 1.5 ns.
+The figures come from the ss Liberty (``ss_100C_1v60``) at an input slew of 0.22 ns.
+``clkinv_16`` has 0.041 pF of input capacitance, 0.10 ns of delay unloaded and 0.69 ns/pF of drive, against 0.26 ns and 1.08 ns/pF for ``clkbuf_16``, so an inverter chain takes about half the time of a buffer chain over the same wire.
+A clock wire on met3 or met4 has about 0.215 pF/mm.
+One inverter a millimetre drives about 0.26 pF, which takes about 0.3 ns and gives a slew under 0.35 ns at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - trunk pitch
+     - 1,000 um
+     - about 0.3 ns a stage and a slew under 0.35 ns at ss
+   * - leaf load
+     - 0.11 pF, split above 0.10 pF after placement
+     - the routed load is up to 40% above the estimate, and clock pins are held to 150 ps at tt
+   * - branch load
+     - 0.30 pF
+     - about 0.3 ns a stage at ss
+   * - branches below one inverter
+     - 8
+     - 0.33 pF of inputs
 
 Balancing
 ---------
 
-The trunk first gets the fewest stages that keep every segment under the pitch.
-The timer then brings the gate clock inputs within 0.1 ns of each other, by a smaller first buffer on an early branch or by one more stage at the root.
-After the tree builder, the gate outputs are evened out by smaller gates (``sdlclkp_2``, ``sdlclkp_1``) or a smaller last trunk buffer, each step kept only where it narrows the spread.
-Every group of sinks (each region, each ungated tap, clk_smp and clk_rd) is then brought within 0.25 ns of the latest clk_core region by ``clkbuf_16`` stages at the root of its local tree.
+The gate outputs are brought within 0.15 ns of each other first, because routing adds about 0.1 ns to their spread.
+An early gate gets a ``clkbuf`` at its clock input, of the size that brings it nearest to the latest gate without passing it.
+The mean arrival of every clk_core region is then brought within 0.12 ns of the latest, by a delay buffer ahead of the gate where the gate outputs stay together, else by one below the gate after its head inverter, so that the gate keeps its load.
+Where every buffer adds too much, the inverter ahead of the region's tree is made smaller.
+Routing spreads the regions again by up to 0.2 ns, which the 0.6 ns skew limit allows for.
 
-clk_smp and clk_rd are brought to the clk_core mean on purpose.
-In shift mode every flop runs on scan_clk through its own functional tree, and the sign-off port skew (3% of 40 ns, with macros) is measured against the mean of all of them.
-For the same reason scan_clk reaches the three muxes through repeater chains of matched delay, at about 1.8 ns each at ss.
-The sample port's input registers therefore sit about 4.5 ns down the clk_smp tree, and the layout pads their 1.0 ns minimum input delay with hold buffers.
+The edge trees of clk_smp and clk_rd are kept short, so that the sample port's capture flops sit near the root of their forwarded clock.
+In shift mode every flop runs on scan_clk through its own functional tree, and the sign-off port skew (3% of 40 ns) is measured against the mean of all of them.
+scan_clk therefore reaches the three muxes through ``clkbuf_16`` chains, and the chains to the clk_smp and clk_rd muxes are delayed until the three trees' sinks meet within 0.3 ns of one mean in shift mode.
 
-Target latencies
-----------------
+Budget
+------
 
-All figures are late arrivals of the rising edge at ss_100C_1v60 with the 5% derates, on the routed layout extracted with the kit's maximum RC rules, as sign-off extracts it at ss.
+The farthest clk_core sink is the second clock pin of ``u_bank1``'s SRAM (``clk1``), 3,665 um from the clk_core pin.
+Its path runs through the array tap, the BANK0 gate and its post chain.
+The table gives each element's share of its late arrival at ss with the 5% derates, as planned and as routed, extracted with the kit's maximum rules.
 
 .. list-table::
    :header-rows: 1
 
-   * - point
+   * - element
      - plan (ns)
      - routed (ns)
-   * - root buffer output
-     - 0.7
-     - 0.66
-   * - last trunk stage, ahead of each gate
-     - 2.55, within 0.15
-     - 2.51 to 2.67
-   * - gate outputs
-     - 3.05, within 0.25
-     - 2.96 to 3.18 (0.23)
-   * - flops and SRAM pins of every region, mean
-     - 4.6, within 0.35
-     - 4.47 to 4.80
-   * - largest insertion
-     - 3.6 (requirement)
-     - 4.84
-   * - skew within clk_core
-     - 0.6
-     - 0.41
-   * - clk_smp and clk_rd, largest insertion
-     - 4.6, within 0.35
-     - 4.57 and 4.49
-   * - clk_smp and clk_rd, skew
-     - 0.5
-     - 0.09 and 0.02
+   * - pin and mux, driving two heads
+     - 0.60
+     - 0.61
+   * - trunk head, 1,000 um
+     - 0.35
+     - 0.34
+   * - trunk inverter, 750 um and the array tap's loads
+     - 0.35
+     - 0.36
+   * - wire to the gate
+     - 0.05
+     - 0.05
+   * - gate
+     - 0.55
+     - 0.58
+   * - post head, 1,000 um and the stems
+     - 0.40
+     - 0.40
+   * - stem
+     - 0.40
+     - 0.46
+   * - branch
+     - 0.35
+     - 0.35
+   * - leaf
+     - 0.25
+     - 0.20
+   * - sum at the farthest sink
+     - 3.30
+     - 3.35
+
+The slowest sink is not the farthest one.
+The correlator's 2,608 flops need a head and stems below their gate, and its slowest leaf arrives later than the SRAM's pin by about 0.14 ns.
+The plan's figures below, with their tolerances, are what the clock report reads a layout against.
+
+.. csv-table:: Plan figures (``doc/clock_plan.csv``), late arrivals at ss with the 5% derates
+   :file: clock_plan.csv
+   :header-rows: 1
+
+Results
+-------
 
 ``make clock-report`` writes ``build/flow/clock_report.txt`` from the routed database and fails on any miss of the requirements.
-``make test-clock-report`` checks that the report refuses a bad limit and fails a layout with the correlator's flops moved onto an ungated tap.
+``make test-clock-report`` checks that the report refuses a bad limit and fails a layout with the correlator's flops moved onto an ungated clock net.
+Each attempt at the insertion delay is recorded in ``runs/``, and the table below gives the clock report of each routed layout.
 
-Insertion delay
----------------
+.. list-table::
+   :header-rows: 1
 
-The insertion delay misses the 3.6 ns requirement by about 1 ns.
-The trunk and gates come to 3.0 to 3.2 ns, near the plan's 2.95 ns at the gate outputs, but the local trees do not.
-The plan allowed 0.35 ns below a gate, and the tree builder's local trees take 1.1 to 1.7 ns at ss, because each region spreads over 0.6 to 1.2 mm and the builder uses a binary tree of 6 to 8 levels.
-The slowest, BANK1 and BANK2, reach sinks on both sides of an SRAM row and its SRAM clock pins at opposite corners.
-Every other group is padded to the slowest one, so the slowest local tree sets the insertion.
-Other positions of the bank gates, other cell lists, sink clusters and slew aims of the tree builder did not shorten those trees.
-The miss is listed in ``signoff/pending``.
+   * - run
+     - structure
+     - insertion (ns)
+     - skew (ns)
+     - gate spread (ns)
+   * - r6
+     - trunk plan of the freeze, ``clkbuf_16`` star and the tree builder's local trees
+     - 4.84
+     - 0.41
+     - 0.23
+   * - r7
+     - inverter trunk, array gates at one tap, local trees of two levels, leaves of 0.28 pF
+     - 3.53
+     - 0.41
+     - 0.18
+   * - r9
+     - as r7, leaves of 0.11 pF, near west gates on the tap's net
+     - 3.53
+     - 0.50
+     - 0.21
+   * - r12
+     - as r9, stems in place of the trunk's last inverter, finer balance
+     - 3.48
+     - 0.55
+     - 0.19
