@@ -47,11 +47,16 @@ Structure
      - a head inverter beside a gate and stem inverters beside it, where a gate drives the tree or more than eight branches are needed
      - at the region's middle
 
+A region is the set of sinks behind one gate, or one ungated tap.
+The bank region BANKr holds the flops of record r and the four clock pins of its two SRAMs (``u_bank2r`` and ``u_bank2r+1``), and the ungated sinks are split at the middle of the SRAM array into a west and an east tap.
 A region's middle is the middle of the span of its sinks, with the outer twentieth of them on each side left out.
-The sinks of a local tree are split in halves along the longer side until every group's estimated load is within the leaf load, and the leaves are grouped under branches the same way.
+A west gate within three quarters of a pitch of the west tap hangs on the tap's net itself, since a repeater there would need a second one for the polarity.
+The sinks of a local tree are split in halves along the longer side until every group's estimated load, its wire included, is within the leaf load, and the leaves are grouped under branches the same way, four to six to a branch.
 A leaf whose load estimated after placement still exceeds 0.10 pF is split in two.
 Every sink sees the polarity of the mux output, because each path from the mux to a gate, and from a gate to a sink, passes an even number of inverters.
-Where a chain would end with the wrong polarity, one more inverter is placed at its end, and where that inverter feeds one region alone, the region's stems take its place.
+Where a chain would end with the wrong polarity, one more inverter is placed at its end.
+Where the inverter at a chain's end feeds one region alone and the region needs stems, the stems take its place and are never added to it, so that stems, branches and leaves make three inverters from the opposite polarity or, with a head, four from the same.
+An inverted sink would see its rising edge half a period late and fail the clock report's insertion limit.
 
 Loads and pitch
 ---------------
@@ -72,7 +77,7 @@ One inverter a millimetre drives about 0.26 pF, which takes about 0.3 ns and giv
      - about 0.3 ns a stage and a slew under 0.35 ns at ss
    * - leaf load
      - 0.11 pF, split above 0.10 pF after placement
-     - the routed load is up to 40% above the estimate, and clock pins are held to 150 ps at tt
+     - the routed load is up to 40% above the estimate, and sign-off holds every clock pin to 150 ps of slew at tt
    * - branch load
      - 0.30 pF
      - about 0.3 ns a stage at ss
@@ -85,11 +90,12 @@ Balancing
 
 The gate outputs are brought within 0.15 ns of each other first, because routing adds about 0.1 ns to their spread.
 An early gate gets a ``clkbuf`` at its clock input, of the size that brings it nearest to the latest gate without passing it.
-The mean arrival of every clk_core region is then brought within 0.12 ns of the latest, by a delay buffer ahead of the gate where the gate outputs stay together, else by one below the gate after its head inverter, so that the gate keeps its load.
+The mean arrival of every clk_core region, the two ungated taps included, is then brought within 0.12 ns of the latest, by a delay buffer ahead of the gate where the gate outputs stay together, else by one below the gate after its head inverter, so that the gate keeps its load.
 Where every buffer adds too much, the inverter ahead of the region's tree is made smaller.
 Routing spreads the regions again by up to 0.2 ns, which the 0.6 ns skew limit allows for.
 
 The edge trees of clk_smp and clk_rd are kept short, so that the sample port's capture flops sit near the root of their forwarded clock.
+The sample data may change 1.0 ns after clk_smp at the pin, so the layout still pads each sample input to the tree's 1.75 ns, with a third of the buffers that the frozen plan's 4.5 ns tree needed.
 In shift mode every flop runs on scan_clk through its own functional tree, and the sign-off port skew (3% of 40 ns) is measured against the mean of all of them.
 scan_clk therefore reaches the three muxes through ``clkbuf_16`` chains, and the chains to the clk_smp and clk_rd muxes are delayed until the three trees' sinks meet within 0.3 ns of one mean in shift mode.
 
@@ -138,7 +144,8 @@ The table gives each element's share of its late arrival at ss with the 5% derat
      - 3.35
 
 The slowest sink is not the farthest one.
-The correlator's 2,608 flops need a head and stems below their gate, and its slowest leaf arrives later than the SRAM's pin by about 0.14 ns.
+The correlator's 2,608 flops need a head and stems below their gate, and the slowest of them (``u_corr.accumulator[11][14]`` in r12) arrives at 3.48 ns, about 0.14 ns after the SRAM's pin.
+Each gate sees its clock about 1.9 ns before its flops, which its enable path, timed in a single cycle with no exception, keeps out of 13.333 ns.
 The plan's figures below, with their tolerances, are what the clock report reads a layout against.
 
 .. csv-table:: Plan figures (``doc/clock_plan.csv``), late arrivals at ss with the 5% derates

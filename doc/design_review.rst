@@ -4,7 +4,7 @@ Design review
 The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
-Rows R16 to R18 come from the review of the constraints at hand-off.
+Rows R16 to R18 come from the review of the constraints at hand-off, and rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone.
 Bench runs are named by their ``+test`` argument (see the testbench section of the README).
 
 .. list-table::
@@ -109,13 +109,13 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
    * - R14
      - In shift mode every flop runs on scan_clk, and with clk_smp and clk_rd on short trees at their edges the sample and record registers clock about 3 ns before the clk_core flops, so the port skew reads 2.34 ns against 1.2 ns and output hold misses by 0.98 ns (layout run r1).
      - medium
-     - clk_smp and clk_rd are delayed to the clk_core mean arrival, and scan_clk reaches the three clock muxes through delay-matched repeater chains. The sample registers now sit about 4.5 ns down the clk_smp tree, and the flow pads their inputs with hold buffers.
-     - whole sign-off runs r4 to r6 (port skew and hold in both modes)
+     - In the frozen plan, clk_smp and clk_rd were delayed to the clk_core mean, which put the sample registers 4.5 ns down their forwarded clock behind 342 hold buffers and delay cells (3,347 um2, r6). The revised plan keeps the edge trees short (1.75 ns) and gives the scan_clk chains to the clk_smp and clk_rd muxes the delay difference instead, which leaves 147 such cells (1,359 um2, r12).
+     - whole sign-off runs r4 to r6 and r12 (port skew and hold in both modes); ``flow/port_buffers.tcl`` for the cell counts
    * - R15
      - The local trees below the regional gates take 1.1 to 1.7 ns at the slow corner against the 0.35 ns planned, so clk_core insertion reaches 4.84 ns against the limit of 3.6 ns.
      - high
-     - None yet. Four trunk and tree variants missed (layout runs r1 to r4), and the miss is listed in the pending items with its cause in the clocking document.
-     - clock report (``make clock-report``)
+     - The trunk plan was revised after the freeze: inverter trunks to two taps, the array gates together at one tap, and local trees of two designed levels built by the project's own scripts (``doc/clocking.rst``).
+     - clock report on layout runs r7, r9 and r12 (3.53, 3.53 and 3.48 ns)
    * - R16
      - The SRAM's address and mask pins were held to the design's 1.5 ns maximum transition, but its Liberty is characterized to 0.04 ns of input slew and gives 0.5 ns as its default limit, so setup and hold at those pins were extrapolated far beyond the tables. On layout run r6, 194 of the 472 SRAM inputs exceed 0.5 ns at ss, the worst u_bank2.memory.u_sram/addr1[4] at 1.082 ns.
      - medium
@@ -131,3 +131,58 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - medium
      - A check of the stitched netlist finds every endpoint of these false paths as the SDC does, and fails unless each is the D pin of a scan flop whose SCE scan_en drives through buffers and an even number of inverters.
      - ``make check-scan-exceptions`` in CI (964 endpoints on the r6 netlists); ``make test-scan-exceptions``, whose synchronizer stage with SCE tied low fails
+   * - R19
+     - The sample inputs change 1.0 ns after clk_smp at the pin, and the capture flops sit 1.75 ns down the clk_smp tree, so every sample input needs about 1 ns of hold delay although the plan says the port is captured near the root of its clock.
+     - medium
+     - The plan states the hold padding: the layout pads each sample input to the tree's arrival, and the edge tree is kept short so that the padding is a third of the frozen plan's.
+     - hold at ss, tt and ff in sign-off's timing checks of r12; 147 buffer and delay cells on the sample inputs (``flow/port_buffers.tcl``)
+   * - R20
+     - The plan accepted gate outputs from 1.80 to 2.10 ns (1.95 plus or minus 0.15), a spread of 0.30 ns against the 0.25 ns target, and a clock buffer adds about 0.26 ns at least, so a gate less than 0.2 ns early could not be trimmed.
+     - medium
+     - The plan's tolerance on the gate outputs is 0.12 ns around 1.92 ns, the balancing sizes buffers only under the latest gate, and an early region is trimmed by a smaller inverter ahead of its tree where every buffer adds too much.
+     - clock report on r12 (gate outputs 1.820 to 2.005 ns, spread 0.185 ns), which fails any gate outside the plan
+   * - R21
+     - An array gate sees its clock about 1.9 ns before its flops, twice the known risk of the requirements, which comes out of the enable path's cycle.
+     - low
+     - Every gate enable stays a single-cycle path with no exception, and the clock report lists each gate's enable slack.
+     - sign-off's timing checks of r12 (enable slack 7.9 to 9.9 ns at ss), clock report
+   * - R22
+     - The plan gave no earliest arrival per region, so its skew could not be derived from it, and with the tolerances the sinks could spread 0.70 ns against the 0.6 ns limit.
+     - medium
+     - The plan gives each region's earliest arrival with its tolerance, and the regions are balanced to 0.12 ns because routing spreads them by up to 0.2 ns again.
+     - clock report on r12 (skew 0.554 ns), which fails a region outside the plan
+   * - R23
+     - The ungated sinks have no gate and no post chain, so they arrive about 0.9 ns early unless delayed, and the plan gave them no figure.
+     - medium
+     - The two ungated taps are regions of the balancing like the gated ones, and the clock report gives them a row of their own and the count of flops behind a gate (5,496 of 5,943).
+     - clock report on r12 (ungated sinks 3.107 to 3.421 ns)
+   * - R24
+     - The plan's largest arrival of 3.40 plus 0.20 ns reached the 3.6 ns limit itself, and its slowest sink was given both as 0.14 ns after the farthest and as 3.40 ns.
+     - low
+     - The plan's largest arrival is 3.45 ns with 0.12 ns of tolerance, and the slowest sink (a CORR flop) and the farthest (an SRAM clock pin of record 0) are named with their figures. The static IR drop of 0.3% is taken as too small to move the delays.
+     - clock report on r12 (3.483 ns), IR check of the whole sign-off run
+   * - R25
+     - A region whose trunk ends with two inverters and that needs stems would take five inverters, which would invert its clock.
+     - low
+     - Stems replace the trunk's last inverter, never join it, so the path from a region's root to its sinks always passes the trunk's parity and then three or four inverters as the rule needs. An inverted sink would arrive half a period late and fail the clock report's insertion limit.
+     - clock report, which times the rising edge at every sink
+   * - R26
+     - The SRAMs return read data after the falling edge, and the plan gave no figure for the skew between a bank's SRAM clock pins and its capture flops, nor for the falling edge.
+     - low
+     - The read paths are timed at every corner with the falling edge as sign-off times it, and the SRAM's timing is an estimate from its typical view.
+     - sign-off's timing checks of r12 (setup +1.522 ns at ss)
+   * - R27
+     - In shift mode the three trees are brought within 0.3 ns of one mean, and the clk_core tree alone spreads 0.55 ns.
+     - low
+     - The port skew of shift mode is sign-off's measure against 3% of the 40 ns scan_clk period (1.2 ns), the gates are held open by scan_en while shifting, and each scan chain stays within one clock domain.
+     - sign-off's clocks check of r12 in both modes; scan shift simulation
+   * - R28
+     - Every plan figure is at ss, and regions balanced with buffers and with wire spread differently at ff, where hold is checked.
+     - low
+     - Hold is met at ff in sign-off's timing, and the integration notes give the insertion at ss, tt and ff from the clock report run with each corner's Liberty and extraction rules.
+     - sign-off's timing checks of r12 (hold +0.173 ns), clock report at tt and ff
+   * - R29
+     - A branch load of 0.30 pF leaves room for seven leaf inputs and almost no wire, and the plan did not say how many leaves a branch drives.
+     - low
+     - The plan states that leaves are grouped under branches by estimated load, wire included, so that a branch drives four to six leaves.
+     - layout runs r9 and r12 (branch loads 0.26 to 0.42 pF extracted)

@@ -444,14 +444,16 @@ Each SRAM counts 5 mW for the static IR-drop analysis, whose limit is 3% of the 
 Clock distribution
 ------------------
 
-clk_core is distributed as a planned trunk from the southwest pin to one tap for each regional gate, balanced so that the gate outputs arrive within 0.25 ns of each other.
-The tree builder makes the local trees below each gate.
-The ungated logic hangs from a tap delayed to the same mean arrival as the gated flops, and no flop is clocked from a tap ahead of its gate.
-clk_smp and clk_rd have small local trees at their edges.
+clk_core is distributed by two trunks of inverters from the southwest pin, one to the array tap at the south-west corner of the SRAM array and one to the west tap in the west band.
+The gates of the regions over the array sit together at the array tap and carry their gated clocks on to their regions, and the gates of the west band sit at the middles of their regions.
+Below each gate, and below the two ungated taps, a local tree of two designed levels drives the sinks, and the gate outputs arrive within 0.25 ns of each other.
+No flop is clocked from a point ahead of its gate.
+clk_smp and clk_rd have short local trees at their edges, so that the sample port is captured near the root of its forwarded clock.
 
-The farthest sink lies about 4.1 mm (Manhattan) from the clock pin.
-At the slow corner the budget is 0.6 ns for the input buffer and clock mux, 1.9 ns for the repeated trunk (about 0.47 ns/mm), 0.45 ns for a gate with its load and 0.35 ns for the local tree, which with the 5% late derate is 3.5 ns against the limit of 3.6 ns.
-A gate sees its clock about 1 ns before its flops, so its enable path has about 13.333 - 0.4 - 1.2 ns before wire and logic, and it is timed as a single-cycle path with no exception.
+The farthest sink lies 3,665 um (Manhattan) from the clock pin.
+At the slow corner with the 5% late derate, the budget to it is 0.6 ns for the pin and clock mux, 0.75 ns for two trunk stages, 0.55 ns for a gate with its load, and 1.4 ns for the post chain and the local tree below the gate, 3.3 ns in all against the limit of 3.6 ns.
+``doc/clocking.rst`` gives the structure, the loads and the budget by element.
+A gate sees its clock about 1.9 ns before its flops, so its enable path has about 13.333 - 1.9 ns before wire and logic, and it is timed as a single-cycle path with no exception.
 
 RTL freeze
 ----------
@@ -459,3 +461,6 @@ RTL freeze
 The RTL was frozen at commit ``e2aff97`` with LAGS 24, and the outline of 2,657.42 by 2,214.08 um gives 45.7% utilization at the floorplan (cells, scan flops, taps and macros over the core).
 The trunk plan of the clocking document was committed with the freeze.
 A later change to the RTL needs a reason from a report, a review or a failing test.
+
+The trunk plan was revised after the freeze, at commit ``43e0fd8``, because the routed layout of the frozen plan (run r6) missed the insertion limit by 1.24 ns: its buffer star and the tree builder's local trees of 6 to 8 levels reached the sinks at up to 4.84 ns.
+The revised plan is in ``doc/clocking.rst``, and the RTL did not change.
