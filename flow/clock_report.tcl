@@ -45,6 +45,13 @@ proc late_arrival {pin_name} {
   expr {max([get_property $pin arrival_max_rise], 0.0)}
 }
 
+# an inverting stage's rising output follows the clock's falling edge, so a stage is read at the earlier of its two
+# edges, which is the one that the rising clock edge launches
+proc stage_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
 proc region_of {gate_name} {
   string toupper [regsub {^u_gate_} [lindex [split $gate_name .] 0] {}]
 }
@@ -157,7 +164,7 @@ set stages {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(root|trunk_[a-z_]+?|tap_[a-z]+|post_[a-z0-9_]+?)(_head|_\d+|_polarity)?$} [$inst getName] -> branch]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { dict lappend stages $branch [late_arrival [$inst getName]/[[$iterm getMTerm] getName]] }
+      if {[$iterm isOutputSignal]} { dict lappend stages $branch [stage_arrival [$inst getName]/[[$iterm getMTerm] getName]] }
     }
   }
 }
