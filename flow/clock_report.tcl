@@ -18,12 +18,48 @@ foreach name [dict keys $limits] {
   }
 }
 
+# plan figures, one row a point, each with its tolerance
+set plan_file $::env(ETR_ROOT)/doc/clock_plan.csv
+if {[info exists ::env(CLOCK_REPORT_PLAN)] && $::env(CLOCK_REPORT_PLAN) ne ""} { set plan_file $::env(CLOCK_REPORT_PLAN) }
+if {[catch {open $plan_file r} channel]} {
+  puts "clock report: plan $plan_file cannot be read"
+  exit 2
+}
+set rows [split [string map {\r ""} [string trim [read $channel]]] \n]
+close $channel
+if {[lindex $rows 0] ne "point,clock,plan_ns,tolerance_ns,element"} {
+  puts "clock report: plan $plan_file does not begin with the header point,clock,plan_ns,tolerance_ns,element"
+  exit 2
+}
+set plan {}
+set line 1
+foreach row [lrange $rows 1 end] {
+  incr line
+  lassign [split $row ,] point clock figure tolerance
+  if {[llength [split $row ,]] < 5 || $point ni {{mux output} {gate clock inputs} {gate outputs} {region mean} {region largest} insertion}
+      || $clock eq "" || ![string is double -strict $figure] || $figure <= 0
+      || ![string is double -strict $tolerance] || $tolerance < 0 || [dict exists $plan [list $point $clock]]} {
+    puts "clock report: plan line $line not understood: $row"
+    exit 2
+  }
+  dict set plan [list $point $clock] [list $figure $tolerance]
+}
+foreach key {{{mux output} clk_core} {{gate clock inputs} clk_core} {{gate outputs} clk_core} {{region mean} clk_core}
+    {{region largest} clk_core} {insertion clk_smp} {insertion clk_rd}} {
+  if {![dict exists $plan $key]} {
+    puts "clock report: plan $plan_file has no row for [join $key {, }]"
+    exit 2
+  }
+}
+
 # one session at ss, with the flow's derates, as sign-off times it
 read_liberty $::env(SLOW_LIB)
 read_liberty $::env(SRAM_FLOW_LIB)
 read_db $::env(CLOCK_REPORT_DB)
 set ::clock_tree_built 1
-read_sdc $::env(ETR_ROOT)/constraints/etr_func.sdc
+set constraints $::env(ETR_ROOT)/constraints/etr_func.sdc
+if {[info exists ::env(CLOCK_REPORT_SDC)] && $::env(CLOCK_REPORT_SDC) ne ""} { set constraints $::env(CLOCK_REPORT_SDC) }
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
@@ -52,6 +88,11 @@ proc stage_arrival {pin_name} {
   expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
+proc ns_text {value} {
+  if {$value eq ""} { return - }
+  format %.3f $value
+}
+
 proc region_of {gate_name} {
   string toupper [regsub {^u_gate_} [lindex [split $gate_name .] 0] {}]
 }
@@ -67,7 +108,7 @@ proc walk {net region} {
     if {[$master isBlock]} {
       lappend ::sinks [list $name/$pin $region macro]
     } elseif {[string match *sdlclkp* [$master getName]]} {
-      lappend ::gates [list $name/GCLK [region_of $name]]
+      lappend ::gates [list $name/GCLK [region_of $name] $name]
       walk [[$inst findITerm GCLK] getNet] [region_of $name]
     } elseif {[$master isSequential]} {
       lappend ::sinks [list $name/$pin $region flop]
@@ -81,6 +122,7 @@ proc walk {net region} {
 
 set lines {}
 set failures {}
+set measured {}
 proc note {text} { lappend ::lines $text; puts $text }
 
 note "clock report of [file tail $::env(CLOCK_REPORT_DB)] at ss_100C_1v60, 5% derates, parasitics $parasitics"
@@ -89,12 +131,19 @@ note "arrivals are late arrivals of the rising edge at each pin, from the clock 
 foreach clock {clk_core clk_smp clk_rd} {
   set port [$block findBTerm $clock]
   set mux ""
-  foreach iterm [[$port getNet] getITerms] {
-    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
+  if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    foreach iterm [[$port getNet] getITerms] {
+      if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set mux [$iterm getInst] }
+    }
+  }
+  if {$mux eq "" || [[$mux findITerm X] getNet] eq "NULL"} {
+    puts "clock report: no clock mux behind the $clock pin"
+    exit 2
   }
   set ::sinks {}
   set ::gates {}
   walk [[$mux findITerm X] getNet] UNGATED
+  dict set measured [list "mux output" $clock] [list [list "mux output $clock" [late_arrival [$mux getName]/X]]]
 
   set arrivals {}
   foreach sink $::sinks {
@@ -106,6 +155,7 @@ foreach clock {clk_core clk_smp clk_rd} {
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
   note ""
   note [format "%s: %d sinks, insertion %.3f ns, skew %.3f ns" $clock [llength $all] $insertion $skew]
+  dict set measured [list insertion $clock] [list [list "insertion $clock" $insertion]]
 
   if {$clock eq "clk_core"} {
     if {$insertion > [dict get $limits insertion_ns]} {
@@ -116,6 +166,11 @@ foreach clock {clk_core clk_smp clk_rd} {
     }
 
     note [format "  %-8s %6s %6s %8s %8s %8s %8s" region flops macros gate_ns min_ns mean_ns max_ns]
+    set core_gates $::gates
+    if {![llength $core_gates]} {
+      puts "clock report: no regional gate on clk_core"
+      exit 2
+    }
     set gate_arrivals {}
     foreach gate $::gates {
       lassign $gate pin region
@@ -130,13 +185,18 @@ foreach clock {clk_core clk_smp clk_rd} {
       }
       set values [dict get $arrivals $region]
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      set gate_text [expr {[dict exists $gate_arrivals $region] ? [format %.3f [dict get $gate_arrivals $region]] : "-"}]
+      set gate_text [expr {[dict exists $gate_arrivals $region] ? [dict get $gate_arrivals $region] : ""}]
+      set largest [tcl::mathfunc::max {*}$values]
       note [format "  %-8s %6d %6d %8s %8.3f %8.3f %8.3f" $region [dict get $counts flop] [dict get $counts macro] \
-        $gate_text [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+        [ns_text $gate_text] [tcl::mathfunc::min {*}$values] $mean $largest]
+      dict lappend measured [list "region mean" $clock] [list "region mean $region" $mean]
+      if {![info exists slowest] || $largest > [lindex $slowest 1]} { set slowest [list "region largest $region" $largest] }
       incr flops [dict get $counts flop]
       if {$region ne "UNGATED"} { incr gated [dict get $counts flop] }
     }
 
+    # the plan's largest arrival is that of the slowest region's farthest leaf
+    dict set measured [list "region largest" $clock] [list $slowest]
     set gate_values [dict values $gate_arrivals]
     set spread [expr {[tcl::mathfunc::max {*}$gate_values] - [tcl::mathfunc::min {*}$gate_values]}]
     set share [expr {100.0 * $gated / $flops}]
@@ -171,6 +231,84 @@ foreach inst [$block getInsts] {
 foreach branch [lsort [dict keys $stages]] {
   set text [lmap arrival [lsort -real [dict get $stages $branch]] { format %.3f $arrival }]
   note [format "  %-20s %s" $branch [join $text " "]]
+}
+
+# regional gates and their enables, which must be single-cycle paths of clk_core with no exception; the layout tool
+# lists no exceptions, so each enable path is judged by how its setup and hold checks are timed
+note ""
+note "clk_core regional gates, functional mode at ss (ns)"
+note [format "  %-8s %8s %8s %12s %9s %8s  %s" region clock_in output enable_slack setup_at hold_at exception]
+set period [get_property [get_clocks clk_core] period]
+set clock_inputs {}
+set outputs {}
+foreach gate [lsort -index 1 $core_gates] {
+  lassign $gate pin region name
+  set clock_in [late_arrival $name/CLK]
+  set output [late_arrival $name/GCLK]
+  lappend clock_inputs [list "gate clock input $region" $clock_in]
+  lappend outputs [list "gate output $region" $output]
+
+  set enable [get_pins $name/GATE]
+  set findings {}
+  set worst ""
+  set setup_at ""
+  set hold_at ""
+  set starts [get_fanin -to $enable -startpoints_only -flat]
+  if {![llength $starts]} { lappend findings "no startpoint" }
+  foreach start $starts {
+    foreach delay {max min} {
+      set role [expr {$delay eq "max" ? "setup" : "hold"}]
+      set ends [find_timing_paths -from $start -to $enable -path_delay $delay -unconstrained]
+      if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} {
+        lappend findings "$role untimed from [get_full_name $start]"
+        continue
+      }
+      set end [lindex $ends 0]
+      set edge [expr {[$end target_clk_time] * 1e9}]
+      if {[$end is_path_delay]} {
+        lappend findings "$delay delay from [get_full_name $start]"
+      } elseif {![$end is_check] || [$end check_role] ne $role} {
+        lappend findings "no $role check from [get_full_name $start]"
+      } elseif {[get_name [$end startpoint_clock]] ne "clk_core"} {
+        lappend findings "launched by [get_name [$end startpoint_clock]]"
+      } elseif {$role eq "setup" && abs($edge - $period) > 0.001} {
+        lappend findings [format "setup at %.3f from [get_full_name $start]" $edge]
+      } elseif {$role eq "hold" && abs($edge) > 0.001} {
+        lappend findings [format "hold at %.3f from [get_full_name $start]" $edge]
+      }
+      if {$role eq "setup" && ($worst eq "" || [get_property $end slack] < $worst)} {
+        set worst [get_property $end slack]
+        set setup_at $edge
+      }
+      if {$role eq "hold" && $hold_at eq ""} { set hold_at $edge }
+    }
+  }
+  set exception [expr {[llength $findings] ? [join $findings "; "] : "none seen"}]
+  note [format "  %-8s %8.3f %8.3f %12s %9s %8s  %s" $region $clock_in $output [ns_text $worst] [ns_text $setup_at] \
+    [ns_text $hold_at] $exception]
+  foreach finding $findings { lappend failures "gate enable $region not a single-cycle path: $finding" }
+}
+note "  exceptions are seen only by their effect on each startpoint's worst setup and hold path to GATE (a false path"
+note "  leaves it untimed, a max or min delay makes it a path delay, a multicycle path moves its edge), not on other paths"
+dict set measured [list "gate clock inputs" clk_core] $clock_inputs
+dict set measured [list "gate outputs" clk_core] $outputs
+
+# every plan figure against its measured points
+note ""
+note "trunk plan ([file tail $plan_file]) against the layout, late arrivals (ns)"
+note [format "  %-28s %8s %6s %9s" point measured plan tolerance]
+foreach key [dict keys $plan] {
+  if {![dict exists $measured $key]} {
+    puts "clock report: plan point [lindex $key 0] of [lindex $key 1] not found in the layout"
+    exit 2
+  }
+  lassign [dict get $plan $key] figure tolerance
+  foreach item [dict get $measured $key] {
+    lassign $item label value
+    set agrees [expr {abs($value - $figure) <= $tolerance}]
+    note [string trimright [format "  %-28s %8.3f %6.2f %9.2f  %s" $label $value $figure $tolerance [expr {$agrees ? "" : "outside"}]]]
+    if {!$agrees} { lappend failures [format "plan %s %.3f ns, plan %.2f +/- %.2f" $label $value $figure $tolerance] }
+  }
 }
 
 note ""
