@@ -119,19 +119,44 @@ $(FLOW_DIR)/$(TOP)_%.lib: $(FINAL)/6_final.def flow/write_model.tcl constraints/
 	$(VIEW_ENV) MODEL_CORNER=$* MODEL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib MODEL_RC_RULES=$(RC_RULES_$*) \
 	$(LAYPNR) -no_init -exit flow/write_model.tcl > $(FLOW_DIR)/model_$*.log 2>&1 || { tail $(FLOW_DIR)/model_$*.log; exit 1; }
 
-# the clock report must refuse a bad limit and fail a layout with the correlator's flops on an ungated tap
+# the clock report must refuse a bad limit and a plan that it can't read or find in the layout, and fail a layout with
+# the correlator's flops on an ungated tap, two gate enables under exceptions, and a layout whose clk_rd tree is late
+# against the plan while every requirement holds
 CASE_DIR := $(FLOW_DIR)/cases
 REPORT_ENV = ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR)
-test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl tests/cases/clock_report_ungated_region.tcl
+CLOCK_REPORT = $(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl
+test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl doc/clock_plan.csv \
+		$(wildcard tests/cases/clock_report_* tests/cases/clock_plan_*)
 	mkdir -p $(CASE_DIR)
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_limit.txt CLOCK_LIMIT_GATE_SPREAD_NS=-0.25 \
-	  $(LAYPNR) -no_init -exit flow/clock_report.tcl > $(CASE_DIR)/bad_limit.log 2>&1; test $$? -eq 2
+	  $(CLOCK_REPORT) > $(CASE_DIR)/bad_limit.log 2>&1; test $$? -eq 2
 	grep -q 'CLOCK_LIMIT_GATE_SPREAD_NS is -0.25, not a positive number' $(CASE_DIR)/bad_limit.log
+	rm -f $(CASE_DIR)/missing_plan.csv
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/missing_plan.txt CLOCK_REPORT_PLAN=$(CASE_DIR)/missing_plan.csv \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/missing_plan.log 2>&1; test $$? -eq 2
+	grep -q 'missing_plan.csv cannot be read' $(CASE_DIR)/missing_plan.log
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/plan_bad_row.txt CLOCK_REPORT_PLAN=tests/cases/clock_plan_bad_row.csv \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/plan_bad_row.log 2>&1; test $$? -eq 2
+	grep -q 'plan line 2 not understood' $(CASE_DIR)/plan_bad_row.log
+	cat doc/clock_plan.csv tests/cases/clock_plan_extra_clock.csv > $(CASE_DIR)/plan_extra_clock.csv
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/plan_extra_clock.txt CLOCK_REPORT_PLAN=$(CASE_DIR)/plan_extra_clock.csv \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/plan_extra_clock.log 2>&1; test $$? -eq 2
+	grep -q 'plan point insertion of clk_aux not found in the layout' $(CASE_DIR)/plan_extra_clock.log
 	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/ungated_region.odb \
-	  $(LAYPNR) -no_init -exit tests/cases/clock_report_ungated_region.tcl > $(CASE_DIR)/ungated_region_edit.log 2>&1
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/clock_report_ungated_region.tcl > $(CASE_DIR)/ungated_region_edit.log 2>&1
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/ungated_region.odb CLOCK_REPORT_OUT=$(CASE_DIR)/ungated_region.txt \
-	  $(LAYPNR) -no_init -exit flow/clock_report.tcl > $(CASE_DIR)/ungated_region.log 2>&1; test $$? -eq 1
+	  $(CLOCK_REPORT) > $(CASE_DIR)/ungated_region.log 2>&1; test $$? -eq 1
 	grep -q 'FAIL gated share' $(CASE_DIR)/ungated_region.txt
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/gate_exceptions.txt \
+	  CLOCK_REPORT_SDC=tests/cases/clock_report_gate_exceptions.sdc $(CLOCK_REPORT) > $(CASE_DIR)/gate_exceptions.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL gate enable CORR not a single-cycle path: setup at 26.666' $(CASE_DIR)/gate_exceptions.txt
+	grep -q 'FAIL gate enable CSR not a single-cycle path: hold untimed' $(CASE_DIR)/gate_exceptions.txt
+	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/late_edge_clock.odb \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/clock_report_late_edge_clock.tcl > $(CASE_DIR)/late_edge_clock_edit.log 2>&1
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/late_edge_clock.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$(CASE_DIR)/late_edge_clock.txt \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/late_edge_clock.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL plan insertion clk_rd' $(CASE_DIR)/late_edge_clock.txt
+	if grep '^FAIL' $(CASE_DIR)/late_edge_clock.txt | grep -v '^FAIL plan '; then exit 1; fi
 	@echo "clock report cases: pass"
 
 .PRECIOUS: $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/sram_slew.txt
@@ -139,11 +164,13 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl tests/cases/clock_
 # the clock report extracts the routed database with the kit's maximum rules, as sign-off does at ss
 SLOW_RC_RULES := $(RC_RULES_ss_100C_1v60)
 NOMINAL_RC_RULES := $(RC_RULES_tt_025C_1v80)
-$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl
-	ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
-	CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
-	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
-	  status=$$?; mv $@.tmp $@ 2>/dev/null; tail -3 $@; exit $$status
+# a report that stops on its inputs writes none, so the old one is removed and the log's end is shown
+$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl doc/clock_plan.csv
+	rm -f $@.tmp
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
+	$(CLOCK_REPORT) > $(FLOW_DIR)/clock_report.log 2>&1; \
+	  status=$$?; if [ -e $@.tmp ]; then mv $@.tmp $@; grep -e '^FAIL' -e '^clock report:' $@; \
+	  else rm -f $@; tail -3 $(FLOW_DIR)/clock_report.log; fi; exit $$status
 
 # the slew at every sram input at ss, on the clock report's parasitics, against the view's default of 0.5 ns
 $(FLOW_DIR)/sram_slew.txt: $(FINAL)/6_final.def flow/sram_slew.tcl
