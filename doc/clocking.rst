@@ -148,8 +148,9 @@ The plan's figures below, with their tolerances, are what the clock report reads
 Results
 -------
 
-``make clock-report`` writes ``build/flow/clock_report.txt`` from the routed database and fails on any miss of the requirements.
-``make test-clock-report`` checks that the report refuses a bad limit and fails a layout with the correlator's flops moved onto an ungated clock net.
+``make clock-report`` writes ``build/flow/clock_report.txt`` from the routed database and fails on any miss of the requirements, on a regional gate whose enable is not timed as a single-cycle path, and on any measured point outside the plan figure and tolerance above.
+The plan's mean is read in every clk_core region, the ungated sinks included, and its largest arrival in the slowest region.
+``make test-clock-report`` checks that the report refuses a bad limit or plan and fails a layout with the correlator's flops moved onto an ungated clock net, two gate enables under exceptions, and a layout whose clk_rd tree is late against the plan while every requirement holds (2.245 ns against 1.75 ns on a copy of r12).
 Each attempt at the insertion delay is recorded in ``runs/``, and the table below gives the clock report of each routed layout.
 
 .. list-table::
