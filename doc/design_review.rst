@@ -149,8 +149,8 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
    * - R22
      - The plan gave no earliest arrival per region, so its skew could not be derived from it, and with the tolerances the sinks could spread 0.70 ns against the 0.6 ns limit.
      - medium
-     - The plan gives each region's earliest arrival with its tolerance, and the regions are balanced to 0.12 ns because routing spreads them by up to 0.2 ns again.
-     - clock report on r12 (skew 0.554 ns), which fails a region outside the plan
+     - The regions are balanced to 0.12 ns because routing spreads them by up to 0.2 ns again, and the clock report gives each region's earliest and latest sink beside its mean and fails the skew limit. The plan gives no earliest arrival of its own.
+     - clock report on r12 (skew 0.554 ns)
    * - R23
      - The ungated sinks have no gate and no post chain, so they arrive about 0.9 ns early unless delayed, and the plan gave them no figure.
      - medium

@@ -125,7 +125,10 @@ set failures {}
 set measured {}
 proc note {text} { lappend ::lines $text; puts $text }
 
-note "clock report of [file tail $::env(CLOCK_REPORT_DB)] at ss_100C_1v60, 5% derates, parasitics $parasitics"
+# the plan and the limits are at ss; another corner's report gives its figures for the integration notes
+set corner ss_100C_1v60
+if {[info exists ::env(CLOCK_REPORT_CORNER)] && $::env(CLOCK_REPORT_CORNER) ne ""} { set corner $::env(CLOCK_REPORT_CORNER) }
+note "clock report of [file tail $::env(CLOCK_REPORT_DB)] at $corner, 5% derates, parasitics $parasitics"
 note "arrivals are late arrivals of the rising edge at each pin, from the clock port"
 
 foreach clock {clk_core clk_smp clk_rd} {
@@ -295,8 +298,13 @@ dict set measured [list "gate outputs" clk_core] $outputs
 
 # every plan figure against its measured points
 note ""
-note "trunk plan ([file tail $plan_file]) against the layout, late arrivals (ns)"
-note [format "  %-28s %8s %6s %9s" point measured plan tolerance]
+if {$corner ne "ss_100C_1v60"} {
+  note "trunk plan: not compared, since its figures are at ss_100C_1v60"
+  set plan {}
+} else {
+  note "trunk plan ([file tail $plan_file]) against the layout, late arrivals (ns)"
+  note [format "  %-28s %8s %6s %9s" point measured plan tolerance]
+}
 foreach key [dict keys $plan] {
   if {![dict exists $measured $key]} {
     puts "clock report: plan point [lindex $key 0] of [lindex $key 1] not found in the layout"
