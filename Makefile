@@ -33,7 +33,7 @@ $(FLOW_DIR)/$(TOP).gds: $(FINAL)/6_final.gds flow/gds_pins.py
 $(FLOW_DIR)/$(TOP).def: $(FINAL)/6_final.def
 	cp $< $@
 
-clock-report: $(FLOW_DIR)/clock_report.txt
+clock-report: $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/clock_report_tt_025C_1v80.txt $(FLOW_DIR)/clock_report_ff_n40C_1v95.txt
 
 sram-slew: $(FLOW_DIR)/sram_slew.txt
 

@@ -172,6 +172,15 @@ $(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl doc/clo
 	  status=$$?; if [ -e $@.tmp ]; then mv $@.tmp $@; grep -e '^FAIL' -e '^clock report:' $@; \
 	  else rm -f $@; tail -3 $(FLOW_DIR)/clock_report.log; fi; exit $$status
 
+# the clock report at tt and ff, each with its corner's Liberty and extraction rules, for the integration notes
+$(FLOW_DIR)/clock_report_%.txt: $(FINAL)/6_final.def flow/clock_report.tcl
+	rm -f $@.tmp
+	$(REPORT_ENV) SLOW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib CLOCK_REPORT_CORNER=$* \
+	CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(RC_RULES_$*) CLOCK_REPORT_OUT=$@.tmp \
+	$(CLOCK_REPORT) > $(FLOW_DIR)/clock_report_$*.log 2>&1; \
+	  status=$$?; if [ -e $@.tmp ]; then mv $@.tmp $@; grep -e '^FAIL' -e '^clock report:' $@; \
+	  else rm -f $@; tail -3 $(FLOW_DIR)/clock_report_$*.log; fi; exit $$status
+
 # the slew at every sram input at ss, on the clock report's parasitics, against the view's default of 0.5 ns
 $(FLOW_DIR)/sram_slew.txt: $(FINAL)/6_final.def flow/sram_slew.tcl
 	$(REPORT_ENV) SRAM_SLEW_DB=$(FINAL)/6_final.odb SRAM_SLEW_RULES=$(SLOW_RC_RULES) SRAM_SLEW_OUT=$@.tmp \
