@@ -72,16 +72,18 @@ bench-cases:
 	python3 tests/cases/four_state_lost_reset.py
 	python3 tests/cases/bench_faults.py
 
-# every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the project's own checks;
-# the clock report's insertion miss and the sram slew of the recorded layout are listed in signoff/pending, so their
-# failures are printed and the sign-off run still goes on
+# every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the
+# project's own checks; the clock report and the sram slew report run ahead of the sign-off command, which runs even
+# when one of them fails, and the target then fails; RECORD=1 records the run's figures in runs/signoff.csv
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
 signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report test-sram-slew check-scan-exceptions test-scan-exceptions test-eco equivalence
-	if $(MAKE) --no-print-directory clock-report; then echo "clock report: pass"; else echo "clock report: FAIL, listed in signoff/pending"; fi
-	if $(MAKE) --no-print-directory sram-slew; then echo "sram slew: pass"; else echo "sram slew: FAIL, listed in signoff/pending"; fi
-	signoff run signoff/etr.toml -j $(THREADS) --out build/signoff/etr
+	failed=0; \
+	$(MAKE) --no-print-directory clock-report && echo "clock report: pass" || { echo "clock report: FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
+	signoff run signoff/etr.toml $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/etr || failed=1; \
+	exit $$failed
 
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN
 integration-tables: $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).def

@@ -239,7 +239,7 @@ foreach branch [lsort [dict keys $stages]] {
 # regional gates and their enables, which must be single-cycle paths of clk_core with no exception; the layout tool
 # lists no exceptions, so each enable path is judged by how its setup and hold checks are timed
 note ""
-note "clk_core regional gates, functional mode at ss (ns)"
+note "clk_core regional gates, functional mode at $corner (ns)"
 note [format "  %-8s %8s %8s %12s %9s %8s  %s" region clock_in output enable_slack setup_at hold_at exception]
 set period [get_property [get_clocks clk_core] period]
 set clock_inputs {}

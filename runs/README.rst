@@ -82,9 +82,55 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 833
      - 0
      - 404,063, 46.5%
+   * - `r7 <r7_inverter_trunk.rst>`_
+     - revised plan: inverter trunk to two taps, array gates at one tap, local trees of two levels
+     - GDS, slack, electrical and clocks
+     - +1.449
+     - 0
+     - +0.182
+     - not kept
+     - not kept
+     - not measured
+   * - r8 (`r9 <r9_leaf_loads.rst>`_)
+     - as r7, leaves of 0.11 pF and split above 0.10 pF
+     - GDS, slack, electrical and clocks
+     - +1.513
+     - 0
+     - +0.141
+     - not kept
+     - not kept
+     - not measured
+   * - `r9 <r9_leaf_loads.rst>`_
+     - as r8, near west gates on the tap's net
+     - GDS, clock report
+     - not measured
+     - not measured
+     - not measured
+     - not kept
+     - not kept
+     - not measured
+   * - r10, r11 (`r12 <r12_balance.rst>`_)
+     - as r9, with the ECO stage; stems in place of the trunk's last inverter
+     - GDS, clock report
+     - not measured
+     - not measured
+     - not measured
+     - not kept
+     - not kept
+     - not measured
+   * - `r12 <r12_balance.rst>`_
+     - as r11, balance to 0.12 ns with a ceiling and smaller inverters
+     - GDS, whole sign-off
+     - +1.522
+     - 0
+     - +0.173
+     - 4,123
+     - 0, deck 0
+     - 413,363, 46.7%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
+Runs r7 to r12 are the attempts at the clk_core insertion delay under the revised trunk plan (``doc/clocking.rst``), each judged by the clock report on its routed layout, and the runs in brackets are recorded in the record named.
 ``routed_layout.png`` shows the routed block of r5.
 
 Pictures
