@@ -28,6 +28,16 @@ BUFFER_KINDS = [
     ("clock_trunk_", "trunk buffer"),
     ("clock_scan_", "scan clock repeater"),
     ("clock_delay_", "delay buffer"),
+    ("clock_region_delay_", "delay buffer"),
+    ("clock_edge_", "edge buffer"),
+]
+INVERTER_KINDS = [
+    ("clock_trunk_", "trunk inverter"),
+    ("clock_post_", "post or head inverter"),
+    ("clock_head_", "post or head inverter"),
+    ("clock_stem_", "stem inverter"),
+    ("clock_branch_", "branch inverter"),
+    ("clock_leaf_", "leaf inverter"),
 ]
 
 
@@ -60,12 +70,15 @@ def kind_of(inst):
     if "mux" in master.getName():
         return "clock mux"
     if design.isInverter(master):
-        return "clock inverter"
+        for prefix, kind in INVERTER_KINDS:
+            if inst.getName().startswith(prefix):
+                return kind
+        return "other inverter"
     if design.isBuffer(master):
         for prefix, kind in BUFFER_KINDS:
             if inst.getName().startswith(prefix):
                 return kind
-        return "tree buffer"
+        return "other buffer"
     return "other clock cell"
 
 
@@ -86,6 +99,9 @@ def walk(net, driver, region, port):
         if master.isBlock() or design.isSequential(master):
             sinks.append((inst, term, region))
             edges.append((driver, term, region, "sink"))
+            continue
+        # antenna diodes on a clock net have no output and pass no clock
+        if not any(output.isOutputSignal() for output in signal_terms(inst)):
             continue
         edges.append((driver, term, region, "cell"))
         if inst.getName() in clock_kind:
@@ -119,7 +135,7 @@ if not gates:
 # the trunk is every clock cell on the way from a port to a gate or a mux, and the named trunk stages
 trunk = set()
 for name, kind in clock_kind.items():
-    if kind in ("regional clock gate", "clock mux", "trunk buffer", "scan clock repeater"):
+    if kind in ("regional clock gate", "clock mux", "trunk buffer", "trunk inverter", "scan clock repeater"):
         trunk.add(name)
         driver = upstream[name]
         while not isinstance(driver, str) and driver.getName() not in trunk:
@@ -245,6 +261,12 @@ class Picture:
             self.draw(fill, stroke, 0.6, "polygon", [(x, y - half), (x + half, y), (x, y + half), (x - half, y)])
         elif shape == "triangle":
             self.draw(fill, stroke, 0.6, "polygon", [(x, y - half), (x + half, y + half), (x - half, y + half)])
+        elif shape == "dot":
+            self.draw(fill, "none", 0, "circle", [(x, y), (x + half, y)])
+        elif shape == "ring":
+            self.draw("none", stroke, 1.6, "circle", [(x, y), (x + half, y)])
+        elif shape == "medium":
+            self.draw("none", fill, 1.8, "line", [(x - half, y), (x + half, y)])
         elif shape == "line":
             self.draw("none", fill, 2.5, "line", [(x - half, y), (x + half, y)])
         elif shape == "thin":
@@ -443,12 +465,23 @@ KIND_STYLE = {
     "clock mux": ("diamond", 12),
     "regional clock gate": ("triangle", 12),
     "trunk buffer": ("square", 6),
+    "trunk inverter": ("square", 7),
     "scan clock repeater": ("square", 6),
+    "post or head inverter": ("square", 6),
+    "stem inverter": ("circle", 5),
     "delay buffer": ("diamond", 7),
-    "tree buffer": ("square", 4),
-    "clock inverter": ("circle", 4),
+    "edge buffer": ("diamond", 7),
+    "other buffer": ("square", 4),
+    "other inverter": ("circle", 4),
+    "branch inverter": ("dot", 3.5),
+    "leaf inverter": ("dot", 2.5),
     "other clock cell": ("diamond", 8),
 }
+DRAW_ORDER = ["leaf inverter", "branch inverter", "other inverter", "other buffer", "other clock cell", "delay buffer",
+              "edge buffer", "stem inverter", "post or head inverter", "scan clock repeater", "trunk buffer",
+              "trunk inverter", "clock mux", "regional clock gate"]
+# with some 700 branches and leaves their nets would hide the trunk, so they are drawn thin and faint
+LIGHT_KINDS = ("branch inverter", "leaf inverter")
 
 
 def location(end):
@@ -468,14 +501,34 @@ def fill_of(name):
     return SCAN_COLOUR if clock_region[name] == "scan_clk" else "#000000"
 
 
+# a tap is the net of the last trunk stage ahead of a gate, past any delay buffer, and it is marked at the
+# south-west corner of its gates, where the gates were placed from
+tap_gates = collections.defaultdict(list)
+for gate in gates:
+    driver = upstream[gate.getName()]
+    while not isinstance(driver, str) and clock_kind[driver.getName()] not in ("trunk inverter", "trunk buffer"):
+        driver = upstream[driver.getName()]
+    if not isinstance(driver, str):
+        tap_gates[driver.getName()].append(centre(gate))
+taps = {}
+for name, points in tap_gates.items():
+    words = name.removeprefix("clock_trunk_").rstrip("0123456789").rstrip("_")
+    corner = (min(point[0] for point in points), min(point[1] for point in points))
+    taps[corner] = f"{words} tap" if words.isalpha() else "tap"
+
 drawn = collections.Counter(clock_kind.values())
-entries = [("line", "#000000", "trunk net, driver to load"),
+entries = [("line", "#000000", "trunk net"),
            ("dash", SCAN_COLOUR, "scan_clk net to the muxes"),
-           ("thin", "#808080", "local tree net"),
-           ("square", "#ffffff", "clock port")]
-for kind, (shape, size) in KIND_STYLE.items():
+           ("medium", "#808080", "head and stem net"),
+           ("thin", "#a0a0a0", "branch and leaf net")]
+if taps:
+    entries.append(("ring", "#000000", "tap"))
+entries.append(("square", "#ffffff", "clock port"))
+for kind in reversed(DRAW_ORDER):
     if drawn[kind]:
-        sample = {"trunk buffer": "#000000", "scan clock repeater": SCAN_COLOUR}.get(kind, "#ffffff")
+        shape, size = KIND_STYLE[kind]
+        sample = {"trunk buffer": "#000000", "trunk inverter": "#000000", "scan clock repeater": SCAN_COLOUR}.get(
+            kind, "#ffffff" if shape != "dot" else "#808080")
         entries.append((shape, sample, f"{kind} ({drawn[kind]})"))
 entries.extend([("none", "#ffffff", "")] * (-len(entries) % 4))
 entries.extend(region_entry(name)[:2] + (region_label(name),) for name in regions)
@@ -484,28 +537,37 @@ picture = Picture(800, f"{arguments.title}: clock trunk and local trees", rows(e
 outline(picture, True, 12)
 for driver, term, region, kind in edges:
     if kind == "sink":
-        picture.line(location(driver), location(term), region_colour[region], 0.3, 0.45)
-for driver, term, region, kind in edges:
-    if kind == "cell" and term.getInst().getName() not in trunk:
-        picture.line(location(driver), centre(term.getInst()), region_colour[region], 0.8)
+        picture.line(location(driver), location(term), region_colour[region], 0.25, 0.3)
+for light in (True, False):
+    for driver, term, region, kind in edges:
+        name = term.getInst().getName()
+        if kind == "cell" and name not in trunk and (clock_kind[name] in LIGHT_KINDS) == light:
+            if light:
+                picture.line(location(driver), centre(term.getInst()), region_colour[region], 0.5, 0.5)
+            else:
+                picture.line(location(driver), centre(term.getInst()), region_colour[region], 1.8)
 for driver, term, region, kind in edges:
     if kind == "cell" and term.getInst().getName() in trunk:
         scan = region == "scan_clk"
         picture.line(location(driver), centre(term.getInst()), SCAN_COLOUR if scan else "#000000",
-                     1.4 if scan else 2.2, dash="5 3" if scan else None)
-for layer in ("tree buffer", "clock inverter", "delay buffer", "other clock cell", "scan clock repeater",
-              "trunk buffer", "clock mux", "regional clock gate"):
+                     1.4 if scan else 2.4, dash="5 3" if scan else None)
+for layer in DRAW_ORDER:
     for name, kind in clock_kind.items():
         if kind == layer:
             shape, size = KIND_STYLE[kind]
             picture.marker(centre(block.findInst(name)), shape, fill_of(name), size)
+for point in taps:
+    picture.marker(point, "ring", "#000000", 22)
 for name, point in port_location.items():
     picture.marker(point, "square", "#ffffff", 8)
     picture.label(point, name, 11, side_of(point))
+for point, words in taps.items():
+    picture.label(point, words, 11, "north")
 for gate in gates:
-    picture.label(centre(gate), region_of(gate), 11, "west")
+    picture.label(centre(gate), region_of(gate), 10, "west", weight="normal")
 picture.legend(entries, 4)
-picture.note(rows(entries), "Tree cells and nets below a gate or a mux take its region's colour.")
+picture.note(rows(entries), "Cells and nets below a gate or a mux take its region's colour, and a ring marks each tap "
+             "at the south-west corner of its gates.")
 picture.write(f"{arguments.stem}_clock_trunk.mvg")
 
 print(f"layout pictures: {len(logic)} cells, {len(logic) - counts['']} with a unit, {len(clock_kind)} clock cells, "
