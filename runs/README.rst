@@ -108,5 +108,15 @@ Clock cells, regions and sinks are found by tracing the clock nets from the cloc
      - clock ports, muxes, trunk, gates and local trees, each net drawn from its driver to every load
    * - ``r6_layout_small.png``
      - the unit picture at 320 pixels, without a legend
+   * - ``r12_layout_units.png``
+     - as for r6, on the routed layout of r12
+   * - ``r12_layout_clock_regions.png``
+     - as for r6, on the routed layout of r12
+   * - ``r12_layout_clock_trunk.png``
+     - the inverter trunk, the array and west taps, gates, post and head inverters and stems in full, with branches, leaves and their nets drawn faint
+   * - ``r12_layout_small.png``
+     - as for r6, on the routed layout of r12
 
 The r6 pictures were drawn from the routed DEF of r6 with ``make pictures PICTURE_DEF=<r6 DEF> PICTURE_STEM=runs/r6_layout PICTURE_TITLE="r6, routed"``.
+The r12 pictures were drawn the same way from the routed DEF of r12 (``PICTURE_STEM=runs/r12_layout PICTURE_TITLE="r12, routed"``), after the clock cells were classed by the names that the r12 trunk and local trees give them.
+The r6 pictures are as drawn before that change.
