@@ -84,6 +84,7 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 404,063, 46.5%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
+The timing models of r12 are compared the same way in ``models_r12.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
 ``routed_layout.png`` shows the routed block of r5.
 
