@@ -7,7 +7,8 @@ The sample port on the west edge faces the sampler front end, the record stream 
 clk_core comes from the chip PLL and enters at the south-west corner, and the test controls and the scan chain ends sit on the south edge.
 
 Each figure below names the run that made it.
-Today that is run r6, the recorded whole sign-off run of the routed layout (run record "r6: recorded sign-off"), and each figure is to be replaced from the release run.
+Today that is run r12, the routed layout of the revised clock structure (run record "r12: stems in place of the trunk's last inverter, and a finer balance").
+Figures of the whole layout come from the whole sign-off run of r12's hand-off files, and each figure is to be replaced from the release run.
 The block is not signed off, as the last section explains.
 
 .. list-table::
@@ -18,16 +19,16 @@ The block is not signed off, as the last section explains.
      - run
    * - outline
      - 2,677.66 by 2,235.84 um (5.987 mm2)
-     - r6 abstract
+     - r12 abstract
    * - core
      - 2,657.42 by 2,214.08 um, 10.12 um inside the west and east edges and 10.88 um inside the south and north edges
-     - r6
+     - r12
    * - cells as placed
-     - 34,178, with 404,063 um2 of standard-cell area
-     - r6
+     - 34,141, with 413,363 um2 of standard-cell area
+     - r12 sign-off
    * - utilization of the core by cells, taps and macros
-     - 46.5% routed
-     - r6
+     - 46.7% routed
+     - r12 sign-off
 
 Pins
 ----
@@ -35,7 +36,7 @@ Pins
 Signal pins lie on all four edges, on met3 on the west and east edges and on met2 on the north and south edges.
 Each pin was placed at a planned position and moved to the nearest routing track, so neighbouring pins of a bus are not exactly evenly spaced.
 Positions are measured from the south-west corner of the outline.
-The tables are generated from the abstract and the routed DEF by ``make integration-tables RUN=r6``, which runs ``scripts/integration_tables.py``.
+The tables are generated from the abstract and the routed DEF by ``make integration-tables RUN=r12``, which runs ``scripts/integration_tables.py``.
 
 .. include:: integration_pins.rst.inc
 
@@ -73,53 +74,48 @@ The chip's tree sees each clock pin as one sink.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from the clock report (``make clock-report``) on the routed layout of r6 at ss_100C_1v60, with 5% derates and parasitics extracted with the kit's maximum RC rules.
-They are late arrivals of the rising edge at the flop and SRAM clock pins, counted from the block's clock pin.
+The figures below are from the clock reports (``make clock-report``) on the routed layout of r12 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+Each report applies 5% derates and extracts the layout with its corner's RC rules of the kit (maximum, nominal and minimum).
+The figures are late arrivals of the rising edge at the flop and SRAM clock pins, counted from the block's clock pin.
 The earliest arrival is the insertion delay less the skew.
-The clock report runs at ss only, so no tt or ff figure exists yet.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - insertion, ss (ns)
-     - earliest, ss (ns)
-     - skew, ss (ns)
-     - tt
-     - ff
+     - ss: insertion, skew (ns)
+     - tt: insertion, skew (ns)
+     - ff: insertion, skew (ns)
    * - clk_core
      - 5,959
-     - 4.840
-     - 4.433
-     - 0.407
-     - not yet measured
-     - not yet measured
+     - 3.483, 0.554
+     - 1.941, 0.339
+     - 1.318, 0.249
    * - clk_smp
      - 619
-     - 4.572
-     - 4.485
-     - 0.087
-     - not yet measured
-     - not yet measured
+     - 1.746, 0.252
+     - 0.979, 0.151
+     - 0.677, 0.112
    * - clk_rd
      - 63
-     - 4.485
-     - 4.464
-     - 0.021
-     - not yet measured
-     - not yet measured
+     - 1.733, 0.035
+     - 0.936, 0.022
+     - 0.609, 0.015
 
-clk_core misses its insertion limit of 3.6 ns (Clock distribution, Insertion delay), so these figures will change with the release run.
-scan_clk reaches each flop through the tree of the flop's functional clock, and the clock report gives no figure for it.
+Every report passes the limits that it checks.
+At ss clk_core meets the insertion limit of 3.6 ns (Lympstone-ETR specification, Clock distribution), its gate outputs lie within 0.185 ns of each other, and 92.5% of its flops are behind a regional gate.
+The ss report also agrees with the revised trunk plan at all 29 of its points (Clock distribution, Budget), while the tt and ff reports are not compared with the plan, whose figures are at ss.
+scan_clk reaches each flop through the tree of the flop's functional clock, and the clock reports give no figure for it.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip register at the other end of a port path is taken to be clocked at that mean.
 For the budgets to hold as they stand, the chip's tree must deliver clk_core and clk_rd to the block's pins earlier than to the chip registers on those interfaces, by the block's mean arrival at its port registers.
-On top of the skew of its tree, the chip must allow for the spread of the block's port registers around that mean.
+On top of the skew of its own tree, the chip must allow for the spread of the block's port registers around that mean, which is the largest deviation in the table below.
+At ss that is 0.285 ns for clk_core, 0.013 ns for clk_rd and 0.410 ns for scan_clk in shift mode.
 The sample port is timed from the clk_smp pin itself, so the front end needs no such offset.
 
 Sign-off's clock check reports the mean arrival at the port registers of each clock at all three corners.
-They come from the sign-off timing of r6 and differ from the clock report's late arrivals, so the two sets should not be mixed.
+The figures come from the sign-off timing of r12 and differ from the clock reports' late arrivals, so the two sets should not be mixed.
 
 .. list-table::
    :header-rows: 1
@@ -131,24 +127,24 @@ They come from the sign-off timing of r6 and differ from the clock report's late
      - ff: mean, largest deviation (ns)
    * - clk_core
      - 80
-     - 4.324, 0.059
-     - 2.381, 0.048
-     - 1.597, 0.042
+     - 3.086, 0.285
+     - 1.731, 0.164
+     - 1.176, 0.126
    * - clk_smp
      - 66
-     - 4.300, 0.042
-     - 2.388, 0.021
-     - 1.620, 0.015
+     - 1.628, 0.033
+     - 0.914, 0.020
+     - 0.632, 0.015
    * - clk_rd
-     - 42
-     - 4.258, 0.007
-     - 2.361, 0.007
-     - 1.597, 0.008
+     - 41
+     - 1.678, 0.013
+     - 0.918, 0.009
+     - 0.599, 0.006
    * - scan_clk, shift mode
-     - 188
-     - 6.341, 0.531
-     - 3.502, 0.272
-     - 2.343, 0.178
+     - 187
+     - 3.371, 0.410
+     - 1.891, 0.234
+     - 1.284, 0.147
 
 The timing models of the hand-off carry each functional clock's insertion as minimum and maximum clock tree paths, so a chip timer that reads them sees the block's clock delay at each corner.
 
@@ -160,6 +156,7 @@ Register and stream ports count from the mean clock arrival at the port register
 The budgets assume that each input is driven by ``sky130_fd_sc_hd__buf_4`` at the pin and that each output drives 10 fF.
 The maximum transition inside the block is 1.5 ns.
 A chip that drives a pin more weakly, or loads it more heavily, must time that pin with the actual driver and load, which the timing models allow because they were written without input drivers.
+Note that the clk_rd pin presents 124.5 fF at ss, because its clock mux sits 727 um inside the east edge, and a ``buf_4`` at the pin adds 0.41 ns and a slew of 0.54 ns there (run record "r12: timing models against flat timing").
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +213,8 @@ A chip that drives a pin more weakly, or loads it more heavily, must time that p
      - 0.0 / 10.0
 
 The reset pins are asynchronous and have no port budget.
-The path from each pin is bounded to 10 ns into its reset synchronizer in the functional mode, and to 20 ns into each flop in shift mode.
+In the functional mode the path from each pin is bounded to 10 ns into its reset synchronizer.
+In shift mode the reset pins are held high, as the test procedure below requires, so they are not timed there.
 test_mode and scan_en are held constant in each mode, so neither has a budget, and the change of scan_en between shift and capture is not timed.
 
 Resets
@@ -269,7 +267,7 @@ No chain crosses a clock domain, so no chain needs a lockup latch, and no chain 
    * - scan_clk
      - Clocks each flop through the tree of its functional clock, at up to 25 MHz.
 
-The chains below are counted from the routed DEF of r6.
+The chains below are counted from the routed DEF of r12.
 
 .. include:: integration_chains.rst.inc
 
@@ -277,7 +275,7 @@ The chains are used in this order:
 
 #. Raise test_mode and keep it static for the whole test. Hold rst_core_n, rst_smp_n and rst_rd_n high, because in test mode they clear the flops directly. The shift simulation also held the functional clocks at 0.
 #. Raise scan_en.
-#. Shift all six chains together on scan_clk. A load takes as many cycles as the longest chain has flops (1,486 in r6), and the shorter chains are padded at their scan_in end.
+#. Shift all six chains together on scan_clk. A load takes as many cycles as the longest chain has flops (1,486 in r12), and the shorter chains are padded at their scan_in end.
 #. Lower scan_en for each capture cycle, then raise it to unload the chains while the next pattern is loaded.
 
 Capture cycles across the FIFOs and synchronizers are not timed in shift mode, so test patterns must treat the capture registers of the FIFOs and synchronizers as unknown.
@@ -303,7 +301,7 @@ No chip-level connection to the straps has been tried.
 IR drop and power
 ~~~~~~~~~~~~~~~~~
 
-The static IR analysis of r6 drew the power of the workload run from the 162 feed points of each net.
+The static IR analysis of the r12 sign-off run drew the power of the workload run from the 162 feed points of each net.
 
 .. list-table::
    :header-rows: 1
@@ -313,18 +311,18 @@ The static IR analysis of r6 drew the power of the workload run from the 162 fee
      - drop, % of 1.8 V
      - place
    * - VPWR
-     - 5.47 mV
-     - 0.30%
-     - SRAM of ``u_bank4``, at 1011.77, 820.93 um
+     - 5.97 mV
+     - 0.33%
+     - clock branch inverter ``clock_branch_bank2_3``, at 1385.52, 824.16 um
    * - VGND
-     - 5.51 mV
-     - 0.31%
-     - SRAM of ``u_bank4``, at 1011.77, 820.93 um
+     - 6.67 mV
+     - 0.37%
+     - clock branch inverter ``clock_branch_bank2_17``, at 1397.94, 821.44 um
 
 The specification's limit of 3% per rail covers the whole path from the chip's supply to a cell, because the drops of the chip and of the block add.
-The block takes at most 0.31 points of it on either rail in r6, which leaves at most 2.69% (48.4 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
+The block takes at most 0.37 points of it on either rail in r12, which leaves at most 2.63% (47.3 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
 
-The power of the block over 151.3 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 112.7 mW at tt_025C_1v80 in r6.
+The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 116.1 mW at tt_025C_1v80 in the r12 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +332,13 @@ The power of the block over 151.3 us of the bench run ``workload`` (2,048 sample
    * - SRAMs
      - 72.7
    * - clock network
-     - 15.6
+     - 19.0
    * - registers
      - 20.9
    * - combinational logic
-     - 3.5
+     - 3.4
    * - total
-     - 112.7
+     - 116.1
 
 The SRAM power rests on the SRAM's typical Liberty view and on the 5 mW per macro that the specification sets for the IR analysis (Lympstone-ETR specification, Floorplan), so the power and the IR drop are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -356,7 +354,8 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into ``build/flow``.
-The clock report is its last step, and while the clk_core insertion miss stands the report ends with a failure, so the command ends in an error after the other views are written.
+Its last steps are the clock reports at the three corners and the SRAM slew report, and the command ends in an error if any of them finds a miss.
+On r12 every report passes, the SRAM inputs with at most 0.359 ns of slew at ss against 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -383,18 +382,56 @@ The clock report is its last step, and while the clk_core insertion miss stands 
    * - timing models
      - ``etr_ss_100C_1v60.lib``, ``etr_tt_025C_1v80.lib``, ``etr_ff_n40C_1v95.lib``
      - One model per corner, from parasitics extracted with that corner's rules and from the functional constraints without their input drivers. They model the functional mode only. The model writer leaves out exceptions given with -through or -to, which in the functional constraints are the bounds on the synchronizers and FIFO entries inside the block, so a model can be tighter than the block.
-   * - clock report
-     - ``clock_report.txt``
-     - Insertion, skew and arrivals per region and per regional gate at ss only.
+   * - clock reports
+     - ``clock_report.txt``, ``clock_report_tt_025C_1v80.txt``, ``clock_report_ff_n40C_1v95.txt``
+     - Insertion, skew and arrivals per region, per trunk stage and per regional gate, with the enable slack of each gate, at ss, tt and ff. Only the ss report is read against the trunk plan. The gate table is headed "functional mode at ss" in all three reports, but each report times that table at its own corner.
+   * - SRAM slew
+     - ``sram_slew.txt``
+     - The slew at every SRAM input at ss against the SRAM view's default limit of 0.5 ns.
 
+Against flat timing of r12 the timing models agree within 3 ps when neither side has input drivers, and within 10 ps when both have them (run record "r12: timing models against flat timing").
 None of the views carries signal integrity, and no crosstalk analysis was run on the block.
 The SRAM has a typical timing view only, and the block was timed at ss and ff with that view and 10% derates on the SRAM delays, so any figure on a path through an SRAM is an estimate.
 
 Not signed off
 --------------
 
-Run r6 ended SIGNOFF OPEN, with all checks of the sign-off command passing except the mutant score.
-The block also misses one of the specification's clock targets, and several items were not checked at all.
+The whole sign-off run of r12 was made by ``make signoff`` on the existing build of r12, not from a clean checkout.
+Before the sign-off command it ran the project's own checks, and all of them passed: the scan shift through every chain, the four-state run, the equivalence of the placed netlist with the RTL, the shift-mode exception check, the clock and SRAM slew reports, and the failing cases of the bench, the ECO stage and those checks.
+The sign-off command then ended SIGNOFF FAIL, with every check passing but the record check.
+That check compares a run's figures with those recorded for r6, and four of them moved beyond their tolerance with the revised clock structure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12
+     - recorded from r6
+     - tolerance
+   * - standard-cell area (um2)
+     - 413,363
+     - 404,063
+     - 8,080
+   * - power (mW)
+     - 116.1
+     - 112.73
+     - 2.25
+   * - setup slack (ns)
+     - 1.522
+     - 1.075
+     - 0.267
+   * - wire length (um)
+     - 2,357,701
+     - 2,220,950
+     - 44,400
+
+A second whole run of the sign-off command on the same files, with ``--record``, recorded the figures of r12, gave the same figures as the first apart from the run time of its RTL simulation, and ended with this line::
+
+   SIGNOFF PASS etr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The block counts as signed off when one ``make signoff`` from a clean checkout gives SIGNOFF PASS and the project's own checks pass, and neither run of r12 was such a run.
+The mutant score, which r6 missed, passes with 26 of 30 mutants caught against a bar of 85%, and every clock target of the specification holds in r12.
+The items below stand open or were not checked at all.
 
 .. list-table::
    :header-rows: 1
@@ -403,33 +440,30 @@ The block also misses one of the specification's clock targets, and several item
    * - item
      - figure
      - source
-   * - mutants caught by the testbench
-     - 24 of 30 (80%) against a bar of 85%, while the draw in control logic passes with 17 of 20
-     - r6 sign-off, listed as pending
-   * - clk_core insertion
-     - 4.84 ns against 3.6 ns at ss
-     - r6 clock report, listed as pending
-   * - clock report at tt and ff
-     - not yet measured
+   * - sign-off from a clean checkout
+     - not run on r12
      -
+   * - trunk plan
+     - the clock report agrees with the plan as revised after the RTL freeze, not with the plan committed at the freeze (Lympstone-ETR specification, RTL freeze)
+     - r12 clock report
    * - signal integrity
      - not analysed
      -
    * - metal density
      - not checked, and the layout has no metal fill
-     - r6 sign-off
+     - r12 sign-off
    * - SRAM layout
      - DRC and LVS treat the kit's SRAM as a black box
-     - r6 sign-off
+     - r12 sign-off
    * - SRAM timing
      - estimates from the typical view at ss and ff
-     - r6 sign-off
+     - r12 sign-off
    * - power and IR drop
      - estimates, with glitch power left out
-     - r6 sign-off
+     - r12 sign-off
    * - RTL against the routed netlist
-     - 406 of 20,421 compare points rest on 20,000 random cycles rather than a proof, with scan_en and test_mode held at 0 and the scan outputs not compared
-     - r6 sign-off
+     - 409 of 20,421 compare points rest on 20,000 random cycles rather than a proof, with scan_en and test_mode held at 0 and the scan outputs not compared
+     - r12 sign-off
    * - capture cycles in shift mode across the FIFOs and synchronizers
      - not timed
      - shift constraints
