@@ -156,7 +156,7 @@ Register and stream ports count from the mean clock arrival at the port register
 The budgets assume that each input is driven by ``sky130_fd_sc_hd__buf_4`` at the pin and that each output drives 10 fF.
 The maximum transition inside the block is 1.5 ns.
 A chip that drives a pin more weakly, or loads it more heavily, must time that pin with the actual driver and load, which the timing models allow because they were written without input drivers.
-Note that the clk_rd pin presents 124.5 fF at ss, because its clock mux sits 727 um inside the east edge, and a ``buf_4`` at the pin adds 0.41 ns and a slew of 0.54 ns there (run record "r12: timing models against flat timing").
+Note that the clk_rd pin presents 124.5 fF at ss, because its clock mux sits about 720 um inside the east edge, and a ``buf_4`` at the pin adds 0.41 ns and a slew of 0.54 ns there (run record "r12: timing models against flat timing").
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ Not signed off
 The whole sign-off run of r12 was made by ``make signoff`` on the existing build of r12, not from a clean checkout.
 Before the sign-off command it ran the project's own checks, and all of them passed: the scan shift through every chain, the four-state run, the equivalence of the placed netlist with the RTL, the shift-mode exception check, the clock and SRAM slew reports, and the failing cases of the bench, the ECO stage and those checks.
 The sign-off command then ended SIGNOFF FAIL, with every check passing but the record check.
-That check compares a run's figures with those recorded for r6, and four of them moved beyond their tolerance with the revised clock structure.
+That check compares a run's figures with those recorded for r6, and four of them have moved beyond their tolerance since r6.
 
 .. list-table::
    :header-rows: 1

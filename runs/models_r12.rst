@@ -141,7 +141,7 @@ ff_n40C_1v95::
 As in r6, every difference over 50 ps is the input driver.
 The functional constraints drive every input, the clock ports among them, from ``buf_4``, and the models are written without that driver, because the chip's own driver takes its place.
 The largest falls again on the clk_rd arcs and is about twice r6's (-0.325 ns at ss).
-In r12 the clock mux of clk_rd (``u_mux_rd``) sits 727 um inside the east edge, against 430 um in r6, and the ss extraction gives the pin's net 121 fF.
+In r12 the clock mux of clk_rd (``u_mux_rd``) sits about 720 um inside the east edge, against 430 um in r6, and the ss extraction gives the pin's net 121 fF.
 The model gives that pin 124.5 fF (clk_smp 21.1 fF, clk_core 4.5 fF).
 At ss the driver adds 0.41 ns at the pin, and its 0.54 ns slew makes the mux 0.23 ns slower (0.525 against 0.298 ns without the driver), as a report of the flat path to rec_data[0] in a session with the same inputs shows::
 
