@@ -157,7 +157,7 @@ Derates
 
 The models hold the block's 5% derates in their setup and hold arcs, but write the clock-to-output arcs without them.
 Timed with neither derates nor drivers, the setup and hold arcs stand 0.15 to 0.27 ns (ss), 0.08 to 0.14 ns (tt) and 0.05 to 0.09 ns (ff) above flat timing, while every clock-to-output arc agrees within 3 ps.
-These figures are about half of r6's, because the derates act mostly on the clock paths, which are shorter in r12.
+These figures are about half of r6's, and the clock paths that the derates scale are shorter in r12 (clk_smp insertion 1.746 ns at ss against 4.572 ns).
 
 ::
 
