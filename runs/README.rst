@@ -129,6 +129,7 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 413,363, 46.7%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
+The timing models of r12 are compared the same way in ``models_r12.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
 Runs r7 to r12 are the attempts at the clk_core insertion delay under the revised trunk plan (``doc/clocking.rst``), each judged by the clock report on its routed layout, and the runs in brackets are recorded in the record named.
 ``routed_layout.png`` shows the routed block of r5.
@@ -154,5 +155,15 @@ Clock cells, regions and sinks are found by tracing the clock nets from the cloc
      - clock ports, muxes, trunk, gates and local trees, each net drawn from its driver to every load
    * - ``r6_layout_small.png``
      - the unit picture at 320 pixels, without a legend
+   * - ``r12_layout_units.png``
+     - as for r6, on the routed layout of r12
+   * - ``r12_layout_clock_regions.png``
+     - as for r6, on the routed layout of r12
+   * - ``r12_layout_clock_trunk.png``
+     - the inverter trunk, the array and west taps, gates, post and head inverters and stems in full, with branches, leaves and their nets drawn faint
+   * - ``r12_layout_small.png``
+     - as for r6, on the routed layout of r12
 
 The r6 pictures were drawn from the routed DEF of r6 with ``make pictures PICTURE_DEF=<r6 DEF> PICTURE_STEM=runs/r6_layout PICTURE_TITLE="r6, routed"``.
+The r12 pictures were drawn the same way from the routed DEF of r12 (``PICTURE_STEM=runs/r12_layout PICTURE_TITLE="r12, routed"``), after the clock cells were classed by the names that the r12 trunk and local trees give them.
+The r6 pictures are as drawn before that change.
