@@ -91,7 +91,7 @@ $(FINAL)/6_1_fill.odb: $(RESULTS)/5_route.odb $(FINAL)/eco.inputs $(SRAM_FLOW_LI
 	$(ECO_ENV) ECO_DB_IN=$(RESULTS)/5_route.odb ECO_DB_OUT=$@ ECO_WORK=$(FLOW_DIR)/objects/sky130hd/$(TOP)/eco/parasitics \
 	ECO_REPORT=$(ECO_REPORTS)/6_eco.txt $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
-	cp $(RESULTS)/5_route.sdc $(FINAL)/6_1_fill.sdc
+	cp $(RESULTS)/5_1_grt.sdc $(FINAL)/6_1_fill.sdc
 	cat $(ECO_REPORTS)/6_eco.txt
 
 $(FINAL)/6_final.def $(FINAL)/6_final.gds &: $(FINAL)/6_1_fill.odb
