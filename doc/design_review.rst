@@ -120,7 +120,7 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - The SRAM's address and mask pins were held to the design's 1.5 ns maximum transition, but its Liberty is characterized to 0.04 ns of input slew and gives 0.5 ns as its default limit, so setup and hold at those pins were extrapolated far beyond the tables. On layout run r6, 194 of the 472 SRAM inputs exceed 0.5 ns at ss, the worst u_bank2.memory.u_sram/addr1[4] at 1.082 ns.
      - medium
      - The flow's copy of the SRAM view holds every SRAM input to 0.5 ns, so the layout's repair works to it. The SDC cannot name a limit for a macro pin, so sign-off still holds these pins to 1.5 ns, and a report of the routed layout holds them to 0.5 ns. The SRAM timing stays an estimate from its typical view.
-     - SRAM slew report (``make sram-slew``), which fails on r6 and is listed in the pending items; ``make test-sram-slew``
+     - SRAM slew report (``make sram-slew``), which failed on r6 and passes on r12 (0.359 ns), and stands in for sign-off under a pending item whose reason starts with 'tool:'; ``make test-sram-slew``
    * - R17
      - In shift mode the reset pins reach every flop through the synchronizers' bypass, and the 5,849 asynchronous reset and set pins of the flops had a 20 ns bound with the hold check dropped, so a release near a scan_clk edge had no removal check. These two exceptions made 11,698 of the 13,056 excepted endpoints of r6.
      - low
