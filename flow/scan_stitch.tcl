@@ -91,8 +91,15 @@ dict for {domain members} $flops {
     set half [expr {[llength $strip] / 2}]
     set order [concat [serpentine [lrange $strip 0 $half-1] 1] [serpentine [lrange $strip $half end] 0]]
 
-    while {[first_stage [lindex $order end]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # the last flop that is no first stage ends the chain; the flops after it, synchronizer stages side by side, keep
+    # their order ahead of it (swapping the last two alone never ends where both are first stages)
+    set last [llength $order]
+    while {$last > 0 && [first_stage [lindex $order $last-1]]} { incr last -1 }
+    if {$last == 0} {
+      error "scan chain $chain holds synchronizer first stages only"
+    }
+    if {$last < [llength $order]} {
+      set order [concat [lreplace $order $last-1 $last-1] [list [lindex $order $last-1]]]
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
