@@ -19,10 +19,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 # drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
-# set_max_transition can't name a macro pin, so the flow's copy of the sram view holds every sram input to 0.5 ns,
-# the default limit of that view, in place of its 0.04 ns on the address and mask pins, and the sram slew report
-# checks it on the routed layout; sign-off holds those pins to this design limit only
-set_max_transition 1.5 [current_design]
+# the sram view's default limit binds the whole design, so that every sram input is held to it; its 0.04 ns on the
+# address and mask pins, the range of its tables, is left to the flow's copy of the view
+set_max_transition 0.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
