@@ -199,6 +199,17 @@ set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_box [[$block findBTerm scan_clk] getBBox]
 set scan_root [list [microns [$scan_box xMin]] [expr {[microns [[$block getCoreArea] yMin]] + 5.0}]]
+
+# one buffer at the pin drives the three chains, so that the pin sees one cell input
+set scan_head [odb::dbInst_create $block $buffer clock_scan_head]
+place_cell $scan_head $scan_root
+[$scan_head findITerm A] connect $scan_net
+set scan_net [odb::dbNet_create $block clock_scan_head_net]
+$scan_net setSigType CLOCK
+[$scan_head findITerm X] connect $scan_net
+assign_ndr -ndr clock_trunk -net [$scan_net getName]
+set_dont_touch [$scan_head getName]
+set scan_root [list [expr {[lindex $scan_root 0] + 12.0}] [lindex $scan_root 1]]
 set scan_pins {}
 foreach clock {clk_core clk_smp clk_rd} {
   foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
@@ -219,6 +230,7 @@ foreach clock {clk_core clk_smp clk_rd} {
     set net [odb::dbNet_create $block clock_scan_${clock}_${stage}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
     set_dont_touch [$inst getName]
     incr stage
   }
@@ -227,6 +239,34 @@ foreach clock {clk_core clk_smp clk_rd} {
   dict set scan_pins $clock [list [$clock_mux getName]]
   puts [format "clock balance: scan_clk to %-8s %d buffers, %.0f um" $clock $stage $length]
 }
+
+# the pin's input buffer and its repeaters fed the mux inputs that the chains now drive, and are taken out
+proc dead_cone {inst} {
+  if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return "" }
+  set cone [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { return "" }
+    foreach load [sink_pins [$iterm getNet]] {
+      set below [dead_cone [$load getInst]]
+      if {$below eq ""} { return "" }
+      lappend cone {*}$below
+    }
+  }
+  return $cone
+}
+set removed 0
+foreach load [sink_pins [[$block findBTerm scan_clk] getNet]] {
+  if {[$load getInst] eq $scan_head} continue
+  foreach inst [dead_cone [$load getInst]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { odb::dbNet_destroy [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "clock balance: $removed unloaded buffers on scan_clk removed"
 detailed_placement
 
 proc shift_means {scan_pins} {

@@ -136,18 +136,31 @@ dict for {name entry} $::local_roots {
   build_local $name $net $point [expr {[dict get $::inversions [$net getName]] == 0 && $gate ne "" && [$net getName] eq [[driven_net $gate GCLK] getName]}]
 }
 
-# the edge clocks: each mux drives one buffer beside it, and that buffer a local tree at the middle of its sinks
+# the edge clocks: each mux stands at its pin, so that the pin drives one cell input over a short wire, and drives one
+# buffer beside it, which carries the clock to a local tree at the middle of its sinks
 set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set core [$block getCoreArea]
 foreach clock {clk_smp clk_rd} {
-  foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
+  set port [$block findBTerm $clock]
+  foreach iterm [sink_pins [$port getNet]] {
     if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { set clock_mux [$iterm getInst] }
   }
   set mux_net [driven_net $clock_mux X]
   set loads [sink_pins $mux_net]
   set point [clear_of_macros [span_middle $loads]]
-  lassign [$clock_mux getLocation] x y
+  set pin_y [microns [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]]
+  set mux_width [microns [[$clock_mux getMaster] getWidth]]
+  set head_width [microns [$buffer getWidth]]
+  if {[microns [[$port getBBox] xMin]] > [microns [$core xMax]]} {
+    set x [expr {[microns [$core xMax]] - $mux_width - 1.0}]
+    set head_x [expr {$x - $head_width - 1.0}]
+  } else {
+    set x [expr {[microns [$core xMin]] + 1.0}]
+    set head_x [expr {$x + $mux_width + 1.0}]
+  }
+  place_cell $clock_mux [list $x $pin_y]
   set head [odb::dbInst_create $block $buffer clock_edge_$clock]
-  place_cell $head [list [expr {[microns $x] + 6.0}] [microns $y]]
+  place_cell $head [list $head_x $pin_y]
   foreach iterm $loads { $iterm disconnect }
   [$head findITerm A] connect $mux_net
   set net [odb::dbNet_create $block clock_edge_${clock}_net]
@@ -190,5 +203,17 @@ puts "clock local: $splits leaves split"
 
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(branch|leaf|head|stem|edge)_} [$inst getName]]} { set_dont_touch [$inst getName] }
+}
+
+# the trunk's wide rule from every gate and edge mux down to the branches
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^clock_(head|stem)_} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[driven_net $inst Y] getName]
+  } elseif {[string match clock_edge_* [$inst getName]] || [string match *sdlclkp* $master] || [string match *mux2* $master]} {
+    set output [expr {[string match *sdlclkp* $master] ? "GCLK" : "X"}]
+    set net [driven_net $inst $output]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { assign_ndr -ndr clock_trunk -net [$net getName] }
+  }
 }
 detailed_placement
