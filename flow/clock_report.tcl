@@ -296,6 +296,15 @@ note "  leaves it untimed, a max or min delay makes it a path delay, a multicycl
 dict set measured [list "gate clock inputs" clk_core] $clock_inputs
 dict set measured [list "gate outputs" clk_core] $outputs
 
+# what each clock pin drives, for the chip's tree
+note ""
+note "clock pins: cell inputs on the pin's net and its capacitance, wire and pins (fF)"
+foreach port {clk_core clk_smp clk_rd scan_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set inputs [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+  note [format "  %-9s %2d %8.1f  %s" $port [llength $inputs] [expr {1000.0 * [get_property [get_nets [$net getName]] capacitance]}] [join $inputs " "]]
+}
+
 # every plan figure against its measured points
 note ""
 if {$corner ne "ss_100C_1v60"} {

@@ -1,0 +1,304 @@
+foreach variable {ETR_ROOT PLATFORM_DIR SLOW_LIB SRAM_FLOW_LIB SLOW_RC_RULES CLOCK_ECO_DB_IN CLOCK_ECO_DB_OUT CLOCK_ECO_WORK
+    CLOCK_ECO_REPORT} {
+  if {![info exists ::env($variable)]} {
+    puts "clock eco: $variable is not set"
+    exit 2
+  }
+}
+set started [clock seconds]
+file mkdir $::env(CLOCK_ECO_WORK)
+
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(SRAM_FLOW_LIB)
+read_db $::env(CLOCK_ECO_DB_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+set ::clock_tree_built 1
+read_sdc $::env(ETR_ROOT)/constraints/etr_func.sdc
+set_propagated_clock [all_clocks]
+proc extract {} {
+  define_process_corner -ext_model_index 0 ss
+  extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
+}
+extract
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+# sinks of a leaf, past the delay buffers that this step puts below it
+proc leaf_sinks {inst} {
+  set pins {}
+  foreach iterm [loads [output_net $inst]] {
+    if {[string match clock_eco_* [[$iterm getInst] getName]]} {
+      lappend pins {*}[leaf_sinks [$iterm getInst]]
+    } else {
+      lappend pins [pin_name $iterm]
+    }
+  }
+  return $pins
+}
+
+# the leaves of clk_core, each with its region and the arrivals at its sinks
+proc leaves {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^clock_leaf_(.+)_\d+(_split)?$} [$inst getName]] || [string match clock_leaf_clk_* [$inst getName]]} continue
+    regexp {^clock_leaf_(.+?)_\d+} [$inst getName] -> region
+    set arrivals [lmap pin [leaf_sinks $inst] { get_property [get_pins $pin] arrival_max_rise }]
+    if {![llength $arrivals]} continue
+    lappend found [list $inst [string toupper $region] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $arrivals]
+  }
+  return $found
+}
+
+# the ungated taps form one region, as in the clock report
+proc regions {leaves} {
+  set table {}
+  foreach leaf $leaves {
+    set region [regsub {^UNGATED_.*} [lindex $leaf 1] UNGATED]
+    dict lappend table $region {*}[lindex $leaf 4]
+  }
+  set rows {}
+  foreach region [lsort [dict keys $table]] {
+    set arrivals [dict get $table $region]
+    set total 0.0
+    foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+    lappend rows [list $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] \
+      [tcl::mathfunc::max {*}$arrivals]]
+  }
+  return $rows
+}
+
+proc span {leaves} {
+  set low [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex $leaf 2 }]]
+  set high [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 3 }]]
+  list $low $high
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# the cells of each master and place, and the pins of each signal net, to find what an edit touched
+proc snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+  }
+  list $cells $nets
+}
+
+# new and changed cells are legalized with every other cell held, and the nets that reach them are routed again
+proc reroute {old} {
+  lassign $old old_cells old_nets
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old_cells $name]} continue
+    if {[dict get $old_cells $name] ne [list [[$inst getMaster] getName] [$inst getOrigin]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  source $::env(ETR_ROOT)/flow/padding.tcl
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement
+
+  lassign [snapshot] new_cells new_nets
+  set touched {}
+  dict for {name entry} $new_cells {
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $entry} continue
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
+  dict for {name pins} $new_nets {
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} { dict set touched $name 1 }
+  }
+  foreach name [dict keys $touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(CLOCK_ECO_WORK)/route_drc.rpt
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    source $::env(ETR_ROOT)/flow/antennas.tcl
+    detailed_route -output_drc $::env(CLOCK_ECO_WORK)/route_drc.rpt
+    incr rounds
+  }
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  extract
+  return [dict size $touched]
+}
+
+proc start_edit {} {
+  set old [snapshot]
+  remove_fillers
+  source $::env(ETR_ROOT)/flow/global_route.tcl
+  global_route -start_incremental
+  return $old
+}
+
+set before [leaves]
+set first_regions [regions $before]
+lassign [span $before] first_low first_high
+set report {}
+lappend report [format "clock eco of %s: clk_core sinks %.3f to %.3f ns at ss, skew %.3f ns" [file tail $::env(CLOCK_ECO_DB_IN)] \
+  $first_low $first_high [expr {$first_high - $first_low}]]
+
+# early regions first: a delay buffer ahead of the gate, of the size that brings the region's first sink latest while
+# its last sink stays inside the latest one and the gate outputs stay together; then early leaves, each with a delay
+# buffer between it and its sinks; the placement's balance worked on estimates, which routing moves by up to 0.2 ns
+proc region_pins {name leaves} {
+  set pins {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 1] ne $name} continue
+    lappend pins {*}[leaf_sinks [lindex $leaf 0]]
+  }
+  return $pins
+}
+
+proc arrivals {pins} { lmap pin $pins { get_property [get_pins $pin] arrival_max_rise } }
+
+proc gate_spread {gates} {
+  set arrivals [arrivals [lmap gate $gates { string cat [$gate getName] /GCLK }]]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+# a delay buffer ahead of the given pins, of the size for which score is largest among those that keep within the
+# ceiling, or none
+proc delay_pins {pins location name ceiling score} {
+  set owners [lsort -unique [lmap pin $pins { file dirname $pin }]]
+  set held [lmap owner $owners { expr {[[$::block findInst $owner] isDoNotTouch] ? $owner : [continue]} }]
+  foreach owner $held { unset_dont_touch $owner }
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  set buffer [$::block findInst [get_full_name $buffer]]
+  set best ""
+  foreach size {16 8 4 2 1} {
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+    set result [eval $score]
+    if {$result eq ""} continue
+    if {$best eq "" || $result > [lindex $best 0]} { set best [list $result $size] }
+  }
+  if {$best eq ""} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set sinks [loads $output]
+    foreach iterm $sinks { $iterm disconnect }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    foreach iterm $sinks { $iterm connect $input }
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
+    set_dont_touch [$buffer getName]
+  }
+  foreach owner $held { set_dont_touch $owner }
+  return $best
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [regexp {^u_gate_([a-z0-9]+)\.} [$inst getName] -> region]} {
+    dict set gates [string toupper $region] $inst
+  }
+}
+set spread_aim 0.20
+set skew_aim 0.45
+set slew_aim 0.22
+set ceiling [expr {$first_high - 0.03}]
+set floor [expr {$first_high - $skew_aim}]
+
+proc region_score {pins ceiling} {
+  set values [arrivals $pins]
+  if {[tcl::mathfunc::max {*}$values] > $ceiling || [gate_spread [dict values $::gates]] > $::spread_aim} { return "" }
+  tcl::mathfunc::min {*}$values
+}
+
+proc leaf_score {pins ceiling floor} {
+  set values [arrivals $pins]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+  if {[tcl::mathfunc::max {*}$values] > $ceiling || $slew > $::slew_aim} { return "" }
+  expr {-abs([tcl::mathfunc::min {*}$values] - $floor - 0.08)}
+}
+
+set delayed {}
+set old ""
+foreach region [lsort [dict keys $gates]] {
+  set gate [dict get $gates $region]
+  set pins [region_pins $region $before]
+  set first [tcl::mathfunc::min {*}[arrivals $pins]]
+  if {$first >= $floor} continue
+  if {$old eq ""} { set old [start_edit] }
+  set best [delay_pins [list [$gate getName]/CLK] [location $gate] clock_eco_delay_[string tolower $region] $ceiling \
+    [list region_score $pins $ceiling]]
+  if {$best ne ""} {
+    lappend delayed [format "%s clkbuf_%d (first sink %.3f to %.3f ns)" $region [lindex $best 1] $first [lindex $best 0]]
+  }
+}
+
+set early_leaves 0
+foreach leaf [leaves] {
+  lassign $leaf inst region first
+  if {$first >= $floor} continue
+  if {$old eq ""} { set old [start_edit] }
+  set pins [leaf_sinks $inst]
+  if {[delay_pins $pins [location $inst] clock_eco_[$inst getName] $ceiling [list leaf_score $pins $ceiling $floor]] ne ""} {
+    incr early_leaves
+  }
+}
+set touched 0
+if {$old ne ""} { set touched [reroute $old] }
+set after [leaves]
+lassign [span $after] low high
+lappend report "regions delayed ahead of their gate: [expr {[llength $delayed] ? [join $delayed {, }] : {none}}]"
+lappend report "leaves delayed ahead of their sinks: $early_leaves"
+lappend report [format "%d nets rerouted; sinks %.3f to %.3f ns, skew %.3f ns" $touched $low $high [expr {$high - $low}]]
+
+# regions before and after
+lappend report [format "%-8s %6s %8s %8s %8s %8s %8s %8s" region sinks min_ns mean_ns max_ns min_ns mean_ns max_ns]
+foreach row $first_regions later [regions $after] {
+  lappend report [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$row {*}[lrange $later 2 4]]
+}
+
+drt::check_drc -output_file $::env(CLOCK_ECO_WORK)/drc.rpt
+set violations 0
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "DRC"} { set violations [$category getMarkerCount] }
+}
+set antennas [check_antennas]
+lappend report "router violations after: $violations; antenna violations after: $antennas; [expr {[clock seconds] - $started}] s"
+write_db $::env(CLOCK_ECO_DB_OUT)
+set channel [open $::env(CLOCK_ECO_REPORT) w]
+puts $channel [join $report \n]
+close $channel
+puts [join $report \n]
+if {$violations > 0 || $antennas > 0} { exit 1 }
