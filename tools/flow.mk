@@ -72,7 +72,7 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
 
 # the eco stage repairs the routed database into a flow variant of its own, from which the stock final report and
 # GDS merge make 6_final; it is redone when the routed database changes or the content of its scripts does
-ECO_SCRIPTS := flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc
+ECO_SCRIPTS := flow/clock_eco.tcl flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc
 ECO_LOGS := $(FLOW_DIR)/logs/sky130hd/$(TOP)/eco
 ECO_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/eco
 # placed cells stay where they stand, and hold repair leaves ends that meet the margin alone
@@ -86,9 +86,15 @@ $(FINAL)/eco.inputs: FORCE
 	digest=$$(cat $(ECO_SCRIPTS) | sha256sum | cut -d ' ' -f 1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
 
+# the clock step first brings early regions and leaves in line on the routed parasitics, then timing is repaired
 $(FINAL)/6_1_fill.odb: $(RESULTS)/5_route.odb $(FINAL)/eco.inputs $(SRAM_FLOW_LIB)
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) ECO_DB_IN=$(RESULTS)/5_route.odb ECO_DB_OUT=$@ ECO_WORK=$(FLOW_DIR)/objects/sky130hd/$(TOP)/eco/parasitics \
+	$(ECO_ENV) CLOCK_ECO_DB_IN=$(RESULTS)/5_route.odb CLOCK_ECO_DB_OUT=$(FINAL)/5_clock.odb \
+	CLOCK_ECO_WORK=$(FLOW_DIR)/objects/sky130hd/$(TOP)/eco/clock CLOCK_ECO_REPORT=$(ECO_REPORTS)/5_clock.txt \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_eco.tcl > $(ECO_LOGS)/5_clock.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/5_clock.log; exit 1; }
+	cat $(ECO_REPORTS)/5_clock.txt
+	$(ECO_ENV) ECO_DB_IN=$(FINAL)/5_clock.odb ECO_DB_OUT=$@ ECO_WORK=$(FLOW_DIR)/objects/sky130hd/$(TOP)/eco/parasitics \
 	ECO_REPORT=$(ECO_REPORTS)/6_eco.txt $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
 	cp $(RESULTS)/5_1_grt.sdc $(FINAL)/6_1_fill.sdc
