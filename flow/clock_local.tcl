@@ -210,10 +210,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^clock_(head|stem)_} [$inst getName]]} {
     assign_ndr -ndr clock_trunk -net [[driven_net $inst Y] getName]
-  } elseif {[string match clock_edge_* [$inst getName]] || [string match *sdlclkp* $master] || [string match *mux2* $master]} {
-    set output [expr {[string match *sdlclkp* $master] ? "GCLK" : "X"}]
-    set net [driven_net $inst $output]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { assign_ndr -ndr clock_trunk -net [$net getName] }
+  } elseif {[string match clock_edge_* [$inst getName]] || [string match *sdlclkp* $master] || [string match *__mux2_* $master]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} { assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName] }
+    }
   }
 }
 detailed_placement
