@@ -17,4 +17,7 @@ for number in metal_layers:
     drawing = layout.layer(number, drawing_datatype)
     top.shapes(drawing).insert(top.shapes(pins))
 
-layout.write(target)
+# a rebuild of the same layout must give the same file, so the library and cell dates are written as zero
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
