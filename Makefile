@@ -12,7 +12,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route eco test-eco gds views clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
+.PHONY: synth place route eco test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
 	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state bench-cases signoff clean-flow integration-tables pictures model-check
 .DELETE_ON_ERROR:
 
@@ -41,6 +41,16 @@ sram-slew: $(FLOW_DIR)/sram_slew.txt
 # sram input slew
 views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report sram-slew
+
+# the views that the chip top reads, copied from the build into handoff/, where sign-off's rebuilt check holds each to
+# the one just built; the layout, netlist, parasitics and database stay in the build
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc \
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(TOP)_$(corner).lib) \
+	clock_report.txt clock_report_tt_025C_1v80.txt clock_report_ff_n40C_1v95.txt
+
+handoff: $(addprefix $(FLOW_DIR)/,$(HANDOFF_VIEWS))
+	mkdir -p handoff
+	cp $^ handoff/
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
