@@ -353,41 +353,76 @@ The abstract obstructs li1 and met1 to met5 over the whole outline, so a chip ro
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into ``build/flow``.
-Its last steps are the clock reports at the three corners and the SRAM slew report, and the command ends in an error if any of them finds a miss.
-On r12 every report passes, the SRAM inputs with at most 0.359 ns of slew at ss against 0.5 ns.
+The views that the chip top reads are kept in ``handoff/``.
+``make views`` builds them from the routed layout into ``build/flow``, and ``make handoff`` copies them into ``handoff/``.
+Each begins with a comment in its own format's syntax that names the make target that generated it, and none is edited by hand.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 30 14 40
 
    * - view
-     - file
+     - file in ``handoff/``
+     - made by
+     - contents and what it leaves out
+   * - abstract
+     - ``etr.lef``
+     - ``make views``
+     - Outline, signal pins with their antenna figures, the met5 straps as supply pins, and obstructions over the whole outline on all layers from the wells to met5.
+   * - constraints
+     - ``etr_func.sdc``, ``etr_shift.sdc``
+     - ``make views``
+     - The constraints of each mode as written for the chip top, with the port budgets resolved against the built tree at ss.
+   * - timing models
+     - ``etr_ss_100C_1v60.lib``, ``etr_tt_025C_1v80.lib``, ``etr_ff_n40C_1v95.lib``
+     - ``make views``
+     - One model per corner, from parasitics extracted with that corner's rules and from the functional constraints without their input drivers. They model the functional mode only. The model writer leaves out exceptions given with -through or -to, which in the functional constraints are the bounds on the synchronizers and FIFO entries inside the block, so a model can be tighter than the block.
+   * - clock reports
+     - ``clock_report.txt`` (ss), ``clock_report_tt_025C_1v80.txt``, ``clock_report_ff_n40C_1v95.txt``
+     - ``make clock-report``, which ``make views`` runs
+     - Insertion, skew and arrivals per region, per trunk stage and per regional gate, with the enable slack of each gate. Only the ss report is read against the trunk plan. The gate table of each report is timed and headed at its own corner.
+
+The committed views are those of the r12 layout.
+Sign-off's rebuilt check compares each of them with the view just built from the same files, and requires the Liberty figures to agree within 1% and every other file to be equal.
+A change that moves the layout or the constraints therefore fails that check until ``make views handoff`` has been run and the new views have been committed.
+
+The views hold no date, no path of the build folder, no host name and no run time, so a rebuild of the same layout gives the same bytes.
+A clean clone built with ``make views`` in another folder gave every committed view, and the GDS, DEF, netlist and SPEF as well, byte for byte equal to those of the first build of the r12 layout.
+
+``make views`` also builds the large views below from the committed files, and they are not committed.
+They are large, and by the requirements of the project netlists, routed databases, GDS, SPEF and logs are kept out of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 48
+
+   * - view
+     - file in ``build/flow``
+     - size in r12
      - contents and what it leaves out
    * - layout
      - ``etr.gds``, ``etr.def``
-     - The whole layout with the kit's SRAM layout merged in, and the pins copied to the drawing datatype of their layers. It has no metal fill for density.
-   * - abstract
-     - ``etr.lef``
-     - Outline, signal pins with their antenna figures, the met5 straps as supply pins, and obstructions over the whole outline on all layers from the wells to met5.
+     - 105 MB, 95 MB
+     - The whole layout with the kit's SRAM layout merged in, and the pins copied to the drawing datatype of their layers. It has no metal fill for density, and the GDS carries zero dates.
    * - netlist
      - ``etr.v``
-     - The routed netlist without fill, tap and decap cells and without supply pins.
+     - 25 MB
+     - The routed netlist without supply pins. It still holds the 378,864 fill and 45,887 tap instances, because these cells have no Liberty view and so escape the writer's list of cells to leave out.
    * - parasitics
      - ``etr.spef``
+     - 59 MB
      - One extraction with the kit's nominal RC rules, including coupling capacitance. The slow and fast corners are not extracted into this view.
-   * - constraints
-     - ``etr_func.sdc``, ``etr_shift.sdc``
-     - The constraints of each mode with the port budgets resolved against the built tree at ss.
-   * - timing models
-     - ``etr_ss_100C_1v60.lib``, ``etr_tt_025C_1v80.lib``, ``etr_ff_n40C_1v95.lib``
-     - One model per corner, from parasitics extracted with that corner's rules and from the functional constraints without their input drivers. They model the functional mode only. The model writer leaves out exceptions given with -through or -to, which in the functional constraints are the bounds on the synchronizers and FIFO entries inside the block, so a model can be tighter than the block.
-   * - clock reports
-     - ``clock_report.txt``, ``clock_report_tt_025C_1v80.txt``, ``clock_report_ff_n40C_1v95.txt``
-     - Insertion, skew and arrivals per region, per trunk stage and per regional gate, with the enable slack of each gate, at ss, tt and ff. Only the ss report is read against the trunk plan. The gate table is headed "functional mode at ss" in all three reports, but each report times that table at its own corner.
+   * - database
+     - ``results/sky130hd/etr/eco/6_final.odb``
+     - 211 MB
+     - The routed and filled database of the ECO stage, from which every other view is written.
    * - SRAM slew
      - ``sram_slew.txt``
-     - The slew at every SRAM input at ss against the SRAM view's default limit of 0.5 ns.
+     - 2 kB
+     - The slew at every SRAM input at ss against the SRAM view's default limit of 0.5 ns. This is a check of the block rather than a view for the chip.
+
+The last steps of ``make views`` are the clock reports at the three corners and the SRAM slew report, and it ends in an error if any of them finds a miss.
+On r12 every report passes, the SRAM inputs with at most 0.359 ns of slew at ss against 0.5 ns.
 
 Against flat timing of r12 the timing models agree within 3 ps when neither side has input drivers, and within 10 ps when both have them (run record "r12: timing models against flat timing").
 None of the views carries signal integrity, and no crosstalk analysis was run on the block.
