@@ -437,6 +437,7 @@ The block is signed off at release 1.0 (commit ``aa4ca5b``).
    SIGNOFF PASS etr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Its record check found every figure within 2% of those recorded by the whole run of r12 with ``--record`` (run record "r12: recorded sign-off of the revised clock structure").
+The lock check had nothing to judge in that clone, whose folder had no locked files beside it, the rebuilt check had no committed view to compare then, and the run read an empty pending list (run record "Release 1.0").
 One item stands in the pending list with a reason that starts with 'tool:'.
 Sign-off holds the SRAM inputs to the SDC's design limit of 1.5 ns, because an SDC can set no transition limit on a macro pin, and the SRAM slew report holds them to the 0.5 ns of the SRAM's view in its place (worst 0.359 ns at ss in r12).
 The items below stand open or were not checked at all.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``aa4ca5b``, tagged ``v1.0``, whose layout is that of r12.
+Release 1.0 is commit ``aa4ca5b``, whose layout is that of r12.
 A clean clone of it, with an empty home folder and nothing built, ran ``make signoff THREADS=8``, which rebuilt synthesis, the layout through the ECO stage, the hand-off views and the project's own checks, and then the whole sign-off run (28 minutes in all).
 The routed DEF came out identical to that of r12, and every own check passed::
 
@@ -14,7 +14,6 @@ The routed DEF came out identical to that of r12, and every own check passed::
    SIGNOFF PASS etr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The record check passed, so every figure lay within 2% of ``signoff.csv``, which the whole run of r12 with ``--record`` had written.
-The lock check had nothing to judge in the clone, whose folder has no locked limits beside it; in the project's own tree it passes.
 
 ``signoff run signoff/etr.toml --release`` ran once in the same clone (24 minutes) and ended::
 
@@ -23,6 +22,16 @@ The lock check had nothing to judge in the clone, whose folder has no locked lim
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS etr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The pending list of the release commit is empty.
-After the release, ``signoff/pending`` gained one row whose reason starts with 'tool:' (``sram_pin_slew``): sign-off holds the SRAM inputs to the SDC's design limit of 1.5 ns, since an SDC can set no limit on a macro pin, and the SRAM slew report holds them to 0.5 ns in its place.
-Nothing else is open.
+What the two runs did not judge
+-------------------------------
+
+Both release runs read an empty pending list.
+The one item known at the time, ``sram_pin_slew``, was added to ``signoff/pending`` only after both runs had ended (commit ``ca8e29e``), so neither run had it listed.
+The item is a limitation of the sign-off command rather than a miss: sign-off holds the SRAM inputs to the SDC's design limit of 1.5 ns, because an SDC can set no limit on a macro pin, and the SRAM slew report holds them to 0.5 ns in its place (worst 0.359 ns in r12).
+
+The lock check had nothing to judge in either run and was reported as not applicable.
+The clone was made in a folder that had no locked files beside it, so the check found nothing to compare the project's copies of the testbench, the test programs and the limits with.
+The release therefore carries no lock verdict of its own.
+The locked files have not changed since ``aa4ca5b``, and ``signoff run signoff/etr.toml --only lock`` in a later checkout that has them beside it passes (``PASS  lock  3 of 3 items passed``), but that run is not part of the release.
+
+The configuration names no committed view under ``[[rebuilt]]``, and none was committed, so the rebuilt check was not applicable either.
