@@ -368,6 +368,20 @@ No port accepts a transfer while the logic behind it is in reset.
 reg_ack is not raised while clk_core is in reset; a request held across the end of a reset is acknowledged once the synchronized reset has ended, within 6 cycles.
 rec_valid stays low while clk_rd is in reset, and until the FIFO exchange has finished.
 
+Release within a domain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The second stage of each reset synchronizer drives the asynchronous reset or set pin of every flop of its own domain, apart from the synchronizer's own two stages, which the reset pin clears directly.
+The edge of the domain's clock that releases the synchronizer therefore also clocks each of those flops, gated regions included.
+The release must reach every such pin later than the flop's removal time after that edge and earlier than its recovery time before the next edge, so that each flop keeps its reset value at the releasing edge and leaves reset on the next one.
+This is timed as recovery and removal against the domain's clock at every asynchronous set and reset pin, in the functional mode at ss, tt and ff, and sign-off's timing includes these checks (Constraints, Reset release).
+In shift mode the reset pins are held high (Scan), so no release takes place there and nothing is timed.
+
+In the RTL the second stage is updated by a nonblocking assignment, and every flop of the domain waits on the rising edge of its clock or the falling edge of its reset.
+In a simulation without delays the releasing edge reaches every flop, through the clock mux and the clock gates, whose cell models pass the edge without delay, before the nonblocking update of the second stage takes effect, so each flop still sees its reset asserted at that edge, whatever order the simulator runs the flops in.
+The rising reset that follows wakes no flop, and every flop of the domain leaves reset on the next edge.
+The testbench's runs without delays therefore do not depend on the order of the two events.
+
 Pipeline and latency
 --------------------
 
