@@ -26,7 +26,7 @@ What the two runs did not judge
 -------------------------------
 
 Both release runs read an empty pending list.
-The one item known at the time, ``sram_pin_slew``, was added to ``signoff/pending`` only after both runs had ended (commit ``ca8e29e``), so neither run had it listed.
+The one item now listed, ``sram_pin_slew``, was added to ``signoff/pending`` only after both runs had ended (commit ``ca8e29e``), so neither run had it listed.
 The item is a limitation of the sign-off command rather than a miss: sign-off holds the SRAM inputs to the SDC's design limit of 1.5 ns, because an SDC can set no limit on a macro pin, and the SRAM slew report holds them to 0.5 ns in its place (worst 0.359 ns in r12).
 
 The lock check had nothing to judge in either run and was reported as not applicable.
@@ -34,4 +34,4 @@ The clone was made in a folder that had no locked files beside it, so the check 
 The release therefore carries no lock verdict of its own.
 The locked files have not changed since ``aa4ca5b``, and ``signoff run signoff/etr.toml --only lock`` in a later checkout that has them beside it passes (``PASS  lock  3 of 3 items passed``), but that run is not part of the release.
 
-The configuration names no committed view under ``[[rebuilt]]``, and none was committed, so the rebuilt check was not applicable either.
+At ``aa4ca5b`` the configuration named no view under ``[[rebuilt]]`` and no view was committed, so the rebuilt check was not applicable either.
