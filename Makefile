@@ -12,7 +12,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route eco test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
+.PHONY: synth place route eco test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence \
 	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state bench-cases signoff clean-flow integration-tables pictures model-check
 .DELETE_ON_ERROR:
 
