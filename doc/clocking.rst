@@ -6,8 +6,11 @@ The mux drives two trunks of ``clkinv_16`` inverters, one to the array tap at th
 The gates of the five regions over the array (the four record banks and the output region) sit together at the array tap, so that they see their clock at one time, and each gated clock is carried on to the middle of its region by inverters of its own.
 The gates of the west band (CORR, FRONT and CSR) sit at the middles of their regions and hang on the west trunk.
 Below every gate, and below the two ungated taps, a local tree of two designed levels drives the sinks.
-clk_smp and clk_rd get local trees of the same kind at their own edges.
-The trees are built by ``flow/clock_trunk.tcl`` and ``flow/clock_local.tcl`` before the tree builder runs, which keeps them as built, and ``flow/clock_balance.tcl`` evens out the arrivals after it.
+clk_smp and clk_rd get local trees of the same kind at their own edges, each fed by its mux beside its pin and one ``clkbuf_16``.
+Every clock pin therefore drives one cell input over a wire of a few micrometres, and scan_clk drives one ``clkbuf_16`` at its pin, which feeds the chains to the three muxes.
+The trees are built by ``flow/clock_trunk.tcl`` and ``flow/clock_local.tcl`` before the tree builder runs, which keeps them as built, and ``flow/clock_balance.tcl`` evens out the arrivals after it on placement estimates.
+The ECO stage's clock step (``flow/clock_eco.tcl``) balances them again on the routed layout.
+Every net from a mux or gate down to the branches carries the rule ``clock_trunk``, twice the width and spacing of met3 and met4.
 All three find the gates, muxes and sinks by query.
 
 This plan replaces the trunk plan of the RTL freeze (commit ``e2aff97``).
@@ -92,7 +95,13 @@ The gate outputs are brought within 0.15 ns of each other first, because routing
 An early gate gets a ``clkbuf`` at its clock input, of the size that brings it nearest to the latest gate without passing it.
 The mean arrival of every clk_core region, the two ungated taps included, is then brought within 0.12 ns of the latest, by a delay buffer ahead of the gate where the gate outputs stay together, else by one below the gate after its head inverter, so that the gate keeps its load.
 Where every buffer adds too much, the inverter ahead of the region's tree is made smaller.
-Routing spreads the regions again by up to 0.2 ns, which the 0.6 ns skew limit allows for.
+Routing spreads the regions again by up to 0.2 ns, because the placement's estimates leave out detours and the coupling of the routed wires.
+
+The ECO stage's clock step therefore repeats the balance on the routed layout, extracted with the kit's maximum rules and timed at ss as the clock report times it.
+Every clk_core sink should lie within 0.45 ns of the latest one, which leaves 0.15 ns of the skew limit.
+A region whose first sink is earlier gets a ``clkbuf`` ahead of its gate, of the size that brings its first sink latest while its last sink stays 30 ps inside the latest one and the gate outputs stay within 0.20 ns of each other.
+A leaf whose sinks are still too early, typically one that drives only the clock pins of an SRAM, gets a ``clkbuf`` between it and its sinks, of the size that brings them nearest 80 ps past the bound with a slew under 0.22 ns at ss.
+The step can only delay, so it does not lower the insertion delay, which the correlator's farthest leaves set.
 
 The edge trees of clk_smp and clk_rd are kept short, so that the sample port's capture flops sit near the root of their forwarded clock.
 The sample data may change 1.0 ns after clk_smp at the pin, so the layout still pads each sample input to the tree's 1.75 ns, with a third of the buffers that the frozen plan's 4.5 ns tree needed.
