@@ -31,7 +31,8 @@ proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
 # a delay buffer ahead of the given loads, of the size that brings its loads nearest to the aim, and none where they
-# would end past the ceiling
+# would end past the ceiling or see more than the design's 0.5 ns of transition
+set ::delay_slew 0.5
 proc delay_loads {loads location name aim ceiling measure} {
   set held {}
   foreach load $loads {
@@ -47,7 +48,8 @@ proc delay_loads {loads location name aim ceiling measure} {
     estimate_parasitics -placement
     set result [eval $measure]
     set error [expr {abs($result - $aim)}]
-    if {$result <= $ceiling && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
+    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property [get_pins $load] slew_max }]]
+    if {$result <= $ceiling && $slew <= $::delay_slew && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
   }
   if {$best ne ""} {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
