@@ -244,13 +244,13 @@ note [format "  %-8s %8s %8s %12s %9s %8s  %s" region clock_in output enable_sla
 set period [get_property [get_clocks clk_core] period]
 set clock_inputs {}
 set eco_delays {}
-set outputs {}
+set plan_outputs {}
 foreach gate [lsort -index 1 $core_gates] {
   lassign $gate pin region name
   set clock_in [late_arrival $name/CLK]
   set output [late_arrival $name/GCLK]
 
-  # the trunk's own figure is read ahead of the delay that the ECO stage's clock step may put before a gate
+  # the plan's trunk and gate figures leave out the delay that the ECO stage's clock step may put before a gate
   set trunk_in $clock_in
   set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match clock_eco_delay_* [[$driver getInst] getName]]} {
@@ -258,7 +258,7 @@ foreach gate [lsort -index 1 $core_gates] {
     lappend eco_delays [format "%s %.3f ns" $region [expr {$clock_in - $trunk_in}]]
   }
   lappend clock_inputs [list "gate clock input $region" $trunk_in]
-  lappend outputs [list "gate output $region" $output]
+  lappend plan_outputs [list "gate output $region" [expr {$output - ($clock_in - $trunk_in)}]]
 
   set enable [get_pins $name/GATE]
   set findings {}
@@ -304,7 +304,7 @@ note "  exceptions are seen only by their effect on each startpoint's worst setu
 note "  leaves it untimed, a max or min delay makes it a path delay, a multicycle path moves its edge), not on other paths"
 note "  delays ahead of a gate from the ECO stage's clock step: [expr {[llength $eco_delays] ? [join $eco_delays {, }] : {none}}]"
 dict set measured [list "gate clock inputs" clk_core] $clock_inputs
-dict set measured [list "gate outputs" clk_core] $outputs
+dict set measured [list "gate outputs" clk_core] $plan_outputs
 
 # what each clock pin drives, for the chip's tree
 note ""
