@@ -167,11 +167,10 @@ for {set round 0} {$round < 40} {incr round} {
       "mean_arrival \[region_sinks $name\]"]
   }
 
-  # where a buffer adds too much, a smaller inverter ahead of the local tree, or smaller ones at its top, add less
+  # where a buffer adds too much, smaller inverters at the top of the local tree add less; the inverter that a gate
+  # drives keeps its size, so that the gate keeps its load and its output time
   if {$inst eq ""} {
     set tops [lmap top [dict get $::local_tops $name] { $block findInst $top }]
-    set feeder [[[[[lindex $tops 0] findITerm A] getNet] getFirstOutput] getInst]
-    if {[string match clock_post_* [$feeder getName]]} { set tops [list $feeder] }
     foreach top $tops { unset_dont_touch [$top getName] }
     set before [mean_arrival [region_sinks $name]]
     set best [list [expr {abs($before - ($latest - 0.04))}] sky130_fd_sc_hd__clkinv_16]

@@ -174,9 +174,10 @@ set report {}
 lappend report [format "clock eco of %s: clk_core sinks %.3f to %.3f ns at ss, skew %.3f ns" [file tail $::env(CLOCK_ECO_DB_IN)] \
   $first_low $first_high [expr {$first_high - $first_low}]]
 
-# early regions first: a delay buffer ahead of the gate, of the size that brings the region's first sink latest while
-# its last sink stays inside the latest one and the gate outputs stay together; then early leaves, each with a delay
-# buffer between it and its sinks; the placement's balance worked on estimates, which routing moves by up to 0.2 ns
+# early regions first: a delay buffer below the gate's first inverter, or ahead of the gate, of the size that brings
+# the region's first sink latest while its last sink stays inside the latest one and the gate outputs stay together;
+# then early leaves, each with a delay buffer between it and its sinks; the placement's balance worked on estimates,
+# which routing moves by up to 0.2 ns
 proc region_pins {name leaves} {
   set pins {}
   foreach leaf $leaves {
@@ -258,8 +259,17 @@ foreach region [lsort [dict keys $gates]] {
   set first [tcl::mathfunc::min {*}[arrivals $pins]]
   if {$first >= $floor} continue
   if {$old eq ""} { set old [start_edit] }
-  set best [delay_pins [list [$gate getName]/CLK] [location $gate] clock_eco_delay_[string tolower $region] $ceiling \
-    [list region_score $pins $ceiling]]
+
+  # below the inverter that the gate drives, where it drives one, so that the gate keeps its output time
+  set targets [list [$gate getName]/CLK]
+  set place [location $gate]
+  set gate_loads [loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $gate_loads] == 1 && [string match *clkinv* [[[[lindex $gate_loads 0] getInst] getMaster] getName]]} {
+    set head [[lindex $gate_loads 0] getInst]
+    set targets [lmap iterm [loads [output_net $head]] { pin_name $iterm }]
+    set place [location $head]
+  }
+  set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling [list region_score $pins $ceiling]]
   if {$best ne ""} {
     lappend delayed [format "%s clkbuf_%d (first sink %.3f to %.3f ns)" $region [lindex $best 1] $first [lindex $best 0]]
   }
@@ -279,7 +289,7 @@ set touched 0
 if {$old ne ""} { set touched [reroute $old] }
 set after [leaves]
 lassign [span $after] low high
-lappend report "regions delayed ahead of their gate: [expr {[llength $delayed] ? [join $delayed {, }] : {none}}]"
+lappend report "regions delayed below their gate's first inverter or ahead of their gate: [expr {[llength $delayed] ? [join $delayed {, }] : {none}}]"
 lappend report "leaves delayed ahead of their sinks: $early_leaves"
 lappend report [format "%d nets rerouted; sinks %.3f to %.3f ns, skew %.3f ns" $touched $low $high [expr {$high - $low}]]
 
