@@ -7,9 +7,9 @@ The sample port on the west edge faces the sampler front end, the record stream 
 clk_core comes from the chip PLL and enters at the south-west corner, and the test controls and the scan chain ends sit on the south edge.
 
 Each figure below names the run that made it.
-Today that is run r12, the routed layout of the revised clock structure (run record "r12: stems in place of the trunk's last inverter, and a finer balance").
-Figures of the whole layout come from the whole sign-off run of r12's hand-off files, and the release run of commit ``aa4ca5b`` rebuilt the same layout.
-The block is signed off at release 1.0, as the last section explains.
+Today that is run r13, the routed layout of commit ``e1a5d2c``.
+It has a design limit of 0.5 ns of transition in both modes, each clock pin driving one cell input, the wide rule ``clock_trunk`` on every clock net from the muxes and gates down to the branches, and the ECO stage's clock step on the routed parasitics (run records "r13: the 0.5 ns transition limit, and the stitching loop that stalled it" and "r13: clock balance on the routed layout, clock pin loads and the wide rule").
+Figures of the whole layout come from the whole sign-off run of r13 with ``--record``, which ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +19,16 @@ The block is signed off at release 1.0, as the last section explains.
      - run
    * - outline
      - 2,677.66 by 2,235.84 um (5.987 mm2)
-     - r12 abstract
+     - r13 abstract
    * - core
      - 2,657.42 by 2,214.08 um, 10.12 um inside the west and east edges and 10.88 um inside the south and north edges
-     - r12
+     - r13
    * - cells as placed
-     - 34,141, with 413,363 um2 of standard-cell area
-     - r12 sign-off
+     - 43,931, with 474,763 um2 of standard-cell area
+     - r13 sign-off, placement check
    * - utilization of the core by cells, taps and macros
-     - 46.7% routed
-     - r12 sign-off
+     - 47.7% routed
+     - r13 sign-off, placement check
 
 Pins
 ----
@@ -36,7 +36,7 @@ Pins
 Signal pins lie on all four edges, on met3 on the west and east edges and on met2 on the north and south edges.
 Each pin was placed at a planned position and moved to the nearest routing track, so neighbouring pins of a bus are not exactly evenly spaced.
 Positions are measured from the south-west corner of the outline.
-The tables are generated from the abstract and the routed DEF by ``make integration-tables RUN=r12``, which runs ``scripts/integration_tables.py``.
+The tables are generated from the abstract and the routed DEF by ``make integration-tables RUN=r13``, which runs ``scripts/integration_tables.py``.
 
 .. include:: integration_pins.rst.inc
 
@@ -68,13 +68,41 @@ Clocks
      - south edge
 
 The three functional clocks are asynchronous to each other, and the block crosses between them in its FIFOs and synchronizers.
-Each clock passes a clock mux next to its pin, which selects scan_clk while test_mode is high, and then the tree of its domain.
-The chip's tree sees each clock pin as one sink.
+Each functional clock passes a clock mux beside its pin, which selects scan_clk while test_mode is high, and then the tree of its domain.
+scan_clk enters through one ``clkbuf_16`` beside its pin, which feeds the chains of buffers to the three muxes.
+The chip's tree therefore sees each clock pin as one sink.
+The loads below are from the clock report's section "clock pins" at ss of r13, with the pin's net extracted with the kit's maximum rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - cell inputs
+     - capacitance, wire and pins (fF)
+     - drives
+   * - clk_core
+     - 1
+     - 4.6
+     - ``u_mux_core.u_mux/A0``
+   * - clk_smp
+     - 1
+     - 4.6
+     - ``u_mux_smp.u_mux/A0``
+   * - clk_rd
+     - 1
+     - 4.3
+     - ``u_mux_rd.u_mux/A0``
+   * - scan_clk
+     - 1
+     - 9.9
+     - ``clock_scan_head/A``
+
+At tt and ff the same pins present 4.1 to 9.8 fF and 4.0 to 9.7 fF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from the clock reports (``make clock-report``) on the routed layout of r12 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+The figures below are from the clock reports (``make clock-report``) on the routed layout of r13 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 Each report applies 5% derates and extracts the layout with its corner's RC rules of the kit (maximum, nominal and minimum).
 The figures are late arrivals of the rising edge at the flop and SRAM clock pins, counted from the block's clock pin.
 The earliest arrival is the insertion delay less the skew.
@@ -89,33 +117,36 @@ The earliest arrival is the insertion delay less the skew.
      - ff: insertion, skew (ns)
    * - clk_core
      - 5,959
-     - 3.483, 0.554
-     - 1.941, 0.339
-     - 1.318, 0.249
+     - 3.443, 0.439
+     - 1.919, 0.257
+     - 1.310, 0.190
    * - clk_smp
      - 619
-     - 1.746, 0.252
-     - 0.979, 0.151
-     - 0.677, 0.112
+     - 1.670, 0.236
+     - 0.938, 0.142
+     - 0.649, 0.104
    * - clk_rd
      - 63
-     - 1.733, 0.035
-     - 0.936, 0.022
-     - 0.609, 0.015
+     - 1.331, 0.034
+     - 0.729, 0.021
+     - 0.499, 0.015
 
 Every report passes the limits that it checks.
-At ss clk_core meets the insertion limit of 3.6 ns (Lympstone-ETR specification, Clock distribution), its gate outputs lie within 0.185 ns of each other, and 92.5% of its flops are behind a regional gate.
+At ss clk_core meets the insertion limit of 3.6 ns (Lympstone-ETR specification, Clock distribution), its gate outputs lie within 0.114 ns of each other, and 92.5% of its flops (5,496 of 5,943) are behind a regional gate.
 The ss report also agrees with the revised trunk plan at all 29 of its points (Clock distribution, Budget), while the tt and ff reports are not compared with the plan, whose figures are at ss.
+The ECO stage's clock step puts a ``clkbuf_1`` ahead of the BANK3 gate, which adds 0.289 ns at ss, 0.142 ns at tt and 0.082 ns at ff and is listed in each report.
+The plan's point "gate clock input BANK3" is read ahead of that buffer, and the gate table gives the arrival at the gate itself.
 scan_clk reaches each flop through the tree of the flop's functional clock, and the clock reports give no figure for it.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip register at the other end of a port path is taken to be clocked at that mean.
 For the budgets to hold as they stand, the chip's tree must deliver clk_core and clk_rd to the block's pins earlier than to the chip registers on those interfaces, by the block's mean arrival at its port registers.
 On top of the skew of its own tree, the chip must allow for the spread of the block's port registers around that mean, which is the largest deviation in the table below.
-At ss that is 0.285 ns for clk_core, 0.013 ns for clk_rd and 0.410 ns for scan_clk in shift mode.
+At ss that is 0.134 ns for clk_core, 0.024 ns for clk_rd and 0.417 ns for scan_clk in shift mode.
 The sample port is timed from the clk_smp pin itself, so the front end needs no such offset.
 
-Sign-off's clock check reports the mean arrival at the port registers of each clock at all three corners.
-The figures come from the sign-off timing of r12 and differ from the clock reports' late arrivals, so the two sets should not be mixed.
+Sign-off's clock check reports the mean arrival at the port registers of each clock at all three corners, and the register that lies furthest from that mean.
+In r13 that register is also the earliest of each clock at every corner.
+The figures come from the sign-off timing of r13 and differ from the clock reports' late arrivals, so the two sets should not be mixed.
 
 .. list-table::
    :header-rows: 1
@@ -127,24 +158,45 @@ The figures come from the sign-off timing of r12 and differ from the clock repor
      - ff: mean, largest deviation (ns)
    * - clk_core
      - 80
-     - 3.086, 0.285
-     - 1.731, 0.164
-     - 1.176, 0.126
+     - 3.067, 0.134
+     - 1.714, 0.112
+     - 1.165, 0.091
    * - clk_smp
      - 66
-     - 1.628, 0.033
-     - 0.914, 0.020
-     - 0.632, 0.015
+     - 1.529, 0.033
+     - 0.860, 0.018
+     - 0.596, 0.013
    * - clk_rd
-     - 41
-     - 1.678, 0.013
-     - 0.918, 0.009
-     - 0.599, 0.006
+     - 42
+     - 1.246, 0.024
+     - 0.687, 0.014
+     - 0.471, 0.010
    * - scan_clk, shift mode
-     - 187
-     - 3.371, 0.410
-     - 1.891, 0.234
-     - 1.284, 0.147
+     - 188
+     - 3.484, 0.417
+     - 1.948, 0.229
+     - 1.324, 0.147
+
+The earliest port registers at ss are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - earliest port register
+     - arrival at ss (ns)
+   * - clk_core
+     - ``u_regs.we`` (``u_regs.addr[2]`` at ff)
+     - 2.933
+   * - clk_smp
+     - ``u_ingress.set_data[0]``
+     - 1.496
+   * - clk_rd
+     - ``u_rec_fifo.rptr[3]``
+     - 1.222
+   * - scan_clk, shift mode
+     - ``u_ingress.set_data[0]``
+     - 3.067
 
 The timing models of the hand-off carry each functional clock's insertion as minimum and maximum clock tree paths, so a chip timer that reads them sees the block's clock delay at each corner.
 
@@ -154,9 +206,9 @@ Port budgets
 The block was closed against the budgets below, as input and output delays outside the block.
 Register and stream ports count from the mean clock arrival at the port registers, and the sample port from the clk_smp pin.
 The budgets assume that each input is driven by ``sky130_fd_sc_hd__buf_4`` at the pin and that each output drives 10 fF.
-The maximum transition inside the block is 1.5 ns.
+The maximum transition inside the block is 0.5 ns in both modes.
 A chip that drives a pin more weakly, or loads it more heavily, must time that pin with the actual driver and load, which the timing models allow because they were written without input drivers.
-Note that the clk_rd pin presents 124.5 fF at ss, because its clock mux sits about 720 um inside the east edge, and a ``buf_4`` at the pin adds 0.41 ns and a slew of 0.54 ns there (run record "r12: timing models against flat timing").
+Each clock pin drives one cell input beside it, with the loads given under Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +319,7 @@ No chain crosses a clock domain, so no chain needs a lockup latch, and no chain 
    * - scan_clk
      - Clocks each flop through the tree of its functional clock, at up to 25 MHz.
 
-The chains below are counted from the routed DEF of r12.
+The chains below are counted from the routed DEF of r13.
 
 .. include:: integration_chains.rst.inc
 
@@ -275,7 +327,7 @@ The chains are used in this order:
 
 #. Raise test_mode and keep it static for the whole test. Hold rst_core_n, rst_smp_n and rst_rd_n high, because in test mode they clear the flops directly. The shift simulation also held the functional clocks at 0.
 #. Raise scan_en.
-#. Shift all six chains together on scan_clk. A load takes as many cycles as the longest chain has flops (1,486 in r12), and the shorter chains are padded at their scan_in end.
+#. Shift all six chains together on scan_clk. A load takes as many cycles as the longest chain has flops (1,486 in r13), and the shorter chains are padded at their scan_in end.
 #. Lower scan_en for each capture cycle, then raise it to unload the chains while the next pattern is loaded.
 
 Capture cycles across the FIFOs and synchronizers are not timed in shift mode, so test patterns must treat the capture registers of the FIFOs and synchronizers as unknown.
@@ -301,7 +353,7 @@ No chip-level connection to the straps has been tried.
 IR drop and power
 ~~~~~~~~~~~~~~~~~
 
-The static IR analysis of the r12 sign-off run drew the power of the workload run from the 162 feed points of each net.
+The static IR analysis of the r13 sign-off run drew the power of the workload run from the 162 feed points of each net.
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +363,18 @@ The static IR analysis of the r12 sign-off run drew the power of the workload ru
      - drop, % of 1.8 V
      - place
    * - VPWR
-     - 5.97 mV
-     - 0.33%
-     - clock branch inverter ``clock_branch_bank2_3``, at 1385.52, 824.16 um
+     - 5.85 mV
+     - 0.325%
+     - clock branch inverter ``clock_branch_bank1_11``, at 1383.22, 1313.76 um
    * - VGND
-     - 6.67 mV
-     - 0.37%
-     - clock branch inverter ``clock_branch_bank2_17``, at 1397.94, 821.44 um
+     - 6.60 mV
+     - 0.367%
+     - clock branch inverter ``clock_branch_bank1_21``, at 1397.94, 1311.04 um
 
 The specification's limit of 3% per rail covers the whole path from the chip's supply to a cell, because the drops of the chip and of the block add.
-The block takes at most 0.37 points of it on either rail in r12, which leaves at most 2.63% (47.3 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
+The block takes at most 0.367 points of it on either rail in r13, which leaves at most 2.633% (47.4 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
 
-The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 116.1 mW at tt_025C_1v80 in the r12 sign-off run.
+The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 117.84 mW at tt_025C_1v80 in the r13 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -330,15 +382,15 @@ The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample
    * - group
      - power (mW)
    * - SRAMs
-     - 72.7
+     - 72.72
    * - clock network
-     - 19.0
+     - 19.96
    * - registers
-     - 20.9
+     - 20.55
    * - combinational logic
-     - 3.4
+     - 4.61
    * - total
-     - 116.1
+     - 117.84
 
 The SRAM power rests on the SRAM's typical Liberty view and on the 5 mW per macro that the specification sets for the IR analysis (Lympstone-ETR specification, Floorplan), so the power and the IR drop are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -382,12 +434,13 @@ Each begins with a comment in its own format's syntax that names the make target
      - ``make clock-report``, which ``make views`` runs
      - Insertion, skew and arrivals per region, per trunk stage and per regional gate, with the enable slack of each gate. Only the ss report is read against the trunk plan. The gate table of each report is timed and headed at its own corner.
 
-The committed views are those of the r12 layout.
+The committed views are those of the r13 layout.
 Sign-off's rebuilt check compares each of them with the view just built from the same files, and requires the Liberty figures to agree within 1% and every other file to be equal.
 A change that moves the layout or the constraints therefore fails that check until ``make views handoff`` has been run and the new views have been committed.
 
 The views hold no date, no path of the build folder, no host name and no run time, so a rebuild of the same layout gives the same bytes.
-A clean clone built with ``make views`` in another folder gave every committed view, and the GDS, DEF, netlist and SPEF as well, byte for byte equal to those of the first build of the r12 layout.
+A checkout of commit ``e1a5d2c`` with an empty build folder, built with ``make views THREADS=4``, gave every committed view byte for byte, so ``make handoff`` left the checkout unchanged.
+Its DEF and GDS have the SHA-256 sums that the whole sign-off run of r13 read.
 
 ``make views`` also builds the large views below from the committed files, and they are not committed.
 They are large, and by the requirements of the project netlists, routed databases, GDS, SPEF and logs are kept out of the repository.
@@ -398,48 +451,47 @@ They are large, and by the requirements of the project netlists, routed database
 
    * - view
      - file in ``build/flow``
-     - size in r12
+     - size in r13
      - contents and what it leaves out
    * - layout
      - ``etr.gds``, ``etr.def``
-     - 105 MB, 95 MB
+     - 107 MB, 99 MB
      - The whole layout with the kit's SRAM layout merged in, and the pins copied to the drawing datatype of their layers. It has no metal fill for density, and the GDS carries zero dates.
    * - netlist
      - ``etr.v``
      - 25 MB
-     - The routed netlist without supply pins. It still holds the 378,864 fill and 45,887 tap instances, because these cells have no Liberty view and so escape the writer's list of cells to leave out.
+     - The routed netlist without supply pins. It still holds the 375,038 fill and 45,887 tap instances, because these cells have no Liberty view and so escape the writer's list of cells to leave out.
    * - parasitics
      - ``etr.spef``
-     - 59 MB
+     - 60 MB
      - One extraction with the kit's nominal RC rules, including coupling capacitance. The slow and fast corners are not extracted into this view.
    * - database
      - ``results/sky130hd/etr/eco/6_final.odb``
-     - 211 MB
+     - 217 MB
      - The routed and filled database of the ECO stage, from which every other view is written.
    * - SRAM slew
      - ``sram_slew.txt``
      - 2 kB
-     - The slew at every SRAM input at ss against the SRAM view's default limit of 0.5 ns. This is a check of the block rather than a view for the chip.
+     - The slew at every SRAM input at ss against the SRAM view's default limit of 0.5 ns, on the clock report's extraction. Sign-off holds the same pins to the same limit, so this report is a cross-check of the block rather than a view for the chip.
 
 The last steps of ``make views`` are the clock reports at the three corners and the SRAM slew report, and it ends in an error if any of them finds a miss.
-On r12 every report passes, the SRAM inputs with at most 0.359 ns of slew at ss against 0.5 ns.
+On r13 every report passes, the SRAM inputs with at most 0.333 ns of slew at ss against 0.5 ns (``u_bank2.memory.u_sram/addr0[0]``).
 
-Against flat timing of r12 the timing models agree within 3 ps when neither side has input drivers, and within 10 ps when both have them (run record "r12: timing models against flat timing").
+Against flat timing of r13 the timing models agree within 3 ps when neither side has input drivers, and within 4 ps when both have them (run record "r13: timing models against flat timing").
 None of the views carries signal integrity, and no crosstalk analysis was run on the block.
 The SRAM has a typical timing view only, and the block was timed at ss and ff with that view and 10% derates on the SRAM delays, so any figure on a path through an SRAM is an estimate.
 
 Sign-off status
 ---------------
 
-The block is signed off at release 1.0 (commit ``aa4ca5b``).
-``make signoff`` from a clean clone of that commit rebuilt every result, with a layout identical to that of r12, ran the project's own checks, which all passed, and ended with this line of the sign-off command::
+The whole sign-off run of r13 with ``--record`` ended with this line::
 
-   SIGNOFF PASS etr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS etr: 30 passed; not applicable: frozen, levels, faults, record
 
-Its record check found every figure within 2% of those recorded by the whole run of r12 with ``--record`` (run record "r12: recorded sign-off of the revised clock structure").
-The lock check had nothing to judge in that clone, whose folder had no locked files beside it, the rebuilt check had no committed view to compare then, and the run read an empty pending list (run record "Release 1.0").
-One item stands in the pending list with a reason that starts with 'tool:'.
-Sign-off holds the SRAM inputs to the SDC's design limit of 1.5 ns, because an SDC can set no transition limit on a macro pin, and the SRAM slew report holds them to the 0.5 ns of the SRAM's view in its place (worst 0.359 ns at ss in r12).
+The record check was not applicable because that run wrote its 16 figures to ``runs/signoff.csv`` rather than comparing them.
+The lock check passed on 3 of 3 items, the rebuilt check found each of the 9 committed hand-off views equal to the one just built, and the pending list was empty.
+Sign-off now holds every SRAM input to the SDC's design limit of 0.5 ns, at each corner and in both modes, with at most 0.341 ns at ss (``u_bank7.memory.u_sram/addr0[4]``).
+Releases, with the commit and runs of each, are listed in the README's release table (README, Release).
 The items below stand open or were not checked at all.
 
 .. list-table::
@@ -449,30 +501,27 @@ The items below stand open or were not checked at all.
    * - item
      - figure
      - source
-   * - SRAM input slew in sign-off
-     - held to 1.5 ns by sign-off and to 0.5 ns by the SRAM slew report
-     - r12 SRAM slew report
    * - trunk plan
      - the clock report agrees with the plan as revised after the RTL freeze, not with the plan committed at the freeze (Lympstone-ETR specification, RTL freeze)
-     - r12 clock report
+     - r13 clock report
    * - signal integrity
      - not analysed
      -
    * - metal density
      - not checked, and the layout has no metal fill
-     - r12 sign-off
+     - r13 sign-off
    * - SRAM layout
      - DRC and LVS treat the kit's SRAM as a black box
-     - r12 sign-off
+     - r13 sign-off
    * - SRAM timing
      - estimates from the typical view at ss and ff
-     - r12 sign-off
+     - r13 sign-off
    * - power and IR drop
      - estimates, with glitch power left out
-     - r12 sign-off
+     - r13 sign-off
    * - RTL against the routed netlist
-     - 409 of 20,421 compare points rest on 20,000 random cycles rather than a proof, with scan_en and test_mode held at 0 and the scan outputs not compared
-     - r12 sign-off
+     - 411 of 20,421 compare points rest on 20,000 random cycles rather than a proof, with scan_en and test_mode held at 0 and the scan outputs not compared
+     - r13 sign-off
    * - capture cycles in shift mode across the FIFOs and synchronizers
      - not timed
      - shift constraints
