@@ -129,7 +129,7 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 413,363, 46.7%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
-The timing models of r12 are compared the same way in ``models_r12.rst``.
+The timing models of r12 and r13 are compared the same way in ``models_r12.rst`` and ``models_r13.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
 ``release_1.0.rst`` records the release runs of commit ``aa4ca5b`` from a clean clone.
 Runs r7 to r12 are the attempts at the clk_core insertion delay under the revised trunk plan (``doc/clocking.rst``), each judged by the clock report on its routed layout, and the runs in brackets are recorded in the record named.
