@@ -31,8 +31,11 @@ proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
 # a delay buffer ahead of the given loads, of the size that brings its loads nearest to the aim, and none where they
-# would end past the ceiling or see more than the design's 0.5 ns of transition
-set ::delay_slew 0.5
+# would end past the ceiling or see more transition than the placement's estimate allows, 0.1 ns inside the design's
+# 0.5 ns for what the routed wires add
+set ::delay_slew 0.4
+
+proc worst_slew {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }] }
 proc delay_loads {loads location name aim ceiling measure} {
   set held {}
   foreach load $loads {
@@ -48,8 +51,7 @@ proc delay_loads {loads location name aim ceiling measure} {
     estimate_parasitics -placement
     set result [eval $measure]
     set error [expr {abs($result - $aim)}]
-    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property [get_pins $load] slew_max }]]
-    if {$result <= $ceiling && $slew <= $::delay_slew && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
+    if {$result <= $ceiling && [worst_slew $loads] <= $::delay_slew && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
   }
   if {$best ne ""} {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
@@ -127,6 +129,8 @@ proc balance_gates {} {
   }
 }
 
+# the flow sources this inside a proc, so the delay count is made global for balance_gates to share
+global step
 set step 0
 balance_gates
 foreach entry [gate_outputs] { puts [format "clock balance: %-14s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
@@ -174,11 +178,13 @@ for {set round 0} {$round < 40} {incr round} {
     foreach top $tops { unset_dont_touch [$top getName] }
     set before [mean_arrival [region_sinks $name]]
     set best [list [expr {abs($before - ($latest - 0.04))}] sky130_fd_sc_hd__clkinv_16]
+    set top_loads {}
+    foreach top $tops { lappend top_loads {*}[lmap iterm [sink_pins [driven_net $top Y]] { pin_name $iterm }] }
     foreach size {8 4 2} {
       foreach top $tops { $top swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$size] }
       estimate_parasitics -placement
       set result [mean_arrival [region_sinks $name]]
-      if {$result <= $latest + 0.02 && abs($result - ($latest - 0.04)) < [lindex $best 0]} {
+      if {$result <= $latest + 0.02 && [worst_slew $top_loads] <= $::delay_slew && abs($result - ($latest - 0.04)) < [lindex $best 0]} {
         set best [list [expr {abs($result - ($latest - 0.04))}] sky130_fd_sc_hd__clkinv_$size]
       }
     }

@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ETR_ROOT)/constraints/etr_func.sdc
 set_propagated_clock [all_clocks]
 proc extract {} {
+  source $::env(ETR_ROOT)/flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 ss
   extract_parasitics -ext_model_file $::env(SLOW_RC_RULES) -for_timing
 }
@@ -235,12 +236,15 @@ foreach inst [$block getInsts] {
 set spread_aim 0.20
 set skew_aim 0.45
 set slew_aim 0.22
+# region delays keep every pin that they drive or time 50 ps inside the 0.5 ns limit of the extracted layout
+set slew_limit 0.45
 set ceiling [expr {$first_high - 0.03}]
 set floor [expr {$first_high - $skew_aim}]
 
-proc region_score {pins ceiling} {
+proc region_score {pins loads ceiling} {
   set values [arrivals $pins]
-  if {[tcl::mathfunc::max {*}$values] > $ceiling || [gate_spread [dict values $::gates]] > $::spread_aim} { return "" }
+  set slew [tcl::mathfunc::max {*}[lmap pin [concat $pins $loads] { get_property [get_pins $pin] slew_max }]]
+  if {[tcl::mathfunc::max {*}$values] > $ceiling || $slew > $::slew_limit || [gate_spread [dict values $::gates]] > $::spread_aim} { return "" }
   tcl::mathfunc::min {*}$values
 }
 
@@ -269,7 +273,7 @@ foreach region [lsort [dict keys $gates]] {
     set targets [lmap iterm [loads [output_net $head]] { pin_name $iterm }]
     set place [location $head]
   }
-  set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling [list region_score $pins $ceiling]]
+  set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling [list region_score $pins $targets $ceiling]]
   if {$best ne ""} {
     lappend delayed [format "%s clkbuf_%d (first sink %.3f to %.3f ns)" $region [lindex $best 1] $first [lindex $best 0]]
   }

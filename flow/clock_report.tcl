@@ -66,6 +66,7 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   read_spef $::env(CLOCK_REPORT_SPEF)
   set parasitics "read from [file tail $::env(CLOCK_REPORT_SPEF)]"
 } elseif {[info exists ::env(CLOCK_REPORT_RULES)] && $::env(CLOCK_REPORT_RULES) ne ""} {
+  source $::env(ETR_ROOT)/flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file $::env(CLOCK_REPORT_RULES) -for_timing
   set parasitics "extracted with [file tail $::env(CLOCK_REPORT_RULES)]"

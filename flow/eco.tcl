@@ -22,6 +22,7 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 # the repairs aim this far past a miss, so that the gap between this extraction and sign-off's leaves none
 set setup_margin 0.05
 set hold_margin 0.05
+set slew_aim 0.45
 set most_rounds 3
 
 # options that a layout tool has beyond OpenROAD's, such as keeping placed cells where they stand, come from the make include
@@ -36,6 +37,7 @@ set corners [dict create \
 proc extract_corners {} {
   dict for {corner entry} $::corners {
     set rules [lindex $entry 1]
+    source $::env(ETR_ROOT)/flow/via_resistance.tcl
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
     write_spef $::env(ECO_WORK)/$corner.spef
@@ -56,6 +58,10 @@ foreach mode {func shift} {
   }
   read_sdc -mode $mode $::env(ETR_ROOT)/constraints/etr_$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # slew is repaired 10% inside the design limit, since sign-off read 0.511 ns on a net that this extraction put under
+  # 0.475 ns
+  set_max_transition $slew_aim [current_design]
 }
 
 # pins over a slew, capacitance or fanout limit in one scene; a line of the report that is not understood stops the stage
@@ -74,6 +80,21 @@ proc limit_misses {scene kind} {
   return $pins
 }
 
+# test_mode is constant in both modes, so its buffer tree shows no slew; the limits are read and repaired with it
+# free, since sign-off holds that tree to them as well
+proc electrical {script} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+  }
+  set result [uplevel 1 $script]
+  foreach mode {func shift} value {0 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports test_mode]
+  }
+  return $result
+}
+
 # misses of every scene, with the count of all of them
 proc misses {} {
   set result {}
@@ -87,7 +108,7 @@ proc misses {} {
       incr total [llength $ends]
     }
     foreach kind {slew capacitance fanout} {
-      set pins [limit_misses $scene $kind]
+      set pins [electrical { limit_misses $scene $kind }]
       dict set row $kind [llength $pins]
       incr total [llength $pins]
       if {$kind eq "slew"} {
@@ -148,7 +169,7 @@ while {[dict get $after total] > 0 && [llength $rounds] < $most_rounds} {
   remove_fillers
   source $::env(ETR_ROOT)/flow/global_route.tcl
   global_route -start_incremental
-  repair_design
+  electrical { repair_design }
   repair_timing -setup -setup_margin $setup_margin {*}$setup_options
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 

@@ -20,6 +20,7 @@ if {[info exists ::env(SRAM_SLEW_SPEF)] && $::env(SRAM_SLEW_SPEF) ne ""} {
   read_spef $::env(SRAM_SLEW_SPEF)
   set parasitics "read from [file tail $::env(SRAM_SLEW_SPEF)]"
 } elseif {[info exists ::env(SRAM_SLEW_RULES)] && $::env(SRAM_SLEW_RULES) ne ""} {
+  source $::env(ETR_ROOT)/flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file $::env(SRAM_SLEW_RULES) -for_timing
   set parasitics "extracted with [file tail $::env(SRAM_SLEW_RULES)]"

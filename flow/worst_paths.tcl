@@ -10,6 +10,7 @@ read_liberty $::env(WORST_LIB)
 read_liberty $::env(SRAM_FLOW_LIB)
 read_db $::env(WORST_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ETR_ROOT)/flow/via_resistance.tcl
 define_process_corner -ext_model_index 0 $::env(WORST_CORNER)
 extract_parasitics -ext_model_file $::env(WORST_RULES) -for_timing
 

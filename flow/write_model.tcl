@@ -14,6 +14,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 read_sdc $constraints
+source $::env(ETR_ROOT)/flow/via_resistance.tcl
 define_process_corner -ext_model_index 0 $::env(MODEL_CORNER)
 extract_parasitics -ext_model_file $::env(MODEL_RC_RULES) -for_timing
 set_propagated_clock [all_clocks]

@@ -5,9 +5,9 @@ read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_FLOW_LIB)
 read_def $::env(SPEF_DEF)
 
-# a layout read from DEF has no via resistance; the platform's figures are those that the flow's database holds
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+source $::env(ETR_ROOT)/flow/via_resistance.tcl
 define_process_corner -ext_model_index 0 $::env(SPEF_CORNER)
 extract_parasitics -ext_model_file $::env(SPEF_RULES)
 write_spef $::env(SPEF_OUT)

@@ -54,6 +54,7 @@ read_liberty $::env(SRAM_FLOW_LIB)
 set ::clock_tree_built 1
 read_sdc $::env(ETR_ROOT)/constraints/etr_func.sdc
 set_propagated_clock [all_clocks]
+source $::env(ETR_ROOT)/flow/via_resistance.tcl
 define_process_corner -ext_model_index 0 ff
 extract_parasitics -ext_model_file $::env(FAST_RC_RULES) -for_timing
 set delayed {}
