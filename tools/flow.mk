@@ -72,7 +72,7 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
 
 # the eco stage repairs the routed database into a flow variant of its own, from which the stock final report and
 # GDS merge make 6_final; it is redone when the routed database changes or the content of its scripts does
-ECO_SCRIPTS := flow/clock_eco.tcl flow/eco.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc
+ECO_SCRIPTS := flow/clock_eco.tcl flow/eco.tcl flow/via_resistance.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc
 ECO_LOGS := $(FLOW_DIR)/logs/sky130hd/$(TOP)/eco
 ECO_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/eco
 # placed cells stay where they stand, and hold repair leaves ends that meet the margin alone
@@ -271,7 +271,7 @@ model-check: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_DIR)/$(corner).txt)
 
 $(MODEL_CHECK_DIR)/$(TOP)_%.spef: $(MODEL_VIEWS)/$(TOP).def flow/write_spef.tcl $(SRAM_FLOW_LEF) $(SRAM_FLOW_LIB)
 	mkdir -p $(MODEL_CHECK_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_FLOW_LEF=$(SRAM_FLOW_LEF) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
+	ETR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_FLOW_LEF=$(SRAM_FLOW_LEF) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
 	CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib SPEF_DEF=$< SPEF_CORNER=$* SPEF_RULES=$(RC_RULES_$*) SPEF_OUT=$@ \
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/write_spef.tcl > $(MODEL_CHECK_DIR)/spef_$*.log 2>&1 \
 	  || { tail $(MODEL_CHECK_DIR)/spef_$*.log; exit 1; }
