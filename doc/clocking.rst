@@ -94,12 +94,13 @@ Balancing
 The gate outputs are brought within 0.15 ns of each other first, because routing adds about 0.1 ns to their spread.
 An early gate gets a ``clkbuf`` at its clock input, of the size that brings it nearest to the latest gate without passing it.
 The mean arrival of every clk_core region, the two ungated taps included, is then brought within 0.12 ns of the latest, by a delay buffer ahead of the gate where the gate outputs stay together, else by one below the gate after its head inverter, so that the gate keeps its load.
-Where every buffer adds too much, the inverter ahead of the region's tree is made smaller.
+Where every buffer adds too much, the inverters at the top of the region's tree are made smaller, as far as their loads stay under 0.4 ns of slew on the placement's estimate.
+The inverter that a gate drives keeps its size, so that every gate keeps its load and the gate outputs stay together.
 Routing spreads the regions again by up to 0.2 ns, because the placement's estimates leave out detours and the coupling of the routed wires.
 
 The ECO stage's clock step therefore repeats the balance on the routed layout, extracted with the kit's maximum rules and timed at ss as the clock report times it.
 Every clk_core sink should lie within 0.45 ns of the latest one, which leaves 0.15 ns of the skew limit.
-A region whose first sink is earlier gets a ``clkbuf`` ahead of its gate, of the size that brings its first sink latest while its last sink stays 30 ps inside the latest one and the gate outputs stay within 0.20 ns of each other.
+A region whose first sink is earlier gets a ``clkbuf`` below the inverter that its gate drives, of the size that brings its first sink latest while its last sink stays 30 ps inside the latest one and every pin that it drives stays under 0.45 ns of slew.
 A leaf whose sinks are still too early, typically one that drives only the clock pins of an SRAM, gets a ``clkbuf`` between it and its sinks, of the size that brings them nearest 80 ps past the bound with a slew under 0.22 ns at ss.
 The step can only delay, so it does not lower the insertion delay, which the correlator's farthest leaves set.
 
@@ -113,7 +114,7 @@ Budget
 
 The farthest clk_core sink is the second clock pin of ``u_bank1``'s SRAM (``clk1``), 3,665 um from the clk_core pin.
 Its path runs through the array tap, the BANK0 gate and its post chain.
-The table gives each element's share of its late arrival at ss with the 5% derates, as planned and as routed, extracted with the kit's maximum rules.
+The table gives each element's share of its late arrival at ss with the 5% derates, as planned and as routed in r12, extracted with the kit's maximum rules; the path is built the same way in r15, and its routed figures were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,13 @@ Each attempt at the insertion delay is recorded in ``runs/``, and the table belo
      - 3.48
      - 0.55
      - 0.19
+   * - r13
+     - as r12, edge muxes at their pins, the wide rule down to the branches, the ECO stage's clock step
+     - 3.44
+     - 0.44
+     - 0.11
+   * - r15
+     - as r13, every gate keeps its load, region delays below the gate's inverter, slew held in the balance
+     - 3.46
+     - 0.44
+     - 0.06

@@ -4,7 +4,7 @@ Design review
 The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
-Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, and rows R30 to R38 from the reading of release 1.0 as a chip team reads a block hand-off.
+Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, and rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off.
 Bench runs are named by their ``+test`` argument (see the testbench section of the README).
 
 .. list-table::
@@ -190,12 +190,12 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - Sign-off held the SRAM inputs to the SDC's design limit of 1.5 ns, because an SDC can set no limit on a macro pin, so the 0.5 ns that the SRAM's view allows was held by the project's own report alone, under a pending row that wrongly blamed the sign-off command.
      - high
      - Both SDCs set 0.5 ns for the whole design, so sign-off holds every SRAM input to it, and the pending row is removed. The SRAM slew report stays as a cross-check.
-     - whole sign-off run of r14 (electrical check, worst SRAM input 0.341 ns at ss)
+     - whole sign-off run of r15 (electrical check, worst SRAM input 0.311 ns at ss)
    * - R31
      - A clean build with the 0.5 ns limit never left its scan stitching: two synchronizer first stages ended chain 0, and the loop that kept a chain from ending on one swapped them for ever.
      - high
      - A chain ends on its last flop that is not a first stage, and the first stages behind it keep their order ahead of it.
-     - run record "r13: the 0.5 ns transition limit, and the stitching loop that stalled it", layout r14
+     - run record "r13: the 0.5 ns transition limit, and the stitching loop that stalled it", layout r15
    * - R32
      - The release 1.0 runs read an empty pending list, because the known item was listed after them, and the lock check had nothing to judge, because the clone had no locked files beside it; the README cited a tag that the repository does not hold.
      - medium
@@ -205,12 +205,12 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - No hand-off view was committed, so the sign-off check ``rebuilt`` had nothing to judge and the chip team had nothing to take.
      - medium
      - ``handoff/`` holds the abstract, the timing models at ss, tt and ff, the SDC of both modes and the clock reports, each naming the make target that writes it, and each is listed under ``[[rebuilt]]``.
-     - whole sign-off run of r14 (rebuilt check, 9 of 9 views equal)
+     - whole sign-off run of r15 (rebuilt check, 9 of 9 views equal)
    * - R34
      - The r12 clock report left 0.046 ns of the skew limit and 0.117 ns of the insertion limit, because the balance reads placement estimates that routing moves by up to 0.2 ns.
      - medium
-     - The ECO stage's clock step balances the regions and leaves again on the routed layout, and the balance keeps each gate's load. The skew margin reached 0.156 ns. The insertion margin stays at 0.160 ns, short of the 0.2 ns aimed at, because the correlator's farthest leaves set it and the step can only delay.
-     - clock report of r14 (insertion 3.440 ns, skew 0.444 ns, gate spread 0.043 ns), run record "r13: clock balance on the routed layout"
+     - The ECO stage's clock step balances the regions and leaves again on the routed layout, and the balance keeps each gate's load. The skew margin reached 0.165 ns. The insertion margin stays at 0.145 ns, short of the 0.2 ns aimed at, because the correlator's farthest leaves set it and the step can only delay.
+     - clock report of r15 (insertion 3.455 ns, skew 0.435 ns, gate spread 0.059 ns), run record "r13: clock balance on the routed layout"
    * - R35
      - The stems, heads, gate outputs and scan_clk chains ran at minimum width and spacing beside signal wires.
      - low
@@ -220,14 +220,19 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - The clk_rd pin presented 124.5 fF, because its mux stood 720 um inside the east edge, and the scan_clk pin drove four cell inputs.
      - medium
      - The clk_smp and clk_rd muxes stand beside their pins and one buffer at the scan_clk pin drives its chains, so each clock pin drives one cell input (4.3 to 9.9 fF). The unloaded input buffer of scan_clk is removed.
-     - clock report of r14 (section "clock pins"), integration notes
+     - clock report of r15 (section "clock pins"), integration notes
    * - R37
      - Synthesis warns at about 420 flops that one clk_core edge both clocks them and releases their reset, and the documents did not say why or how the release is timed.
      - low
      - The specification and the constraints notes explain the release by the reset synchronizers, name sign-off's recovery and removal checks in the functional mode at ss, tt and ff, and state that the zero-delay runs do not depend on the order of the two events because the release is a nonblocking update.
-     - sign-off's slack check of r14 (recovery and removal items), reset release probe in the constraints notes
+     - sign-off's slack check of r15 (recovery and removal items), reset release probe in the constraints notes
    * - R38
      - The balance chose its delay buffers by arrival alone, so a build could put a weak buffer ahead of two stems at 0.72 ns of slew, over the design limit.
      - low
      - A delay buffer size is taken only where its loads stay within 0.5 ns.
-     - layout r14 (electrical check)
+     - layout r15 (electrical check), run record "r14 and r15"
+   * - R39
+     - test_mode is constant in both modes, so the ECO stage saw no slew on its buffer tree while sign-off read 0.511 ns there, and the project's extractions gave the vias no resistance while sign-off's gives them the kit's.
+     - medium
+     - The ECO stage reads and repairs the electrical limits with test_mode free and slew 10% inside the limit, and every extraction of the project gives each cut the kit's nominal resistance.
+     - whole sign-off run of r15 (electrical check), run record "r14 and r15"

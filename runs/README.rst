@@ -127,11 +127,57 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 4,123
      - 0, deck 0
      - 413,363, 46.7%
+   * - r13a (`r13 <r13_slew_limit.rst>`_)
+     - as r12, 0.5 ns transition limit, stitching fix
+     - GDS, slack and electrical
+     - +1.396
+     - 0
+     - +0.162
+     - not kept
+     - 0
+     - not measured
+   * - r13b (`r13 <r13_clock.rst>`_)
+     - as r13 without the wide rule on the new nets
+     - GDS, clock report
+     - not measured
+     - not measured
+     - not measured
+     - 3,079
+     - 0
+     - not measured
+   * - `r13 <r13_clock.rst>`_
+     - edge muxes at their pins, wide rule down to the branches, the ECO stage's clock step
+     - GDS, whole sign-off
+     - +1.314
+     - 0
+     - +0.152
+     - 2,730
+     - 0, deck 0
+     - 474,763, 47.7%
+   * - `r14 <r15_recorded.rst>`_
+     - as r13, gates keep their load
+     - GDS, whole sign-off failed on slew
+     - +1.201
+     - 0
+     - +0.103
+     - 2,673
+     - 0, deck 0
+     - 472,059, 47.7%
+   * - `r15 <r15_recorded.rst>`_
+     - as r14, slew bounds in the balance, test_mode's tree and via resistance in the ECO stage
+     - GDS, whole sign-off
+     - +1.318
+     - 0
+     - +0.119
+     - 3,267
+     - 0, deck 0
+     - 499,140, 48.1%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
 The timing models of r12 and r13 are compared the same way in ``models_r12.rst`` and ``models_r13.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
 ``release_1.0.rst`` records the release runs of commit ``aa4ca5b`` from a clean clone.
+``clock_report_r15.txt`` is the clock report of r15 at ss, and ``r15_layout_*.png`` are its pictures.
 Runs r7 to r12 are the attempts at the clk_core insertion delay under the revised trunk plan (``doc/clocking.rst``), each judged by the clock report on its routed layout, and the runs in brackets are recorded in the record named.
 ``routed_layout.png`` shows the routed block of r5.
 

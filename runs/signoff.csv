@@ -2,16 +2,16 @@ name,figure,value
 etr,bench_sets_per_kcycle,1000
 etr,bench_workload_from_ns,8522
 etr,bench_workload_to_ns,37923
-etr,cell_area_um2,474763
+etr,cell_area_um2,499140
 etr,core_area_um2,5.88374e+06
 etr,die_area_um2,5.98682e+06
 etr,excepted_endpoints,1358
 etr,exceptions,19
-etr,hold_slack_ns,0.151753
+etr,hold_slack_ns,0.118681
 etr,max_delays_ns,43.333
 etr,period_ns,13.333
-etr,power_mw,117.835
-etr,setup_slack_ns,1.31443
+etr,power_mw,118.395
+etr,setup_slack_ns,1.31777
 etr,synth_cells,28834
 etr,timed_endpoints,33346
-etr,wire_length_um,2.41474e+06
+etr,wire_length_um,2.436e+06
