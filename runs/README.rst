@@ -174,7 +174,7 @@ Area is the standard-cell area without fill and taps, and utilization counts cel
      - 499,140, 48.1%
 
 The synthesis and first placement are recorded in ``synthesis.rst``, and the timing models of r6 are compared with flat timing in ``models_r6.rst``.
-The timing models of r12 and r13 are compared the same way in ``models_r12.rst`` and ``models_r13.rst``.
+The timing models of r12, r13 and r15 are compared the same way in ``models_r12.rst``, ``models_r13.rst`` and ``models_r15.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
 ``release_1.0.rst`` records the release runs of commit ``aa4ca5b`` from a clean clone.
 ``clock_report_r15.txt`` is the clock report of r15 at ss, and ``r15_layout_*.png`` are its pictures.
