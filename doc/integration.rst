@@ -7,9 +7,11 @@ The sample port on the west edge faces the sampler front end, the record stream 
 clk_core comes from the chip PLL and enters at the south-west corner, and the test controls and the scan chain ends sit on the south edge.
 
 Each figure below names the run that made it.
-Today that is run r13, the routed layout of commit ``e1a5d2c``.
+Today that is run r15, the routed layout of commit ``f715bbf`` (release 1.0.1).
 It has a design limit of 0.5 ns of transition in both modes, each clock pin driving one cell input, the wide rule ``clock_trunk`` on every clock net from the muxes and gates down to the branches, and the ECO stage's clock step on the routed parasitics (run records "r13: the 0.5 ns transition limit, and the stitching loop that stalled it" and "r13: clock balance on the routed layout, clock pin loads and the wide rule").
-Figures of the whole layout come from the whole sign-off run of r13 with ``--record``, which ended SIGNOFF PASS.
+In r14 and r15 the clock balance lets every gate keep its load, with each region's delay placed below the inverter that its gate drives, and the balance and the clock step keep their cells within slew bounds.
+The ECO stage reads and repairs slew with test_mode free and 10% inside the 0.5 ns limit, and every extraction of the project gives each cut layer the kit's nominal resistance (run record "r14 and r15: gates that keep their load, slew on constant nets, and the recorded sign-off of release 1.0.1").
+Figures of the whole layout come from the whole sign-off run of r15 with ``--record``, which ended SIGNOFF PASS with nothing pending.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +21,16 @@ Figures of the whole layout come from the whole sign-off run of r13 with ``--rec
      - run
    * - outline
      - 2,677.66 by 2,235.84 um (5.987 mm2)
-     - r13 abstract
+     - r15 abstract
    * - core
      - 2,657.42 by 2,214.08 um, 10.12 um inside the west and east edges and 10.88 um inside the south and north edges
-     - r13
+     - r15
    * - cells as placed
-     - 43,931, with 474,763 um2 of standard-cell area
-     - r13 sign-off, placement check
+     - 45,678, with 499,140 um2 of standard-cell area
+     - r15 sign-off, placement check
    * - utilization of the core by cells, taps and macros
-     - 47.7% routed
-     - r13 sign-off, placement check
+     - 48.1% routed
+     - r15 sign-off, placement check
 
 Pins
 ----
@@ -36,7 +38,7 @@ Pins
 Signal pins lie on all four edges, on met3 on the west and east edges and on met2 on the north and south edges.
 Each pin was placed at a planned position and moved to the nearest routing track, so neighbouring pins of a bus are not exactly evenly spaced.
 Positions are measured from the south-west corner of the outline.
-The tables are generated from the abstract and the routed DEF by ``make integration-tables RUN=r13``, which runs ``scripts/integration_tables.py``.
+The tables are generated from the abstract and the routed DEF by ``make integration-tables RUN=r15``, which runs ``scripts/integration_tables.py``.
 
 .. include:: integration_pins.rst.inc
 
@@ -71,7 +73,7 @@ The three functional clocks are asynchronous to each other, and the block crosse
 Each functional clock passes a clock mux beside its pin, which selects scan_clk while test_mode is high, and then the tree of its domain.
 scan_clk enters through one ``clkbuf_16`` beside its pin, which feeds the chains of buffers to the three muxes.
 The chip's tree therefore sees each clock pin as one sink.
-The loads below are from the clock report's section "clock pins" at ss of r13, with the pin's net extracted with the kit's maximum rules.
+The loads below are from the clock report's section "clock pins" at ss of r15, with the pin's net extracted with the kit's maximum rules.
 
 .. list-table::
    :header-rows: 1
@@ -82,27 +84,27 @@ The loads below are from the clock report's section "clock pins" at ss of r13, w
      - drives
    * - clk_core
      - 1
-     - 4.6
+     - 4.5
      - ``u_mux_core.u_mux/A0``
    * - clk_smp
      - 1
-     - 4.6
+     - 4.4
      - ``u_mux_smp.u_mux/A0``
    * - clk_rd
      - 1
-     - 4.3
+     - 4.2
      - ``u_mux_rd.u_mux/A0``
    * - scan_clk
      - 1
-     - 9.9
+     - 9.7
      - ``clock_scan_head/A``
 
-At tt and ff the same pins present 4.1 to 9.8 fF and 4.0 to 9.7 fF.
+At tt and ff the same pins present 4.1 to 9.6 fF and 3.9 to 9.6 fF.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are from the clock reports (``make clock-report``) on the routed layout of r13 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+The figures below are from the clock reports (``make clock-report``) on the routed layout of r15 at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 Each report applies 5% derates and extracts the layout with its corner's RC rules of the kit (maximum, nominal and minimum).
 The figures are late arrivals of the rising edge at the flop and SRAM clock pins, counted from the block's clock pin.
 The earliest arrival is the insertion delay less the skew.
@@ -117,36 +119,35 @@ The earliest arrival is the insertion delay less the skew.
      - ff: insertion, skew (ns)
    * - clk_core
      - 5,959
-     - 3.443, 0.439
-     - 1.919, 0.257
-     - 1.310, 0.190
+     - 3.455, 0.435
+     - 1.930, 0.258
+     - 1.319, 0.198
    * - clk_smp
      - 619
-     - 1.670, 0.236
-     - 0.938, 0.142
-     - 0.649, 0.104
+     - 1.673, 0.230
+     - 0.939, 0.137
+     - 0.650, 0.101
    * - clk_rd
      - 63
-     - 1.331, 0.034
-     - 0.729, 0.021
-     - 0.499, 0.015
+     - 1.333, 0.033
+     - 0.731, 0.021
+     - 0.501, 0.015
 
 Every report passes the limits that it checks.
-At ss clk_core meets the insertion limit of 3.6 ns (Lympstone-ETR specification, Clock distribution), its gate outputs lie within 0.114 ns of each other, and 92.5% of its flops (5,496 of 5,943) are behind a regional gate.
+At ss clk_core meets the insertion limit of 3.6 ns (Lympstone-ETR specification, Clock distribution), its gate outputs lie within 0.059 ns of each other, and 92.5% of its flops (5,496 of 5,943) are behind a regional gate.
 The ss report also agrees with the revised trunk plan at all 29 of its points (Clock distribution, Budget), while the tt and ff reports are not compared with the plan, whose figures are at ss.
-The ECO stage's clock step puts a ``clkbuf_1`` ahead of the BANK3 gate, which adds 0.289 ns at ss, 0.142 ns at tt and 0.082 ns at ff and is listed in each report.
-The plan's point "gate clock input BANK3" is read ahead of that buffer, and the gate table gives the arrival at the gate itself.
+The ECO stage's clock step puts a region's delay below the inverter that the region's gate drives, so each gate keeps its load, and every report lists no delay ahead of a gate.
 scan_clk reaches each flop through the tree of the flop's functional clock, and the clock reports give no figure for it.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip register at the other end of a port path is taken to be clocked at that mean.
 For the budgets to hold as they stand, the chip's tree must deliver clk_core and clk_rd to the block's pins earlier than to the chip registers on those interfaces, by the block's mean arrival at its port registers.
 On top of the skew of its own tree, the chip must allow for the spread of the block's port registers around that mean, which is the largest deviation in the table below.
-At ss that is 0.134 ns for clk_core, 0.024 ns for clk_rd and 0.417 ns for scan_clk in shift mode.
+At ss that is 0.163 ns for clk_core, 0.023 ns for clk_rd and 0.411 ns for scan_clk in shift mode.
 The sample port is timed from the clk_smp pin itself, so the front end needs no such offset.
 
 Sign-off's clock check reports the mean arrival at the port registers of each clock at all three corners, and the register that lies furthest from that mean.
-In r13 that register is also the earliest of each clock at every corner.
-The figures come from the sign-off timing of r13 and differ from the clock reports' late arrivals, so the two sets should not be mixed.
+In r15 that register lies below the mean of its clock at every corner, so it is also the earliest.
+The figures come from the sign-off timing of r15 and differ from the clock reports' late arrivals, so the two sets should not be mixed.
 
 .. list-table::
    :header-rows: 1
@@ -158,24 +159,24 @@ The figures come from the sign-off timing of r13 and differ from the clock repor
      - ff: mean, largest deviation (ns)
    * - clk_core
      - 80
-     - 3.067, 0.134
-     - 1.714, 0.112
-     - 1.165, 0.091
+     - 3.066, 0.163
+     - 1.716, 0.123
+     - 1.167, 0.098
    * - clk_smp
      - 66
-     - 1.529, 0.033
-     - 0.860, 0.018
-     - 0.596, 0.013
+     - 1.533, 0.030
+     - 0.862, 0.017
+     - 0.598, 0.013
    * - clk_rd
      - 42
-     - 1.246, 0.024
-     - 0.687, 0.014
+     - 1.242, 0.023
+     - 0.685, 0.014
      - 0.471, 0.010
    * - scan_clk, shift mode
      - 188
-     - 3.484, 0.417
-     - 1.948, 0.229
-     - 1.324, 0.147
+     - 3.483, 0.411
+     - 1.950, 0.228
+     - 1.326, 0.147
 
 The earliest port registers at ss are these.
 
@@ -186,17 +187,17 @@ The earliest port registers at ss are these.
      - earliest port register
      - arrival at ss (ns)
    * - clk_core
-     - ``u_regs.we`` (``u_regs.addr[2]`` at ff)
-     - 2.933
+     - ``u_seq.sts_lock`` (``u_regs.addr[2]`` at tt and ff)
+     - 2.903
    * - clk_smp
      - ``u_ingress.set_data[0]``
-     - 1.496
+     - 1.503
    * - clk_rd
-     - ``u_rec_fifo.rptr[3]``
-     - 1.222
+     - ``u_rec_fifo.rptr[0]``
+     - 1.219
    * - scan_clk, shift mode
      - ``u_ingress.set_data[0]``
-     - 3.067
+     - 3.072
 
 The timing models of the hand-off carry each functional clock's insertion as minimum and maximum clock tree paths, so a chip timer that reads them sees the block's clock delay at each corner.
 
@@ -319,7 +320,7 @@ No chain crosses a clock domain, so no chain needs a lockup latch, and no chain 
    * - scan_clk
      - Clocks each flop through the tree of its functional clock, at up to 25 MHz.
 
-The chains below are counted from the routed DEF of r13.
+The chains below are counted from the routed DEF of r15.
 
 .. include:: integration_chains.rst.inc
 
@@ -327,7 +328,7 @@ The chains are used in this order:
 
 #. Raise test_mode and keep it static for the whole test. Hold rst_core_n, rst_smp_n and rst_rd_n high, because in test mode they clear the flops directly. The shift simulation also held the functional clocks at 0.
 #. Raise scan_en.
-#. Shift all six chains together on scan_clk. A load takes as many cycles as the longest chain has flops (1,486 in r13), and the shorter chains are padded at their scan_in end.
+#. Shift all six chains together on scan_clk. A load takes as many cycles as the longest chain has flops (1,486 in r15), and the shorter chains are padded at their scan_in end.
 #. Lower scan_en for each capture cycle, then raise it to unload the chains while the next pattern is loaded.
 
 Capture cycles across the FIFOs and synchronizers are not timed in shift mode, so test patterns must treat the capture registers of the FIFOs and synchronizers as unknown.
@@ -353,7 +354,7 @@ No chip-level connection to the straps has been tried.
 IR drop and power
 ~~~~~~~~~~~~~~~~~
 
-The static IR analysis of the r13 sign-off run drew the power of the workload run from the 162 feed points of each net.
+The static IR analysis of the r15 sign-off run drew the power of the workload run from the 162 feed points of each net.
 
 .. list-table::
    :header-rows: 1
@@ -363,18 +364,18 @@ The static IR analysis of the r13 sign-off run drew the power of the workload ru
      - drop, % of 1.8 V
      - place
    * - VPWR
-     - 5.85 mV
-     - 0.325%
-     - clock branch inverter ``clock_branch_bank1_11``, at 1383.22, 1313.76 um
+     - 5.88 mV
+     - 0.327%
+     - clock branch inverter ``clock_branch_bank1_11``, at 1385.52, 1313.76 um
    * - VGND
-     - 6.60 mV
-     - 0.367%
+     - 6.63 mV
+     - 0.368%
      - clock branch inverter ``clock_branch_bank1_21``, at 1397.94, 1311.04 um
 
 The specification's limit of 3% per rail covers the whole path from the chip's supply to a cell, because the drops of the chip and of the block add.
-The block takes at most 0.367 points of it on either rail in r13, which leaves at most 2.633% (47.4 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
+The block takes at most 0.368 points of it on either rail in r15, which leaves at most 2.632% (47.4 mV at 1.8 V) for the chip grid, the package and the chip's supply up to the ends of the straps.
 
-The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 117.84 mW at tt_025C_1v80 in the r13 sign-off run.
+The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample sets back to back with tracking on, and a full readout) is 118.40 mW at tt_025C_1v80 in the r15 sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +385,13 @@ The power of the block over 150.9 us of the bench run ``workload`` (2,048 sample
    * - SRAMs
      - 72.72
    * - clock network
-     - 19.96
+     - 20.22
    * - registers
-     - 20.55
+     - 20.53
    * - combinational logic
-     - 4.61
+     - 4.92
    * - total
-     - 117.84
+     - 118.40
 
 The SRAM power rests on the SRAM's typical Liberty view and on the 5 mW per macro that the specification sets for the IR analysis (Lympstone-ETR specification, Floorplan), so the power and the IR drop are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -434,13 +435,13 @@ Each begins with a comment in its own format's syntax that names the make target
      - ``make clock-report``, which ``make views`` runs
      - Insertion, skew and arrivals per region, per trunk stage and per regional gate, with the enable slack of each gate. Only the ss report is read against the trunk plan. The gate table of each report is timed and headed at its own corner.
 
-The committed views are those of the r13 layout.
+The committed views are those of the r15 layout.
 Sign-off's rebuilt check compares each of them with the view just built from the same files, and requires the Liberty figures to agree within 1% and every other file to be equal.
 A change that moves the layout or the constraints therefore fails that check until ``make views handoff`` has been run and the new views have been committed.
 
 The views hold no date, no path of the build folder, no host name and no run time, so a rebuild of the same layout gives the same bytes.
-A checkout of commit ``e1a5d2c`` with an empty build folder, built with ``make views THREADS=4``, gave every committed view byte for byte, so ``make handoff`` left the checkout unchanged.
-Its DEF and GDS have the SHA-256 sums that the whole sign-off run of r13 read.
+A checkout of commit ``39efab0``, whose layout files are those of ``f715bbf``, with an empty build folder, built with ``make views THREADS=4``, gave every committed view byte for byte, so ``make handoff`` left the checkout unchanged.
+Its DEF and GDS have the SHA-256 sums that the whole sign-off run of r15 read.
 
 ``make views`` also builds the large views below from the committed files, and they are not committed.
 They are large, and by the requirements of the project netlists, routed databases, GDS, SPEF and logs are kept out of the repository.
@@ -451,23 +452,23 @@ They are large, and by the requirements of the project netlists, routed database
 
    * - view
      - file in ``build/flow``
-     - size in r13
+     - size in r15
      - contents and what it leaves out
    * - layout
      - ``etr.gds``, ``etr.def``
-     - 107 MB, 99 MB
+     - 109 MB, 100 MB
      - The whole layout with the kit's SRAM layout merged in, and the pins copied to the drawing datatype of their layers. It has no metal fill for density, and the GDS carries zero dates.
    * - netlist
      - ``etr.v``
-     - 25 MB
-     - The routed netlist without supply pins. It still holds the 375,038 fill and 45,887 tap instances, because these cells have no Liberty view and so escape the writer's list of cells to leave out.
+     - 26 MB
+     - The routed netlist without supply pins. It still holds the 375,388 fill and 45,887 tap instances, because these cells have no Liberty view and so escape the writer's list of cells to leave out.
    * - parasitics
      - ``etr.spef``
-     - 60 MB
+     - 61 MB
      - One extraction with the kit's nominal RC rules, including coupling capacitance. The slow and fast corners are not extracted into this view.
    * - database
      - ``results/sky130hd/etr/eco/6_final.odb``
-     - 217 MB
+     - 220 MB
      - The routed and filled database of the ECO stage, from which every other view is written.
    * - SRAM slew
      - ``sram_slew.txt``
@@ -475,22 +476,22 @@ They are large, and by the requirements of the project netlists, routed database
      - The slew at every SRAM input at ss against the SRAM view's default limit of 0.5 ns, on the clock report's extraction. Sign-off holds the same pins to the same limit, so this report is a cross-check of the block rather than a view for the chip.
 
 The last steps of ``make views`` are the clock reports at the three corners and the SRAM slew report, and it ends in an error if any of them finds a miss.
-On r13 every report passes, the SRAM inputs with at most 0.333 ns of slew at ss against 0.5 ns (``u_bank2.memory.u_sram/addr0[0]``).
+On r15 every report passes, the SRAM inputs with at most 0.359 ns of slew at ss against 0.5 ns (``u_bank4.memory.u_sram/din0[29]``).
 
-Against flat timing of r13 the timing models agree within 3 ps when neither side has input drivers, and within 4 ps when both have them (run record "r13: timing models against flat timing").
+Against flat timing of r15 the timing models agree within 2 ps when neither side has input drivers, and within 3 ps when both have them (run record "r15: timing models against flat timing", ``runs/models_r15.rst``).
 None of the views carries signal integrity, and no crosstalk analysis was run on the block.
 The SRAM has a typical timing view only, and the block was timed at ss and ff with that view and 10% derates on the SRAM delays, so any figure on a path through an SRAM is an estimate.
 
 Sign-off status
 ---------------
 
-The whole sign-off run of r13 with ``--record`` ended with this line::
+The whole sign-off run of r15 with ``--record`` ended with this line::
 
    SIGNOFF PASS etr: 30 passed; not applicable: frozen, levels, faults, record
 
 The record check was not applicable because that run wrote its 16 figures to ``runs/signoff.csv`` rather than comparing them.
-The lock check passed on 3 of 3 items, the rebuilt check found each of the 9 committed hand-off views equal to the one just built, and the pending list was empty.
-Sign-off now holds every SRAM input to the SDC's design limit of 0.5 ns, at each corner and in both modes, with at most 0.341 ns at ss (``u_bank7.memory.u_sram/addr0[4]``).
+The lock check passed on 3 of 3 items, the rebuilt check found each of the 9 committed hand-off views equal to the one just built, and the pending list was empty, so nothing is pending.
+Sign-off now holds every SRAM input to the SDC's design limit of 0.5 ns, at each corner and in both modes, with at most 0.311 ns at ss (``u_bank2.memory.u_sram/addr0[7]``).
 Releases, with the commit and runs of each, are listed in the README's release table (README, Release).
 The items below stand open or were not checked at all.
 
@@ -503,25 +504,25 @@ The items below stand open or were not checked at all.
      - source
    * - trunk plan
      - the clock report agrees with the plan as revised after the RTL freeze, not with the plan committed at the freeze (Lympstone-ETR specification, RTL freeze)
-     - r13 clock report
+     - r15 clock report
    * - signal integrity
      - not analysed
      -
    * - metal density
      - not checked, and the layout has no metal fill
-     - r13 sign-off
+     - r15 sign-off
    * - SRAM layout
      - DRC and LVS treat the kit's SRAM as a black box
-     - r13 sign-off
+     - r15 sign-off
    * - SRAM timing
      - estimates from the typical view at ss and ff
-     - r13 sign-off
+     - r15 sign-off
    * - power and IR drop
      - estimates, with glitch power left out
-     - r13 sign-off
+     - r15 sign-off
    * - RTL against the routed netlist
-     - 411 of 20,421 compare points rest on 20,000 random cycles rather than a proof, with scan_en and test_mode held at 0 and the scan outputs not compared
-     - r13 sign-off
+     - 407 of 20,421 compare points rest on 20,000 random cycles rather than a proof, with scan_en and test_mode held at 0 and the scan outputs not compared
+     - r15 sign-off
    * - capture cycles in shift mode across the FIFOs and synchronizers
      - not timed
      - shift constraints
