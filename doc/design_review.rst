@@ -219,7 +219,7 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
    * - R36
      - The clk_rd pin presented 124.5 fF, because its mux stood 720 um inside the east edge, and the scan_clk pin drove four cell inputs.
      - medium
-     - The clk_smp and clk_rd muxes stand beside their pins and one buffer at the scan_clk pin drives its chains, so each clock pin drives one cell input (4.3 to 9.9 fF). The unloaded input buffer of scan_clk is removed.
+     - The clk_smp and clk_rd muxes stand beside their pins and one buffer at the scan_clk pin drives its chains, so each clock pin drives one cell input (4.2 to 9.7 fF in r15). The unloaded input buffer of scan_clk is removed.
      - clock report of r15 (section "clock pins"), integration notes
    * - R37
      - Synthesis warns at about 420 flops that one clk_core edge both clocks them and releases their reset, and the documents did not say why or how the release is timed.

@@ -177,6 +177,7 @@ The synthesis and first placement are recorded in ``synthesis.rst``, and the tim
 The timing models of r12, r13 and r15 are compared the same way in ``models_r12.rst``, ``models_r13.rst`` and ``models_r15.rst``.
 ``r6_constraints.rst`` records sign-off's timing checks of the r6 layout under the constraints of design review rows R16 to R18, with no new layout.
 ``release_1.0.rst`` records the release runs of commit ``aa4ca5b`` from a clean clone.
+``release_1.0.1.rst`` records the release runs of commit ``39efab0`` from a clean clone beside the checkout.
 ``clock_report_r15.txt`` is the clock report of r15 at ss, and ``r15_layout_*.png`` are its pictures.
 Runs r7 to r12 are the attempts at the clk_core insertion delay under the revised trunk plan (``doc/clocking.rst``), each judged by the clock report on its routed layout, and the runs in brackets are recorded in the record named.
 ``routed_layout.png`` shows the routed block of r5.

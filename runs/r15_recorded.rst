@@ -86,7 +86,7 @@ The project's own checks passed on the same build: the clock report against the 
      - 1.673, 1.333 ns
    * - clock pin loads
      - 4.5, 21.1, 124.5, 30.3 fF
-     - 4.5 to 9.9 fF, one cell input each
+     - 4.2 to 9.7 fF, one cell input each
    * - static IR drop
      - 0.37%
      - 0.37%
