@@ -1,6 +1,13 @@
 TOP := etr
 SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+
+# each floorplan variant (flow/variants) builds in a folder of its own from the one netlist; base keeps build/flow
+VARIANT ?= base
+FLOW_DIR := build/flow$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
+CLOCK_PLAN := doc/clock_plan$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).csv
+EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
+# the eco stage routes outside the flow, with the variant's global routing adjustments
+ROUTING_ADJUSTMENTS := $(shell sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/variants/$(VARIANT).mk)
 RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8
@@ -8,17 +15,20 @@ THREADS ?= 8
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_FLOW_LIB := $(FLOW_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_SYNTH_LIB := $(SYNTH_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place route eco test-eco gds views clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
+.PHONY: synth place global-route route eco test-eco gds views clock-report test-clock-report sram-slew test-sram-slew early-def equivalence
 	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state bench-cases signoff clean-flow integration-tables pictures model-check
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
 place: $(RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/place_check.log check-floorplan
+
+global-route: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
@@ -44,11 +54,11 @@ views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
-equivalence: $(SYNTH_DIR)/equivalence/pass
+equivalence: $(EQUIVALENCE_DIR)/pass
 
 # the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy, which holds
 # every sram input to the view's default of 0.5 ns instead
-$(SRAM_FLOW_LIB): $(SRAM_LIB) flow/sram_lib.sed
+$(SRAM_FLOW_LIB) $(SRAM_SYNTH_LIB): $(SRAM_LIB) flow/sram_lib.sed
 	mkdir -p $(dir $@)
 	sed -f flow/sram_lib.sed $< > $@
 
@@ -58,11 +68,11 @@ $(SRAM_FLOW_LEF): $(SRAM_LEF)
 	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 check-floorplan: $(FLOW_DIR)/$(TOP)_place.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --variant $(VARIANT) --flow-dir $(FLOW_DIR)
 
 # shift through every chain of the stitched netlist, and the four-state run with no unknown control output after reset
 scan-shift: early-def
-	tools/scan_shift.sh build/flow/$(TOP)_place.v
+	tools/scan_shift.sh $(FLOW_DIR)/$(TOP)_place.v $(FLOW_DIR)/logs/sky130hd/$(TOP)/base/3_1_place_gp_skip_io.log
 
 four-state:
 	tools/four_state.sh
@@ -82,7 +92,8 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	failed=0; \
 	$(MAKE) --no-print-directory clock-report && echo "clock report: pass" || { echo "clock report: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
-	signoff run signoff/etr.toml $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/etr || failed=1; \
+	signoff run signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)) $(if $(RECORD),--record) -j $(THREADS) \
+	  --out build/signoff/etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT)) || failed=1; \
 	exit $$failed
 
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN

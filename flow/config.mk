@@ -8,9 +8,9 @@ export SDC_FILE = $(ETR_ROOT)/constraints/etr_flow.sdc
 
 # sram macros, each corner with the typical view, in a copy that holds every sram input to 0.5 ns of slew
 export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
-export SRAM_LIB = $(ETR_ROOT)/build/flow/lib/$(SRAM)_TT_1p8V_25C.lib
+export SRAM_LIB = $(WORK_HOME)/lib/$(SRAM)_TT_1p8V_25C.lib
 # the lef copy gives each sram input a gate area, so that antenna repair sees those nets
-export ADDITIONAL_LEFS = $(ETR_ROOT)/build/flow/lib/$(SRAM).lef
+export ADDITIONAL_LEFS = $(WORK_HOME)/lib/$(SRAM).lef
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
@@ -21,9 +21,9 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 export HOLD_SLACK_MARGIN = 0.2
 
-# floorplan: 45% of the core is standard cells, taps and macros, at a width of 1.2 times the height
-export DIE_AREA = 0 0 2677.66 2235.84
-export CORE_AREA = 10.12 10.88 2667.54 2224.96
+# floorplan: the outline, the sram array's bands and channels and the placement density of the variant
+export ETR_VARIANT ?= base
+include $(ETR_ROOT)/flow/variants/$(ETR_VARIANT).mk
 export FOOTPRINT_TCL = $(ETR_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(ETR_ROOT)/flow/scan_swap.tcl
 
@@ -43,7 +43,6 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # placement
-export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/padding.tcl

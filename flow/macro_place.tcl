@@ -18,16 +18,17 @@ proc snap_row {bottom height} {
   expr {round(($top - $height) * 200) / 200.0}
 }
 
-# array geometry: west band for the front end, then two columns of four rows, record 0 at the top
+# array geometry: west band for the front end, then two columns of four rows, record 0 at the top; the variant sets
+# the band and channels
 set macro_width 683.1
 set macro_height 416.54
-set west_band 600.0
-set channel 60.0
+set west_band $::env(ARRAY_WEST_BAND)
+set channel $::env(ARRAY_CHANNEL)
 set west_column [snap_site [expr {$core_left + $west_band + $channel}] $core_left]
 set east_column [snap_site [expr {$west_column + $macro_width + $channel}] $core_left]
 
 # rows from the bottom (record 3) up; the channels shared by two read ports are wider
-set row_gaps {80.0 100.0 80.0 100.0}
+set row_gaps $::env(ARRAY_ROW_GAPS)
 set row_bottom {}
 set y $core_bottom
 foreach gap $row_gaps {
@@ -38,7 +39,7 @@ foreach gap $row_gaps {
 
 # mirrored pairs put the read ports of records 0 and 1, and of 2 and 3, into one channel each, and keep
 # the clock pins of the top row off its north-east corner
-set row_orientation {R0 MX R0 MX}
+set row_orientation $::env(ARRAY_ORIENTATIONS)
 
 # bank 2r holds the even bins of record r and sits west, bank 2r+1 the odd bins east
 foreach inst [$block getInsts] {
@@ -63,3 +64,11 @@ set blockage [odb::dbBlockage_create $block \
   [expr {round(($west_column + $macro_width) * $dbu)}] [expr {round([lindex $row_bottom 0] * $dbu)}] \
   [expr {round($east_column * $dbu)}] [expr {round(([lindex $row_bottom end] + $macro_height) * $dbu)}]]
 $blockage setSoft
+
+# channels between rows that carry only the write ports' wires, counted from the bottom row, are kept free of logic
+foreach gap $::env(ARRAY_BLOCKED_CHANNELS) {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($west_column * $dbu)}] [expr {round(([lindex $row_bottom $gap-1] + $macro_height) * $dbu)}] \
+    [expr {round(($east_column + $macro_width) * $dbu)}] [expr {round([lindex $row_bottom $gap] * $dbu)}]]
+  $blockage setSoft
+}

@@ -7,9 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-TARGET_UTILIZATION = 45.0
 UTILIZATION_TOLERANCE = 3.0
-MIN_CHANNEL_UM = 60.0
 MIN_HALO_UM = 10.0
 R0_FAMILY = {"N", "FS", "FN", "S"}
 CHAIN_DOMAINS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "clk_smp", 5: "clk_rd"}
@@ -28,19 +26,36 @@ PIN_SIDES = [
 ]
 
 
-def read_config(path):
-    """The variables of a flow config.mk, with $(NAME) taken from earlier lines or the environment."""
+def read_config(path, variant, work_home):
+    """The variables of a flow config.mk and the variant file that it includes, with $(NAME) taken from earlier lines,
+    the variant and its flow folder, or the environment."""
     values = dict(os.environ)
     values.setdefault("ETR_ROOT", os.path.abspath(os.path.join(os.path.dirname(path), "..")))
+    values["ETR_VARIANT"] = variant
+    values["WORK_HOME"] = os.path.abspath(work_home)
     settings = {}
-    for line in open(path):
-        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if not match:
-            continue
-        name, value = match.groups()
-        value = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), ""), value)
-        values[name] = value
-        settings[name] = value
+
+    def expand(text):
+        return re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), ""), text)
+
+    def read(file_name):
+        for line in open(file_name):
+            included = re.match(r"^\s*include\s+(\S+)\s*$", line)
+            if included:
+                read(expand(included.group(1)))
+                continue
+            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+            if not match:
+                continue
+            name, conditional, value = match.groups()
+            if conditional and name in values:
+                settings[name] = values[name]
+                continue
+            value = expand(value)
+            values[name] = value
+            settings[name] = value
+
+    read(path)
     return settings
 
 
@@ -152,6 +167,8 @@ class Checker:
     def __init__(self, design, settings, sizes, macro_pins):
         self.design = design
         self.settings = settings
+        self.target_utilization = float(settings["FLOORPLAN_UTILIZATION"])
+        self.min_channel = float(settings["ARRAY_MIN_CHANNEL"])
         self.sizes = sizes
         self.macro_pins = macro_pins
         self.dbu = design["dbu"]
@@ -214,8 +231,8 @@ class Checker:
         core_area = (right - left) * (top - bottom)
         utilization = 100.0 * cell_area / core_area
         self.report(f"core {right - left:.2f} x {top - bottom:.2f} um, utilization {utilization:.1f}%")
-        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.fail(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {TARGET_UTILIZATION}%")
+        if abs(utilization - self.target_utilization) > UTILIZATION_TOLERANCE:
+            self.fail(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {self.target_utilization}%")
         width, height = right - left, top - bottom
         if abs(width / height - 1.2) > 0.05:
             self.fail(f"core width over height is {width / height:.3f}, not 1.2")
@@ -233,7 +250,7 @@ class Checker:
             x1, y1, x2, y2 = boxes[name]
             room = {"west": x1 - left, "east": right - x2, "south": y1 - bottom, "north": top - y2}
             for edge in self.pinned_edges(name):
-                if room[edge] < MIN_CHANNEL_UM:
+                if room[edge] < self.min_channel:
                     self.fail(f"macro {name} has pins on its {edge} edge {room[edge]:.1f} um from the core boundary")
             for other, (u1, v1, u2, v2) in boxes.items():
                 if other <= name:
@@ -241,8 +258,8 @@ class Checker:
                 overlap_x = min(x2, u2) - max(x1, u1)
                 overlap_y = min(y2, v2) - max(y1, v1)
                 gap = max(-overlap_x, -overlap_y)
-                if gap < MIN_CHANNEL_UM:
-                    self.fail(f"macros {name} and {other} are {gap:.1f} um apart, under {MIN_CHANNEL_UM} um")
+                if gap < self.min_channel:
+                    self.fail(f"macros {name} and {other} are {gap:.1f} um apart, under {self.min_channel} um")
 
     def check_keepouts(self):
         soft = [b for b in self.design["blockages"] if b["placement"]]
@@ -417,9 +434,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="flow config.mk")
+    parser.add_argument("--variant", default="base", help="floorplan variant, a file of flow/variants")
+    parser.add_argument("--flow-dir", default="build/flow", help="the variant's flow folder, which holds the sram views")
     args = parser.parse_args()
 
-    settings = read_config(args.config)
+    settings = read_config(args.config, args.variant, args.flow_dir)
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef")]
     lefs += settings.get("ADDITIONAL_LEFS", "").split()

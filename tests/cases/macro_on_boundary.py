@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The floorplan check must reject a placed DEF whose north-east macro is moved onto the core's east edge."""
+"""The floorplan check must reject a placed DEF, of the variant given after it, whose north-east macro is moved onto the
+core's east edge."""
 
 import os
 import re
@@ -25,15 +26,19 @@ def move_to_east_edge(text, core_right_um):
 
 def main():
     good = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/flow/etr_place.def")
+    variant = sys.argv[2] if len(sys.argv) > 2 else "base"
+    flow_dir = os.path.dirname(os.path.abspath(good))
     config = os.path.join(ROOT, "flow/config.mk")
-    core = open(config).read()
-    core_right = float(re.search(r"CORE_AREA\s*=\s*\S+\s+\S+\s+(\S+)", core).group(1))
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    from check_floorplan import read_config
+    core_right = float(read_config(config, variant, flow_dir)["CORE_AREA"].split()[2])
     text, name = move_to_east_edge(open(good).read(), core_right)
     with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as bad:
         bad.write(text)
     try:
         result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts/check_floorplan.py"),
-                                 "--def", bad.name, "--config", config], capture_output=True, text=True)
+                                 "--def", bad.name, "--config", config, "--variant", variant, "--flow-dir", flow_dir],
+                                capture_output=True, text=True)
     finally:
         os.unlink(bad.name)
     print(result.stdout)

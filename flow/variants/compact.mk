@@ -1,0 +1,19 @@
+# compact outline of at most 4.5 mm2, at a width of 1.2 times the height: 60% of the core is standard cells, taps and
+# macros at placement, 62% after routing
+export DIE_AREA = 0 0 2320.70 1933.92
+export CORE_AREA = 10.12 10.88 2310.58 1923.04
+export FLOORPLAN_UTILIZATION = 60.0
+
+# sram array: west band and channels in um, row gaps from the core bottom up, orientations from the bottom row up;
+# the top channel takes the rest, and the channel between records 1 and 2 carries only write port wires
+export ARRAY_WEST_BAND = 560.0
+export ARRAY_CHANNEL = 60.0
+export ARRAY_ROW_GAPS = 25.0 66.0 50.0 66.0
+export ARRAY_ORIENTATIONS = R0 MX R0 MX
+export ARRAY_BLOCKED_CHANNELS = 2
+export ARRAY_MIN_CHANNEL = 29.0
+
+export PLACE_DENSITY = 0.45
+
+# global routing capacity taken off met1 to met4
+export ROUTING_ADJUSTMENTS = 0.1 0.1 0.1 0.1
