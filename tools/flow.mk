@@ -10,10 +10,10 @@ TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # synthesis
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) design.json tools/synth.tcl constraints/etr_func.sdc $(SRAM_FLOW_LIB)
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) design.json tools/synth.tcl constraints/etr_func.sdc $(SRAM_SYNTH_LIB)
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
-	SYNTH_SLOW_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS=$(SRAM_FLOW_LIB) \
+	SYNTH_SLOW_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS=$(SRAM_SYNTH_LIB) \
 	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/etr_func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -22,17 +22,17 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) design.json tools/synth.tcl constraints/etr_
 ABS_RESULTS := $(CURDIR)/$(RESULTS)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
-	ETR_ROOT=$(CURDIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	ETR_ROOT=$(CURDIR) ETR_VARIANT=$(VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	-o $(ABS_RESULTS)/1_2_yosys.v -o $(ABS_RESULTS)/1_2_yosys.sdc
 
 # a changed hook or layout script reruns its own stage and those after it
 STAGE_SCRIPTS := \
-	2_1_floorplan:flow/pins.tcl,flow/scan_swap.tcl,flow/config.mk \
+	2_1_floorplan:flow/pins.tcl,flow/scan_swap.tcl,flow/config.mk,flow/variants/$(VARIANT).mk \
 	2_2_floorplan_macro:flow/macro_place.tcl \
 	2_3_floorplan_tapcell:flow/tapcell.tcl \
 	2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
-	3_3_place_gp:flow/config.mk,flow/sram_lib.sed \
+	3_3_place_gp:flow/config.mk,flow/variants/$(VARIANT).mk,flow/sram_lib.sed \
 	3_5_place_dp:flow/padding.tcl \
 	4_1_cts:flow/pre_cts.tcl,flow/clock_trunk.tcl,flow/clock_local.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
 	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
@@ -65,6 +65,11 @@ $(RESULTS)/3_3_place_gp.odb: $(FLOW_INPUTS) FORCE
 	$(stale_stages)
 	$(ORFS) $(ABS_RESULTS)/3_3_place_gp.odb
 
+# global routing alone, to judge congestion and timing ahead of detailed routing
+$(RESULTS)/5_1_grt.odb: $(FLOW_INPUTS) FORCE
+	$(stale_stages)
+	$(ORFS) $(ABS_RESULTS)/5_1_grt.odb
+
 # routing, fill and the final database
 $(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
 	$(stale_stages)
@@ -79,7 +84,8 @@ ECO_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/eco
 ECO_ENV = ETR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) \
 	SLOW_LIB=$(SLOW_LIB) TYPICAL_LIB=$(TYPICAL_LIB) FAST_LIB=$(FAST_LIB) \
 	SLOW_RC_RULES=$(RC_RULES_ss_100C_1v60) NOMINAL_RC_RULES=$(RC_RULES_tt_025C_1v80) FAST_RC_RULES=$(RC_RULES_ff_n40C_1v95) \
-	ECO_SETUP_OPTIONS=-skip_cell_moves ECO_HOLD_OPTIONS="-skip_cell_moves -hold_missed_only"
+	ECO_SETUP_OPTIONS=-skip_cell_moves ECO_HOLD_OPTIONS="-skip_cell_moves -hold_missed_only" \
+	ROUTING_ADJUSTMENTS="$(ROUTING_ADJUSTMENTS)"
 
 $(FINAL)/eco.inputs: FORCE
 	mkdir -p $(FINAL)
@@ -123,9 +129,9 @@ $(FLOW_DIR)/$(TOP)_%.lib: $(FINAL)/6_final.def flow/write_model.tcl constraints/
 # the correlator's flops on an ungated tap, two gate enables under exceptions, and a layout whose clk_rd tree is late
 # against the plan while every requirement holds
 CASE_DIR := $(FLOW_DIR)/cases
-REPORT_ENV = ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR)
+REPORT_ENV = ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT_PLAN=$(CLOCK_PLAN)
 CLOCK_REPORT = $(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl
-test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl doc/clock_plan.csv \
+test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN) \
 		$(wildcard tests/cases/clock_report_* tests/cases/clock_plan_*)
 	mkdir -p $(CASE_DIR)
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_limit.txt CLOCK_LIMIT_GATE_SPREAD_NS=-0.25 \
@@ -138,7 +144,7 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl doc/clock_plan.csv
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/plan_bad_row.txt CLOCK_REPORT_PLAN=tests/cases/clock_plan_bad_row.csv \
 	  $(CLOCK_REPORT) > $(CASE_DIR)/plan_bad_row.log 2>&1; test $$? -eq 2
 	grep -q 'plan line 2 not understood' $(CASE_DIR)/plan_bad_row.log
-	cat doc/clock_plan.csv tests/cases/clock_plan_extra_clock.csv > $(CASE_DIR)/plan_extra_clock.csv
+	cat $(CLOCK_PLAN) tests/cases/clock_plan_extra_clock.csv > $(CASE_DIR)/plan_extra_clock.csv
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/plan_extra_clock.txt CLOCK_REPORT_PLAN=$(CASE_DIR)/plan_extra_clock.csv \
 	  $(CLOCK_REPORT) > $(CASE_DIR)/plan_extra_clock.log 2>&1; test $$? -eq 2
 	grep -q 'plan point insertion of clk_aux not found in the layout' $(CASE_DIR)/plan_extra_clock.log
@@ -165,7 +171,7 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl doc/clock_plan.csv
 SLOW_RC_RULES := $(RC_RULES_ss_100C_1v60)
 NOMINAL_RC_RULES := $(RC_RULES_tt_025C_1v80)
 # a report that stops on its inputs writes none, so the old one is removed and the log's end is shown
-$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl doc/clock_plan.csv
+$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN)
 	rm -f $@.tmp
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
 	$(CLOCK_REPORT) > $(FLOW_DIR)/clock_report.log 2>&1; \
@@ -235,8 +241,8 @@ $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
 	$(LAYPNR) -no_init -exit flow/write_views.tcl 2>&1 | tail -5
 
 # equivalence of the placed netlist with the rtl, scan held off; the checker refuses paths through links
-EQ_DIR = $(shell readlink -f $(SYNTH_DIR))/equivalence
-$(SYNTH_DIR)/equivalence/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/eqcheck.yaml
+EQ_DIR = $(shell readlink -f $(SYNTH_DIR))/$(notdir $(EQUIVALENCE_DIR))
+$(EQUIVALENCE_DIR)/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_FLOW_LIB) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
