@@ -125,6 +125,8 @@ proc balance_gates {} {
   }
 }
 
+# the flow sources this inside a proc, so the delay count is made global for balance_gates to share
+global step
 set step 0
 balance_gates
 foreach entry [gate_outputs] { puts [format "clock balance: %-14s gate output %.3f ns" [lindex $entry 1] [lindex $entry 0]] }
