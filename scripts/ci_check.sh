@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# every check that runs on a landing: function, flow through global placement, scan exceptions, equivalence, early sign-off,
-# floorplan
+# every check that runs on a landing: function, then for each outline the flow through global placement, scan
+# exceptions, equivalence, early sign-off and floorplan
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -37,15 +37,22 @@ step "tool check rejects a machine without the tools" tests/cases/tools_missing.
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "bench checks fail on copies of the RTL with one fault each" make bench-cases
-step "flow through global placement with its checks" make place THREADS="$threads"
-step "placed DEF and netlist" make early-def THREADS="$threads"
-step "shift-mode hold false paths end on scan flops under scan_en" make check-scan-exceptions THREADS="$threads"
-step "scan exception check rejects a tied scan enable" make test-scan-exceptions THREADS="$threads"
-step "floorplan check rejects a macro on the core boundary" \
-  python3 tests/cases/macro_on_boundary.py build/flow/etr_place.def
-step "equivalence of the placed netlist with the RTL" make equivalence THREADS="$threads"
-step "early sign-off on the placed layout" \
-  signoff_ok build/ci/early.log --early build/flow/etr_place.def -j "$threads" --out build/ci/early
+# the base outline and the compact one, each through global placement with its checks and the early sign-off run
+for variant in base compact; do
+  flow=build/flow$([ "$variant" = base ] || echo "-$variant")
+  step "$variant: flow through global placement with its checks" make place VARIANT=$variant THREADS="$threads"
+  step "$variant: placed DEF and netlist" make early-def VARIANT=$variant THREADS="$threads"
+  step "$variant: shift-mode hold false paths end on scan flops under scan_en" \
+    make check-scan-exceptions VARIANT=$variant THREADS="$threads"
+  step "$variant: scan exception check rejects a tied scan enable" \
+    make test-scan-exceptions VARIANT=$variant THREADS="$threads"
+  step "$variant: floorplan check rejects a macro on the core boundary" \
+    python3 tests/cases/macro_on_boundary.py $flow/etr_place.def $variant
+  step "$variant: equivalence of the placed netlist with the RTL" make equivalence VARIANT=$variant THREADS="$threads"
+  step "$variant: early sign-off on the placed layout" \
+    signoff_ok build/ci/early-$variant.log --early $flow/etr_place.def -D variant=$variant -j "$threads" \
+      --out build/ci/early-$variant
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
