@@ -168,3 +168,108 @@ Clock cells, regions and sinks are found by tracing the clock nets from the cloc
 The r6 pictures were drawn from the routed DEF of r6 with ``make pictures PICTURE_DEF=<r6 DEF> PICTURE_STEM=runs/r6_layout PICTURE_TITLE="r6, routed"``.
 The r12 pictures were drawn the same way from the routed DEF of r12 (``PICTURE_STEM=runs/r12_layout PICTURE_TITLE="r12, routed"``), after the clock cells were classed by the names that the r12 trunk and local trees give them.
 The r6 pictures are as drawn before that change.
+
+Compact outline
+---------------
+
+The compact variant (``make ... VARIANT=compact``) places the same netlist in a die of at most 4.5e6 um2 (``flow/README.rst``, section Compact outline).
+Its runs were judged at global routing, by the router's overflow against the adjusted capacity and by the clock report on parasitics estimated from placement, and only c15 and c16 went on to detailed routing.
+Timing figures of c15 are sign-off's (slack and electrical checks), and those of c16 the clock report's on its routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - floorplan
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2), utilization
+   * - `c1 <c1_first_outline.rst>`_
+     - first compact outline, no channel blocked
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 12,163
+     - not routed
+     - not measured, 61.1% placed
+   * - `c2 <c2_channel_blockages.rst>`_
+     - write channel blocked, east column mirrored
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 15,120
+     - not routed
+     - not measured
+   * - `c3 <c2_channel_blockages.rst>`_
+     - all channels between rows blocked
+     - global route, clock 4.13 ns estimated
+     - not measured
+     - not measured
+     - not measured
+     - 3,870
+     - not routed
+     - not measured
+   * - `c4 <c2_channel_blockages.rst>`_
+     - read channels at 25% density
+     - detailed placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not measured
+   * - `c5, c6, c10 <c5_wider_read_channels.rst>`_
+     - wider read channels; adjustments 0.45, 0.15, 0.1
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 12,585, 1,305, 501
+     - not routed
+     - not measured
+   * - `c7 to c11 <c7_spread_logic.rst>`_
+     - half channels blocked or lower placement density
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 3 to 4,677
+     - not routed
+     - not measured
+   * - `c12 to c14 <c12_unmirrored.rst>`_
+     - east column as base, or c1's channels mirrored
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 5, 610, 2,110
+     - not routed
+     - not measured
+   * - `c15 <c15_compact.rst>`_
+     - c1's channels, write channel blocked, adjustments 0.1
+     - GDS and views, slack and electrical
+     - +1.222
+     - 0
+     - +0.176
+     - 5
+     - 0
+     - 408,756, 61.8%
+   * - `c16 <c15_compact.rst>`_
+     - as c15, west band 640 um
+     - detailed route, clock report
+     - not measured
+     - not measured
+     - not measured
+     - 151
+     - 0
+     - not measured
+
+``c1_congestion.png``, ``c2_congestion.png``, ``c5_congestion.png`` and ``c15_congestion.png`` draw each run's last congestion report of the global router over its die and SRAMs (``scripts/congestion_picture.py``), ``c1_place_units.png`` and ``c15_place_units.png`` the placed cells by unit, and ``c15_layout_*.png`` the routed layout of c15 as for r12 (``make pictures VARIANT=compact PICTURE_STEM=runs/c15_layout PICTURE_TITLE="c15, routed"``).
+The placed pictures were drawn the same way from ``build/flow-compact/etr_place.def``.
+``clock_report_c15.txt`` is the clock report of c15.
