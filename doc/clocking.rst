@@ -188,3 +188,73 @@ Each attempt at the insertion delay is recorded in ``runs/``, and the table belo
      - 3.48
      - 0.55
      - 0.19
+
+Compact outline
+---------------
+
+The compact outline (``flow/README.rst``, section Compact outline) is clocked by the same scripts with the same settings, and only the places of the taps and region middles follow its placement.
+The array tap lies at (1,328, 253) um in the middle channel beside record 3, the west tap at (249, 977) um, and FRONT stays on the west tap with its gate at (953, 977) um.
+The farthest clk_core sink is ``u_bank1.write_data[18]``, a BANK0 flop in the east band 3,888 um from the clk_core pin, because the odd banks' logic that the read channels cannot hold sits there.
+Its path runs through the array tap, the BANK0 gate, the post head, a stem, a branch and a leaf, and the table gives each element's share of its late arrival at ss with the 5% derates, as planned from the figures of the ss Liberty above and as routed in run c15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - load
+     - plan (ns)
+     - routed (ns)
+   * - pin and mux, driving two heads
+     - two heads and their wires
+     - 0.60
+     - 0.61
+   * - trunk head
+     - 1,000 um and one inverter, 0.26 pF
+     - 0.35
+     - 0.38
+   * - trunk inverter
+     - 540 um and the five array gates, 0.14 pF
+     - 0.30
+     - 0.35
+   * - wire to the gate
+     - 
+     - 0.03
+     - 0.03
+   * - gate
+     - one inverter beside it
+     - 0.55
+     - 0.52
+   * - post head
+     - 1,330 um to four stems, 0.45 pF
+     - 0.45
+     - 0.38
+   * - stem
+     - eight branches and their wire, 0.40 pF
+     - 0.40
+     - 0.46
+   * - branch
+     - 920 um to its leaf, at the branch load of 0.30 pF
+     - 0.35
+     - 0.36
+   * - leaf
+     - 0.11 pF
+     - 0.25
+     - 0.25
+   * - sum at the farthest sink
+     - 
+     - 3.28
+     - 3.33
+
+The latest sink is not the farthest one either.
+FRONT's flops that feed the odd banks sit in the east band, 1.4 mm from the branch inverters at FRONT's middle, and the latest of them (``u_front.upd_valid[7]``) arrives at 3.485 ns.
+The distances are shorter than in the release only for the west band, and the tree's stages, not its wires, set most of the insertion, so the compact plan keeps the release's largest arrival of 3.45 ns with a tolerance of 0.10 ns in place of 0.12 ns, which bounds it 0.05 ns under the limit.
+The skew of the routed layout is 0.482 ns, 0.07 ns under the release's.
+The clk_rd tree is shorter than in the release, because the record stream's flops sit near the clk_rd pin in the narrower east band.
+
+.. csv-table:: Plan figures of the compact outline (``doc/clock_plan_compact.csv``), late arrivals at ss with the 5% derates
+   :file: clock_plan_compact.csv
+   :header-rows: 1
+
+``make clock-report VARIANT=compact`` reads the layout against this plan.
+In run c15 the clock report read an insertion of 3.485 ns and a skew of 0.482 ns, gate outputs 1.814 to 1.982 ns apart by 0.168 ns, 92.5% of the clk_core flops behind a gate, and clk_smp and clk_rd insertions of 1.679 and 1.264 ns, and every figure lay within the plan (``runs/clock_report_c15.txt``).
+Its insertion leaves 0.115 ns to the limit, as the release's did, and the layouts tried for more are listed in ``runs/c15_compact.rst``.
