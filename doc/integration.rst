@@ -393,6 +393,39 @@ Against flat timing of r12 the timing models agree within 3 ps when neither side
 None of the views carries signal integrity, and no crosstalk analysis was run on the block.
 The SRAM has a typical timing view only, and the block was timed at ss and ff with that view and 10% derates on the SRAM delays, so any figure on a path through an SRAM is an estimate.
 
+Compact outline
+---------------
+
+A chip floorplan that needs a smaller block can take the compact variant of the same netlist (run record "c15: the compact outline routed, repaired and timed").
+``make views VARIANT=compact`` builds its hand-off views under the same names in ``build/flow-compact``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - outline
+     - 2,320.70 by 1,933.92 um (4.488 mm2)
+     - c15
+   * - core
+     - 2,300.46 by 1,912.16 um, with the same margins as the base outline
+     - c15
+   * - utilization of the core by cells, taps and macros
+     - 62% routed
+     - c15
+   * - clk_core insertion and skew at ss
+     - 3.485 ns and 0.482 ns
+     - c15 clock report
+   * - clk_smp and clk_rd insertion at ss
+     - 1.679 ns and 1.264 ns
+     - c15 clock report
+
+Its pins are placed by the same script as the base outline's, so every pin group keeps its edge, its layer, its pitch and its distance along the edge from the west or south end, and only chain 5's pins, 300 um from the east end, move with the narrower outline.
+The met5 straps keep their pitch and offset, and their ends lie at x = 10.62 um and 2,310.08 um.
+Its clk_rd insertion is about 0.5 ns shorter than the base outline's, which the chip's clk_rd tree must allow for.
+The compact variant has passed sign-off's slack and electrical checks (setup +1.222 ns, hold +0.176 ns) and the early checks, but no whole sign-off run.
+
 Sign-off status
 ---------------
 
