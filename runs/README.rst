@@ -173,8 +173,8 @@ Compact outline
 ---------------
 
 The compact variant (``make ... VARIANT=compact``) places the same netlist in a die of at most 4.5e6 um2 (``flow/README.rst``, section Compact outline).
-Its runs were judged at global routing, by the router's overflow against the adjusted capacity and by the clock report on parasitics estimated from placement, and only c15 and c16 went on to detailed routing.
-Timing figures of c15 are sign-off's (slack and electrical checks), and those of c16 the clock report's on its routed database.
+Its runs were judged at global routing, by the router's overflow against the adjusted capacity and by the clock report on parasitics estimated from placement, and only c15 to c18 went on to detailed routing.
+Timing figures of c15 are sign-off's (slack and electrical checks), setup figures of c17 and c18 the flow's at global routing, and their clock figures the clock report's on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +267,15 @@ Timing figures of c15 are sign-off's (slack and electrical checks), and those of
      - not measured
      - not measured
      - 151
+     - 0
+     - not measured
+   * - `c17, c18 <c15_compact.rst>`_
+     - as c15, placement density 0.50 and 0.55
+     - detailed route, clock report
+     - +0.760, +1.310 at global route
+     - 0
+     - not measured
+     - 991, 1,639
      - 0
      - not measured
 

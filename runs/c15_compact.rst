@@ -81,6 +81,16 @@ Three layouts were tried against it.
    * - c16
      - west band 640 um, east band 174 um, to keep the odd banks' logic nearer the middle
      - 3.600, 0.500 routed (151 tracks of overflow at global route)
+   * - c17
+     - placement density 0.50, to hold more of each record's logic in its read channel
+     - 3.374, 0.582 routed (991 tracks of overflow, setup +0.760 ns at global route)
+   * - c18
+     - placement density 0.55
+     - 3.440, 0.452 routed (1,639 tracks of overflow, setup +1.310 ns at global route)
+
+c16 to c18 went on to detailed routing without a clean global route, to read the clock on the routed database, and each ended with no router violations.
+c18 leaves more margin on both clock figures, but with 1,639 tracks over the adjusted capacity, and c17, between c15 and c18 in density, has a skew of 0.582 ns, so the clock figures move by about 0.1 ns from one placement to the next and a higher density is no reliable cure.
+c15 was kept, since it alone meets the rule of a clean global route.
 
 The insertion is set by the stages of the tree rather than by distance: the mux, two trunk stages, the gate, a head or post inverter, a stem, a branch and a leaf take 3.3 ns at ss wherever the sink lies, and the balance brings every region near the latest one.
 A larger insertion margin on this outline would need a change of the clock structure, which was not made.
