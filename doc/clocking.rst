@@ -194,6 +194,8 @@ Compact outline
 
 The compact outline (``flow/README.rst``, section Compact outline) is clocked by the same scripts with the same settings, and only the places of the taps and region middles follow its placement.
 The array tap lies at (1,328, 253) um in the middle channel beside record 3, the west tap at (249, 977) um, and FRONT stays on the west tap with its gate at (953, 977) um.
+FRONT's middle lies only 18 um west of the middle of the west SRAM column, beyond which ``clock_trunk.tcl`` takes a region to the array tap behind a post chain.
+A placement that moves it east costs about 0.3 ns of insertion, as in runs c10 and c12, so a change to the compact floorplan must be read against the clock report.
 The farthest clk_core sink is ``u_bank1.write_data[18]``, a BANK0 flop in the east band 3,888 um from the clk_core pin, because the odd banks' logic that the read channels cannot hold sits there.
 Its path runs through the array tap, the BANK0 gate, the post head, a stem, a branch and a leaf, and the table gives each element's share of its late arrival at ss with the 5% derates, as planned from the figures of the ss Liberty above and as routed in run c15.
 
