@@ -31,7 +31,8 @@ proc arrival {pin} { get_property [get_pins $pin] arrival_max_rise }
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
 # a delay buffer ahead of the given loads, of the size that brings its loads nearest to the aim, and none where they
-# would end past the ceiling
+# would end past the ceiling or see more than the design's 0.5 ns of transition
+set ::delay_slew 0.5
 proc delay_loads {loads location name aim ceiling measure} {
   set held {}
   foreach load $loads {
@@ -47,7 +48,8 @@ proc delay_loads {loads location name aim ceiling measure} {
     estimate_parasitics -placement
     set result [eval $measure]
     set error [expr {abs($result - $aim)}]
-    if {$result <= $ceiling && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
+    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property [get_pins $load] slew_max }]]
+    if {$result <= $ceiling && $slew <= $::delay_slew && ($best eq "" || $error < [lindex $best 0])} { set best [list $error $size] }
   }
   if {$best ne ""} {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
@@ -167,11 +169,10 @@ for {set round 0} {$round < 40} {incr round} {
       "mean_arrival \[region_sinks $name\]"]
   }
 
-  # where a buffer adds too much, a smaller inverter ahead of the local tree, or smaller ones at its top, add less
+  # where a buffer adds too much, smaller inverters at the top of the local tree add less; the inverter that a gate
+  # drives keeps its size, so that the gate keeps its load and its output time
   if {$inst eq ""} {
     set tops [lmap top [dict get $::local_tops $name] { $block findInst $top }]
-    set feeder [[[[[lindex $tops 0] findITerm A] getNet] getFirstOutput] getInst]
-    if {[string match clock_post_* [$feeder getName]]} { set tops [list $feeder] }
     foreach top $tops { unset_dont_touch [$top getName] }
     set before [mean_arrival [region_sinks $name]]
     set best [list [expr {abs($before - ($latest - 0.04))}] sky130_fd_sc_hd__clkinv_16]
@@ -201,6 +202,17 @@ set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set scan_net [[$block findBTerm scan_clk] getNet]
 set scan_box [[$block findBTerm scan_clk] getBBox]
 set scan_root [list [microns [$scan_box xMin]] [expr {[microns [[$block getCoreArea] yMin]] + 5.0}]]
+
+# one buffer at the pin drives the three chains, so that the pin sees one cell input
+set scan_head [odb::dbInst_create $block $buffer clock_scan_head]
+place_cell $scan_head $scan_root
+[$scan_head findITerm A] connect $scan_net
+set scan_net [odb::dbNet_create $block clock_scan_head_net]
+$scan_net setSigType CLOCK
+[$scan_head findITerm X] connect $scan_net
+assign_ndr -ndr clock_trunk -net [$scan_net getName]
+set_dont_touch [$scan_head getName]
+set scan_root [list [expr {[lindex $scan_root 0] + 12.0}] [lindex $scan_root 1]]
 set scan_pins {}
 foreach clock {clk_core clk_smp clk_rd} {
   foreach iterm [sink_pins [[$block findBTerm $clock] getNet]] {
@@ -221,6 +233,7 @@ foreach clock {clk_core clk_smp clk_rd} {
     set net [odb::dbNet_create $block clock_scan_${clock}_${stage}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
     set_dont_touch [$inst getName]
     incr stage
   }
@@ -229,6 +242,34 @@ foreach clock {clk_core clk_smp clk_rd} {
   dict set scan_pins $clock [list [$clock_mux getName]]
   puts [format "clock balance: scan_clk to %-8s %d buffers, %.0f um" $clock $stage $length]
 }
+
+# the pin's input buffer and its repeaters fed the mux inputs that the chains now drive, and are taken out
+proc dead_cone {inst} {
+  if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return "" }
+  set cone [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { return "" }
+    foreach load [sink_pins [$iterm getNet]] {
+      set below [dead_cone [$load getInst]]
+      if {$below eq ""} { return "" }
+      lappend cone {*}$below
+    }
+  }
+  return $cone
+}
+set removed 0
+foreach load [sink_pins [[$block findBTerm scan_clk] getNet]] {
+  if {[$load getInst] eq $scan_head} continue
+  foreach inst [dead_cone [$load getInst]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { odb::dbNet_destroy [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "clock balance: $removed unloaded buffers on scan_clk removed"
 detailed_placement
 
 proc shift_means {scan_pins} {

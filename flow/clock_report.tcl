@@ -243,13 +243,22 @@ note "clk_core regional gates, functional mode at $corner (ns)"
 note [format "  %-8s %8s %8s %12s %9s %8s  %s" region clock_in output enable_slack setup_at hold_at exception]
 set period [get_property [get_clocks clk_core] period]
 set clock_inputs {}
-set outputs {}
+set eco_delays {}
+set plan_outputs {}
 foreach gate [lsort -index 1 $core_gates] {
   lassign $gate pin region name
   set clock_in [late_arrival $name/CLK]
   set output [late_arrival $name/GCLK]
-  lappend clock_inputs [list "gate clock input $region" $clock_in]
-  lappend outputs [list "gate output $region" $output]
+
+  # the plan's trunk and gate figures leave out the delay that the ECO stage's clock step may put before a gate
+  set trunk_in $clock_in
+  set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_eco_delay_* [[$driver getInst] getName]]} {
+    set trunk_in [late_arrival [[$driver getInst] getName]/A]
+    lappend eco_delays [format "%s %.3f ns" $region [expr {$clock_in - $trunk_in}]]
+  }
+  lappend clock_inputs [list "gate clock input $region" $trunk_in]
+  lappend plan_outputs [list "gate output $region" [expr {$output - ($clock_in - $trunk_in)}]]
 
   set enable [get_pins $name/GATE]
   set findings {}
@@ -293,8 +302,18 @@ foreach gate [lsort -index 1 $core_gates] {
 }
 note "  exceptions are seen only by their effect on each startpoint's worst setup and hold path to GATE (a false path"
 note "  leaves it untimed, a max or min delay makes it a path delay, a multicycle path moves its edge), not on other paths"
+note "  delays ahead of a gate from the ECO stage's clock step: [expr {[llength $eco_delays] ? [join $eco_delays {, }] : {none}}]"
 dict set measured [list "gate clock inputs" clk_core] $clock_inputs
-dict set measured [list "gate outputs" clk_core] $outputs
+dict set measured [list "gate outputs" clk_core] $plan_outputs
+
+# what each clock pin drives, for the chip's tree
+note ""
+note "clock pins: cell inputs on the pin's net and its capacitance, wire and pins (fF)"
+foreach port {clk_core clk_smp clk_rd scan_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set inputs [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+  note [format "  %-9s %2d %8.1f  %s" $port [llength $inputs] [expr {1000.0 * [get_property [get_nets [$net getName]] capacitance]}] [join $inputs " "]]
+}
 
 # every plan figure against its measured points
 note ""

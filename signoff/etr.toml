@@ -19,6 +19,43 @@ sdc = ["constraints/etr_func.sdc"]
 name = "shift"
 sdc = ["constraints/etr_shift.sdc"]
 
+# hand-off views kept in handoff/ by make handoff, each against the one that make views has just built
+[[rebuilt]]
+committed = "handoff/etr.lef"
+built = "$layout/etr.lef"
+
+[[rebuilt]]
+committed = "handoff/etr_func.sdc"
+built = "$layout/etr_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/etr_shift.sdc"
+built = "$layout/etr_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/etr_ss_100C_1v60.lib"
+built = "$layout/etr_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/etr_tt_025C_1v80.lib"
+built = "$layout/etr_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "handoff/etr_ff_n40C_1v95.lib"
+built = "$layout/etr_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/clock_report.txt"
+built = "$layout/clock_report.txt"
+
+[[rebuilt]]
+committed = "handoff/clock_report_tt_025C_1v80.txt"
+built = "$layout/clock_report_tt_025C_1v80.txt"
+
+[[rebuilt]]
+committed = "handoff/clock_report_ff_n40C_1v95.txt"
+built = "$layout/clock_report_ff_n40C_1v95.txt"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model.sv"]
@@ -53,7 +90,7 @@ load_ff = 10
 # the sram's timing at these pins is an estimate, from its typical view alone
 [[timing.macro_pin]]
 name = ["u_bank*.memory.u_sram/addr0", "u_bank*.memory.u_sram/addr1", "u_bank*.memory.u_sram/wmask0"]
-reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns of slew, the range of its tables, which no sky130hd cell meets; these pins and every other SRAM input are held to 0.5 ns, the view's default limit, by the flow's copy of the view (flow/sram_lib.sed), so that the layout's repair works to it, and the SRAM slew report (make sram-slew) fails a routed layout over it; an SDC can't name a limit for a macro pin, so here they are held to the SDC's 1.5 ns"
+reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns of slew, the range of its tables, which no sky130hd cell meets; these pins and every other SRAM input are held to the SDC's design limit of 0.5 ns, the view's default limit, which the flow's copy of the view (flow/sram_lib.sed) also gives them, so that the layout's repair works to it"
 
 # register writes take reg_wdata[23:0]; the upper byte is ignored, as the interface document says for unlisted bits
 [[allow]]
