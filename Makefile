@@ -52,15 +52,16 @@ sram-slew: $(FLOW_DIR)/sram_slew.txt
 views: gds $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib) clock-report sram-slew
 
-# the views that the chip top reads, copied from the build into handoff/, where sign-off's rebuilt check holds each to
-# the one just built; the layout, netlist, parasitics and database stay in the build
+# the views that the chip top reads, copied from the build into handoff/ (handoff/VARIANT for a variant), where
+# sign-off's rebuilt check holds each to the one just built; the layout, netlist, parasitics and database stay in the build
+HANDOFF_DIR := handoff$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(TOP)_$(corner).lib) \
 	clock_report.txt clock_report_tt_025C_1v80.txt clock_report_ff_n40C_1v95.txt
 
 handoff: $(addprefix $(FLOW_DIR)/,$(HANDOFF_VIEWS))
-	mkdir -p handoff
-	cp $^ handoff/
+	mkdir -p $(HANDOFF_DIR)
+	cp $^ $(HANDOFF_DIR)/
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
 
