@@ -197,9 +197,21 @@ set array_regions {}
 set west_targets {}
 set tap_x 1e9
 set tap_y 1e9
+# a variant may name regions that its floorplan keeps in the west band (CLOCK_WEST_REGIONS); such a region hangs on the
+# west tap wherever its middle falls, and its middle is the median of its sinks, so that a group of its flops far to
+# the east does not draw its gate into the array
+set west_regions [expr {[info exists ::env(CLOCK_WEST_REGIONS)] ? $::env(CLOCK_WEST_REGIONS) : {}}]
 dict for {name region} $regions {
   lassign [lindex $region 0] x y
-  if {$x > $array_edge} {
+  if {$name in $west_regions} {
+    set loads [lindex $region 3]
+    set xs [lsort -integer [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]]
+    set ys [lsort -integer [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]]
+    set half [expr {[llength $xs] / 2}]
+    lset region 0 [clear_of_macros [list [microns [lindex $xs $half]] [microns [lindex $ys $half]]]]
+    dict set regions $name $region
+  }
+  if {$x > $array_edge && $name ni $west_regions} {
     lappend array_regions $name
     set tap_x [expr {min($tap_x, $x)}]
     set tap_y [expr {min($tap_y, $y)}]
@@ -210,7 +222,9 @@ dict for {name region} $regions {
 set array_tap [clear_of_macros [list $tap_x $tap_y]]
 
 # the west band's regions are fed from the west tap, the south-west corner of theirs; a gate within three quarters of a
-# pitch of it hangs on the tap's net itself, since a repeater there would need a second one for the polarity
+# pitch of it (CLOCK_WEST_HANG pitches in a variant) hangs on the tap's net itself, since a repeater there would need a
+# second one for the polarity
+set west_hang [expr {[info exists ::env(CLOCK_WEST_HANG)] ? $::env(CLOCK_WEST_HANG) : 0.75}]
 set west_x 1e9
 set west_y 1e9
 foreach name $west_targets {
@@ -236,7 +250,7 @@ set gate_loads {}
 foreach name $west_targets {
   lassign [dict get $regions $name] point iterm gate loads
   set first [expr {$::pitch / [llength $west_targets]}]
-  if {$gate ne "" && [distance $west_tap $point] <= 0.75 * $::pitch} { set first $::pitch }
+  if {$gate ne "" && [distance $west_tap $point] <= $west_hang * $::pitch} { set first $::pitch }
   set net [chain clock_trunk_$name $west_net $west_tap $point $first]
   if {$gate ne ""} {
     set net [with_polarity clock_trunk_$name $net $point 0]

@@ -15,5 +15,13 @@ export ARRAY_MIN_CHANNEL = 29.0
 
 export PLACE_DENSITY = 0.45
 
+# FRONT keeps its gate on the west tap, at the median of its flops, although about a tenth of them feed the odd banks
+# from the east band and draw the middle of its span into the array
+export CLOCK_WEST_REGIONS = front
+
+# CSR's gate lies 842 um from the west tap; a chain there takes two inverters for the polarity and puts CSR 0.2 ns
+# behind the other gates, which the balance then hands to every region, so it hangs on the tap within a pitch
+export CLOCK_WEST_HANG = 1.0
+
 # global routing capacity taken off met1 to met4
 export ROUTING_ADJUSTMENTS = 0.1 0.1 0.1 0.1
