@@ -278,6 +278,15 @@ Timing figures of c15 are sign-off's (slack and electrical checks), setup figure
      - 991, 1,639
      - 0
      - not measured
+   * - `c19 <c19_merged_flow.rst>`_
+     - as c15 on the 1.0.1 flow, FRONT and CSR on the west tap
+     - GDS and views, clock report
+     - +0.948 (ECO stage)
+     - 0
+     - +0.093 (ECO stage)
+     - 2,260
+     - 0
+     - not measured
 
 ``c1_congestion.png``, ``c2_congestion.png``, ``c5_congestion.png`` and ``c15_congestion.png`` draw each run's last congestion report of the global router over its die and SRAMs (``scripts/congestion_picture.py``), ``c1_place_units.png`` and ``c15_place_units.png`` the placed cells by unit, and ``c15_layout_*.png`` the routed layout of c15 as for r12 (``make pictures VARIANT=compact PICTURE_STEM=runs/c15_layout PICTURE_TITLE="c15, routed"``).
 The placed pictures were drawn the same way from ``build/flow-compact/etr_place.def``.
