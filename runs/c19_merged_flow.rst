@@ -60,4 +60,14 @@ Open
 The global route is no longer clean, which c15 was kept for, and the router dropped the wide rule on six clock nets to ease it.
 The ECO stage left 58 pins over the 0.5 ns transition limit at ss in each mode.
 Because the clock report fails, ``make handoff VARIANT=compact`` did not copy the views, and handoff/compact is not committed.
-The sign-off groups slack, electrical, clocks, routing, antenna, placement and rebuilt were started on this layout (``build/signoff-c19``), and their result is not part of this record.
+``signoff run signoff/etr.toml -D variant=compact --only slack,electrical,clocks,routing,antenna,placement,rebuilt -j 4 --out build/signoff-c19`` ended::
+
+   PASS  slack        42 of 42 items passed, 123 s
+   FAIL  electrical   11 of 19 items passed, 123 s
+   PASS  routing      6 of 6 items passed, 161 s
+   PASS  clocks       16 of 16 items passed, 223 s
+   figures: ... setup_slack_ns=0.88936 hold_slack_ns=0.10994
+   SIGNOFF FAIL etr (not signed off): 5 passed; failed: electrical, rebuilt
+
+Electrical fails on 86 pins over the slew limit at ss (worst ``load_slew29932/A`` at 2.583 ns) and 6 over their capacitance (worst ``load_slew29931/X`` at 474.8 fF against 353.4 fF), and rebuilt fails because handoff/compact holds no views.
+Placement and antenna passed.
