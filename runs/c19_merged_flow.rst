@@ -71,3 +71,15 @@ Because the clock report fails, ``make handoff VARIANT=compact`` did not copy th
 
 Electrical fails on 86 pins over the slew limit at ss (worst ``load_slew29932/A`` at 2.583 ns) and 6 over their capacitance (worst ``load_slew29931/X`` at 474.8 fF against 353.4 fF), and rebuilt fails because handoff/compact holds no views.
 Placement and antenna passed.
+
+c20
+---
+
+c20 is the compact outline built on the flow of release 1.0.1's layout r15, after main was merged again (commit ``37b12d2``: slew bounds in the balance, region delays below the gate's inverter, test_mode's tree and the via resistance in the ECO stage).
+Its clock step read clk_core sinks from 2.456 to 3.547 ns (1.091 ns of skew), delayed BANK2, BANK3 and OUT and 55 leaves, and ended at 2.673 to 3.547 ns, 0.874 ns against the 0.6 ns limit::
+
+   clock eco of 5_route.odb: clk_core sinks 2.456 to 3.547 ns at ss, skew 1.091 ns
+   116 nets rerouted; sinks 2.673 to 3.547 ns, skew 0.874 ns
+   misses remain: 14
+
+The clock report failed, so no compact hand-off view was written, and the cause of the early sinks was not read before the work stopped.
