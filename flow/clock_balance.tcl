@@ -99,6 +99,20 @@ proc region_sinks {name} {
   return $sinks
 }
 
+# the trunk inverter whose output net carries a region's tops and nothing else, or none
+proc feeding_inverter {name} {
+  set tops [dict get $::local_tops $name]
+  set top [[ord::get_db_block] findInst [lindex $tops 0]]
+  set net [[$top findITerm A] getNet]
+  if {$net eq "NULL" || [llength [sink_pins $net]] != [llength $tops]} { return "" }
+  foreach iterm [sink_pins $net] {
+    if {[[$iterm getInst] getName] ni $tops} { return "" }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_trunk_* [[$driver getInst] getName]]} { return "" }
+  return [$driver getInst]
+}
+
 proc core_means {} {
   estimate_parasitics -placement
   set means {}
@@ -169,6 +183,16 @@ for {set round 0} {$round < 40} {incr round} {
     }
     set inst [delay_loads $loads $point clock_region_delay_$step [expr {$latest - 0.04}] [expr {$latest + 0.02}] \
       "mean_arrival \[region_sinks $name\]"]
+
+    # an ungated region whose tops are too heavy for a delay within the slew bound is delayed ahead of the trunk
+    # inverter that feeds its tops alone, whose input is one pin; a later round can add another such stage
+    set feeder [feeding_inverter $name]
+    if {$inst eq "" && $gate eq "" && $feeder ne ""} {
+      lassign [$feeder getLocation] x y
+      set inst [delay_loads [list [$feeder getName]/A] [list [microns $x] [microns $y]] clock_region_delay_$step \
+        [expr {$latest - 0.04}] [expr {$latest + 0.02}] "mean_arrival \[region_sinks $name\]"]
+      if {$inst ne ""} { puts "clock balance: $name delayed ahead of [$feeder getName]" }
+    }
   }
 
   # where a buffer adds too much, smaller inverters at the top of the local tree add less; the inverter that a gate
