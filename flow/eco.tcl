@@ -15,6 +15,7 @@ read_liberty $::env(SRAM_FLOW_LIB)
 read_db $::env(ECO_DB_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # cells that the platform keeps out of every step
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
@@ -24,6 +25,7 @@ set setup_margin 0.05
 set hold_margin 0.05
 set slew_aim 0.45
 set most_rounds 3
+set round_limit 8
 
 # options that a layout tool has beyond OpenROAD's, such as keeping placed cells where they stand, come from the make include
 set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
@@ -34,6 +36,9 @@ set corners [dict create \
   ss_100C_1v60 [list $::env(SLOW_LIB) $::env(SLOW_RC_RULES)] \
   tt_025C_1v80 [list $::env(TYPICAL_LIB) $::env(NOMINAL_RC_RULES)] \
   ff_n40C_1v95 [list $::env(FAST_LIB) $::env(FAST_RC_RULES)]]
+# the first extraction is read under each corner's name, which the scenes then take; a file read again under a name
+# changes no timing, so each later one is read into the scenes of that corner
+set extracted 0
 proc extract_corners {} {
   dict for {corner entry} $::corners {
     set rules [lindex $entry 1]
@@ -41,8 +46,13 @@ proc extract_corners {} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
     write_spef $::env(ECO_WORK)/$corner.spef
-    read_spef -name $corner $::env(ECO_WORK)/$corner.spef
+    if {$::extracted} {
+      foreach mode {func shift} { read_spef -corner ${mode}_$corner $::env(ECO_WORK)/$corner.spef }
+    } else {
+      read_spef -name $corner $::env(ECO_WORK)/$corner.spef
+    }
   }
+  set ::extracted 1
 }
 extract_corners
 
@@ -153,6 +163,160 @@ proc router_violations {} {
   return $count
 }
 
+# a net whose routed wire is more than twice its pins' span and 200 um longer runs round a block; the repairs size and
+# split nets by their pins' places, so a miss on such a net stays, and is mended along the wire as routed
+proc route_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  expr {[$wire getLength] / double($::dbu)}
+}
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+proc detoured_nets {} {
+  set names {}
+  foreach scene $::scenes {
+    foreach kind {slew capacitance} {
+      foreach pin [electrical { limit_misses $scene $kind }] {
+        set iterm [$::block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[route_length $net] > 2.0 * [pin_span $net] + 200.0} { dict set names [$net getName] 1 }
+      }
+    }
+  }
+  return [lsort [dict keys $names]]
+}
+
+# the routed wire as a graph of its points, in database units, joined where a path runs from one to the next
+proc wire_graph {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges {}
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    set point [lrange [$decoder getPoint] 0 1]
+    if {![dict exists $edges $point]} { dict set edges $point {} }
+    if {$previous ne "" && $previous ne $point} {
+      dict lappend edges $previous $point
+      dict lappend edges $point $previous
+    }
+    set previous $point
+  }
+  return $edges
+}
+proc manhattan {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+proc nearest_point {edges xy} {
+  set best ""
+  dict for {point next} $edges {
+    set distance [manhattan $point $xy]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $point] }
+  }
+  return [lindex $best 1]
+}
+
+# distance along the wire from the driver's point to every point, and each point's predecessor
+proc wire_distances {edges source} {
+  set distances [dict create $source 0]
+  set previous {}
+  set open [list $source]
+  while {[llength $open]} {
+    set best [lindex $open 0]
+    foreach point $open { if {[dict get $distances $point] < [dict get $distances $best]} { set best $point } }
+    set open [lsearch -all -inline -not -exact $open $best]
+    foreach next [dict get $edges $best] {
+      set distance [expr {[dict get $distances $best] + [manhattan $best $next]}]
+      if {![dict exists $distances $next] || $distance < [dict get $distances $next]} {
+        dict set distances $next $distance
+        dict set previous $next $best
+        lappend open $next
+      }
+    }
+  }
+  list $distances $previous
+}
+
+# a place on the route that lies off every macro and its halo, found by walking from the given point towards the driver
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {10 * $dbu}]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc off_macros {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { return 0 }
+  }
+  return 1
+}
+
+# the loads that the route reaches more than route_step um from the driver are driven through a chain of buffers, one
+# each route_step um along the route to the farthest of them, each at a point of the route off the macros
+set route_step 450.0
+proc buffer_along_route {net} {
+  if {[$net getFirstOutput] eq "NULL" || [$net getWire] eq "NULL"} { return 0 }
+  set edges [wire_graph [$net getWire]]
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  lassign [wire_distances $edges [nearest_point $edges [list $x $y]]] distances previous
+  set far {}
+  set farthest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set point [nearest_point $edges [list $x $y]]
+    set distance [expr {[dict get $distances $point] / double($::dbu)}]
+    if {$distance <= $::route_step} continue
+    lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$farthest eq "" || $distance > [lindex $farthest 0]} { set farthest [list $distance $point] }
+  }
+  if {![llength $far]} { return 0 }
+  lassign $farthest length point
+  set count [expr {int(ceil($length / $::route_step)) - 1}]
+  set path [list $point]
+  while {[dict exists $previous $point]} {
+    set point [dict get $previous $point]
+    lappend path $point
+  }
+  # from the farthest load back to the driver: each buffer drives the loads or the buffer after it
+  set loads $far
+  set inserted 0
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set aim [expr {$index * $length / ($count + 1) * $::dbu}]
+    set place ""
+    foreach point $path {
+      if {[dict get $distances $point] <= $aim && [off_macros $point]} { set place $point; break }
+    }
+    if {$place eq ""} break
+    set name route_buffer_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_$index
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+      -location [list [expr {[lindex $place 0] / double($::dbu)}] [expr {[lindex $place 1] / double($::dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set loads [list [get_full_name $buffer]/A]
+    incr inserted
+  }
+  puts [format "eco: %s routed %.0f um for a pin span of %.0f um, %d buffers along the route" [$net getName] \
+    [route_length $net] [pin_span $net] $inserted]
+  return $inserted
+}
+
 set before [misses]
 set rounds {}
 set added 0
@@ -161,17 +325,24 @@ set removed 0
 set moved 0
 set rerouted {}
 set after $before
+set detour_nets {}
+set buffered_nets {}
+set detour_buffers 0
 
-while {[dict get $after total] > 0 && [llength $rounds] < $most_rounds} {
+while {[dict get $after total] > 0 && [llength $rounds] < $round_limit} {
   lassign [snapshot] old_cells old_nets
 
   # repair on the extracted wires; cells already placed stay where they are
   remove_fillers
   source $::env(ETR_ROOT)/flow/global_route.tcl
   global_route -start_incremental
-  electrical { repair_design }
-  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  if {[llength $detour_nets]} {
+    foreach name $detour_nets { incr detour_buffers [buffer_along_route [$block findNet $name]] }
+  } else {
+    electrical { repair_design }
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  }
 
   # legalize new and resized cells alone, every other one held in place
   set held {}
@@ -234,7 +405,16 @@ while {[dict get $after total] > 0 && [llength $rounds] < $most_rounds} {
   set previous [dict get $after total]
   set after [misses]
   lappend rounds [dict get $after total]
-  if {[dict get $after total] >= $previous} break
+  lappend buffered_nets {*}$detour_nets
+  set detour_nets {}
+  if {[dict get $after total] == 0} break
+
+  # once the repairs stall or have had their rounds, what they leave on nets that the router took far round a block
+  # gets buffers along the route itself, and the repairs go on after it
+  if {[dict get $after total] >= $previous || [llength $rounds] >= $most_rounds} {
+    set detour_nets [detoured_nets]
+    if {![llength $detour_nets] && [dict get $after total] >= $previous} break
+  }
 }
 
 set listing [open $::env(ECO_WORK)/rerouted_nets.txt w]
@@ -265,6 +445,7 @@ if {![llength $rounds]} {
 } else {
   lappend lines "misses after each round: [join $rounds {, }]"
 }
+if {[llength $buffered_nets]} { lappend lines "nets routed round a block and buffered along the route: [llength $buffered_nets], with $detour_buffers buffers" }
 lappend lines "cells added $added, resized $resized, removed $removed, others moved $moved; nets rerouted [dict size $rerouted]"
 lappend lines "router violations after: $violations; antenna violations after: $antennas"
 if {[dict get $after total] > 0} { lappend lines "misses remain: [dict get $after total]" }
