@@ -289,12 +289,44 @@ foreach leaf [leaves] {
     incr early_leaves
   }
 }
+# a leaf whose input slew is near the limit loads its branch less at a smaller size: the size with the least input
+# slew among those that keep each of its sinks 0.1 ns inside the 3.6 ns insertion limit and within 0.27 ns of slew,
+# which is the 150 ps that sign-off allows at a clock pin at tt, scaled to ss; sign-off read up to 16% more slew than
+# this extraction at the far leaves of long branches, so a leaf input is held to 0.42 ns here
+set leaf_slew_limit 0.42
+set leaf_sink_slew 0.27
+set insertion_bound 3.5
+set resized_leaves 0
+foreach leaf [leaves] {
+  set inst [lindex $leaf 0]
+  set input [pin_name [$inst findITerm A]]
+  if {[get_property [get_pins $input] slew_max] <= $leaf_slew_limit} continue
+  if {$old eq ""} { set old [start_edit] }
+  set pins [leaf_sinks $inst]
+  set original [[$inst getMaster] getName]
+  set best [list [get_property [get_pins $input] slew_max] $original]
+  unset_dont_touch [$inst getName]
+  foreach size {8 4 2} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$size]
+    set slew [get_property [get_pins $input] slew_max]
+    set sink_slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+    set latest [tcl::mathfunc::max {*}[arrivals $pins]]
+    if {$sink_slew <= $leaf_sink_slew && $latest <= max($first_high, $insertion_bound) && $slew < [lindex $best 0]} {
+      set best [list $slew sky130_fd_sc_hd__clkinv_$size]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  set_dont_touch [$inst getName]
+  if {[lindex $best 1] ne $original} { incr resized_leaves }
+}
+
 set touched 0
 if {$old ne ""} { set touched [reroute $old] }
 set after [leaves]
 lassign [span $after] low high
 lappend report "regions delayed below their gate's first inverter or ahead of their gate: [expr {[llength $delayed] ? [join $delayed {, }] : {none}}]"
 lappend report "leaves delayed ahead of their sinks: $early_leaves"
+lappend report "leaves made smaller for the slew at their input: $resized_leaves"
 lappend report [format "%d nets rerouted; sinks %.3f to %.3f ns, skew %.3f ns" $touched $low $high [expr {$high - $low}]]
 
 # regions before and after
