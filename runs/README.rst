@@ -335,6 +335,35 @@ Timing figures of c15 are sign-off's (slack and electrical checks), setup figure
      - 0
      - not measured
 
+   * - `c20, c21 <c21_compact.rst>`_
+     - as c19; c21 with the ungated east tap delayed ahead of its trunk inverter
+     - c21: GDS and views, whole sign-off
+     - +1.149
+     - 0
+     - +0.097
+     - 2,267
+     - 0, deck 0
+     - 484,252, 63.4% placed
+   * - `e1 to e14 <c21_compact.rst>`_
+     - one change each to c21 against the crowded read channels
+     - global route to GDS
+     - not measured
+     - not measured
+     - not measured
+     - 362 to 125,241
+     - 0 where routed
+     - not measured
+   * - `c22 to c28 <c21_compact.rst>`_
+     - as c21; ECO stage on fresh parasitics with buffers along detours, smaller far leaves
+     - c28: GDS and views, whole sign-off
+     - +1.149
+     - 0
+     - +0.096
+     - 2,267
+     - 0, deck 0
+     - see ``release_1.1.rst``
+
 ``c1_congestion.png``, ``c2_congestion.png``, ``c5_congestion.png`` and ``c15_congestion.png`` draw each run's last congestion report of the global router over its die and SRAMs (``scripts/congestion_picture.py``), ``c1_place_units.png`` and ``c15_place_units.png`` the placed cells by unit, and ``c15_layout_*.png`` the routed layout of c15 as for r12 (``make pictures VARIANT=compact PICTURE_STEM=runs/c15_layout PICTURE_TITLE="c15, routed"``).
 The placed pictures were drawn the same way from ``build/flow-compact/etr_place.def``.
 ``clock_report_c15.txt`` is the clock report of c15.
+``c21_congestion.png`` draws the global route of c21, which c22 to c28 share (``python3 scripts/congestion_picture.py --def build/flow-compact/etr_place.def --report build/flow-compact/reports/sky130hd/etr/base/congestion.rpt``), ``c21_place_units.png`` its placed cells by unit, and ``c28_layout_*.png`` the routed layout of c28, release 1.1's compact layout (``make pictures VARIANT=compact PICTURE_STEM=runs/c28_layout PICTURE_TITLE="c28, routed"``).
