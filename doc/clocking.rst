@@ -94,6 +94,7 @@ Balancing
 The gate outputs are brought within 0.15 ns of each other first, because routing adds about 0.1 ns to their spread.
 An early gate gets a ``clkbuf`` at its clock input, of the size that brings it nearest to the latest gate without passing it.
 The mean arrival of every clk_core region, the two ungated taps included, is then brought within 0.12 ns of the latest, by a delay buffer ahead of the gate where the gate outputs stay together, else by one below the gate after its head inverter, so that the gate keeps its load.
+An ungated tap whose branch inverters are too heavy a load for a delay within the balance's slew bound of 0.4 ns is delayed ahead of the trunk inverter that feeds it alone, one or more stages, which only the compact outline's east tap needed (run c21).
 Where every buffer adds too much, the inverters at the top of the region's tree are made smaller, as far as their loads stay under 0.4 ns of slew on the placement's estimate.
 The inverter that a gate drives keeps its size, so that every gate keeps its load and the gate outputs stay together.
 Routing spreads the regions again by up to 0.2 ns, because the placement's estimates leave out detours and the coupling of the routed wires.
@@ -278,5 +279,12 @@ The clk_rd tree is shorter than in the release, because the record stream's flop
    :header-rows: 1
 
 ``make clock-report VARIANT=compact`` reads the layout against this plan.
-In run c15 the clock report read an insertion of 3.485 ns and a skew of 0.482 ns, gate outputs 1.814 to 1.982 ns apart by 0.168 ns, 92.5% of the clk_core flops behind a gate, and clk_smp and clk_rd insertions of 1.679 and 1.264 ns, and every figure lay within the plan (``runs/clock_report_c15.txt``).
-Its insertion leaves 0.115 ns to the limit, as the release's did, and the layouts tried for more are listed in ``runs/c15_compact.rst``.
+The plan figures at the gates' clock inputs and outputs and the region mean are the sums of the element budget above: 1.28 ns at a clock input (0.60 + 0.35 + 0.30 + 0.03 ns), 1.83 ns at a gate's output, and 3.20 ns for a region's mean, the farthest sink's 3.28 ns less half a branch's wire.
+They were set so in run c21, where the plan still gave 1.38, 1.90 and 3.30 ns, figures taken from c15's routed layout that lay above the budget's own sums, the mean even above the farthest sink's (``runs/c21_compact.rst``).
+In run c15 the clock report read an insertion of 3.485 ns and a skew of 0.482 ns, gate outputs 1.814 to 1.982 ns apart by 0.168 ns, 92.5% of the clk_core flops behind a gate, and clk_smp and clk_rd insertions of 1.679 and 1.264 ns (``runs/clock_report_c15.txt``).
+
+In run c28, the compact layout of release 1.1, the clock report reads an insertion of 3.505 ns and a skew of 0.493 ns, gate outputs 0.082 ns apart, 92.5% of the clk_core flops behind a gate, clk_smp and clk_rd insertions of 1.657 and 1.127 ns, and every plan figure within its band (``handoff/compact/clock_report.txt``).
+Two steps reach the compact outline alone.
+The placement's balance delays the ungated sinks east of the array ahead of the trunk inverter that feeds them, since a delay ahead of their seven branch inverters could not keep their slew within its bound.
+The clock step makes eight leaves of FRONT smaller, those at the far ends of the branches that reach FRONT's flops in the east band, 1.6 to 2.1 mm from FRONT's middle, so that they load their branches less; this took the insertion from 3.462 to 3.505 ns and left one of these leaf inputs at 0.503 ns against the 0.5 ns slew limit, which stays open for the compact variant (``signoff/pending``).
+Its insertion leaves 0.095 ns to the limit, less than the base outline's 0.145 ns, so the plan's aim of more margin than the release is not met on the routed layout.

@@ -485,35 +485,52 @@ The SRAM has a typical timing view only, and the block was timed at ss and ff wi
 Compact outline
 ---------------
 
-A chip floorplan that needs a smaller block can take the compact variant of the same netlist (run record "c15: the compact outline routed, repaired and timed").
-``make views VARIANT=compact`` builds its hand-off views under the same names in ``build/flow-compact``.
+A chip floorplan that needs a smaller block can take the compact variant of the same netlist, release 1.1's layout c28 (run record "c20 to c28: the compact outline closed on the 1.0.1 flow").
+``make views VARIANT=compact`` builds its hand-off views under the same names in ``build/flow-compact``, and ``make handoff VARIANT=compact`` copies the abstract, the timing models, both modes' constraints and the three clock reports into ``handoff/compact/``.
+Figures of the base variant are those of r15 (release 1.0.1, rebuilt unchanged in release 1.1), those of the compact variant those of c28.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
-     - run
+     - base variant (r15)
+     - compact variant (c28)
    * - outline
+     - 2,677.66 by 2,235.84 um (5.987 mm2)
      - 2,320.70 by 1,933.92 um (4.488 mm2)
-     - c15
    * - core
-     - 2,300.46 by 1,912.16 um, with the same margins as the base outline
-     - c15
+     - 2,657.42 by 2,214.08 um
+     - 2,300.46 by 1,912.16 um, with the same margins
    * - utilization of the core by cells, taps and macros
-     - 62% routed
-     - c15
-   * - clk_core insertion and skew at ss
-     - 3.485 ns and 0.482 ns
-     - c15 clock report
-   * - clk_smp and clk_rd insertion at ss
-     - 1.679 ns and 1.264 ns
-     - c15 clock report
+     - 48.1% routed
+     - 63.5% routed
+   * - pins
+     - as listed under Pins
+     - the same groups on the same edges, layers and pitches, at the same distance from the west or south end of their edge; chain 5's pins, 300 um from the east end, move with the narrower outline
+   * - met5 straps
+     - ends at x = 10.62 um and 2,667.04 um
+     - same pitch and offset, ends at x = 10.62 um and 2,310.08 um
+   * - clock pin loads (clk_core, clk_smp, clk_rd, scan_clk)
+     - 4.5, 4.4, 4.2, 9.7 fF, one cell input each
+     - 4.5, 4.5, 4.3, 9.8 fF, one cell input each
+   * - clk_core insertion, skew at ss, tt, ff (ns)
+     - 3.455, 0.435; 1.930, 0.258; 1.319, 0.198
+     - 3.505, 0.493; 1.971, 0.290; 1.337, 0.200
+   * - clk_smp insertion, skew at ss, tt, ff (ns)
+     - 1.673, 0.230; 0.939, 0.137; 0.650, 0.101
+     - 1.657, 0.299; 0.936, 0.180; 0.650, 0.132
+   * - clk_rd insertion, skew at ss, tt, ff (ns)
+     - 1.333, 0.033; 0.731, 0.021; 0.501, 0.015
+     - 1.127, 0.017; 0.614, 0.011; 0.419, 0.008
+   * - hand-off views
+     - ``handoff/``
+     - ``handoff/compact/``
+   * - sign-off
+     - SIGNOFF PASS, nothing pending
+     - SIGNOFF OPEN: one clock pin at 0.503 ns against the 0.5 ns slew limit at ss is pending
 
-Its pins are placed by the same script as the base outline's, so every pin group keeps its edge, its layer, its pitch and its distance along the edge from the west or south end, and only chain 5's pins, 300 um from the east end, move with the narrower outline.
-The met5 straps keep their pitch and offset, and their ends lie at x = 10.62 um and 2,310.08 um.
-Its clk_rd insertion is about 0.5 ns shorter than the base outline's, which the chip's clk_rd tree must allow for.
-The compact variant has passed sign-off's slack and electrical checks (setup +1.222 ns, hold +0.176 ns) and the early checks, but no whole sign-off run.
+The clock entries are the same pins with the same muxes at them, so the chip's clock trees meet the block as in the base variant; its clk_core insertion is 0.05 ns longer and its clk_rd insertion about 0.2 ns shorter at ss, which the chip's trees must allow for.
+The sign-off runs of both variants and the release commit are in the README's release table (README, Release) and in ``runs/release_1.1.rst``.
 
 Sign-off status
 ---------------
