@@ -535,12 +535,14 @@ The sign-off runs of both variants and the release commit are in the README's re
 Sign-off status
 ---------------
 
-The whole sign-off run of r15 with ``--record`` ended with this line::
+The whole sign-off runs of release 1.1 with ``--record`` ended with these lines, the base outline's on its layout r15 as rebuilt and the compact outline's on c28 (``runs/release_1.1.rst``)::
 
    SIGNOFF PASS etr: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF OPEN etr-compact (not signed off): 29 passed; open: electrical; not applicable: frozen, levels, faults, record
 
-The record check was not applicable because that run wrote its 16 figures to ``runs/signoff.csv`` rather than comparing them.
-The lock check passed on 3 of 3 items, the rebuilt check found each of the 9 committed hand-off views equal to the one just built, and the pending list was empty, so nothing is pending.
+The record check was not applicable because those runs wrote their 16 figures each to ``runs/signoff.csv`` rather than comparing them.
+In each run the lock check passed on 3 of 3 items and the rebuilt check found each of the 9 committed hand-off views of its variant equal to the one just built.
+Nothing is pending for the base outline; for the compact outline the electrical check's slew items at ss in both modes are pending for one clock pin, ``clock_leaf_front_85/A`` at 0.503 ns against 0.5 ns (``signoff/pending``).
 Sign-off now holds every SRAM input to the SDC's design limit of 0.5 ns, at each corner and in both modes, with at most 0.311 ns at ss (``u_bank2.memory.u_sram/addr0[7]``).
 Releases, with the commit and runs of each, are listed in the README's release table (README, Release).
 The items below stand open or were not checked at all.
