@@ -45,12 +45,17 @@ export MIN_CLK_ROUTING_LAYER = met3
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+# the placement's own repeaters are taken out, and repair_design buffers the placed wires
+export PRE_RESIZE_TCL = $(ETR_ROOT)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/padding.tcl
 
 # the project's own clock trees, kept by the tree builder, then timing repaired once the port budgets follow them
 export PRE_CTS_TCL = $(ETR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# setup repair behind the tree and after global routing sizes cells and swaps pins, and adds no buffers; on the
+# compact outline its buffering put about 4,900 cells into the read channels after every end had met
+export SETUP_MOVE_SEQUENCE = size,swap
 export POST_CTS_TCL = $(ETR_ROOT)/flow/post_cts.tcl
 export ETR_SDC = $(ETR_ROOT)/constraints/etr_flow.sdc
 
