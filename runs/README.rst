@@ -362,6 +362,24 @@ Timing figures of c15 are sign-off's (slack and electrical checks), setup figure
      - 2,267
      - 0, deck 0
      - see ``release_1.1.rst``
+   * - `p1, base <p1_placement_repair.rst>`_
+     - release 1.1; placement's repeaters replaced by repair on the placed wires, setup repair by sizing
+     - GDS, slack, electrical, power and placement
+     - +1.033
+     - 0
+     - +0.105
+     - 2,260
+     - 0
+     - 491,997, 48.0%
+   * - `p1, compact <p1_placement_repair.rst>`_
+     - as p1, base
+     - GDS, slack, electrical, power and placement
+     - +0.485
+     - 0
+     - +0.088
+     - 2,557
+     - 0
+     - 514,315, 64.2%
 
 ``c1_congestion.png``, ``c2_congestion.png``, ``c5_congestion.png`` and ``c15_congestion.png`` draw each run's last congestion report of the global router over its die and SRAMs (``scripts/congestion_picture.py``), ``c1_place_units.png`` and ``c15_place_units.png`` the placed cells by unit, and ``c15_layout_*.png`` the routed layout of c15 as for r12 (``make pictures VARIANT=compact PICTURE_STEM=runs/c15_layout PICTURE_TITLE="c15, routed"``).
 The placed pictures were drawn the same way from ``build/flow-compact/etr_place.def``.
