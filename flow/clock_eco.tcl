@@ -229,22 +229,25 @@ proc delay_pins {pins location name ceiling score} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [regexp {^u_gate_([a-z0-9]+)\.} [$inst getName] -> region]} {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [regexp {^u_gate_([a-z0-9_]+)\.} [$inst getName] -> region]} {
     dict set gates [string toupper $region] $inst
   }
 }
 set spread_aim 0.20
-set skew_aim 0.45
+set skew_aim 0.40
 set slew_aim 0.22
 # region delays keep every pin that they drive or time 50 ps inside the 0.5 ns limit of the extracted layout
 set slew_limit 0.45
 set ceiling [expr {$first_high - 0.03}]
 set floor [expr {$first_high - $skew_aim}]
 
-proc region_score {pins loads ceiling} {
+# a region delay may take the region's mean at most 50 ps past the latest mean of the others, since even the smallest
+# delay can overshoot a small region, and its early leaves are then delayed one by one
+proc region_score {pins loads ceiling mean_ceiling} {
   set values [arrivals $pins]
   set slew [tcl::mathfunc::max {*}[lmap pin [concat $pins $loads] { get_property [get_pins $pin] slew_max }]]
   if {[tcl::mathfunc::max {*}$values] > $ceiling || $slew > $::slew_limit || [gate_spread [dict values $::gates]] > $::spread_aim} { return "" }
+  if {[tcl::mathop::+ {*}$values] / [llength $values] > $mean_ceiling} { return "" }
   tcl::mathfunc::min {*}$values
 }
 
@@ -273,7 +276,10 @@ foreach region [lsort [dict keys $gates]] {
     set targets [lmap iterm [loads [output_net $head]] { pin_name $iterm }]
     set place [location $head]
   }
-  set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling [list region_score $pins $targets $ceiling]]
+  set others [lmap row $first_regions { expr {[lindex $row 0] ne $region ? [lindex $row 3] : [continue]} }]
+  set mean_ceiling [expr {[tcl::mathfunc::max {*}$others] + 0.05}]
+  set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling \
+    [list region_score $pins $targets $ceiling $mean_ceiling]]
   if {$best ne ""} {
     lappend delayed [format "%s clkbuf_%d (first sink %.3f to %.3f ns)" $region [lindex $best 1] $first [lindex $best 0]]
   }

@@ -193,6 +193,29 @@ set array_edge 1e9
 foreach box $::keepouts {
   set array_edge [expr {min($array_edge, ([lindex $box 0] + [lindex $box 2]) / 2)}]
 }
+
+# FRONT's flops east of that line feed the SRAM banks and are placed by their pins; they get a clone of FRONT's gate,
+# on the same enable and scan enable, which joins the array gates, since FRONT's own tree would cross the array to them
+set front [dict get $regions front]
+lassign $front point iterm gate loads
+set near {}
+set far {}
+foreach load $loads {
+  if {[microns [lindex [[$load getInst] getLocation] 0]] > $array_edge} { lappend far $load } else { lappend near $load }
+}
+if {[llength $far] && [llength $near]} {
+  set clone [odb::dbInst_create $block [$gate getMaster] u_gate_front_array.u_gate]
+  foreach pin {GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+  set gated [odb::dbNet_create $block u_gate_front_array.gclk]
+  $gated setSigType CLOCK
+  [$clone findITerm GCLK] connect $gated
+  connect_loads $far $gated
+  dict set regions front [list [clear_of_macros [span_middle $near]] $iterm $gate $near]
+  dict set regions front_array [list [clear_of_macros [span_middle $far]] [$clone findITerm CLK] $clone $far]
+  puts [format "clock trunk: %d of FRONT's %d flops east of %.0f um moved to u_gate_front_array" [llength $far] \
+    [llength $loads] $array_edge]
+}
+
 set array_regions {}
 set west_targets {}
 set tap_x 1e9
