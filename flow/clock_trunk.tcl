@@ -295,7 +295,11 @@ set slot 0
 set array_loads {}
 foreach name $array_regions {
   lassign [dict get $regions $name] point iterm gate loads
-  set start [clear_of_macros [list [expr {[lindex $array_tap 0] + 6.0 * $slot}] [expr {[lindex $array_tap 1] + 12.0}]]]
+  # a slot that a macro's keep-out would clamp onto the ones before it goes as far west of the tap instead
+  lassign $array_tap tap_x tap_y
+  set start [list [expr {$tap_x + 6.0 * $slot}] [expr {$tap_y + 12.0}]]
+  if {[clear_of_macros $start] ne $start} { set start [list [expr {$tap_x - 6.0 * $slot}] [expr {$tap_y + 12.0}]] }
+  set start [clear_of_macros $start]
   incr slot
   if {$gate ne ""} {
     place_cell $gate $start
