@@ -241,9 +241,9 @@ set slew_limit 0.45
 set ceiling [expr {$first_high - 0.03}]
 set floor [expr {$first_high - $skew_aim}]
 
-# a region delay may not take the region's mean past the latest mean of the others, since even the smallest delay can
-# overshoot a small region, and its early leaves are then delayed one by one; the new nets are scored before they are
-# routed, which reads their delay about 50 ps short
+# a region delay may take the region's mean at most 50 ps past the latest mean of the others, since even the smallest
+# delay can overshoot a small region, and its early leaves are then delayed one by one; the new nets are scored before
+# they are routed, which reads their delay up to 70 ps short
 proc region_score {pins loads ceiling mean_ceiling} {
   set values [arrivals $pins]
   set slew [tcl::mathfunc::max {*}[lmap pin [concat $pins $loads] { get_property [get_pins $pin] slew_max }]]
@@ -278,7 +278,7 @@ foreach region [lsort [dict keys $gates]] {
     set place [location $head]
   }
   set others [lmap row $first_regions { expr {[lindex $row 0] ne $region ? [lindex $row 3] : [continue]} }]
-  set mean_ceiling [tcl::mathfunc::max {*}$others]
+  set mean_ceiling [expr {[tcl::mathfunc::max {*}$others] + 0.05}]
   set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling \
     [list region_score $pins $targets $ceiling $mean_ceiling]]
   if {$best ne ""} {
