@@ -4,7 +4,10 @@ p1: repair on the placed wires in place of the placement's repeaters
 Release 1.1 places 45,678 cells on the base outline and 44,622 on the compact one, against the requirements' figure of about 35,000 as placed (28,834 synthesized).
 Of these, 14,204 (base) and 12,723 (compact) are ``rebuffer`` repeaters that the timing-driven global placement adds and keeps.
 This record finds what they buy, replaces them by repair on the placed wires, and judges both outlines.
-The before figures are those of the release 1.1 builds, the after figures those of commit ``f427d6a`` built with ``make gds THREADS=4`` on each outline, and every sign-off figure comes from ``signoff run signoff/etr.toml [-D variant=compact] --only slack,electrical,power,placement -j 4``.
+The before figures are those of the release 1.1 builds, the after figures those of commit ``f427d6a`` built with ``make gds THREADS=4`` on each outline, and the after columns' sign-off figures come from ``signoff run signoff/etr.toml [-D variant=compact] --only slack,electrical,power,placement -j 4``.
+The release columns take timing and the electrical verdict from release 1.1's recorded runs (``release_1.1.rst``), and cells, area, power and leakage from ``--only power,placement`` on copies of the release builds (``-D layout=...``).
+The trials named below were built to global route in folders of their own, from a copy of a variant's file with the one change, and are not kept as variants.
+The sessions on saved databases were scratch scripts outside the repository.
 
 What the repeaters buy
 ----------------------
@@ -68,7 +71,7 @@ On the compact outline the setup repair behind the tree then buffered 4,910 nets
 Setup repair behind the tree and after global routing now sizes cells and swaps pins only (``SETUP_MOVE_SEQUENCE = size,swap`` in ``flow/config.mk``).
 A first trial with ``size,swap,remap`` rebuilt cones of logic and added 674 logic cells on the base outline, so the rebuilding was left out.
 
-The final base netlist was proved equal to the synthesized one by ``signoff run signoff/etr.toml --only equiv`` (6 of 6 items passed).
+The final netlists of both outlines were proved equal to the synthesized one by ``signoff run signoff/etr.toml [-D variant=compact] --only equiv`` (6 of 6 items passed on each), and ``make place`` still passes its checks, since the global placement is unchanged.
 
 Result
 ------
@@ -163,7 +166,8 @@ What is open
 ------------
 
 - The electrical check fails on both outlines on clock leaf inputs of FRONT. The clock report (``make build/flow/clock_report.txt``) passes on the base outline, and fails on the compact one with 15 failures: clk_core insertion 3.781 ns against 3.6 ns, skew 0.590 ns, and region means and FRONT's latest sink outside the plan, since the clock step delayed 351 leaves towards FRONT's latest sink (3.750 ns before the step). On the compact outline ``clock_branch_front_38`` reaches a leaf at (2,157, 469) um in the east band over 2,281 um, with 0.873 ns of slew at the leaf at ss, where release 1.1's farthest FRONT leaf stood at x = 2,120 um over 2,154 um. The global placement is the release's (the same database), and the resize stage's buffers moved FRONT's flops on the compact outline by 3.5 um on average and 18 um at most in legalization, which changed how ``clock_local.tcl`` groups the far ones: on the base outline ``clock_branch_front_37`` now drives 1,788 um of wire to a leaf in the read channel at y = 587 um and its twin in the write channel at y = 1,066 um, where the release's longest FRONT branch was 1,355 um. The clock scripts were not changed here.
+- ``--only routing,antenna,clocks`` passes on the base outline; on the compact one routing and antennas pass and the clocks check fails on clock slew at tt (21 of 6,625 clock pins over 150 ps, worst ``u_front.upd_valid[5]$_DFF_PP0_/CLK`` at 166.61 ps), behind the same far FRONT leaves.
 - ``make test-eco`` fails on both outlines: the misses left are slew misses (4 a mode at ss on the base outline, 12 a mode at ss and 1 at tt on the compact one), where the layout's own ECO stage also left 3 (base) and 6 and 1 (compact) pins a mode over its 0.45 ns aim.
 - The compact outline's global route is no better than release 1.1's (above), and its cell area and workload power are 6.2% and 3.5% higher.
 - Returning the compact variant to release 1.1's flow would need ``PRE_RESIZE_TCL`` and ``SETUP_MOVE_SEQUENCE`` cleared in ``compact.mk``; that was not built.
-- Not run: the whole sign-off, the clock report at tt and ff, DRC and LVS decks, the equivalence of the compact netlist, ``make views``, and the project's scan and bench checks. The removal of repeaters by name has no test case in ``tests/cases``.
+- Not run: the whole sign-off, the clock report at tt and ff, DRC and LVS decks, ``make views``, and the project's scan and bench checks. The removal of repeaters by name has no test case in ``tests/cases``.
