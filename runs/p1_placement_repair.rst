@@ -52,7 +52,7 @@ The repair's own sizing was therefore kept.
 Why the build without kept repairs crowded
 ------------------------------------------
 
-With ``GPL_KEEP_OVERFLOW = 0`` (rebuilt on the base outline for this record) the placement spreads 363,864 um2 of cells to the target density, 22% less than it spreads with its repairs, and the resize stage then adds 6,442 buffers into the finished placement.
+With ``GPL_KEEP_OVERFLOW = 0`` (rebuilt on the base outline for this record) the placement spreads 363,864 um2 of cells to the target density, without the 22.7% that its repairs add, and the resize stage then adds 6,442 buffers into the finished placement.
 Counted in bins of 27.6 um, that placement holds its cells in 1,215 bins (release 1,508) and has 534 bins over 50% density (release 345), and 46% of the repair's buffer area went into those full bins (release 22%).
 Its global route ended with 4,304 tracks over on 2,725 gcell edges, 305 edges short of tracks, all in the array's channels.
 The repeaters' area is what spreads the release's placement, and what they lack is only their place on the wires.
@@ -67,7 +67,7 @@ Fix
 - spare cells (``spare_*``) and cells under dont-touch are never in a list;
 - repair_design then buffers the placed wires with buffers of drive 4 and up. On the compact outline it took 6,793 buffers with every size, 5,491 without drives 1 and 2, and 4,620 with drive 6 and up, for 1.7%, 1.9% and 2.2% more area.
 
-On the compact outline the setup repair behind the tree then buffered 4,910 nets after its sizing pass had met every end (-0.760 ns at the start, +0.418 ns after sizing, 4,910 buffers inserted and 1,278 removed), which put the cell count back at 42,696 at global route.
+On the compact outline the setup repair behind the tree then inserted 4,910 buffers after its sizing pass had met every end (-0.760 ns at the start, +0.418 ns after sizing, then 4,910 buffers inserted and 1,278 removed), which put the cell count back at 42,696 at global route.
 Setup repair behind the tree and after global routing now sizes cells and swaps pins only (``SETUP_MOVE_SEQUENCE = size,swap`` in ``flow/config.mk``).
 A first trial with ``size,swap,remap`` rebuilt cones of logic and added 674 logic cells on the base outline, so the rebuilding was left out.
 
@@ -160,12 +160,14 @@ Each east half of a read channel held 740 to 780 repair buffers in release 1.1 a
        1260   4.6%  (other driver)
 
 The count of edges short also follows the router's convergence more than the placement: a trial with every buffer size and rebuilt logic ended at 1,305 tracks over and 2 edges short after 45 passes of the router, and the committed settings end at 271 after 25 passes, with the same overflow (about 330 edges short) after the first 24 passes of both.
+A trial that legalized the placement with its repeaters in, took them out and legalized only the repair's new and resized cells around the held ones ended its global route at 2,017 tracks over and 61 edges short on the base outline and 2,685 and 342 on the compact one, so it was not kept.
+An earlier build of that trial, which by a fault also released the taps, had ended at 0 edges short on both outlines, with 38,973 cells on the compact one: the edges short swing by hundreds between builds that differ by small moves of the placement.
 The wider read channels of e3 and the placement without timing of e4 (``c21_compact.rst``) cleared the channels; both change the floorplan or FRONT's flops, and neither was tried on this flow.
 
 What is open
 ------------
 
-- The electrical check fails on both outlines on clock leaf inputs of FRONT. The clock report (``make build/flow/clock_report.txt``) passes on the base outline, and fails on the compact one with 15 failures: clk_core insertion 3.781 ns against 3.6 ns, skew 0.590 ns, and region means and FRONT's latest sink outside the plan, since the clock step delayed 351 leaves towards FRONT's latest sink (3.750 ns before the step). On the compact outline ``clock_branch_front_38`` reaches a leaf at (2,157, 469) um in the east band over 2,281 um, with 0.873 ns of slew at the leaf at ss, where release 1.1's farthest FRONT leaf stood at x = 2,120 um over 2,154 um. The global placement is the release's (the same database), and the resize stage's buffers moved FRONT's flops on the compact outline by 3.5 um on average and 18 um at most in legalization, which changed how ``clock_local.tcl`` groups the far ones: on the base outline ``clock_branch_front_37`` now drives 1,788 um of wire to a leaf in the read channel at y = 587 um and its twin in the write channel at y = 1,066 um, where the release's longest FRONT branch was 1,355 um. The clock scripts were not changed here.
+- The electrical check fails on both outlines on clock leaf inputs of FRONT. The clock report (``make build/flow/clock_report.txt``) passes on the base outline, and fails on the compact one with 15 failures: clk_core insertion 3.781 ns against 3.6 ns, skew 0.590 ns, and region means and FRONT's latest sink outside the plan, since the clock step delayed 351 leaves towards FRONT's latest sink (3.750 ns before the step). On the compact outline ``clock_branch_front_38`` reaches a leaf at (2,157, 469) um in the east band over 2,281 um, with 0.873 ns of slew at the leaf at ss, where release 1.1's farthest FRONT leaf stood at x = 2,120 um over 2,154 um. The global placement is the release's (the same database), and the resize stage's buffers moved FRONT's flops on the compact outline by 3.5 um on average and 18 um at most in legalization, which changed how ``clock_local.tcl`` groups the far ones: on the base outline ``clock_branch_front_37`` now drives 1,788 um of wire to a leaf in the read channel at y = 587 um and its twin in the write channel at y = 1,066 um, where the release's longest FRONT branch was 1,355 um. The earlier build of the trial above failed the electrical check on other clock pins instead (``clock_stem_bank0_0/A`` at 0.569 ns), so the clock's slew and insertion margins on these outlines are smaller than the moves that any change of the placement brings. The clock scripts were not changed here.
 - ``--only routing,antenna,clocks`` passes on the base outline; on the compact one routing and antennas pass and the clocks check fails on clock slew at tt (21 of 6,625 clock pins over 150 ps, worst ``u_front.upd_valid[5]$_DFF_PP0_/CLK`` at 166.61 ps), behind the same far FRONT leaves.
 - ``make test-eco`` fails on both outlines: the misses left are slew misses (4 a mode at ss on the base outline, 12 a mode at ss and 1 at tt on the compact one), where the layout's own ECO stage also left 3 (base) and 6 and 1 (compact) pins a mode over its 0.45 ns aim.
 - The compact outline's global route is no better than release 1.1's (above), and its cell area and workload power are 6.2% and 3.5% higher.
