@@ -18,6 +18,16 @@ foreach name [dict keys $limits] {
   }
 }
 
+# the routed wire that one branch inverter drives at most, from the clocking document
+set branch_wire_limit 1400.0
+if {[info exists ::env(CLOCK_PLAN_BRANCH_WIRE_UM)]} {
+  if {![string is double -strict $::env(CLOCK_PLAN_BRANCH_WIRE_UM)] || $::env(CLOCK_PLAN_BRANCH_WIRE_UM) <= 0} {
+    puts "clock report: CLOCK_PLAN_BRANCH_WIRE_UM is $::env(CLOCK_PLAN_BRANCH_WIRE_UM), not a positive number"
+    exit 2
+  }
+  set branch_wire_limit $::env(CLOCK_PLAN_BRANCH_WIRE_UM)
+}
+
 # plan figures, one row a point, each with its tolerance
 set plan_file $::env(ETR_ROOT)/doc/clock_plan.csv
 if {[info exists ::env(CLOCK_REPORT_PLAN)] && $::env(CLOCK_REPORT_PLAN) ne ""} { set plan_file $::env(CLOCK_REPORT_PLAN) }
@@ -169,7 +179,7 @@ foreach clock {clk_core clk_smp clk_rd} {
       lappend failures [format "clk_core skew %.3f ns over %.3f" $skew [dict get $limits skew_core_ns]]
     }
 
-    note [format "  %-8s %6s %6s %8s %8s %8s %8s" region flops macros gate_ns min_ns mean_ns max_ns]
+    note [format "  %-11s %6s %6s %8s %8s %8s %8s" region flops macros gate_ns min_ns mean_ns max_ns]
     set core_gates $::gates
     if {![llength $core_gates]} {
       puts "clock report: no regional gate on clk_core"
@@ -191,7 +201,7 @@ foreach clock {clk_core clk_smp clk_rd} {
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       set gate_text [expr {[dict exists $gate_arrivals $region] ? [dict get $gate_arrivals $region] : ""}]
       set largest [tcl::mathfunc::max {*}$values]
-      note [format "  %-8s %6d %6d %8s %8.3f %8.3f %8.3f" $region [dict get $counts flop] [dict get $counts macro] \
+      note [format "  %-11s %6d %6d %8s %8.3f %8.3f %8.3f" $region [dict get $counts flop] [dict get $counts macro] \
         [ns_text $gate_text] [tcl::mathfunc::min {*}$values] $mean $largest]
       dict lappend measured [list "region mean" $clock] [list "region mean $region" $mean]
       if {![info exists slowest] || $largest > [lindex $slowest 1]} { set slowest [list "region largest $region" $largest] }
@@ -213,8 +223,14 @@ foreach clock {clk_core clk_smp clk_rd} {
     if {$share < [dict get $limits gated_share_pct]} {
       lappend failures [format "gated share %.1f%% under %.1f%%" $share [dict get $limits gated_share_pct]]
     }
-    if {[llength $gate_values] != 8} {
-      lappend failures "[llength $gate_values] regional gates found, 8 expected"
+    # the flow may clone a gate, so every clock gate of the layout must be found on the tree, and at least the eight
+    # of the rtl
+    set layout_gates 0
+    foreach inst [$block getInsts] {
+      if {[string match *sdlclkp* [[$inst getMaster] getName]]} { incr layout_gates }
+    }
+    if {[llength $::gates] != $layout_gates || $layout_gates < 8} {
+      lappend failures "[llength $::gates] regional gates found on clk_core, $layout_gates in the layout, at least 8 expected"
     }
   } elseif {$skew > [dict get $limits skew_edge_ns]} {
     lappend failures [format "%s skew %.3f ns over %.3f" $clock $skew [dict get $limits skew_edge_ns]]
@@ -237,11 +253,36 @@ foreach branch [lsort [dict keys $stages]] {
   note [format "  %-20s %s" $branch [join $text " "]]
 }
 
+# routed wire of each branch net, from a branch inverter to its leaves, against the plan's bound
+note ""
+note [format "longest clock branch of each region, routed wire (um), at most %.0f um" $branch_wire_limit]
+set longest {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_branch_(.+)_\d+$} [$inst getName] -> region]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend failures "clock branch [$inst getName] has no routed wire"
+    continue
+  }
+  set length [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+  set region [string toupper $region]
+  if {![dict exists $longest $region] || $length > [lindex [dict get $longest $region] 1]} {
+    dict set longest $region [list [$inst getName] $length]
+  }
+  if {$length > $branch_wire_limit} {
+    lappend failures [format "clock branch %s routed %.0f um, over %.0f um" [$inst getName] $length $branch_wire_limit]
+  }
+}
+if {![dict size $longest]} { lappend failures "no clock branch found" }
+foreach region [lsort [dict keys $longest]] {
+  note [format "  %-11s %6.0f  %s" $region [lindex [dict get $longest $region] 1] [lindex [dict get $longest $region] 0]]
+}
+
 # regional gates and their enables, which must be single-cycle paths of clk_core with no exception; the layout tool
 # lists no exceptions, so each enable path is judged by how its setup and hold checks are timed
 note ""
 note "clk_core regional gates, functional mode at $corner (ns)"
-note [format "  %-8s %8s %8s %12s %9s %8s  %s" region clock_in output enable_slack setup_at hold_at exception]
+note [format "  %-11s %8s %8s %12s %9s %8s  %s" region clock_in output enable_slack setup_at hold_at exception]
 set period [get_property [get_clocks clk_core] period]
 set clock_inputs {}
 set eco_delays {}
@@ -297,7 +338,7 @@ foreach gate [lsort -index 1 $core_gates] {
     }
   }
   set exception [expr {[llength $findings] ? [join $findings "; "] : "none seen"}]
-  note [format "  %-8s %8.3f %8.3f %12s %9s %8s  %s" $region $clock_in $output [ns_text $worst] [ns_text $setup_at] \
+  note [format "  %-11s %8.3f %8.3f %12s %9s %8s  %s" $region $clock_in $output [ns_text $worst] [ns_text $setup_at] \
     [ns_text $hold_at] $exception]
   foreach finding $findings { lappend failures "gate enable $region not a single-cycle path: $finding" }
 }
