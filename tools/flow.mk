@@ -132,8 +132,9 @@ $(FLOW_DIR)/$(TOP)_%.lib: $(FINAL)/6_final.def flow/write_model.tcl constraints/
 	$(LAYPNR) -no_init -exit flow/write_model.tcl > $(FLOW_DIR)/model_$*.log 2>&1 || { tail $(FLOW_DIR)/model_$*.log; exit 1; }
 
 # the clock report must refuse a bad limit and a plan that it can't read or find in the layout, and fail a layout with
-# the correlator's flops on an ungated tap, two gate enables under exceptions, and a layout whose clk_rd tree is late
-# against the plan while every requirement holds
+# the correlator's flops on an ungated tap, two gate enables under exceptions, a layout whose clk_rd tree is late
+# against the plan while every requirement holds, a gate off the trunk, and branches longer than a bound below the
+# layout's own
 CASE_DIR := $(FLOW_DIR)/cases
 REPORT_ENV = ETR_ROOT=$(CURDIR) SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT_PLAN=$(CLOCK_PLAN)
 CLOCK_REPORT = $(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl
@@ -169,6 +170,17 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN) \
 	  $(CLOCK_REPORT) > $(CASE_DIR)/late_edge_clock.log 2>&1; test $$? -eq 1
 	grep -q 'FAIL plan insertion clk_rd' $(CASE_DIR)/late_edge_clock.txt
 	if grep '^FAIL' $(CASE_DIR)/late_edge_clock.txt | grep -v '^FAIL plan '; then exit 1; fi
+	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/gate_off_tree.odb \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/clock_report_gate_off_tree.tcl > $(CASE_DIR)/gate_off_tree_edit.log 2>&1
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/gate_off_tree.odb CLOCK_REPORT_OUT=$(CASE_DIR)/gate_off_tree.txt \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/gate_off_tree.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL [0-9]* regional gates found on clk_core, [0-9]* in the layout' $(CASE_DIR)/gate_off_tree.txt
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_branch_limit.txt CLOCK_PLAN_BRANCH_WIRE_UM=short \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/bad_branch_limit.log 2>&1; test $$? -eq 2
+	grep -q 'CLOCK_PLAN_BRANCH_WIRE_UM is short, not a positive number' $(CASE_DIR)/bad_branch_limit.log
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/long_branches.txt CLOCK_PLAN_BRANCH_WIRE_UM=400 \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/long_branches.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL clock branch clock_branch_[a-z0-9_]* routed [0-9]* um, over 400 um' $(CASE_DIR)/long_branches.txt
 	@echo "clock report cases: pass"
 
 .PRECIOUS: $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/sram_slew.txt
@@ -249,17 +261,27 @@ $(FLOW_DIR)/$(TOP)_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_views.tcl
 	RESULTS_DIR=$(RESULTS) VIEW_STEM=$(FLOW_DIR)/$(TOP)_place \
 	$(LAYPNR) -no_init -exit flow/write_views.tcl 2>&1 | tail -5
 
-# equivalence of the placed netlist with the rtl, scan held off; the checker refuses paths through links
+# equivalence of a netlist ($1) with the rtl in a folder ($2), scan held off; the checker refuses paths through links
 EQ_DIR = $(shell readlink -f $(SYNTH_DIR))/$(notdir $(EQUIVALENCE_DIR))
-$(EQUIVALENCE_DIR)/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/eqcheck.yaml
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+define equivalence_run
+	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_FLOW_LIB) --remove-port scan_out \
-	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	  -o $(2)/in/ref.v $(RTL_FILES)
 	sed -e '/^    scan_out,$$/d' -e '/^ output \[5:0\] scan_out;$$/d' -e 's/\.\([XY]\)(scan_out\[[0-9]\])/.\1()/' \
-	  $(FLOW_DIR)/$(TOP)_place.v > $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(CURDIR)/$(SRAM_FLOW_LIB)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	  $(1) > $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(CURDIR)/$(SRAM_FLOW_LIB)|' -e 's|^threads: .*|threads: $(THREADS)|' \
+	  tools/eqcheck.yaml > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+endef
+
+$(EQUIVALENCE_DIR)/pass: $(FLOW_DIR)/$(TOP)_place.def $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/eqcheck.yaml
+	$(call equivalence_run,$(FLOW_DIR)/$(TOP)_place.v,$(EQ_DIR))
+	touch $@
+
+# the routed netlist, which holds the clock trees and the gates that the clock step clones
+$(EQUIVALENCE_DIR)-routed/pass: $(FLOW_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/eqcheck.yaml
+	$(call equivalence_run,$(FLOW_DIR)/$(TOP).v,$(EQ_DIR)-routed)
 	touch $@
 
 .PHONY: FORCE
