@@ -20,7 +20,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place global-route route eco test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence \
+.PHONY: synth place global-route route eco test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence equivalence-routed \
 	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state bench-cases signoff clean-flow integration-tables pictures model-check
 .DELETE_ON_ERROR:
 
@@ -67,6 +67,9 @@ early-def: $(FLOW_DIR)/$(TOP)_place.def
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
+# the routed netlist, with the clock trees and the gate clones of the clock step
+equivalence-routed: $(EQUIVALENCE_DIR)-routed/pass
+
 # the address and mask pins carry a 0.04 ns slew limit that no cell meets; the flow reads this copy, which holds
 # every sram input to the view's default of 0.5 ns instead
 $(SRAM_FLOW_LIB) $(SRAM_SYNTH_LIB): $(SRAM_LIB) flow/sram_lib.sed
@@ -100,7 +103,7 @@ bench-cases:
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(FLOW_DIR)/$(TOP)_$(corner).lib)
 
-signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report test-sram-slew check-scan-exceptions test-scan-exceptions equivalence
+signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report test-sram-slew check-scan-exceptions test-scan-exceptions equivalence equivalence-routed
 	failed=0; \
 	$(MAKE) --no-print-directory clock-report && echo "clock report: pass" || { echo "clock report: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory test-eco && echo "eco case: pass" || { echo "eco case: FAIL"; failed=1; }; \
