@@ -3,8 +3,9 @@ Clock distribution
 
 clk_core enters at the south-west corner and passes its clock mux (``u_mux_core``) beside the pin.
 The mux drives two trunks of ``clkinv_16`` inverters, one to the array tap at the south-west corner of the SRAM array and one to the west tap in the west band.
-The gates of the five regions over the array (the four record banks and the output region) sit together at the array tap, so that they see their clock at one time, and each gated clock is carried on to the middle of its region by inverters of its own.
+The gates of the six regions over the array (the four record banks, the output region and FRONT_ARRAY) sit together at the array tap, so that they see their clock at one time, and each gated clock is carried on to the middle of its region by inverters of its own.
 The gates of the west band (CORR, FRONT and CSR) sit at the middles of their regions and hang on the west trunk.
+FRONT_ARRAY holds the FRONT flops that are placed by the SRAM banks that they feed, behind a copy of FRONT's gate that the clock step adds.
 Below every gate, and below the two ungated taps, a local tree of two designed levels drives the sinks.
 clk_smp and clk_rd get local trees of the same kind at their own edges, each fed by its mux beside its pin and one ``clkbuf_16``.
 Every clock pin therefore drives one cell input over a wire of a few micrometres, and scan_clk drives one ``clkbuf_16`` at its pin, which feeds the chains to the three muxes.
@@ -35,7 +36,7 @@ Structure
      - a head inverter beside the mux for each tap, then one inverter a pitch
      - along the L path that the macros disturb least
    * - array tap
-     - the gates of BANK0 to BANK3 and OUT, and the trunk to the east ungated sinks
+     - the gates of BANK0 to BANK3, OUT and FRONT_ARRAY, and the trunk to the east ungated sinks
      - south-west corner of the middles of the regions east of the west SRAM column's middle
    * - west tap
      - the gates of CORR, FRONT and CSR, and the trunk to the west ungated sinks
@@ -52,6 +53,10 @@ Structure
 
 A region is the set of sinks behind one gate, or one ungated tap.
 The bank region BANKr holds the flops of record r and the four clock pins of its two SRAMs (``u_bank2r`` and ``u_bank2r+1``), and the ungated sinks are split at the middle of the SRAM array into a west and an east tap.
+FRONT's flops are split by place at the middle of the west SRAM column, the line beyond which a region is taken to the array tap.
+Those west of it stay in FRONT, and those east of it form FRONT_ARRAY; they are mostly the update registers (``u_front.upd_addr`` and the others) of the odd banks, which placement puts by their SRAM pins in the read channels and, on the compact outline, in the east band.
+The clock step gives FRONT_ARRAY a second ``sdlclkp_4`` (``u_gate_front_array.u_gate``) on the nets of FRONT's enable and scan enable, so that both gates open in exactly the same cycles, and its enable is timed as every other gate's.
+The RTL keeps one FRONT gate, and sign-off's equivalence checks prove the copy as an enable (``runs/f1_front_regions.rst``).
 A region's middle is the middle of the span of its sinks, with the outer twentieth of them on each side left out.
 A west gate within three quarters of a pitch of the west tap hangs on the tap's net itself, since a repeater there would need a second one for the polarity.
 The sinks of a local tree are split in halves along the longer side until every group's estimated load, its wire included, is within the leaf load, and the leaves are grouped under branches the same way, four to six to a branch.
@@ -87,6 +92,9 @@ One inverter a millimetre drives about 0.26 pF, which takes about 0.3 ns and giv
    * - branches below one inverter
      - 8
      - 0.33 pF of inputs
+   * - branch wire
+     - 1,400 um routed
+     - the branch load of 0.30 pF taken as wire alone at 0.215 pF/mm, so that the leaves' inputs and the routing's detours come out of it; the clock report fails any longer branch
 
 Balancing
 ---------
@@ -100,8 +108,9 @@ The inverter that a gate drives keeps its size, so that every gate keeps its loa
 Routing spreads the regions again by up to 0.2 ns, because the placement's estimates leave out detours and the coupling of the routed wires.
 
 The ECO stage's clock step therefore repeats the balance on the routed layout, extracted with the kit's maximum rules and timed at ss as the clock report times it.
-Every clk_core sink should lie within 0.45 ns of the latest one, which leaves 0.15 ns of the skew limit.
+Every clk_core sink should lie within 0.40 ns of the latest one, which leaves 0.2 ns of the skew limit for the difference between this extraction and sign-off's.
 A region whose first sink is earlier gets a ``clkbuf`` below the inverter that its gate drives, of the size that brings its first sink latest while its last sink stays 30 ps inside the latest one and every pin that it drives stays under 0.45 ns of slew.
+A region delay is refused where it would take the region's mean more than 50 ps past the latest mean of the other regions, because even a ``clkbuf_16`` adds about 0.22 ns and overshoots a small region, whose early leaves are then delayed one by one.
 A leaf whose sinks are still too early, typically one that drives only the clock pins of an SRAM, gets a ``clkbuf`` between it and its sinks, of the size that brings them nearest 80 ps past the bound with a slew under 0.22 ns at ss.
 The step can only delay, so it does not lower the insertion delay, which the correlator's farthest leaves set.
 
@@ -157,6 +166,46 @@ The table gives each element's share of its late arrival at ss with the 5% derat
 The slowest sink is not the farthest one.
 The correlator's 2,608 flops need a head and stems below their gate, and the slowest of them (``u_corr.accumulator[11][14]`` in r12) arrives at 3.48 ns, about 0.14 ns after the SRAM's pin.
 Each gate sees its clock about 1.9 ns before its flops, which its enable path, timed in a single cycle with no exception, keeps out of 13.333 ns.
+
+FRONT_ARRAY shares the array gates' path up to its gate output, and its gated clock then runs as every array region's does.
+The table gives its budget on both outlines, planned from the figures above, and the routed stage outputs and largest arrival of run f1 from the clock report.
+On the base outline its middle lies 680 um from the tap, within a pitch, so the post head drives the one inverter that restores the polarity, and that inverter drives its eight branches.
+On the compact outline its middle lies 1,008 um from the tap and its 14 branches need two stems, which take the place of that inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - base plan (ns)
+     - base f1 (ns)
+     - compact plan (ns)
+     - compact f1 (ns)
+   * - gate output, as every array gate
+     - 1.90
+     - 1.918
+     - 1.83
+     - 1.814
+   * - post head
+     - 0.30 (680 um and one inverter)
+     - 2.171 at its output
+     - 0.45 (1,008 um and two stems)
+     - 2.134 at its output
+   * - polarity inverter or stem
+     - 0.35 (eight branches)
+     - 2.532 at its output
+     - 0.40 (seven branches each)
+     - not read
+   * - branch and leaf
+     - 0.60
+     - 
+     - 0.60
+     - 
+   * - largest arrival
+     - 3.15
+     - 3.159
+     - 3.28
+     - 3.206
+
 The plan's figures below, with their tolerances, are what the clock report reads a layout against.
 
 .. csv-table:: Plan figures (``doc/clock_plan.csv``), late arrivals at ss with the 5% derates
@@ -169,6 +218,7 @@ Results
 ``make clock-report`` writes ``build/flow/clock_report.txt`` from the routed database and fails on any miss of the requirements, on a regional gate whose enable is not timed as a single-cycle path, and on any measured point outside the plan figure and tolerance above.
 The plan's mean is read in every clk_core region, the ungated sinks included, and its largest arrival in the slowest region.
 ``make test-clock-report`` checks that the report refuses a bad limit or plan and fails a layout with the correlator's flops moved onto an ungated clock net, two gate enables under exceptions, and a layout whose clk_rd tree is late against the plan while every requirement holds (2.245 ns against 1.75 ns on a copy of r12).
+It also fails a layout with OUT's gate taken off the trunk, since every clock gate of the layout, a copy included, must be found on the clk_core tree, and it fails the built layout against a branch bound of 400 um, well under the layout's own branches, and refuses a bound that is not a positive number.
 Each attempt at the insertion delay is recorded in ``runs/``, and the table below gives the clock report of each routed layout.
 
 .. list-table::
@@ -209,14 +259,20 @@ Each attempt at the insertion delay is recorded in ``runs/``, and the table belo
      - 3.46
      - 0.44
      - 0.06
+   * - f1
+     - as r15, FRONT's flops east of the middle of the west SRAM column on a copy of its gate at the array tap, the clock step's skew aim at 0.40 ns
+     - 3.37
+     - 0.39
+     - 0.06
 
 Compact outline
 ---------------
 
 The compact outline (``flow/README.rst``, section Compact outline) is clocked by the same scripts with the same settings, and only the places of the taps and region middles follow its placement.
-The array tap lies at (1,328, 253) um in the middle channel beside record 3, the west tap at (249, 977) um, and FRONT stays on the west tap with its gate at (953, 977) um.
-FRONT's middle lies only 18 um west of the middle of the west SRAM column, beyond which ``clock_trunk.tcl`` takes a region to the array tap behind a post chain.
-A placement that moves it east costs about 0.3 ns of insertion, as in runs c10 and c12, so a change to the compact floorplan must be read against the clock report.
+The array tap lies at (1,349, 254) um in the middle channel beside record 3, and the west tap at (269, 1,054) um.
+FRONT stays on the west tap with its gate at the median of its flops west of the middle of the west SRAM column, (486, 1,121) um in run f1, and the 93 flops east of that line, in the east read channels and the east band, form FRONT_ARRAY at the array tap.
+The middle channel there is 31 um wide between the keep-outs, so a gate slot that the keep-out would clamp onto the slots before it is taken as far west of the tap instead.
+A placement that moves FRONT's own middle east of the line would take FRONT to the array tap, which cost about 0.3 ns of insertion in runs c10 and c12, so a change to the compact floorplan must be read against the clock report.
 The farthest clk_core sink is ``u_bank1.write_data[18]``, a BANK0 flop in the east band 3,888 um from the clk_core pin, because the odd banks' logic that the read channels cannot hold sits there.
 Its path runs through the array tap, the BANK0 gate, the post head, a stem, a branch and a leaf, and the table gives each element's share of its late arrival at ss with the 5% derates, as planned from the figures of the ss Liberty above and as routed in run c15.
 
@@ -269,7 +325,8 @@ Its path runs through the array tap, the BANK0 gate, the post head, a stem, a br
      - 3.33
 
 The latest sink is not the farthest one either.
-FRONT's flops that feed the odd banks sit in the east band, 1.4 mm from the branch inverters at FRONT's middle, and the latest of them (``u_front.upd_valid[7]``) arrives at 3.485 ns.
+Up to release 1.1, FRONT's flops that feed the odd banks hung on FRONT's own tree over branches of 1.6 to 2.1 mm from FRONT's middle, and the latest of them set the insertion (3.505 ns in c28).
+On FRONT_ARRAY's gate their longest branch is 1,162 um, and the latest sink is the correlator's, as on the base outline (3.434 ns in f1).
 The distances are shorter than in the release only for the west band, and the tree's stages, not its wires, set most of the insertion, so the compact plan keeps the release's largest arrival of 3.45 ns with a tolerance of 0.10 ns in place of 0.12 ns, which bounds it 0.05 ns under the limit.
 The skew of the routed layout is 0.482 ns, 0.07 ns under the release's.
 The clk_rd tree is shorter than in the release, because the record stream's flops sit near the clk_rd pin in the narrower east band.
@@ -288,3 +345,7 @@ Two steps reach the compact outline alone.
 The placement's balance delays the ungated sinks east of the array ahead of the trunk inverter that feeds them, since a delay ahead of their seven branch inverters could not keep their slew within its bound.
 The clock step makes eight leaves of FRONT smaller, those at the far ends of the branches that reach FRONT's flops in the east band, 1.6 to 2.1 mm from FRONT's middle, so that they load their branches less; this took the insertion from 3.462 to 3.505 ns and left one of these leaf inputs at 0.503 ns against the 0.5 ns slew limit, which stays open for the compact variant (``signoff/pending``).
 Its insertion leaves 0.095 ns to the limit, less than the base outline's 0.145 ns, so the plan's aim of more margin than the release is not met on the routed layout.
+
+In run f1, with FRONT's flops split by place into FRONT and FRONT_ARRAY, the clock report reads an insertion of 3.434 ns and a skew of 0.405 ns, gate outputs 1.790 to 1.889 ns apart by 0.098 ns, 92.5% of the clk_core flops behind a gate, the longest branch 1,306 um (clk_smp) and every plan figure within its band (``runs/f1_front_regions.rst``).
+The clock step resizes no leaf, and the far leaves of FRONT, whose slew was open in c28, are gone.
+The insertion leaves 0.166 ns to the limit, still less than the base outline's 0.230 ns, because the correlator's farthest leaves set it on both outlines and the compact outline's stages are no fewer, and the bank regions' flops in its east band come within 26 ps of it (BANK2 at 3.408 ns).
