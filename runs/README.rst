@@ -362,6 +362,24 @@ Timing figures of c15 are sign-off's (slack and electrical checks), setup figure
      - 2,267
      - 0, deck 0
      - see ``release_1.1.rst``
+   * - `f1, base <f1_front_regions.rst>`_
+     - as r15, FRONT's flops by the array on a copy of its gate at the array tap
+     - GDS, clock report, slack, electrical and clocks
+     - +1.033
+     - 0
+     - +0.122
+     - not read
+     - 0
+     - not measured
+   * - `f1, compact <f1_front_regions.rst>`_
+     - as c28, FRONT's flops by the array on a copy of its gate at the array tap
+     - GDS, clock report, slack, electrical and clocks
+     - +0.141
+     - 0
+     - +0.105
+     - not read
+     - 0
+     - not measured
 
 ``c1_congestion.png``, ``c2_congestion.png``, ``c5_congestion.png`` and ``c15_congestion.png`` draw each run's last congestion report of the global router over its die and SRAMs (``scripts/congestion_picture.py``), ``c1_place_units.png`` and ``c15_place_units.png`` the placed cells by unit, and ``c15_layout_*.png`` the routed layout of c15 as for r12 (``make pictures VARIANT=compact PICTURE_STEM=runs/c15_layout PICTURE_TITLE="c15, routed"``).
 The placed pictures were drawn the same way from ``build/flow-compact/etr_place.def``.
