@@ -32,7 +32,7 @@ STAGE_SCRIPTS := \
 	2_3_floorplan_tapcell:flow/tapcell.tcl \
 	2_4_floorplan_pdn:flow/pdn.tcl \
 	3_1_place_gp_skip_io:flow/scan_stitch.tcl \
-	3_3_place_gp:flow/config.mk,flow/variants/$(VARIANT).mk,flow/sram_lib.sed \
+	3_3_place_gp:flow/config.mk,flow/variants/$(VARIANT).mk,flow/sram_lib.sed,flow/spares.tcl \
 	3_5_place_dp:flow/padding.tcl \
 	4_1_cts:flow/pre_cts.tcl,flow/clock_trunk.tcl,flow/clock_local.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/padding.tcl,constraints/etr_flow.sdc,constraints/etr_func.sdc \
 	5_1_grt:flow/global_route.tcl,flow/antennas.tcl
