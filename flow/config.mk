@@ -47,6 +47,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/padding.tcl
 
+# spare cells for metal-only changes, made once global placement has placed the logic they serve
+export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/spares.tcl
+
 # the project's own clock trees, kept by the tree builder, then timing repaired once the port budgets follow them
 export PRE_CTS_TCL = $(ETR_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -keep_tree -apply_ndr none

@@ -384,10 +384,10 @@ class Checker:
         return flops, ports
 
     def check_chains(self):
-        flops = {name for name, entry in self.design["components"].items()
-                 if re.match(r"sky130_fd_sc_hd__s(df|edf)", entry["master"])}
-        plain = [name for name, entry in self.design["components"].items()
-                 if re.match(r"sky130_fd_sc_hd__(df|edf)", entry["master"])]
+        # spare flops join a chain only when a metal-only change puts them to use
+        working = {name: entry for name, entry in self.design["components"].items() if not name.startswith("spare_")}
+        flops = {name for name, entry in working.items() if re.match(r"sky130_fd_sc_hd__s(df|edf)", entry["master"])}
+        plain = [name for name, entry in working.items() if re.match(r"sky130_fd_sc_hd__(df|edf)", entry["master"])]
         if plain:
             self.fail(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
         port_net = {re.sub(r"\\", "", name): pin["net"] for name, pin in self.design["pins"].items()}
