@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every check that runs on a landing: function, then for each outline the flow through global placement, scan
-# exceptions, equivalence, early sign-off and floorplan
+# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -37,6 +37,8 @@ step "tool check rejects a machine without the tools" tests/cases/tools_missing.
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "bench checks fail on copies of the RTL with one fault each" make bench-cases
+cell_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+typical_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 # the base outline and the compact one, each through global placement with its checks and the early sign-off run
 for variant in base compact; do
   flow=build/flow$([ "$variant" = base ] || echo "-$variant")
@@ -48,6 +50,10 @@ for variant in base compact; do
     make test-scan-exceptions VARIANT=$variant THREADS="$threads"
   step "$variant: floorplan check rejects a macro on the core boundary" \
     python3 tests/cases/macro_on_boundary.py $flow/etr_place.def $variant
+  step "$variant: nearest spares to a register of the placed layout" \
+    python3 scripts/nearest_spares.py --def $flow/etr_place.def --lef "$cell_lef" --instance 'u_seq.acq_start$_DFF_PP0_'
+  step "$variant: nearest-spare script rejects bad inputs" \
+    python3 tests/cases/nearest_spares_bad_inputs.py $flow/etr_place.def "$typical_lib"
   step "$variant: equivalence of the placed netlist with the RTL" make equivalence VARIANT=$variant THREADS="$threads"
   step "$variant: early sign-off on the placed layout" \
     signoff_ok build/ci/early-$variant.log --early $flow/etr_place.def -D variant=$variant -j "$threads" \
