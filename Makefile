@@ -20,7 +20,7 @@ SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth place global-route route eco test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence \
+.PHONY: synth place global-route route eco database test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence \
 	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state bench-cases signoff clean-flow integration-tables pictures model-check
 .DELETE_ON_ERROR:
 
@@ -64,6 +64,9 @@ handoff: $(addprefix $(FLOW_DIR)/,$(HANDOFF_VIEWS))
 	cp $^ $(HANDOFF_DIR)/
 
 early-def: $(FLOW_DIR)/$(TOP)_place.def
+
+# the eco stage's final database with its DEF and GDS, from which a later change to this layout starts
+database: $(FINAL)/6_final.def
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
@@ -124,7 +127,8 @@ pictures: $(PICTURE_DEF) scripts/layout_pictures.py
 	mkdir -p $(dir $(PICTURE_STEM))
 	openroad -python -exit scripts/layout_pictures.py $(addprefix --lef ,$(PICTURE_LEFS)) --liberty $(PICTURE_LIB) \
 	  --def $(PICTURE_DEF) --title "$(PICTURE_TITLE)" --stem $(PICTURE_STEM) 2>&1 | grep -v -e "^\[WARNING" -e "^\[INFO" -e "memory leak"
-	for picture in units:800 clock_regions:800 clock_trunk:800 small:320; do \
+	for picture in units:800 clock_regions:800 clock_trunk:800 small:320 spares:800; do \
+	  [ -e $(PICTURE_STEM)_$${picture%:*}.mvg ] || continue; \
 	  magick mvg:$(PICTURE_STEM)_$${picture%:*}.mvg -resize $${picture#*:}x -depth 8 -define png:exclude-chunks=date,time \
 	    -set comment "drawn by scripts/layout_pictures.py from $(notdir $(PICTURE_DEF)), $(PICTURE_TITLE)" $(PICTURE_STEM)_$${picture%:*}.png; \
 	done

@@ -145,9 +145,12 @@ for name, kind in clock_kind.items():
 # units: the top-level instance name, and for cells named by synthesis the unit of the registers they feed
 logic = []
 macros = []
+spares = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         macros.append(inst)
+    elif inst.getName().startswith("spare_"):
+        spares.append(inst)
     elif inst.getName() not in clock_kind and signal_terms(inst):
         logic.append(inst)
 
@@ -412,6 +415,30 @@ cells_by_unit(small)
 outline(small, False)
 small.write(f"{arguments.stem}_small.mvg")
 
+# spare islands over the units, each marked at the middle of its cells, with the area that it serves
+islands = collections.defaultdict(list)
+for inst in spares:
+    islands[inst.getName().split("_")[1]].append(inst)
+if islands:
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / micron ** 2
+    spare_entries = entries + [("square", "#000000", f"spare island ({len(islands)}, {len(spares):,} cells)"),
+                               ("none", "#ffffff", ""), ("none", "#ffffff", "")]
+    spare_entries = [entry for entry in spare_entries if not entry[2].startswith("clock cells")]
+    picture = Picture(800, f"{arguments.title}: spare islands over the units", rows(spare_entries) + 1)
+    for inst in logic:
+        picture.box(inst.getBBox(), colour.get(unit.get(inst.getName()), UNASSIGNED))
+    outline(picture, True)
+    pins(picture)
+    for name, members in sorted(islands.items()):
+        middle = (statistics.mean(centre(inst)[0] for inst in members), statistics.mean(centre(inst)[1] for inst in members))
+        for inst in members:
+            picture.box(inst.getBBox(), "#000000")
+        picture.marker(middle, "square", "#000000", 7, "white")
+    picture.legend(spare_entries, 4)
+    picture.note(rows(spare_entries),
+                 f"Every island holds the same mix of {len(spares) // len(islands)} cells, {spare_area:,.0f} um2 in all.")
+    picture.write(f"{arguments.stem}_spares.mvg")
+
 # flops and SRAM clock pins by clock region
 REGION_COLOURS = ["#e6194b", "#3cb44b", "#4363d8", "#f58231", "#911eb4", "#42d4f4", "#f032e6", "#9a6324",
                   "#469990", "#808000", "#000075", "#800000"]
@@ -571,6 +598,6 @@ picture.note(rows(entries), "Cells and nets below a gate or a mux take its regio
 picture.write(f"{arguments.stem}_clock_trunk.mvg")
 
 print(f"layout pictures: {len(logic)} cells, {len(logic) - counts['']} with a unit, {len(clock_kind)} clock cells, "
-      f"{len(sinks)} clock sinks, {len(gates)} gates")
+      f"{len(sinks)} clock sinks, {len(gates)} gates, {len(spares)} spare cells in {len(islands)} islands")
 for kind, count in sorted(drawn.items()):
     print(f"  {kind}: {count}")
