@@ -403,6 +403,44 @@ The chip must route nothing over the block on met1 to met4, because the block us
 Over the block met5 carries only the block's supply straps, which the chip grid joins at their ends.
 The abstract obstructs li1 and met1 to met5 over the whole outline, so a chip router keeps out of the block by itself.
 
+Spare cells
+-----------
+
+The block holds spare gates and flops for a functional change made in metal alone, in islands of one mix spread over its standard-cell area (``flow/README.rst``, section Spare cells).
+Every input of a spare is tied low through a ``conb_1`` of its island, and its output is open.
+The spares are counted apart from the cells as placed.
+The figures below come from run s1 (``runs/s1_spare_cells.rst``), the layouts of release 1.1 with the islands added, and were read from their routed DEFs by ``scripts/nearest_spares.py --summary``.
+Leakage is taken from the Liberty of tt_025C_1v80, the corner of sign-off's power figure: each spare at the state of its tied inputs, with the flops held in reset, and the block's other standard cells at their Liberty's average over states, since their states follow the workload.
+Fill, decap and tap cells are left out of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - islands
+     - spare cells
+     - spare area (um2)
+     - share of the standard-cell area
+     - spare leakage at tt (nW)
+     - share of the standard-cell leakage
+   * - base
+     - 63
+     - 1,134
+     - 10,641.5
+     - 2.10%
+     - 6.03
+     - 2.49%
+   * - compact
+     - 78
+     - 1,404
+     - 13,175.1
+     - 2.65%
+     - 7.47
+     - 3.13%
+
+At tt the leakage of all standard cells is under 0.25 uW, against the block's 118.40 mW in r15, so the spares' 6.03 nW (7.47 nW in the compact outline) does not show in sign-off's power figure.
+The other figures of this document are those of r15 and c28, without spares.
+
 Hand-off views
 --------------
 

@@ -367,3 +367,40 @@ Timing figures of c15 are sign-off's (slack and electrical checks), setup figure
 The placed pictures were drawn the same way from ``build/flow-compact/etr_place.def``.
 ``clock_report_c15.txt`` is the clock report of c15.
 ``c21_congestion.png`` draws the global route of c21, which c22 to c28 share (``python3 scripts/congestion_picture.py --def build/flow-compact/etr_place.def --report build/flow-compact/reports/sky130hd/etr/base/congestion.rpt``), ``c21_place_units.png`` its placed cells by unit, and ``c28_layout_*.png`` the routed layout of c28, release 1.1's compact layout (``make pictures VARIANT=compact PICTURE_STEM=runs/c28_layout PICTURE_TITLE="c28, routed"``).
+
+Spare cells
+-----------
+
+Run s1 builds both outlines of release 1.1 with the spare islands of ``flow/spares.tcl`` (``s1_spare_cells.rst``), and was judged by partial sign-off runs.
+``s1_spares.png`` and ``s1_spares_compact.png`` draw its islands over the units of each routed layout (``make pictures``, as named in the record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `s1 base <s1_spare_cells.rst>`_
+     - r15 with 63 spare islands
+     - GDS, partial sign-off
+     - +0.985
+     - 0
+     - +0.109
+     - 2,101
+     - 0, deck 0
+     - 507,050 in sign-off, of which 10,641.5 spares
+   * - `s1 compact <s1_spare_cells.rst>`_
+     - c28 with 78 spare islands
+     - GDS, partial sign-off
+     - +0.795
+     - 0
+     - +0.076
+     - 1,716
+     - 0, deck 0
+     - 497,550 in sign-off, of which 13,175.1 spares
