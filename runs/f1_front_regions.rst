@@ -113,16 +113,16 @@ Sign-off's equivalence checks passed on layouts with the copy:
 
 .. code-block:: text
 
-   signoff run signoff/etr.toml --only equiv,rtl -j 4 --out build/signoff-eq                        first base build
-   PASS  equiv        6 of 6 items passed, 26 s
-   PASS  rtl          7 of 7 items passed, 282 s
+   signoff run signoff/etr.toml --only equiv,rtl -j 4 --out build/signoff-eq                        base f1
+   PASS  equiv        6 of 6 items passed, 24 s
+   PASS  rtl          7 of 7 items passed
          note: not a full proof: 409 of 20421 compare points rest on 20000 random cycles
    signoff run signoff/etr.toml -D variant=compact --only equiv,rtl -j 4 --out build/signoff-eq-compact   compact f1
    PASS  equiv        6 of 6 items passed, 22 s
    PASS  rtl          7 of 7 items passed, 274 s
          note: not a full proof: 411 of 20421 compare points rest on 20000 random cycles
 
-The first base build differs from base f1 only in the clock step's delays, from the two changes to the clock step after it; the gate copy, its nets and FRONT_ARRAY's flops are the same.
+The same checks had passed on the first base build with the copy (equiv in 26 s, rtl in 282 s), before the two later changes to the clock step.
 Both notes name correlator registers (``u_corr.early_point``), as in release 1.1, none of FRONT's.
 The project's own equivalence run now also covers the routed netlist, which holds the clock trees and the copy (``make equivalence-routed``, beside ``make equivalence`` on the placed netlist, which CI keeps).
 On the base outline's f1 netlist it was stopped after 1,380 s of its 3,600 s budget without a verdict (its report reads INCONCLUSIVE, ended from outside), so it has not yet shown the copy equal; it was not run on the compact outline.
