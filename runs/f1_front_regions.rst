@@ -115,7 +115,7 @@ Sign-off's equivalence checks passed on layouts with the copy:
 
    signoff run signoff/etr.toml --only equiv,rtl -j 4 --out build/signoff-eq                        base f1
    PASS  equiv        6 of 6 items passed, 24 s
-   PASS  rtl          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed, 282 s
          note: not a full proof: 409 of 20421 compare points rest on 20000 random cycles
    signoff run signoff/etr.toml -D variant=compact --only equiv,rtl -j 4 --out build/signoff-eq-compact   compact f1
    PASS  equiv        6 of 6 items passed, 22 s
