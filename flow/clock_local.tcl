@@ -93,7 +93,9 @@ proc build_local {name net point weak} {
   set stems 0
   set drivers [list $net]
   set tops {}
-  if {$weak || [llength $branches] > $::root_fanout} {
+  # a region whose root net also feeds other regions, such as the ungated sinks on the west trunk, loads it with one
+  # head inverter, since its branches there put the gates' clock inputs over the slew limit (compact outline, run c30)
+  if {$weak || !$own || [llength $branches] > $::root_fanout} {
     set driver [[$net getFirstOutput] getInst]
     if {!$weak && $own && [regexp {^clock_(trunk|post)_} [$driver getName]]} {
       set first [[$driver findITerm A] getNet]
