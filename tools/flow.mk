@@ -269,6 +269,7 @@ define equivalence_run
 	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_FLOW_LIB) --remove-port scan_out \
 	  -o $(2)/in/ref.v $(RTL_FILES)
 	sed -e '/^    scan_out,$$/d' -e '/^ output \[5:0\] scan_out;$$/d' -e 's/\.\([XY]\)(scan_out\[[0-9]\])/.\1()/' \
+	  -e '/^ assign scan_out\[[0-9]\] = /d' \
 	  $(1) > $(2)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(CURDIR)/$(SRAM_FLOW_LIB)|' -e 's|^threads: .*|threads: $(THREADS)|' \
