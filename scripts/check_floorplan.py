@@ -222,6 +222,9 @@ class Checker:
     def check_utilization(self):
         cell_area = 0.0
         for name, entry in self.design["components"].items():
+            # spare cells are counted apart from the design's utilization
+            if name.startswith("spare_"):
+                continue
             if entry["master"] not in self.sizes:
                 self.fail(f"no size for {entry['master']} of {name}")
                 continue

@@ -5,12 +5,10 @@ export CORE_AREA = 10.12 10.88 2310.58 1923.04
 export FLOORPLAN_UTILIZATION = 60.0
 
 # sram array: west band and channels in um, row gaps from the core bottom up, orientations from the bottom row up;
-# the top channel takes the rest, and the channel between records 1 and 2 carries only write port wires; the read
-# channels are 78 um wide, since at 66 um the wires from the banks' logic to the east band left their global route
-# short of tracks (run c29)
+# the top channel takes the rest, and the channel between records 1 and 2 carries only write port wires
 export ARRAY_WEST_BAND = 560.0
 export ARRAY_CHANNEL = 60.0
-export ARRAY_ROW_GAPS = 20.0 78.0 35.0 78.0
+export ARRAY_ROW_GAPS = 25.0 66.0 50.0 66.0
 export ARRAY_ORIENTATIONS = R0 MX R0 MX
 export ARRAY_BLOCKED_CHANNELS = 2
 export ARRAY_MIN_CHANNEL = 29.0
