@@ -90,8 +90,8 @@ Result
      - fail: three plan points
      - fail: four plan points
 
-c31 is the compact layout of release 1.2.
+c31 is not kept either: its rows put the pins of four SRAMs 22.2 and 24.4 um from the core boundary, which the floorplan check of ``make place`` refuses, so the compact rows are back at release 1.1's and the compact outline has no passing layout yet.
 Its clock report fails on three points of the compact trunk plan, each within the requirements: the gate clock input of CSR at 1.382 ns against 1.28 +/- 0.10 ns, BANK1's region mean at 3.357 ns against 3.20 +/- 0.15 ns, and the largest arrival, in the ungated region, at 3.560 ns against 3.45 +/- 0.10 ns.
 The head and stem of the ungated west region put its sinks two stages later, and the balance brings the other regions after them, so the insertion leaves only 0.04 ns of the 3.6 ns limit.
 The plan figures were not changed to match the layout, so the clock report's failure stands, and with it ``make signoff VARIANT=compact``.
-The figures of the release run are in ``release_1.2.rst``.
+No whole or release run was made on c31.
