@@ -1,0 +1,15 @@
+# release 1.3's ECO on the frozen final database: spares rewired by plan, the touched nets routed again, then the
+# stock final report and GDS merge in the ECO's folder
+ECO1_LOGS := $(ECO1_DIR)/logs
+$(ECO1_FINAL)/6_1_fill.odb: $(ECO1_DIR)/eco1.inputs $(ECO1_PLAN) $(SRAM_FLOW_LIB)
+	mkdir -p $(ECO1_FINAL) $(ECO1_LOGS)
+	rm -f $(ECO1_FINAL)/6_final.*
+	$(ECO_ENV) ECO1_DB_IN=$(FINAL)/6_final.odb ECO1_DB_OUT=$@ ECO1_PLAN=$(ECO1_PLAN) ECO1_WORK=$(ECO1_DIR)/objects/eco1 \
+	ECO1_REPORT=$(ECO1_DIR)/eco1.txt $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco1.tcl > $(ECO1_LOGS)/eco1.log 2>&1 \
+	  || { tail -20 $(ECO1_LOGS)/eco1.log; rm -f $@; exit 1; }
+	cp $(FINAL)/6_1_fill.sdc $(ECO1_FINAL)/6_1_fill.sdc
+	cat $(ECO1_DIR)/eco1.txt
+
+# the final report reads the SRAM views from the layout folder, and sign-off its LEF
+$(ECO1_FINAL)/6_final.def: $(ECO1_FINAL)/6_1_fill.odb
+	$(ECO1_MAKE) $(ECO1_DIR)/lib/$(notdir $(SRAM_FLOW_LIB)) $(ECO1_DIR)/lib/$(notdir $(SRAM_FLOW_LEF)) $@
