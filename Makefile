@@ -141,4 +141,55 @@ pictures: $(PICTURE_DEF) scripts/layout_pictures.py
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 
+# release 1.3: the saturation-drop interrupt as a metal-only change of release 1.2's final database, with the
+# patched sources under build/eco1/src and a layout folder of its own beside the variant's
+ECO1_SOURCE := build/eco1/src
+ECO1_SYNTH_DIR := build/eco1/synth
+ECO1_DIR := $(FLOW_DIR)-eco1
+ECO1_FINAL := $(ECO1_DIR)/results/sky130hd/$(TOP)/eco
+ECO1_HANDOFF := handoff/eco1$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
+ECO1_CONFIG := signoff/etr_eco1$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
+# the views, reports and checks of the ECO layout are the frozen design's targets, made in the ECO's folder on the
+# database that the ECO wrote
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_HANDOFF) -o $(ECO1_FINAL)/6_1_fill.odb
+
+.PHONY: eco-source eco1 eco1-synth eco1-views eco1-handoff eco1-checks eco1-signoff
+
+eco-source:
+	scripts/eco_source.sh $(ECO1_SOURCE)
+
+eco1: eco-source
+	$(MAKE) --no-print-directory $(ECO1_FINAL)/6_final.def
+
+eco1-views: eco1
+	$(ECO1_MAKE) views
+
+eco1-handoff: eco1-views
+	$(ECO1_MAKE) handoff
+
+# the patched RTL synthesized again, which the ECO's equivalence checks compare with its final netlist
+eco1-synth: eco-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SOURCE)/design.json"))["files"]))')"
+
+# the chains are those of release 1.2, which the ECO leaves as they are, so their lengths come from its stitch
+eco1-checks: eco1-views
+	tools/scan_shift.sh $(ECO1_DIR)/$(TOP).v $(FLOW_DIR)/logs/sky130hd/$(TOP)/base/3_1_place_gp_skip_io.log $(ECO1_DIR)/scan
+
+# the spares, nets and pins of the change, found on the frozen layout
+ECO1_PLAN := $(ECO1_DIR)/eco1_plan.tcl
+$(ECO1_PLAN): $(ECO1_DIR)/eco1_plan.inputs
+	python3 scripts/eco1_plan.py --def $(FINAL)/6_final.def --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  --liberty $(SLOW_LIB) --tcl $@ --report $(ECO1_DIR)/eco1_plan.txt
+
+# the plan and the ECO are redone when the frozen layout or their scripts change in content, whatever their dates
+ECO1_PLAN_INPUTS := $(FINAL)/6_final.def scripts/eco1_plan.py scripts/nearest_spares.py
+ECO1_INPUTS := flow/eco1.tcl flow/global_route.tcl flow/padding.tcl flow/via_resistance.tcl constraints/etr_func.sdc \
+	constraints/etr_shift.sdc tools/eco.mk
+$(ECO1_DIR)/eco1_plan.inputs $(ECO1_DIR)/eco1.inputs: $(ECO1_DIR)/%.inputs: $(FINAL)/6_final.def FORCE
+	mkdir -p $(ECO1_DIR)
+	digest=$$(cat $(if $(filter eco1_plan,$*),$(ECO1_PLAN_INPUTS),$(ECO1_INPUTS)) | sha256sum | cut -d ' ' -f 1); \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
 include tools/flow.mk
+include tools/eco.mk

@@ -208,11 +208,11 @@ W1C bits are cleared by writing 1, and an event in the same cycle as the write w
    * - 0x05
      - IRQ_STATUS
      - W1C
-     - [0] ACQ_DONE, [1] CLEAR_DONE, [2] READOUT_DONE, [3] SEARCH_DONE, [4] READOUT_ABORT, [5] CMD_REJECTED
+     - [0] ACQ_DONE, [1] CLEAR_DONE, [2] READOUT_DONE, [3] SEARCH_DONE, [4] READOUT_ABORT, [5] CMD_REJECTED, [6] SAT_DROP (release 1.3)
    * - 0x06
      - IRQ_ENABLE
      - RW
-     - [5:0], reset 0; sts_irq is high while any enabled IRQ_STATUS bit is set
+     - [5:0], and [6] from release 1.3, reset 0; sts_irq is high while any enabled IRQ_STATUS bit is set
    * - 0x07
      - LAGS
      - RO

@@ -176,6 +176,8 @@ Record r (0 to 3) is held in two banks, the even bins and the odd bins, and bin 
 A bin word is {count[7:0], sum[23:0]}, with a two's complement sum.
 An update adds its value to the sum and its increment to the count by read-modify-write.
 An update that would take the count past 255 is dropped whole, and counts one in SAT_DROPS, so the sum can never overflow (255 * 8,190 < 2^23).
+From release 1.3, IRQ_STATUS.SAT_DROP (bit 6) is set in each cycle in which SAT_DROPS counts up, so software learns of saturated bins without reading SAT_DROPS.
+It is cleared by a write of one and by rst_core_n, and not by ACQ_START, and an event in the cycle of a clearing write sets it, as for the other bits.
 
 The same bin can be updated in consecutive cycles.
 Every update is applied exactly once, in any order, since additions commute, including a write at the same edge as a read of that address, where the SRAM result is undefined and the bank forwards its own write data instead.
@@ -317,6 +319,7 @@ Each region of clk_core has one clock gate, enabled directly from a sequencer re
 
 The sequencer, the FIFOs' clk_core sides and the reset synchronizers are ungated.
 The sequencer also holds IRQ_STATUS, SETS_TAKEN and the synchronizers of SMP_DROPS and REC_ABORT, because their events can come at any time.
+From release 1.3 it holds bit 6 of IRQ_ENABLE too, which the metal-only change of that release placed beside IRQ_STATUS bit 6 on the same clock. A register write comes only in the commit cycle of an access, while the CSR gate is open, so the bit loads at the same edge as bits 5 to 0.
 A gate is opened one cycle before its region is needed and closed at least one cycle after the region reports idle, so that a one-cycle pulse of the region sees a further edge to clear it.
 Every gate is open while clk_core is in reset, so each region takes its reset values and sees one edge after the reset ends.
 The enables are ordinary single-cycle paths.

@@ -1,4 +1,4 @@
-include = ["signoff/etr.limits.toml", "signoff/variants/$variant.toml"]
+include = ["signoff/etr.limits.toml", "signoff/variants/$variant.toml", "signoff/power/$variant.toml"]
 design = "design.json"
 
 # the floorplan variant, -D variant=compact; each variant's file names its layout folder, and a run on a kept layout
