@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Builds the testbench with Verilator and Poppy and runs every run of design.json's bench,
 # or the runs named as arguments (for example "+test=pairs" "+test=resets +seed=3").
+# BENCH_DESIGN names another design.json whose files are named from the project's root (default design.json).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
+design=${BENCH_DESIGN:-design.json}
 threads=${THREADS:-4}
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
 
 field() {
-  python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
+  python3 -c 'import json, sys; design = json.load(open(sys.argv[2])); print(eval(sys.argv[1]))' "$1" "$design"
 }
 
 mapfile -t rtl < <(field '"\n".join(design["files"])')
