@@ -101,7 +101,7 @@ bench-cases:
 	python3 tests/cases/bench_faults.py
 
 # every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the
-# project's own checks; the clock report, the sram slew report and the eco stage's case run ahead of the sign-off
+# project's own checks, then release 1.3's ECO on that database with its own checks and sign-off; the clock report, the sram slew report and the eco stage's case run ahead of the sign-off
 # command, which runs even when one of them fails, and the target then fails; RECORD=1 records the run's figures in
 # runs/signoff.csv; sign-off's own equivalence checks compare the final netlist with the RTL
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
@@ -114,6 +114,7 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
 	signoff run signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)) $(if $(RECORD),--record) -j $(THREADS) \
 	  --out build/signoff/etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT)) || failed=1; \
+	$(MAKE) --no-print-directory eco1-signoff || failed=1; \
 	exit $$failed
 
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN
@@ -130,8 +131,9 @@ PICTURE_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 pictures: $(PICTURE_DEF) scripts/layout_pictures.py
 	mkdir -p $(dir $(PICTURE_STEM))
 	openroad -python -exit scripts/layout_pictures.py $(addprefix --lef ,$(PICTURE_LEFS)) --liberty $(PICTURE_LIB) \
-	  --def $(PICTURE_DEF) --title "$(PICTURE_TITLE)" --stem $(PICTURE_STEM) 2>&1 | grep -v -e "^\[WARNING" -e "^\[INFO" -e "memory leak"
-	for picture in units:800 clock_regions:800 clock_trunk:800 small:320 spares:800; do \
+	  --def $(PICTURE_DEF) --title "$(PICTURE_TITLE)" --stem $(PICTURE_STEM) $(if $(PICTURE_CHANGED_NETS),--changed-nets $(PICTURE_CHANGED_NETS)) \
+	  2>&1 | grep -v -e "^\[WARNING" -e "^\[INFO" -e "memory leak"
+	for picture in units:800 clock_regions:800 clock_trunk:800 small:320 spares:800 eco:800; do \
 	  [ -e $(PICTURE_STEM)_$${picture%:*}.mvg ] || continue; \
 	  magick mvg:$(PICTURE_STEM)_$${picture%:*}.mvg -resize $${picture#*:}x -depth 8 -define png:exclude-chunks=date,time \
 	    -set comment "drawn by scripts/layout_pictures.py from $(notdir $(PICTURE_DEF)), $(PICTURE_TITLE)" $(PICTURE_STEM)_$${picture%:*}.png; \
@@ -190,6 +192,12 @@ $(ECO1_DIR)/eco1_plan.inputs $(ECO1_DIR)/eco1.inputs: $(ECO1_DIR)/%.inputs: $(FI
 	mkdir -p $(ECO1_DIR)
 	digest=$$(cat $(if $(filter eco1_plan,$*),$(ECO1_PLAN_INPUTS),$(ECO1_INPUTS)) | sha256sum | cut -d ' ' -f 1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+# release 1.3: the sat_irq run of eco/model.patch fails on the frozen rtl/, on the new bit alone, and passes on the
+# patched copy, in both simulators (tests/cases/eco_sat_irq.sh, which builds under build/eco-bench/check)
+.PHONY: eco-bench-check
+eco-bench-check:
+	tests/cases/eco_sat_irq.sh
 
 include tools/flow.mk
 include tools/eco.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every check that runs on a landing: function, then for each outline the flow through global placement, scan
+# every check that runs on a landing: function, release 1.3's patched copy, then for each outline the flow through global placement, scan
 # exceptions, the nearest-spare script, equivalence, early sign-off and floorplan
 set -uo pipefail
 
@@ -27,7 +27,13 @@ step() {
 signoff_ok() {
   local log=$1
   shift
-  signoff run signoff/etr.toml "$@" > "$log" 2>&1
+  signoff_config_ok signoff/etr.toml "$log" "$@"
+}
+
+signoff_config_ok() {
+  local config=$1 log=$2
+  shift 2
+  signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   tail -n 30 "$log"
   [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q -e '^SIGNOFF PARTIAL' -e '^SIGNOFF OPEN' -e '^SIGNOFF PASS'
@@ -37,6 +43,10 @@ step "tool check rejects a machine without the tools" tests/cases/tools_missing.
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "bench checks fail on copies of the RTL with one fault each" make bench-cases
+step "release 1.3: patches of eco/ applied to a copy of the sources" make eco-source
+step "release 1.3: sign-off lock, design and bench on the patched copy" \
+  signoff_config_ok signoff/etr_eco1.toml build/ci/eco1-function.log --only lock,design,bench -j "$threads" \
+    --out build/ci/eco1-function
 cell_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 typical_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 # the base outline and the compact one, each through global placement with its checks and the early sign-off run

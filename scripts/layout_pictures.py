@@ -3,6 +3,7 @@ import collections
 import os
 import statistics
 
+import odb
 from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
@@ -11,6 +12,7 @@ parser.add_argument("--liberty", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--title", required=True)
 parser.add_argument("--stem", required=True)
+parser.add_argument("--changed-nets", help="nets that a metal-only change routed again, one name a line")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -438,6 +440,60 @@ if islands:
     picture.note(rows(spare_entries),
                  f"Every island holds the same mix of {len(spares) // len(islands)} cells, {spare_area:,.0f} um2 in all.")
     picture.write(f"{arguments.stem}_spares.mvg")
+
+# a metal-only change: the spares that it took into use and the wires of the nets that it routed again
+def wire_segments(net):
+    segments = []
+    wire = net.getWire()
+    if wire is None:
+        return segments
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            break
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            last = None
+        elif step in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(value / micron for value in decoder.getPoint()[:2])
+            if last is not None and point != last:
+                segments.append((last, point))
+            last = point
+    return segments
+
+
+if arguments.changed_nets:
+    with open(arguments.changed_nets) as listing:
+        names = listing.read().split()
+    changed = [block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]")) for name in names]
+    missing = [name for name, net in zip(names, changed) if net is None]
+    if missing or not names:
+        raise SystemExit(f"layout pictures: {arguments.changed_nets} names no net, or nets that the DEF lacks: "
+                         f"{' '.join(missing[:5])}")
+    in_use = [inst for inst in spares if "conb" not in inst.getMaster().getName()
+              and any(term.getNet() is not None and term.isOutputSignal() for term in signal_terms(inst))]
+    new_nets = [net for net in changed if net.getName().startswith("eco1_")]
+    eco_entries = [("square", "#d62728", f"spare cell in use ({len(in_use)})"),
+                   ("bar", "#1f77b4", f"new net ({len(new_nets)})"),
+                   ("bar", "#ff7f0e", f"existing net routed again ({len(changed) - len(new_nets)})"),
+                   ("bar", BACKGROUND_CELL, "other cells")]
+    picture = Picture(800, f"{arguments.title}: spare cells in use and nets routed again", rows(eco_entries) + 1)
+    for inst in logic:
+        picture.box(inst.getBBox(), BACKGROUND_CELL)
+    outline(picture, True)
+    pins(picture)
+    for net in changed:
+        colour = "#1f77b4" if net in new_nets else "#ff7f0e"
+        for start, end in wire_segments(net):
+            picture.line(start, end, colour, 1.6)
+    for inst in in_use:
+        picture.marker(centre(inst), "square", "#d62728", 7)
+    picture.legend(eco_entries, 4)
+    picture.note(rows(eco_entries), "Wires are drawn as routed; the clock leaf, reset and tie nets that gained or lost "
+                 "a pin are among the existing nets.")
+    picture.write(f"{arguments.stem}_eco.mvg")
 
 # flops and SRAM clock pins by clock region
 REGION_COLOURS = ["#e6194b", "#3cb44b", "#4363d8", "#f58231", "#911eb4", "#42d4f4", "#f032e6", "#9a6324",
