@@ -13,3 +13,13 @@ $(ECO1_FINAL)/6_1_fill.odb: $(ECO1_DIR)/eco1.inputs $(ECO1_PLAN) $(SRAM_FLOW_LIB
 # the final report reads the SRAM views from the layout folder, and sign-off its LEF
 $(ECO1_FINAL)/6_final.def: $(ECO1_FINAL)/6_1_fill.odb
 	$(ECO1_MAKE) $(ECO1_DIR)/lib/$(notdir $(SRAM_FLOW_LIB)) $(ECO1_DIR)/lib/$(notdir $(SRAM_FLOW_LEF)) $@
+
+# the ECO stage must fail a plan whose spare flop of drive 1 also drives a dozen inputs in far islands
+test-eco1: $(ECO1_PLAN) flow/eco1.tcl tests/cases/eco1_weak_branch.py $(SRAM_FLOW_LIB)
+	mkdir -p $(ECO1_DIR)/cases
+	python3 tests/cases/eco1_weak_branch.py $(ECO1_PLAN) $(ECO1_DIR)/eco1_plan.spares.def $(ECO1_DIR)/cases/weak_branch_plan.tcl
+	$(ECO_ENV) ECO1_DB_IN=$(FINAL)/6_final.odb ECO1_DB_OUT=$(ECO1_DIR)/cases/weak_branch.odb \
+	ECO1_PLAN=$(ECO1_DIR)/cases/weak_branch_plan.tcl ECO1_WORK=$(ECO1_DIR)/cases/weak_branch ECO1_REPORT=$(ECO1_DIR)/cases/weak_branch.txt \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco1.tcl > $(ECO1_DIR)/cases/weak_branch.log 2>&1; test $$? -eq 1
+	grep -q '^slew over the limit at spare_.* (net eco1_sat_status)' $(ECO1_DIR)/cases/weak_branch.txt
+	@echo "eco1 case: pass"
