@@ -155,7 +155,7 @@ ECO1_CONFIG := signoff/etr_eco1$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).t
 # database that the ECO wrote
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) HANDOFF_DIR=$(ECO1_HANDOFF) -o $(ECO1_FINAL)/6_1_fill.odb
 
-.PHONY: eco-source eco1 eco1-synth eco1-views eco1-handoff eco1-checks eco1-signoff
+.PHONY: eco-source eco1 eco1-synth eco1-views eco1-handoff eco1-checks eco1-signoff test-eco1
 
 eco-source:
 	scripts/eco_source.sh $(ECO1_SOURCE)
@@ -192,6 +192,18 @@ $(ECO1_DIR)/eco1_plan.inputs $(ECO1_DIR)/eco1.inputs: $(ECO1_DIR)/%.inputs: $(FI
 	mkdir -p $(ECO1_DIR)
 	digest=$$(cat $(if $(filter eco1_plan,$*),$(ECO1_PLAN_INPUTS),$(ECO1_INPUTS)) | sha256sum | cut -d ' ' -f 1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+# the ECO's own checks, its clock and SRAM slew reports, then the sign-off command on its configuration; the command
+# runs even when a check fails, and the target then fails
+eco1-signoff: eco1-views eco1-synth
+	failed=0; \
+	$(MAKE) --no-print-directory eco1-checks && echo "eco1 checks: pass" || { echo "eco1 checks: FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory test-eco1 && echo "eco1 case: pass" || { echo "eco1 case: FAIL"; failed=1; }; \
+	$(ECO1_MAKE) clock-report && echo "eco1 clock report: pass" || { echo "eco1 clock report: FAIL"; failed=1; }; \
+	$(ECO1_MAKE) sram-slew && echo "eco1 sram slew: pass" || { echo "eco1 sram slew: FAIL"; failed=1; }; \
+	signoff run $(ECO1_CONFIG) $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/$(notdir $(basename $(ECO1_CONFIG))) \
+	  || failed=1; \
+	exit $$failed
 
 # release 1.3: the sat_irq run of eco/model.patch fails on the frozen rtl/, on the new bit alone, and passes on the
 # patched copy, in both simulators (tests/cases/eco_sat_irq.sh, which builds under build/eco-bench/check)

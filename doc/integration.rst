@@ -309,6 +309,7 @@ Test mode and scan
 ------------------
 
 Every flop is a scan flop, and six chains are stitched by location after placement.
+In release 1.3 the three flops of the metal-only change are on no chain (``flow/README.rst``, section Release 1.3 ECO), so the chains and their lengths are those of release 1.2.
 No chain crosses a clock domain, so no chain needs a lockup latch, and no chain ends on a synchronizer's first stage.
 
 .. list-table::

@@ -320,6 +320,7 @@ Each region of clk_core has one clock gate, enabled directly from a sequencer re
 The sequencer, the FIFOs' clk_core sides and the reset synchronizers are ungated.
 The sequencer also holds IRQ_STATUS, SETS_TAKEN and the synchronizers of SMP_DROPS and REC_ABORT, because their events can come at any time.
 From release 1.3 it holds bit 6 of IRQ_ENABLE too, which the metal-only change of that release placed beside IRQ_STATUS bit 6 on the same clock. A register write comes only in the commit cycle of an access, while the CSR gate is open, so the bit loads at the same edge as bits 5 to 0.
+The sequencer also registers the OR of the banks' drop pulses at the edge at which FRONT takes them, and sets IRQ_STATUS bit 6 from that register, which is high exactly when FRONT's pulses are, because FRONT's gate is open whenever a bank reports a drop.
 A gate is opened one cycle before its region is needed and closed at least one cycle after the region reports idle, so that a one-cycle pulse of the region sees a further edge to clear it.
 Every gate is open while clk_core is in reset, so each region takes its reset values and sees one edge after the reset ends.
 The enables are ordinary single-cycle paths.
@@ -430,6 +431,7 @@ Scan
 ----
 
 Every flop is a scan flop.
+The three flops that the metal-only change of release 1.3 takes from the spare cells (IRQ_STATUS bit 6, IRQ_ENABLE bit 6 and the registered drop of any bank) join no chain, and in shift mode they load their functional inputs at every scan_clk edge.
 Six chains are stitched by location after placement: four in clk_core, one in clk_smp and one in clk_rd, so no chain crosses a clock domain and no lockup latch is needed.
 No chain ends on a synchronizer's first stage.
 In shift mode (test_mode and scan_en high) every flop is clocked by scan_clk, and the regional clock gates are held open by scan_en on their test enables.

@@ -5,7 +5,7 @@ diff -ruN a/rtl/etr.sv b/rtl/etr.sv
    logic [31:0]      tag_errors;
    logic [31:0]      discards;
    logic [31:0]      sat_drops;
-+  logic             sat_step;
++  logic             sat_drop_any;
    logic [15:0]      first_tag;
  
    front u_front (
@@ -13,7 +13,7 @@ diff -ruN a/rtl/etr.sv b/rtl/etr.sv
      .acq_start  (acq_start),
      .acq_stop   (acq_stop),
      .sat_drop   (sat_drop),
-+    .sat_step   (sat_step),
++    .sat_drop_any (sat_drop_any),
      .upd_valid  (upd_valid),
      .upd_addr   (upd_addr),
      .upd_value  (upd_value),
@@ -55,7 +55,7 @@ diff -ruN a/rtl/etr.sv b/rtl/etr.sv
      .acq_start       (acq_start),
      .acq_stop        (acq_stop),
      .front_busy      (front_busy),
-+    .sat_step        (sat_step),
++    .sat_drop_any    (sat_drop_any),
      .bank_busy       (bank_busy),
      .cmd_search      (cmd_search),
      .cmd_track       (cmd_track),
@@ -66,16 +66,15 @@ diff -ruN a/rtl/front.sv b/rtl/front.sv
    input  logic                    acq_start,
    input  logic                    acq_stop,
    input  logic        [7:0]       sat_drop,
-+  output logic                    sat_step,
++  output logic                    sat_drop_any,
    output logic        [7:0]       upd_valid,
    output logic        [7:0][8:0]  upd_addr,
    output logic signed [7:0][13:0] upd_value,
-@@ -312,6 +313,9 @@
+@@ -312,6 +313,8 @@
      end
    end
  
-+  // SAT_DROPS counts up in this cycle
-+  assign sat_step = (sat_pulse != '0) & ~acq_start;
++  assign sat_drop_any = sat_drop != '0;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -169,7 +168,7 @@ diff -ruN a/rtl/seq.sv b/rtl/seq.sv
    output logic        acq_start,
    output logic        acq_stop,
    input  logic        front_busy,
-+  input  logic        sat_step,
++  input  logic        sat_drop_any,
    input  logic [7:0]  bank_busy,
  
    output logic        cmd_search,
@@ -181,7 +180,7 @@ diff -ruN a/rtl/seq.sv b/rtl/seq.sv
  
    // register handshake
    // The request pin feeds the CSR gate enable directly, so regs captures the
-@@ -281,8 +284,8 @@
+@@ -281,8 +284,9 @@
    end
  
    // interrupts
@@ -189,14 +188,17 @@ diff -ruN a/rtl/seq.sv b/rtl/seq.sv
 -  logic [5:0] irq_next;
 +  logic [6:0] irq_event;
 +  logic [6:0] irq_next;
++  logic       sat_any;
    logic       leaving;
  
    assign leaving = (state != IDLE) & (state_next == IDLE);
-@@ -293,17 +296,20 @@
+@@ -293,17 +297,24 @@
    assign irq_event[IRQ_SEARCH_DONE] = search_done;
    assign irq_event[IRQ_READOUT_ABORT] = abort_now;
    assign irq_event[IRQ_CMD_REJECTED] = cmd_write & ~take_any;
-+  assign irq_event[IRQ_SAT_DROP] = sat_step;
++  // a bank's drop, taken at the edge at which FRONT takes it, so that the bit is set in the cycle in
++  // which SAT_DROPS counts up
++  assign irq_event[IRQ_SAT_DROP] = sat_any & ~acq_start;
  
    assign irq_next = (irq_status & ~irq_clear) | irq_event;
  
@@ -205,12 +207,14 @@ diff -ruN a/rtl/seq.sv b/rtl/seq.sv
 -      irq_status <= 6'd0;
 +      irq_status <= 7'd0;
 +      irq_enable_sat <= 1'b0;
++      sat_any <= 1'b0;
        sts_busy <= 1'b0;
        sts_lock <= 1'b0;
        sts_irq <= 1'b0;
      end else begin
        irq_status <= irq_next;
 +      irq_enable_sat <= irq_enable_next[IRQ_SAT_DROP];
++      sat_any <= sat_drop_any;
        sts_busy <= (state_next != IDLE) | (corr_mode == CORR_SEARCH);
        sts_lock <= &lock;
        sts_irq <= |(irq_next & irq_enable_next);

@@ -58,7 +58,11 @@ foreach name $eco1_spares {
   }
 }
 set held [lsort -unique $held]
-foreach object $held { $object setDoNotTouch 0 }
+set marks {}
+foreach object $held {
+  lappend marks [$object isDoNotTouch]
+  $object setDoNotTouch 0
+}
 
 foreach connection $eco1_connections {
   lassign $connection inst_name pin_name net_name
@@ -82,7 +86,7 @@ foreach connection $eco1_connections {
   dict set touched $net_name 1
 }
 
-foreach object $held { $object setDoNotTouch 1 }
+foreach object $held mark $marks { $object setDoNotTouch $mark }
 
 # every net whose pins changed loses its wire and is routed again
 foreach name [lsort [dict keys $touched]] {
@@ -147,30 +151,100 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 
-# slack of every path through the change, and of the whole block, in each scene
+# data inputs of the spares in use; their clock and reset pins start no path of the change
 set new_pins {}
 foreach name $eco1_spares {
   foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_* [[$iterm getNet] getName]]} {
-      lappend new_pins $name/[[$iterm getMTerm] getName]
-    }
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin in {CLK RESET_B} || [$iterm getNet] eq "NULL"} continue
+    if {![string match spare_* [[$iterm getNet] getName]]} { lappend new_pins $name/$pin }
   }
+}
+
+# slew is read 10% inside the design limit, as in the ECO stage of the frozen flow, with test_mode free because its
+# buffer tree is constant in both modes; a metal-only change cannot repair a miss, so each is named
+proc limit_misses {scene kind} {
+  with_output_to_variable text { report_check_types -max_$kind -violators -scenes $scene }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^max (slew|capacitance|fanout)$|^Pin\s+Limit|^-+$} $line]} continue
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)$} $line -> pin value]} {
+      lappend pins $pin $value
+      continue
+    }
+    puts "eco1: unread line of the $kind report in $scene: $line"
+    exit 2
+  }
+  return $pins
+}
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition 0.45 [current_design]
+}
+set limit_misses {}
+foreach scene $scenes {
+  foreach kind {slew capacitance fanout} {
+    foreach {pin value} [limit_misses $scene $kind] { dict lappend limit_misses "$kind $pin" "$scene $value" }
+  }
+}
+foreach mode {func shift} value {0 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports test_mode]
 }
 set lines {}
 lappend lines "eco1 of [file tail $::env(ECO1_DB_IN)], [expr {[clock seconds] - $started}] s"
 lappend lines "spares used [llength $eco1_spares]; cells added $added, removed $removed, moved $moved, resized $resized;\
   nets rerouted [dict size $touched]"
 lappend lines "router violations $violations; antenna violations $antennas"
+lappend lines "worst slack of the block, and of the paths through the change (ns)"
 lappend lines [format "%-6s %-16s %10s %10s %10s %10s" mode corner setup hold "eco setup" "eco hold"]
 set misses 0
 foreach scene $scenes {
   regexp {^([^_]+)_(.+)$} $scene -> mode corner
   set setup [worst_slack -max -scene $scene]
   set hold [worst_slack -min -scene $scene]
-  set eco_setup [get_property [lindex [find_timing_paths -scenes $scene -path_delay max -through [get_pins $new_pins]] 0] slack]
-  set eco_hold [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -through [get_pins $new_pins]] 0] slack]
-  lappend lines [format "%-6s %-16s %10.3f %10.3f %10.3f %10.3f" $mode $corner $setup $hold $eco_setup $eco_hold]
+  set eco {}
+  foreach delay {max min} {
+    set slacks {}
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay -through [get_pins $new_pins] \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend slacks [get_property $path slack]
+    }
+    if {![llength $slacks]} {
+      puts "eco1: no path through the change in $scene"
+      exit 2
+    }
+    lappend eco [tcl::mathfunc::min {*}$slacks]
+  }
+  lappend lines [format "%-6s %-16s %10.3f %10.3f %10.3f %10.3f" $mode $corner $setup $hold {*}$eco]
   if {$setup < 0 || $hold < 0} { incr misses }
+}
+# a slew between the aim and the design limit of 0.5 ns is stated, and one past the limit fails the stage
+set over_limit 0
+dict for {miss scenes_missed} $limit_misses {
+  lassign $miss kind pin
+  set iterm [$block findITerm $pin]
+  set net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "?" : [[$iterm getNet] getName]}]
+  set worst [lindex [lsort -real -decreasing -index 1 $scenes_missed] 0]
+  lappend lines "$kind over the limit at $pin (net $net), [lindex $worst 1] in [lindex $worst 0], [llength $scenes_missed] scenes"
+  if {$kind ne "slew" || [lindex $worst 1] >= 0.5} { incr over_limit }
+}
+lappend lines "slew, capacitance and fanout misses at 0.45 ns and the Liberty limits: [dict size $limit_misses],\
+  $over_limit of them at the design limit or a Liberty limit"
+incr misses $over_limit
+
+# clock arrival of each new sink beside that of the other sinks of its leaf, the latest over the scenes
+foreach flop $eco1_flops {
+  set leaf [[[$block findInst $flop] findITerm CLK] getNet]
+  set others {}
+  foreach iterm [$leaf getITerms] {
+    set sink [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $sink ni $eco1_flops} { lappend others [get_property [get_pins $sink/[[$iterm getMTerm] getName]] arrival_max_rise] }
+  }
+  lappend lines [format "new sink %s/CLK on %s: latest arrival %.3f ns, the leaf's other %d sinks %.3f to %.3f ns" $flop \
+    [$leaf getName] [get_property [get_pins $flop/CLK] arrival_max_rise] [llength $others] \
+    [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]]
 }
 
 # paths through the change at ss and ff, for the record

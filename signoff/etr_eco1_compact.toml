@@ -11,12 +11,12 @@ synth = "build/eco1/synth/etr.v"
 def = "$layout/etr.def"
 gds = "$layout/etr.gds"
 
-# release 1.2's final database as make database builds it; the change adds two sinks to one leaf of the clock tree
+# release 1.2's final database as make database builds it; the change adds three sinks to leaves of the clock tree
 [frozen]
 start = "build/flow-compact/results/sky130hd/etr/eco/6_final.def"
 keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-except = ["spare_i30_sdfrtp_1_1", "spare_i21_sdfrtp_1_0"]
-reason = "the two spare flops that become IRQ_STATUS bit 6 and IRQ_ENABLE bit 6 join the clock leaf of IRQ_STATUS"
+except = ["spare_i30_sdfrtp_1_1", "spare_i21_sdfrtp_1_0", "spare_i30_sdfrtp_1_0"]
+reason = "the three spare flops that become IRQ_STATUS bit 6, IRQ_ENABLE bit 6 and the registered drop of any bank join the clock leaves of IRQ_STATUS"
 
 # the change moves, adds and removes no cell, and routes again only the nets whose pins it changed
 [[goal]]
@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 54
 
 # the compact outline binds this variant beside the outline of the limits
 [[goal]]
