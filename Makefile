@@ -206,10 +206,10 @@ eco1-signoff: eco1-views eco1-synth
 	exit $$failed
 
 # release 1.3: the sat_irq run of eco/model.patch fails on the frozen rtl/, on the new bit alone, and passes on the
-# patched copy, in both simulators (tests/cases/eco_sat_irq.sh, which builds under build/eco-bench/check)
+# patched copy, in both simulators (tools/eco_sat_irq.sh, which builds under build/eco-bench/check)
 .PHONY: eco-bench-check
 eco-bench-check:
-	tests/cases/eco_sat_irq.sh
+	tools/eco_sat_irq.sh
 
 include tools/flow.mk
 include tools/eco.mk
