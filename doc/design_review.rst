@@ -4,7 +4,7 @@ Design review
 The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
-Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, and rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan.
+Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan, and rows R55 to R59 from a review of release 1.3's ECO plan by a reader who had not seen the work, who worked cases through the plan, its first script and its first layouts.
 Bench runs are named by their ``+test`` argument (see the testbench section of the README).
 
 .. list-table::
@@ -311,3 +311,28 @@ Bench runs are named by their ``+test`` argument (see the testbench section of t
      - low
      - Hold at every corner is part of sign-off's slack check, which passes on both layouts.
      - whole sign-off runs of base7 and c38 (slack check)
+   * - R55
+     - The first ECO plan tapped FRONT's eight ``sat_pulse`` flops, cells of drive 1 about 110 um from the nearest spare island, took the nearest spare whatever its drive, and took strobes driven by ``inv_1``, so eight nets of the base ECO layout were over the 0.5 ns slew limit at ss (``u_seq.acq_start`` 1.013 ns, ``eco1_pulse_none`` 0.933 ns) and seven of the compact one.
+     - high
+     - The RTL patch registers the OR of the banks' ``sat_drop`` pulses in the sequencer (``sat_any``), whose nets reach FRONT through buffers of drive 4 to 16. Register outputs are taken from their load buffers, a strobe that only a cell of drive 1 gives is made again from the write commit and the decode, gates on a spare flop's output stand in its island, and drive 4 is preferred for long nets.
+     - ECO stage excerpts of both outlines (no pin over 0.5 ns; ``runs/eco1_sat_irq.rst``), sign-off's electrical check on both ECO layouts, bench run ``sat_irq`` and the other runs on the patched RTL
+   * - R56
+     - The ECO stage read no slew, capacitance or fanout, so it passed the layout of R55 with exit status 0.
+     - medium
+     - The stage reads them in every scene with test_mode free, states each pin over 0.45 ns with its net, and fails on a pin over a Liberty limit or over 0.5 ns.
+     - ``make test-eco1`` (a plan whose spare flop of drive 1 drives a dozen far inputs must fail on that net)
+   * - R57
+     - The plan said that the new flops hold their data in shift mode and that the new gates can be tested in one capture cycle at ``u_seq.sts_irq``, but with SCE tied low and scan_clk on their leaf the flops load D at every shift edge, and seeing the event there needs writes of two addresses in one cycle. The specification still said that every flop is on a chain.
+     - medium
+     - The plan (``flow/README.rst``, section Release 1.3 ECO), the specification's Scan section and the integration notes now say that the three flops join no chain, load their inputs while shifting, and need two capture cycles or the functional bench. No fault count was run.
+     - open: no fault count
+   * - R58
+     - The plan budgeted the event path as six gates of 0.2 to 0.6 ns, but the binding path is the old cone of ``u_seq.sts_irq`` lengthened by two gates (1.670 ns of slack at ss on the base outline, and the block's worst path on the compact one), and the stage's slack through the change showed the reset pins' paths.
+     - low
+     - The budget names the ``sts_irq`` cone as the binding path, and the stage reports the worst slack over every path through the new gates' data inputs.
+     - ECO stage excerpts and sign-off's slack check on both ECO layouts
+   * - R59
+     - The stage set dont_touch on every spare that it used, the two flops included, while release 1.2 keeps spare flops free of it because a dont_touch flop stops the tree builder.
+     - low
+     - The stage records each spare's and tie net's mark before the change and restores it as it was.
+     - a query of both ECO databases: the three spare flops in use carry no dont_touch, and the other spare gates still do

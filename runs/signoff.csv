@@ -31,3 +31,35 @@ etr-compact,setup_slack_ns,1.00587
 etr-compact,synth_cells,28834
 etr-compact,timed_endpoints,33348
 etr-compact,wire_length_um,2.62269e+06
+etr-eco1,bench_sets_per_kcycle,1000
+etr-eco1,bench_workload_from_ns,8522
+etr-eco1,bench_workload_to_ns,37923
+etr-eco1,cell_area_um2,505310
+etr-eco1,core_area_um2,5.88374e+06
+etr-eco1,die_area_um2,5.98682e+06
+etr-eco1,excepted_endpoints,1360
+etr-eco1,exceptions,19
+etr-eco1,hold_slack_ns,0.151859
+etr-eco1,max_delays_ns,43.333
+etr-eco1,period_ns,13.333
+etr-eco1,power_mw,118.266
+etr-eco1,setup_slack_ns,1.7101
+etr-eco1,synth_cells,28562
+etr-eco1,timed_endpoints,33358
+etr-eco1,wire_length_um,2.45122e+06
+etr-eco1-compact,bench_sets_per_kcycle,1000
+etr-eco1-compact,bench_workload_from_ns,8522
+etr-eco1-compact,bench_workload_to_ns,37923
+etr-eco1-compact,cell_area_um2,514502
+etr-eco1-compact,core_area_um2,4.39885e+06
+etr-eco1-compact,die_area_um2,4.48805e+06
+etr-eco1-compact,excepted_endpoints,1358
+etr-eco1-compact,exceptions,19
+etr-eco1-compact,hold_slack_ns,0.11136
+etr-eco1-compact,max_delays_ns,43.333
+etr-eco1-compact,period_ns,13.333
+etr-eco1-compact,power_mw,119.848
+etr-eco1-compact,setup_slack_ns,0.747135
+etr-eco1-compact,synth_cells,28562
+etr-eco1-compact,timed_endpoints,33357
+etr-eco1-compact,wire_length_um,2.62647e+06

@@ -7,9 +7,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 target=${1:?usage: scripts/eco_source.sh FOLDER}
-staging=$target.new
-rm -rf "$staging"
-mkdir -p "$staging"
+# a staging folder of its own, since the outlines' builds can make the copy side by side
+mkdir -p "$(dirname "$target")"
+staging=$(mktemp -d "$(dirname "$target")/source.XXXXXX")
 cp -r rtl model tests design.json "$staging"/
 
 for patch in eco/*.patch; do

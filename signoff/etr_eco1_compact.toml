@@ -18,7 +18,8 @@ keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
 except = ["spare_i30_sdfrtp_1_1", "spare_i21_sdfrtp_1_0", "spare_i30_sdfrtp_1_0"]
 reason = "the three spare flops that become IRQ_STATUS bit 6, IRQ_ENABLE bit 6 and the registered drop of any bank join the clock leaves of IRQ_STATUS"
 
-# the change moves, adds and removes no cell, and routes again only the nets whose pins it changed
+# the change moves, adds and removes no cell; the nets rerouted are those whose pins it changed and the few
+# neighbours that the detailed router moved to make way, as sign-off counted them on the release layout
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -33,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 59
 
 # the compact outline binds this variant beside the outline of the limits
 [[goal]]
