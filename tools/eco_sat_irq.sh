@@ -5,7 +5,7 @@
 # build/eco-bench/check, with a patched copy of its own, so build/eco1/src is left alone.
 set -uo pipefail
 
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 folder=build/eco-bench/check
 run="+test=sat_irq +test_mode +cases=$folder/src/tests/cases"
 failed=0
