@@ -478,6 +478,8 @@ Each begins with a comment in its own format's syntax that names the make target
      - Insertion, skew and arrivals per region, per trunk stage and per regional gate, with the enable slack of each gate. Only the ss report is read against the trunk plan. The gate table of each report is timed and headed at its own corner.
 
 The committed views are those of the base7 layout, and those in ``handoff/compact/`` are those of c38.
+Release 1.3's views, of the metal-only change of base7 and c38 that adds IRQ_STATUS and IRQ_ENABLE bit 6, are in ``handoff/eco1/`` and ``handoff/eco1/compact/``, under the same names, made by ``make eco1-handoff``.
+Its pins, supplies, outline and clock entries are those of release 1.2, and its LEF equals release 1.2's, so a chip top takes it in place of release 1.2's by its timing models and constraints alone; the constraints differ from release 1.2's only in the register whose clock pin the port budgets refer to, the one nearest the mean clock arrival (``runs/eco1_sat_irq.rst``).
 Sign-off's rebuilt check compares each of them with the view just built from the same files, and requires the Liberty figures to agree within 1% and every other file to be equal.
 A change that moves the layout or the constraints therefore fails that check until ``make views handoff`` has been run and the new views have been committed.
 

@@ -519,3 +519,46 @@ Setup and hold are sign-off's where a sign-off run was made, else the ECO stage'
      - 2,637, 1,117, 1,273 (408, 4 and 2 edges short)
      - not routed
      - not read
+
+Release 1.3 runs, metal-only changes of base7 and c38 (``eco1_sat_irq.rst``).
+Overflow does not apply, because only the touched nets are routed again; area is the cell area, unchanged by the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `eco1 first plan <eco1_sat_irq.rst>`_
+     - base7 and c38, event from FRONT's pulse flops, nearest spares
+     - ECO stage, partial sign-off on base (frozen, equiv, structure, crossings, placement, antenna, routing)
+     - +1.569, +0.758 (ECO)
+     - 0
+     - +0.089, +0.100 (ECO)
+     - not applicable
+     - 0
+     - not read; 8 and 7 nets over 0.5 ns of slew
+   * - `eco1 base <eco1_sat_irq.rst>`_
+     - base7, event from the banks' drop nets through ``sat_any``; release 1.3 base
+     - whole sign-off (SIGNOFF PASS), release
+     - +1.710
+     - 0
+     - +0.152
+     - not applicable
+     - 0, deck 0
+     - 505,310
+   * - `eco1 compact <eco1_sat_irq.rst>`_
+     - c38, the same plan; release 1.3 compact
+     - whole sign-off (goal nets_rerouted failed, bound since set to sign-off's count), release
+     - +0.747
+     - 0
+     - +0.111
+     - not applicable
+     - 0, deck 0
+     - 514,502

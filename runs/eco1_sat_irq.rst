@@ -96,8 +96,24 @@ The workload still measures 1,000 sets per 1,000 cycles.
 Timing models
 -------------
 
-``make model-check`` on the compact ECO views (``FLOW_DIR=build/flow-compact-eco1``) found the models within 0.003 ns of flat timing with the input drivers on both sides at every corner, and within 0.196 ns against the functional constraints, whose input drivers the models leave out (hold ``smp_ch0[0]`` at ss), as r15's comparison found.
-MODEL_BASE
+``make model-check THREADS=4`` on the ECO views of each outline (``FLOW_DIR=build/flow-eco1``, ``build/flow-compact-eco1``) compared each corner's model with flat timing of the ECO netlist on parasitics of that corner's rules.
+The models were written without the functional constraints' input drivers, and with the drivers on both sides they lie within 0.003 ns of flat timing at every corner; against the functional constraints the difference is the drivers', largest at hold of ``smp_ch0[0]`` at ss, as in r15's comparison (``runs/models_r15.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - base: functional, without drivers, drivers on both sides (ns)
+     - compact: the same (ns)
+   * - ss_100C_1v60
+     - +0.178, -0.003, +0.003
+     - +0.196, -0.002, +0.003
+   * - tt_025C_1v80
+     - +0.093, -0.002, -0.001
+     - +0.101, +0.001, +0.001
+   * - ff_n40C_1v95
+     - +0.057, -0.001, +0.001
+     - +0.061, +0.001, +0.001
 
 Not checked
 -----------
