@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # usage: tools/four_state.sh [RTL_FOLDER [RUN [BUILD_FOLDER]]]
+# BENCH_DESIGN names another design.json whose files are named from the project's root (default design.json).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 rtl_folder=${1:-rtl}
+design=${BENCH_DESIGN:-design.json}
 run=${2:-+test=regs}
 build=${3:-build/verify/four_state}
 mkdir -p "$build"
 
 field() {
-  python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
+  python3 -c 'import json, sys; design = json.load(open(sys.argv[2])); print(eval(sys.argv[1]))' "$1" "$design"
 }
 
 mapfile -t rtl < <(field '"\n".join(design["files"])' | sed "s|^rtl/|$rtl_folder/|")
