@@ -1,11 +1,16 @@
+# speed grade
+# the 90 MHz grade's flow and sign-off configuration set ETR_GRADE to 90; without it the 75 MHz figures stand
+set grade [expr {[info exists ::env(ETR_GRADE)] ? $::env(ETR_GRADE) : 75}]
+set core_period [dict get {75 13.333 90 11.111} $grade]
+
 # clk_core
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
-set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup [dict get {75 0.4 90 0.333} $grade] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_smp
-create_clock -name clk_smp -period 14.285 [get_ports clk_smp]
-set_clock_uncertainty -setup 0.429 [get_clocks clk_smp]
+create_clock -name clk_smp -period [dict get {75 14.285 90 11.905} $grade] [get_ports clk_smp]
+set_clock_uncertainty -setup [dict get {75 0.429 90 0.357} $grade] [get_clocks clk_smp]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
 
 # clk_rd
@@ -23,8 +28,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # the sram has a typical view only, so its own delays get twice the margin
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# the 90 MHz grade also scales them and the sram's setup and hold by the kit's own ss/tt and ff/tt delay ratios, 1.95
+# and 0.62 (doc/clocking.rst, section SRAM timing at 90 MHz); a session with no single corner named takes both
+set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : [expr {[info exists ::env(ETR_CORNER)] ? $::env(ETR_CORNER) : "all"}]}]
+set ::sram_late [expr {$grade == 90 && $corner in {ss_100C_1v60 all} ? 1.95 : 1.0}]
+set ::sram_early [expr {$grade == 90 && $corner in {ff_n40C_1v95 all} ? 0.62 : 1.0}]
+set_timing_derate -cell_delay -early [expr {0.90 * $::sram_early}] [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late [expr {1.10 * $::sram_late}] [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+if {$grade == 90} { set_timing_derate -cell_check -late $::sram_late [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8] }
 
 # drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -96,7 +107,7 @@ set_false_path -hold -from [get_clocks clk_rd] -to [get_pins {*sync*.meta*/D}]
 # fifo entries
 # the sample fifo's entries are read only behind the synchronized write pointer, two clk_core cycles after they settle;
 # one clk_core period bounds them
-set_max_delay -ignore_clock_latency 13.333 -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
 # no hold check on the entries, which are stable whenever they are read
 set_false_path -hold -from [get_cells {u_smp_fifo.store*}] -to [get_clocks clk_core]
 # the record fifo's entries likewise, bounded by one clk_rd period

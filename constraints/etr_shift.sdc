@@ -1,3 +1,7 @@
+# speed grade
+# the 90 MHz grade's flow and sign-off configuration set ETR_GRADE to 90; the scan clock is the same in both grades
+set grade [expr {[info exists ::env(ETR_GRADE)] ? $::env(ETR_GRADE) : 75}]
+
 # scan_clk
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
@@ -13,8 +17,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # the sram has a typical view only, so its own delays get twice the margin
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# the 90 MHz grade also scales them and the sram's setup and hold by the kit's own ss/tt and ff/tt delay ratios, 1.95
+# and 0.62 (doc/clocking.rst, section SRAM timing at 90 MHz); a session with no single corner named takes both
+set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : [expr {[info exists ::env(ETR_CORNER)] ? $::env(ETR_CORNER) : "all"}]}]
+set ::sram_late [expr {$grade == 90 && $corner in {ss_100C_1v60 all} ? 1.95 : 1.0}]
+set ::sram_early [expr {$grade == 90 && $corner in {ff_n40C_1v95 all} ? 0.62 : 1.0}]
+set_timing_derate -cell_delay -early [expr {0.90 * $::sram_early}] [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -cell_delay -late [expr {1.10 * $::sram_late}] [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+if {$grade == 90} { set_timing_derate -cell_check -late $::sram_late [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8] }
 
 # drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
