@@ -12,13 +12,30 @@ RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8
 
+# the 90 MHz speed grade of release 1.4 builds release 1.3's function again on the base outline, from a copy of the
+# sources patched by eco/ and grade90/ (build/etr90/src), with synthesis and layout in folders of its own; its
+# constraints are the 75 MHz files, whose periods, uncertainties and sram derates follow ETR_GRADE
+DESIGN_JSON := design.json
+ifeq ($(VARIANT),etr90)
+GRADE_SOURCE := build/etr90/src
+DESIGN_JSON := $(GRADE_SOURCE)/design.json
+SYNTH_DIR := build/etr90/synth
+EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence
+export ETR_GRADE := 90
+# the copy is made once for each top-level make, and sub-makes inherit it
+ifndef GRADE_SOURCE_MADE
+$(shell scripts/eco_source.sh $(GRADE_SOURCE) eco grade90 >&2)
+export GRADE_SOURCE_MADE := 1
+endif
+endif
+
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_FLOW_LIB := $(FLOW_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_SYNTH_LIB := $(SYNTH_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_FLOW_LEF := $(FLOW_DIR)/lib/$(SRAM).lef
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: synth place global-route route eco database test-eco gds views handoff clock-report test-clock-report sram-slew test-sram-slew early-def equivalence channel-report test-channel-report \
 	check-floorplan check-scan-exceptions test-scan-exceptions scan-shift four-state bench-cases signoff clean-flow integration-tables pictures model-check
@@ -93,7 +110,7 @@ scan-shift: early-def
 	tools/scan_shift.sh $(FLOW_DIR)/$(TOP)_place.v $(FLOW_DIR)/logs/sky130hd/$(TOP)/base/3_1_place_gp_skip_io.log
 
 four-state:
-	tools/four_state.sh
+	$(if $(GRADE_SOURCE),BENCH_DESIGN=$(DESIGN_JSON) tools/four_state.sh $(GRADE_SOURCE)/rtl "+test=regs +cases=$(GRADE_SOURCE)/tests/cases" build/verify/four_state_$(VARIANT),tools/four_state.sh)
 
 # the bench's own checks, each seen to fail on a copy of the RTL with one fault
 bench-cases:
@@ -101,7 +118,8 @@ bench-cases:
 	python3 tests/cases/bench_faults.py
 
 # every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the
-# project's own checks, then release 1.3's ECO on that database with its own checks and sign-off; the clock report, the sram slew report and the eco stage's case run ahead of the sign-off
+# project's own checks, then on the 75 MHz outlines release 1.3's ECO on that database with its own checks and
+# sign-off; the clock report, the sram slew report and the eco stage's case run ahead of the sign-off
 # command, which runs even when one of them fails, and the target then fails; RECORD=1 records the run's figures in
 # runs/signoff.csv; sign-off's own equivalence checks compare the final netlist with the RTL
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
@@ -112,10 +130,14 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	$(MAKE) --no-print-directory clock-report && echo "clock report: pass" || { echo "clock report: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory test-eco && echo "eco case: pass" || { echo "eco case: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
-	signoff run signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)) $(if $(RECORD),--record) -j $(THREADS) \
-	  --out build/signoff/etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT)) || failed=1; \
-	$(MAKE) --no-print-directory eco1-signoff || failed=1; \
+	signoff run $(SIGNOFF_RUN) $(if $(RECORD),--record) -j $(THREADS) \
+	  --out build/signoff/$(if $(GRADE_SOURCE),etr90,etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT))) \
+	  || failed=1; \
+	$(if $(GRADE_SOURCE),,$(MAKE) --no-print-directory eco1-signoff || failed=1;) \
 	exit $$failed
+
+# the 75 MHz outlines share one configuration; the 90 MHz grade has its own, and no metal-only change of its own
+SIGNOFF_RUN := $(if $(GRADE_SOURCE),signoff/etr90.toml,signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)))
 
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN
 integration-tables: $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).def
@@ -210,6 +232,15 @@ eco1-signoff: eco1-views eco1-synth
 .PHONY: eco-bench-check
 eco-bench-check:
 	tools/eco_sat_irq.sh
+
+# the SAT_DROP event's acq_start term: a bench checker over every run of the patched copy in both simulators, and an
+# unbounded proof on the patched RTL, each seen to fail on a copy that sets sat_any with acq_start
+.PHONY: sat-any-check sat-any-proof
+sat-any-check: eco-source
+	tools/sat_any_check.sh
+
+sat-any-proof: eco-source
+	formal/sat_any.sh
 
 include tools/flow.mk
 include tools/eco.mk

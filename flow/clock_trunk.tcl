@@ -325,7 +325,9 @@ foreach name $array_regions {
 connect_loads $array_loads $array_net
 
 # trunk nets keep a wide rule and are left alone by later repair
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+set trunk_layers [expr {[info exists ::env(CLOCK_TRUNK_LAYERS)] ? $::env(CLOCK_TRUNK_LAYERS) : {met3 met4}}]
+set trunk_rule [concat {*}[lmap layer $trunk_layers { list $layer *2 }]]
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|tap|post)} [$inst getName]]} {
     set_dont_touch [$inst getName]
