@@ -1,0 +1,45 @@
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic open_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      open_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
+
+module sky130_fd_sc_hd__mux2_4 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+(* blackbox *)
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+endmodule
