@@ -373,3 +373,57 @@ The west trunk's last net loses the wire to the west ungated region's head, whic
 On c31's layout, before these two clock changes, the stage arrivals showed the west ungated region two stages early, not late: four delay buffers (1.09 ns) between its head and its stem brought its mean to the latest mean, and its latest sink 0.22 ns past its mean then set the insertion at 3.560 ns; the ECO stage's clock step then delayed BANK1 by 0.43 ns to bring its first sink within 0.40 ns of that sink.
 In run c33 the balance bound took the insertion to 3.476 ns, and BANK0's mean, 3.367 ns against 3.20 +/- 0.15 ns, was the one plan point outside its band; the array net still carried 530 um of wire to the east ungated chain's first inverter, which put every array gate's clock input at 1.35 ns.
 In run c34 that inverter sits at the tap: the array gates' clock inputs read 1.260 ns, the insertion 3.399 ns (0.201 ns under the limit) and the skew 0.408 ns (0.192 ns under it), with every plan figure within its band (``runs/c33_compact_clock.rst``).
+
+90 MHz speed grade
+------------------
+
+The 90 MHz grade of release 1.4 runs clk_core at 11.111 ns and clk_smp at 11.905 ns, with setup uncertainties of 0.333 and 0.357 ns, and leaves clk_rd at 20 ns and scan_clk at 40 ns.
+Its trees are built by the same scripts on the same base outline, so the trunk plan and the plan figures above (``doc/clock_plan.csv``) are the ones that its clock report reads.
+The limits of insertion (3.6 ns), skew (0.6, 0.5 and 0.5 ns) and gate output spread (0.25 ns) are unchanged.
+The skew limit is now 5.4% of the clk_core period in place of 4.5%, and a gate sees its clock about 1.9 ns before its flops, so its enable path has about 9.2 ns before wire and logic.
+
+The SRAM has a typical view only, and at 90 MHz a half-cycle read has 5.556 ns in place of 6.667 ns.
+The grade therefore times the SRAM arcs at each corner by the kit's own delay ratio of that corner to tt, on top of the 10% that every typical-only view carries.
+``scripts/sram_derate.py`` reads the ratios from the sky130hd Liberty files at equal input slew and load (``python3 scripts/sram_derate.py`` prints the table below).
+
+.. csv-table:: Delay ratios of sky130hd cells to tt, mean of rise and fall
+   :header: "arc", "slew (ns)", "load (pF)", "ss/tt", "ff/tt"
+
+   "dfxtp_1 CLK to Q", "0.10", "0.005", "1.933", "0.646"
+   "dfxtp_1 CLK to Q", "0.10", "0.020", "1.887", "0.661"
+   "dfxtp_1 CLK to Q", "0.30", "0.050", "1.803", "0.659"
+   "dfxtp_4 CLK to Q", "0.10", "0.005", "1.931", "0.642"
+   "dfxtp_4 CLK to Q", "0.10", "0.020", "1.915", "0.649"
+   "dfxtp_4 CLK to Q", "0.30", "0.050", "1.840", "0.632"
+   "buf_4 A to X", "0.10", "0.005", "1.647", "0.707"
+   "buf_4 A to X", "0.30", "0.050", "1.555", "0.699"
+   "buf_8 A to X", "0.10", "0.020", "1.613", "0.712"
+
+A read is a clocked access followed by an output driver, so the flop's clock-to-output is the closest cell arc, and it has the largest ratios.
+The grade takes 1.95 at ss, above the largest ratio read (1.933), and 0.62 at ff, below the smallest (0.632).
+With the typical view's own 10%, the SRAM's clock-to-output arcs are derated late by 2.145 at ss and early by 0.558 at ff, and its setup checks are scaled by 1.95 at ss.
+The constraints apply them by corner when the sign-off command or a single-corner report names one, and apply both in a flow session that holds the slow and fast corners together.
+These derates remain an estimate: no SRAM characterization at ss or ff exists, and the ratio of a memory's sense path may differ from a flop's.
+
+Run g1 built release 1.3's function at 90 MHz with no change to the RTL, the floorplan or the flow (``runs/g1_90mhz.rst``).
+Synthesis to the shorter period sized the correlator's multiplies and adders for it, and no path class missed at ss after routing.
+The plan for the grade is therefore the release 1.2 plan with its trees unchanged, and the physical flow of release 1.2 with the grade's constraints, and no RTL change is made.
+The classes and their slack at g1's routed database, before the ECO stage, are these (``make path-classes``, setup at ss with the derates above).
+
+.. csv-table:: Setup path classes of run g1 at ss, functional mode, worst slack of the ends whose worst path is in the class
+   :header: "class", "ends", "worst (ns)", "cause of the worst path"
+
+   "correlator multiply", "732", "+0.872", "8 by 8 multiply from a delay-line tap into the product register, on one cycle"
+   "bank add, compare and forward", "3,036", "+0.927", "write enable to the write-data mux of one bank"
+   "front", "2,599", "+0.987", "pair comparison to the update value"
+   "correlator accumulate and search", "3,319", "+1.017", "search control to the 31-bit accumulator"
+   "readout and stream", "1,077", "+1.058", "read pointer compare to the in-flight count"
+   "sequencer", "408", "+1.126", "skew register to the read data mux"
+   "bank busy to sequencer", "", "+1.527", "busy of one bank to a gate enable register"
+   "register inputs", "33", "+2.210", "reg_addr with its 5.3 ns budget to the address register"
+   "register and status outputs", "36", "+2.472", "read data register to reg_rdata with its 6.0 ns budget"
+   "SRAM half-cycle read", "256", "+2.757", "read data after the falling edge to the stored register"
+   "gate enables", "9", "+5.835", "enable register to the gate's GATE pin"
+   "SRAM inputs", "416", "+8.005", "write data register to din0"
+
+In shift mode every class has more than 16 ns of slack.

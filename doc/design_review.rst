@@ -5,7 +5,7 @@ The block plan was reviewed before any design work by reading it against the req
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
 Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan, and rows R55 to R59 from a review of release 1.3's ECO plan by a reader who had not seen the work, who worked cases through the plan, its first script and its first layouts.
-Bench runs are named by their ``+test`` argument (see the testbench section of the README).
+Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section Runs).
 
 .. list-table::
    :header-rows: 1

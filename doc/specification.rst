@@ -290,6 +290,36 @@ Two 8-entry FIFOs with Gray-coded pointers cross between them: the sample FIFO (
 Both FIFOs' clk_core sides, their synchronizers and their reset exchange run on the ungated clock, so that they keep working while the regions are stopped.
 The core pops a set whenever the sample FIFO holds one, so the sample FIFO never fills while clk_core runs.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades with the same RTL function, that of release 1.3.
+The 90 MHz grade runs the sampler 20% faster and so delivers 20% more sample sets per second, and it is placed on the base outline only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_core
+     - clk_smp
+     - setup uncertainty
+     - power per SRAM for IR analysis
+   * - 75 MHz (releases 1.0 to 1.3)
+     - 13.333 ns
+     - 14.285 ns
+     - 0.4 and 0.429 ns
+     - 5 mW
+   * - 90 MHz (release 1.4)
+     - 11.111 ns
+     - 11.905 ns
+     - 0.333 and 0.357 ns
+     - 6 mW
+
+clk_rd (20 ns), scan_clk (40 ns), the hold uncertainty (0.05 ns), the port budgets in ns and every other limit are the same in both grades.
+The ratio of clk_core to clk_smp is unchanged, so the sample FIFO drains as before and the sustained rate stays one set per clk_core cycle.
+At 90 MHz a register or status output has 4.78 ns from the mean arrival of the port registers (11.111 less the 6.0 ns budget and the 0.333 ns uncertainty), and a register input 5.48 ns.
+The grade's constraints also scale the SRAM's typical view to the ss and ff corners by the kit's delay ratios (``doc/clocking.rst``, section 90 MHz speed grade).
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 signs off both outlines.
-Its layouts are base7 and c38, built from the files of commit ``c0d36f7``, whose changes against release 1.1 are listed in the README (section Release 1.2) and recorded in ``f1_front_regions.rst``, ``p1_placement_repair.rst``, ``s1_spare_cells.rst`` and ``c33_compact_clock.rst``.
+Its layouts are base7 and c38, built from the files of commit ``c0d36f7``, whose changes against release 1.1 are listed in ``history.rst`` (section Release 1.2) and recorded in ``f1_front_regions.rst``, ``p1_placement_repair.rst``, ``s1_spare_cells.rst`` and ``c33_compact_clock.rst``.
 
 Whole sign-off runs with --record
 ---------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every check that runs on a landing: function, release 1.3's patched copy, then for each outline the flow through global placement, scan
-# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan
+# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan, and the 90 MHz grade through global placement
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -47,6 +47,11 @@ step "release 1.3: patches of eco/ applied to a copy of the sources" make eco-so
 step "release 1.3: sign-off lock, design and bench on the patched copy" \
   signoff_config_ok signoff/etr_eco1.toml build/ci/eco1-function.log --only lock,design,bench -j "$threads" \
     --out build/ci/eco1-function
+step "release 1.3: sat_any and acq_start never high together, in the bench and by proof, each failing a bad copy" \
+  make sat-any-check sat-any-proof THREADS="$threads"
+step "90 MHz grade: sign-off lock, design and bench on the grade's copy" \
+  signoff_config_ok signoff/etr90.toml build/ci/etr90-function.log --only lock,design,bench -j "$threads" \
+    --out build/ci/etr90-function
 cell_lef=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 typical_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 # the base outline and the compact one, each through global placement with its checks and the early sign-off run
@@ -69,6 +74,14 @@ for variant in base compact; do
     signoff_ok build/ci/early-$variant.log --early $flow/etr_place.def -D variant=$variant -j "$threads" \
       --out build/ci/early-$variant
 done
+
+# the 90 MHz grade on the base outline through global placement, with its floorplan check
+step "etr90: flow through global placement with its checks" make place VARIANT=etr90 THREADS="$threads"
+step "etr90: placed DEF and netlist" make early-def VARIANT=etr90 THREADS="$threads"
+step "etr90: equivalence of the placed netlist with the RTL" make equivalence VARIANT=etr90 THREADS="$threads"
+step "etr90: early sign-off on the placed layout" \
+  signoff_config_ok signoff/etr90.toml build/ci/early-etr90.log --early build/flow-etr90/etr_place.def -j "$threads" \
+    --out build/ci/early-etr90
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,243 @@
+Release history
+===============
+
+Each release is named by its commit, and the repository holds no tags.
+The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and release 1.3 changes the RTL only as a patch applied to a copy.
+The README gives the current targets, status and release table.
+
+Release 1.4
+-----------
+
+Release 1.4 is a 90 MHz speed grade of the block on the base outline, and it is in progress.
+Its limits are locked in ``signoff/etr90.limits.toml``.
+They are those of the 75 MHz block except for the clocks and the SRAM power.
+clk_core runs at 11.111 ns with a setup uncertainty of 0.333 ns, clk_smp at 11.905 ns with 0.357 ns, and each SRAM counts 6 mW for IR analysis.
+No run of the grade is recorded yet, so its figures are open.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit ``bc09774``) adds IRQ_STATUS bit 6 (SAT_DROP), set in each cycle in which SAT_DROPS counts up, and IRQ_ENABLE bit 6, which lets it raise sts_irq (``doc/interface.rst``).
+It is a metal-only change of release 1.2's final databases, base7 and c38, with the spare cells that release 1.2 placed.
+No cell is added, moved, resized or removed, and only metal and vias change.
+The frozen RTL, bench, model, constraints and flow still build release 1.2's database (``make database``).
+The RTL, model and bench programs of release 1.3 are patches in ``eco/``, applied to a copy in ``build/eco1/src`` (``make eco-source``).
+The change is a script on the frozen database (``make eco1``), whose plan is in ``flow/README.rst``, section Release 1.3 ECO, and whose record is ``eco1_sat_irq.rst``.
+Each outline has its own sign-off configuration for it, ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``, with the same locked limits and goals of no cell added, removed or moved.
+Their ``[frozen]`` table starts from release 1.2's database and keeps its base layers, ports, pins, outline and clock tree, the three new flops excepted.
+The hand-off views of release 1.3 are in ``handoff/eco1`` and ``handoff/eco1/compact``.
+
+.. image:: eco1_base_eco.png
+   :width: 400
+
+.. image:: eco1_compact_eco.png
+   :width: 400
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - compact
+   * - layout run
+     - eco1 base on base7
+     - eco1 compact on c38
+   * - ECO sign-off, ``make signoff`` in a clean clone of ``bc09774``
+     - SIGNOFF PASS etr-eco1: 32 passed; not applicable: levels, faults
+     - SIGNOFF PASS etr-eco1-compact: 32 passed; not applicable: levels, faults
+   * - ECO release run (``--release``)
+     - SIGNOFF PASS etr-eco1: 32 passed; not applicable: levels, faults (``signoff/etr_eco1.toml``)
+     - SIGNOFF PASS etr-eco1-compact: 32 passed; not applicable: levels, faults (``signoff/etr_eco1_compact.toml``)
+   * - spares used, of them flops
+     - 27, 3
+     - 28, 3
+   * - nets rerouted, by the stage and by sign-off
+     - 53 and 53
+     - 54 and 59
+   * - setup at ss, before and after (ns)
+     - +1.711, +1.710
+     - +1.006, +0.747
+   * - hold, before and after (ns)
+     - +0.152, +0.152
+     - +0.111, +0.111
+   * - clk_core insertion and skew at ss, after (ns)
+     - 3.377 and 0.399 (margins 0.223 and 0.201)
+     - 3.403 and 0.405 (margins 0.197 and 0.195)
+   * - clk_core flops behind a gate
+     - 92.4%
+     - 92.4%
+   * - bench, coverage and mutants on the patched RTL
+     - 10 runs pass, 100% of lines and branches, 26 of 30 and 17 of 20
+     - the same RTL and bench
+
+In ``make signoff`` the frozen design also passed again on each outline (SIGNOFF PASS etr: 31 passed, and SIGNOFF PASS etr-compact: 31 passed), and the target passed on both.
+The bench run ``sat_irq`` fails on the frozen RTL, on the new bit alone, and passes on the patched copy (``make eco-bench-check``, ``tb/README.rst``).
+A reviewer who had not seen the work read the plan, and the findings and what was done about each are rows R55 to R59 of ``doc/design_review.rst``.
+The three new flops, among them the one that registers any bank's drop, are clocked by leaves of the ungated region that clocks IRQ_STATUS and join no scan chain, so the chains are those of release 1.2.
+The metal-only change is closed on both outlines at the figures above, with the plan reviewed and its findings answered.
+
+Release 1.3 was run as section Release runs describes, with ``make signoff`` now going on to the ECO and its sign-off and ``--release`` run on the ECO configurations.
+Both outlines are signed off, and the clone rebuilt release 1.2's layouts and both ECO layouts byte for byte (``release_1.3.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 (commit ``c0d36f7``) signs off both outlines.
+The whole sign-off runs of the base layout base7 and of the compact layout c38 both ended SIGNOFF PASS with nothing pending, as did ``make signoff`` and the release runs from a clean clone.
+The release changes the flow and the clock scripts, and the RTL is that of the freeze.
+It puts FRONT's flops by the SRAM array on a copy of FRONT's clock gate, buffers the placed wires in place of the placement's repeaters, and adds spare-cell islands for metal-only changes.
+It sizes the compact outline's outer SRAM channels from what they carry, so that its read channels get 80 um, brings the compact clock back on its plan, and repairs antennas with diodes and metal bridges alone.
+Each change was built on both outlines at eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it gained
+     - run record
+   * - FRONT's flops east of the middle of the west SRAM column hang on a copy of FRONT's gate at the array tap (FRONT_ARRAY), and the clock report holds every routed branch to 1,400 um
+     - the far FRONT leaves of release 1.1, one of which missed the slew limit by 3 ps on the compact outline, are gone
+     - ``f1_front_regions.rst``
+   * - the placement's repeaters are removed by name, the resize stage buffers the placed wires, and setup repair after the tree only sizes and swaps
+     - 37,674 cells as placed on the base outline in run p1 against 45,678 (compact 38,254 against 44,622), before the spares
+     - ``p1_placement_repair.rst``
+   * - islands of 16 spare cells and 2 ties, every flop within 200 um of one, and ``scripts/nearest_spares.py`` finds the nearest spares
+     - 63 islands on the base outline, 68 on the compact one, where 25 flops in the top channel, which has no room for an island, lie beyond their reach
+     - ``s1_spare_cells.rst``
+   * - the floorplan check holds a pinned SRAM edge that faces the core boundary to 15.44 um, derived from its escape tracks, keep-out and rows, the compact rows give the read channels 80.26 um, and ``make channel-report`` reads the routed outer channels
+     - no gcell edge short of tracks on the compact outline, against 437 on release 1.1's rows
+     - ``c33_compact_clock.rst``
+   * - the balance keeps a region's latest sink within 20 ps of every other region's, an ungated chain starts at its tap, a head on a shared root net sits beside the net's driver, and the ECO stage's clock step puts a region delay beside the loads it drives
+     - compact insertion 3.560 ns to 3.403 ns with every plan point within its band, and the plans were derived again from their budgets
+     - ``c33_compact_clock.rst``, ``doc/clocking.rst``
+   * - antennas are repaired with diodes alone after global and detailed routing, and the router cures the rest with metal bridges alone
+     - sign-off's antenna check failed two SRAM data pins of the earlier base layout r16, whose nets had an open-output buffer in place of a diode, and both release layouts pass it
+     - ``c33_compact_clock.rst``
+
+The project's equivalence run on the routed netlist is gone, since sign-off's equiv and rtl checks compare the final netlist with the RTL, and CI keeps the equivalence run on the placed netlist.
+A reviewer who had not seen the work read the clock changes against the requirements and the plan.
+The findings and what was done about each are rows R46 to R54 of ``doc/design_review.rst``, and rows R40 to R45 cover the release's changes.
+
+The targets table of the README gives release 1.2's figures wherever release 1.3 left them unchanged.
+Both outlines' figures are those of each whole sign-off run with ``--record``, and ``release_1.2.rst`` gives the release runs.
+Before release 1.3 the compact setup slack was +1.006 ns, the compact clk_core skew 0.404 ns (margin 0.196 ns) and the gated share 92.5% (5,496 of 5,943 flops) on both outlines.
+The power of the workload run is 118.2 mW on the base outline and 119.8 mW on the compact one, of which 72.7 mW is the SRAMs'.
+Each clock pin drives one cell input, 4.2 fF (clk_rd) to 9.8 fF (scan_clk) at ss on the base outline and 4.3 to 9.9 fF on the compact one (clock reports).
+The insertion margins are 0.223 ns (base) and 0.197 ns (compact) against the 0.2 ns aimed at, and the skew margins 0.201 and 0.196 ns.
+The correlator's farthest leaves set the insertion on both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - layout run
+     - ``make signoff``
+     - ``signoff run signoff/etr.toml --release``
+   * - base
+     - base7
+     - SIGNOFF PASS etr: 31 passed; not applicable: frozen, levels, faults (target passed)
+     - SIGNOFF PASS etr: 31 passed; not applicable: frozen, levels, faults
+   * - compact
+     - c38
+     - SIGNOFF PASS etr-compact: 31 passed; not applicable: frozen, levels, faults (target passed)
+     - SIGNOFF PASS etr-compact: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.2 was run as for release 1.1 on eight threads each, with an empty pending list, and both variants are signed off.
+The clone rebuilt both layouts byte for byte (``release_1.2.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``0fa82e5``) adds a compact outline of the same block, 4.488e6 um2 in place of 5.99e6 um2 (section Compact outline).
+The base outline is signed off again with a layout identical to release 1.0.1's.
+The compact outline passes every sign-off check but one, a clock pin 3 ps over the 0.5 ns slew limit, which stays pending, so it is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - layout run
+     - ``make signoff``
+     - ``signoff run signoff/etr.toml --release``
+   * - base
+     - r15, rebuilt with an identical DEF
+     - SIGNOFF PASS etr: 31 passed; not applicable: frozen, levels, faults (target passed)
+     - SIGNOFF PASS etr: 31 passed; not applicable: frozen, levels, faults
+   * - compact
+     - c28
+     - SIGNOFF OPEN etr-compact (not signed off): 30 passed; open: electrical; not applicable: frozen, levels, faults (target failed on the ECO stage's case)
+     - SIGNOFF FAIL etr-compact (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+
+Release 1.1 was run for each variant, ``make signoff`` and ``make signoff VARIANT=compact`` side by side on seven threads each, then ``--release`` once for each with the pending list as it stood (``release_1.1.rst``).
+The base variant is signed off, and the compact variant is not, with one clock pin 3 ps over the slew limit pending.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+``compact`` places the same netlist in a die of 2,320.70 by 1,933.92 um (4.488e6 um2, at most 4.5e6 um2), with the pins on the same edges (``flow/README.rst``, section Compact outline).
+``make ... VARIANT=compact`` builds it in ``build/flow-compact``, and ``make handoff VARIANT=compact`` copies its views into ``handoff/compact/``.
+``signoff run signoff/etr.toml -D variant=compact`` judges it under the name ``etr-compact``, with its own outline goal beside the locked one.
+Its clock trunk plan is the compact section of ``doc/clocking.rst``, and ``variants_1.1.rst`` compares the two outlines figure by figure.
+Since release 1.2 its read channels are 80.26 um wide and its outer channels 22.18 and 24.44 um, against the 15.44 um that a write-port edge facing the core boundary needs (``flow/README.rst``, section Channels that face the core boundary).
+The whole sign-off run of c38 ended SIGNOFF PASS with nothing pending, so release 1.2 signs it off, while release 1.1's compact layout c28 was not signed off.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 (commit ``39efab0``) corrects what the reading of release 1.0 as a block hand-off found.
+Sign-off now holds every SRAM input to 0.5 ns, the hand-off views are committed in ``handoff/`` and compared by sign-off, and each clock pin drives one cell input.
+The clock is balanced again on the routed layout, and the clock nets down to the branches carry a wide rule.
+The whole sign-off run of its layout r15 ended SIGNOFF PASS with an empty pending list.
+``make signoff`` and the release run from a clean clone of commit ``39efab0`` both ended SIGNOFF PASS with the lock check passing, so release 1.0.1 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout run
+     - ``make signoff``
+     - ``signoff run signoff/etr.toml --release``
+   * - r15
+     - SIGNOFF PASS etr: 31 passed; not applicable: frozen, levels, faults
+     - SIGNOFF PASS etr: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.0.1 was run from a clean clone beside the checkout with an empty pending list, and its lock check passed (``release_1.0.1.rst``).
+
+Release 1.0
+-----------
+
+Release 1.0 (commit ``aa4ca5b``) was signed off on the layout r12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout run
+     - ``make signoff``
+     - ``signoff run signoff/etr.toml --release``
+   * - r12
+     - SIGNOFF PASS etr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+     - SIGNOFF PASS etr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Both runs of release 1.0 were made in a clean clone whose folder had no locked files beside it, so the lock check had nothing to judge.
+They also read an empty pending list, because the one known item, ``sram_pin_slew``, was listed only after them.
+``release_1.0.rst`` records both runs.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``e2aff97``, with 24 lags, and it has not changed since.
+The trunk plan committed with the freeze missed the insertion limit by 1.24 ns on its routed layout (r6), so it was revised after the freeze, at commit ``43e0fd8``, with the RTL unchanged.
+The revised plan is ``doc/clocking.rst``, and the hand-off clock report is read against it.
+A change to the RTL needs a reason from a report, a review or a failing test, and coverage is part of every CI run.
+
+Release runs
+------------
+
+A release is run as follows:
+
+#. Make a clean clone of the release commit in a folder beside the project's checkout, so that the lock check finds the locked files and passes rather than being not applicable.
+#. Leave ``signoff/pending`` as it stands at that commit, with every open item listed.
+#. Run ``make signoff THREADS=8`` in the clone, and ``make signoff VARIANT=compact THREADS=8`` for the compact variant.
+#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``.
+
+The release then gets a row in the README's release table with both verdicts, and a record in ``runs/``.
+The open items are those of the README's Status section.
