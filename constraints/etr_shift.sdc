@@ -17,11 +17,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # the sram has a typical view only, so its own delays get twice the margin
-# the 90 MHz grade also scales them and the sram's setup and hold by the kit's own ss/tt and ff/tt delay ratios, 1.95
-# and 0.62 (doc/clocking.rst, section SRAM timing at 90 MHz); a session with no single corner named takes both
+# the 90 MHz grade also scales them, and the sram's setup checks, by bounds of the kit's own ss/tt and ff/tt cell delay
+# ratios, 2.2 and 0.55 (doc/clocking.rst, section 90 MHz speed grade); a session with no single corner named takes both
 set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : [expr {[info exists ::env(ETR_CORNER)] ? $::env(ETR_CORNER) : "all"}]}]
-set ::sram_late [expr {$grade == 90 && $corner in {ss_100C_1v60 all} ? 1.95 : 1.0}]
-set ::sram_early [expr {$grade == 90 && $corner in {ff_n40C_1v95 all} ? 0.62 : 1.0}]
+set ::sram_late [expr {$grade == 90 && $corner in {ss_100C_1v60 all} ? 2.2 : 1.0}]
+set ::sram_early [expr {$grade == 90 && $corner in {ff_n40C_1v95 all} ? 0.55 : 1.0}]
 set_timing_derate -cell_delay -early [expr {0.90 * $::sram_early}] [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_delay -late [expr {1.10 * $::sram_late}] [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 if {$grade == 90} { set_timing_derate -cell_check -late $::sram_late [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8] }

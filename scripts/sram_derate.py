@@ -11,8 +11,9 @@ import re
 import sys
 
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
-ARCS = (("dfxtp_1", "Q"), ("dfxtp_4", "Q"), ("buf_4", "X"), ("buf_8", "X"))
-POINTS = ((0.1, 0.005), (0.1, 0.02), (0.3, 0.05))
+ARCS = (("dfxtp_1", "Q"), ("dfxtp_4", "Q"), ("dfrtp_1", "Q"), ("sdfrtp_1", "Q"), ("sdfrtp_2", "Q"), ("buf_4", "X"),
+        ("buf_8", "X"), ("mux2_1", "X"), ("a22o_1", "X"))
+POINTS = ((0.05, 0.002), (0.1, 0.005), (0.1, 0.02), (0.3, 0.05))
 
 
 def table(text, cell, pin, kind):

@@ -11,386 +11,386 @@ create_clock -name scan_clk -period 40.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_smp_fifo.rptr_at_w[0]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.addr[0]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
 set_false_path -hold\
     -from [list [get_cells {u_rec_fifo.store[0][0]$_DFFE_PP_}]\
            [get_cells {u_rec_fifo.store[0][10]$_DFFE_PP_}]\
@@ -1168,318 +1168,314 @@ set_false_path -hold\
            [get_cells {u_smp_fifo.store[7][7]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][8]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][9]$_DFFE_PP_}]]\
-    -to [list [get_pins {_24612_/D}]\
-           [get_pins {_24814_/D}]\
-           [get_pins {_24822_/D}]\
-           [get_pins {_24860_/D}]\
-           [get_pins {_24866_/D}]\
-           [get_pins {_24891_/D}]\
-           [get_pins {_24892_/D}]\
-           [get_pins {_24937_/D}]\
-           [get_pins {_24948_/D}]\
-           [get_pins {_24949_/D}]\
-           [get_pins {_24953_/D}]\
-           [get_pins {_25055_/D}]\
-           [get_pins {_25061_/D}]\
-           [get_pins {_25063_/D}]\
-           [get_pins {_25077_/D}]\
-           [get_pins {_25182_/D}]\
-           [get_pins {_25197_/D}]\
-           [get_pins {_25212_/D}]\
-           [get_pins {_25222_/D}]\
-           [get_pins {_25272_/D}]\
-           [get_pins {_25284_/D}]\
-           [get_pins {_25309_/D}]\
-           [get_pins {_25399_/D}]\
-           [get_pins {_25416_/D}]\
-           [get_pins {_25423_/D}]\
-           [get_pins {_25428_/D}]\
+    -to [list [get_pins {_24586_/D}]\
+           [get_pins {_24762_/D}]\
+           [get_pins {_24777_/D}]\
+           [get_pins {_24786_/D}]\
+           [get_pins {_24792_/D}]\
+           [get_pins {_24806_/D}]\
+           [get_pins {_24810_/D}]\
+           [get_pins {_24820_/D}]\
+           [get_pins {_24867_/D}]\
+           [get_pins {_24956_/D}]\
+           [get_pins {_24958_/D}]\
+           [get_pins {_24960_/D}]\
+           [get_pins {_24974_/D}]\
+           [get_pins {_24977_/D}]\
+           [get_pins {_24982_/D}]\
+           [get_pins {_24983_/D}]\
+           [get_pins {_24991_/D}]\
+           [get_pins {_24995_/D}]\
+           [get_pins {_25070_/D}]\
+           [get_pins {_25081_/D}]\
+           [get_pins {_25093_/D}]\
+           [get_pins {_25107_/D}]\
+           [get_pins {_25131_/D}]\
            [get_pins {_25429_/D}]\
-           [get_pins {_25430_/D}]\
-           [get_pins {_25450_/D}]\
-           [get_pins {_25451_/D}]\
-           [get_pins {_25522_/D}]\
-           [get_pins {_25529_/D}]\
-           [get_pins {_25554_/D}]\
-           [get_pins {_25593_/D}]\
-           [get_pins {_25798_/D}]\
-           [get_pins {_25822_/D}]\
-           [get_pins {_25872_/D}]\
-           [get_pins {_25873_/D}]\
-           [get_pins {_26143_/D}]\
-           [get_pins {_26167_/D}]\
-           [get_pins {_26169_/D}]\
-           [get_pins {_26192_/D}]\
-           [get_pins {_26194_/D}]\
-           [get_pins {_26196_/D}]\
-           [get_pins {_26200_/D}]\
-           [get_pins {_26208_/D}]\
-           [get_pins {_26227_/D}]\
-           [get_pins {_26310_/D}]\
-           [get_pins {_26499_/D}]\
-           [get_pins {_26504_/D}]\
-           [get_pins {_26509_/D}]\
-           [get_pins {_26514_/D}]\
-           [get_pins {_26521_/D}]\
-           [get_pins {_26526_/D}]\
-           [get_pins {_26528_/D}]\
-           [get_pins {_26674_/D}]\
-           [get_pins {_26716_/D}]\
-           [get_pins {_26717_/D}]\
-           [get_pins {_26718_/D}]\
-           [get_pins {_27270_/D}]\
-           [get_pins {_27298_/D}]\
-           [get_pins {_27372_/D}]\
-           [get_pins {_28384_/D}]\
-           [get_pins {_28398_/D}]\
-           [get_pins {_28458_/D}]\
-           [get_pins {_28845_/D}]\
-           [get_pins {_28865_/D}]\
-           [get_pins {_29647_/D}]\
-           [get_pins {_30024_/D}]\
-           [get_pins {_30029_/D}]\
-           [get_pins {_30041_/D}]\
-           [get_pins {_30046_/D}]\
-           [get_pins {_30068_/D}]\
-           [get_pins {_30076_/D}]\
-           [get_pins {_30081_/D}]\
-           [get_pins {_30094_/D}]\
-           [get_pins {_30099_/D}]\
-           [get_pins {_30104_/D}]\
-           [get_pins {_30109_/D}]\
-           [get_pins {_30114_/D}]\
-           [get_pins {_30119_/D}]\
-           [get_pins {_30124_/D}]\
-           [get_pins {_30129_/D}]\
-           [get_pins {_30174_/D}]\
-           [get_pins {_30179_/D}]\
-           [get_pins {_30184_/D}]\
-           [get_pins {_30189_/D}]\
-           [get_pins {_30194_/D}]\
-           [get_pins {_30199_/D}]\
-           [get_pins {_30206_/D}]\
-           [get_pins {_30211_/D}]\
-           [get_pins {_30216_/D}]\
-           [get_pins {_30221_/D}]\
-           [get_pins {_30226_/D}]\
-           [get_pins {_30231_/D}]\
-           [get_pins {_30236_/D}]\
-           [get_pins {_30241_/D}]\
-           [get_pins {_30247_/D}]\
-           [get_pins {_30249_/D}]\
-           [get_pins {_30250_/D}]\
-           [get_pins {_31154_/D}]\
-           [get_pins {_31316_/D}]\
-           [get_pins {_31604_/D}]\
-           [get_pins {_31827_/D}]\
-           [get_pins {_32192_/D}]\
-           [get_pins {_32432_/D}]\
-           [get_pins {_32677_/D}]\
-           [get_pins {_32700_/D}]\
-           [get_pins {_32720_/D}]\
-           [get_pins {_32730_/D}]\
-           [get_pins {_32774_/D}]\
-           [get_pins {_32919_/D}]\
-           [get_pins {_32922_/D}]\
-           [get_pins {_33234_/D}]\
-           [get_pins {_33431_/D}]\
-           [get_pins {_34325_/D}]\
-           [get_pins {_34331_/D}]\
-           [get_pins {_34337_/D}]\
-           [get_pins {_34343_/D}]\
-           [get_pins {_34349_/D}]\
-           [get_pins {_34355_/D}]\
-           [get_pins {_34363_/D}]\
-           [get_pins {_34369_/D}]\
-           [get_pins {_34375_/D}]\
-           [get_pins {_34381_/D}]\
-           [get_pins {_34387_/D}]\
-           [get_pins {_34393_/D}]\
-           [get_pins {_34411_/D}]\
-           [get_pins {_34417_/D}]\
+           [get_pins {_25441_/D}]\
+           [get_pins {_25445_/D}]\
+           [get_pins {_25503_/D}]\
+           [get_pins {_25539_/D}]\
+           [get_pins {_25573_/D}]\
+           [get_pins {_25579_/D}]\
+           [get_pins {_25580_/D}]\
+           [get_pins {_25651_/D}]\
+           [get_pins {_25852_/D}]\
+           [get_pins {_25879_/D}]\
+           [get_pins {_25890_/D}]\
+           [get_pins {_25967_/D}]\
+           [get_pins {_26025_/D}]\
+           [get_pins {_26326_/D}]\
+           [get_pins {_26328_/D}]\
+           [get_pins {_26352_/D}]\
+           [get_pins {_26368_/D}]\
+           [get_pins {_26395_/D}]\
+           [get_pins {_26396_/D}]\
+           [get_pins {_26397_/D}]\
+           [get_pins {_26398_/D}]\
+           [get_pins {_26401_/D}]\
+           [get_pins {_26409_/D}]\
+           [get_pins {_26410_/D}]\
+           [get_pins {_26656_/D}]\
+           [get_pins {_26667_/D}]\
+           [get_pins {_26673_/D}]\
+           [get_pins {_26678_/D}]\
+           [get_pins {_26693_/D}]\
+           [get_pins {_26698_/D}]\
+           [get_pins {_26701_/D}]\
+           [get_pins {_26903_/D}]\
+           [get_pins {_26920_/D}]\
+           [get_pins {_27071_/D}]\
+           [get_pins {_27267_/D}]\
+           [get_pins {_27385_/D}]\
+           [get_pins {_27398_/D}]\
+           [get_pins {_27439_/D}]\
+           [get_pins {_27473_/D}]\
+           [get_pins {_27704_/D}]\
+           [get_pins {_27786_/D}]\
+           [get_pins {_27796_/D}]\
+           [get_pins {_27811_/D}]\
+           [get_pins {_27839_/D}]\
+           [get_pins {_28235_/D}]\
+           [get_pins {_28710_/D}]\
+           [get_pins {_29152_/D}]\
+           [get_pins {_29177_/D}]\
+           [get_pins {_29697_/D}]\
+           [get_pins {_29702_/D}]\
+           [get_pins {_29709_/D}]\
+           [get_pins {_29715_/D}]\
+           [get_pins {_29749_/D}]\
+           [get_pins {_29757_/D}]\
+           [get_pins {_29762_/D}]\
+           [get_pins {_29767_/D}]\
+           [get_pins {_29772_/D}]\
+           [get_pins {_29778_/D}]\
+           [get_pins {_29783_/D}]\
+           [get_pins {_29788_/D}]\
+           [get_pins {_29793_/D}]\
+           [get_pins {_29798_/D}]\
+           [get_pins {_29803_/D}]\
+           [get_pins {_29808_/D}]\
+           [get_pins {_29813_/D}]\
+           [get_pins {_29818_/D}]\
+           [get_pins {_29823_/D}]\
+           [get_pins {_29828_/D}]\
+           [get_pins {_29833_/D}]\
+           [get_pins {_29838_/D}]\
+           [get_pins {_29922_/D}]\
+           [get_pins {_29927_/D}]\
+           [get_pins {_29932_/D}]\
+           [get_pins {_29937_/D}]\
+           [get_pins {_29942_/D}]\
+           [get_pins {_29947_/D}]\
+           [get_pins {_29952_/D}]\
+           [get_pins {_29957_/D}]\
+           [get_pins {_29962_/D}]\
+           [get_pins {_29964_/D}]\
+           [get_pins {_29965_/D}]\
+           [get_pins {_29966_/D}]\
+           [get_pins {_30601_/D}]\
+           [get_pins {_30602_/D}]\
+           [get_pins {_30603_/D}]\
+           [get_pins {_31335_/D}]\
+           [get_pins {_31606_/D}]\
+           [get_pins {_32304_/D}]\
+           [get_pins {_32439_/D}]\
+           [get_pins {_32479_/D}]\
+           [get_pins {_32489_/D}]\
+           [get_pins {_32649_/D}]\
+           [get_pins {_32662_/D}]\
+           [get_pins {_32709_/D}]\
+           [get_pins {_32944_/D}]\
+           [get_pins {_33984_/D}]\
+           [get_pins {_34275_/D}]\
+           [get_pins {_34281_/D}]\
+           [get_pins {_34287_/D}]\
+           [get_pins {_34293_/D}]\
+           [get_pins {_34299_/D}]\
+           [get_pins {_34305_/D}]\
+           [get_pins {_34311_/D}]\
+           [get_pins {_34317_/D}]\
+           [get_pins {_34323_/D}]\
+           [get_pins {_34329_/D}]\
+           [get_pins {_34336_/D}]\
+           [get_pins {_34342_/D}]\
+           [get_pins {_34361_/D}]\
+           [get_pins {_34367_/D}]\
+           [get_pins {_34373_/D}]\
+           [get_pins {_34379_/D}]\
+           [get_pins {_34385_/D}]\
+           [get_pins {_34392_/D}]\
+           [get_pins {_34398_/D}]\
+           [get_pins {_34404_/D}]\
+           [get_pins {_34410_/D}]\
+           [get_pins {_34416_/D}]\
            [get_pins {_34423_/D}]\
-           [get_pins {_34429_/D}]\
-           [get_pins {_34435_/D}]\
            [get_pins {_34442_/D}]\
            [get_pins {_34448_/D}]\
-           [get_pins {_34454_/D}]\
            [get_pins {_34460_/D}]\
            [get_pins {_34466_/D}]\
            [get_pins {_34472_/D}]\
            [get_pins {_34478_/D}]\
-           [get_pins {_34497_/D}]\
-           [get_pins {_34503_/D}]\
-           [get_pins {_34509_/D}]\
-           [get_pins {_34516_/D}]\
-           [get_pins {_34522_/D}]\
-           [get_pins {_34529_/D}]\
-           [get_pins {_34535_/D}]\
-           [get_pins {_34541_/D}]\
-           [get_pins {_34548_/D}]\
-           [get_pins {_34554_/D}]\
-           [get_pins {_34560_/D}]\
-           [get_pins {_34582_/D}]\
-           [get_pins {_34588_/D}]\
-           [get_pins {_34594_/D}]\
-           [get_pins {_34600_/D}]\
-           [get_pins {_34607_/D}]\
-           [get_pins {_34614_/D}]\
-           [get_pins {_34621_/D}]\
-           [get_pins {_34627_/D}]\
-           [get_pins {_34633_/D}]\
-           [get_pins {_34639_/D}]\
-           [get_pins {_34645_/D}]\
-           [get_pins {_35984_/D}]\
-           [get_pins {_35992_/D}]\
-           [get_pins {_36002_/D}]\
-           [get_pins {_36047_/D}]\
-           [get_pins {_36055_/D}]\
-           [get_pins {_36065_/D}]\
-           [get_pins {_36073_/D}]\
+           [get_pins {_34484_/D}]\
+           [get_pins {_34490_/D}]\
+           [get_pins {_34496_/D}]\
+           [get_pins {_34502_/D}]\
+           [get_pins {_34508_/D}]\
+           [get_pins {_34527_/D}]\
+           [get_pins {_34533_/D}]\
+           [get_pins {_34539_/D}]\
+           [get_pins {_34545_/D}]\
+           [get_pins {_34551_/D}]\
+           [get_pins {_34557_/D}]\
+           [get_pins {_34563_/D}]\
+           [get_pins {_34569_/D}]\
+           [get_pins {_34575_/D}]\
+           [get_pins {_34581_/D}]\
+           [get_pins {_34587_/D}]\
+           [get_pins {_34593_/D}]\
+           [get_pins {_35918_/D}]\
+           [get_pins {_35928_/D}]\
+           [get_pins {_35935_/D}]\
+           [get_pins {_35973_/D}]\
+           [get_pins {_35991_/D}]\
+           [get_pins {_36001_/D}]\
+           [get_pins {_36012_/D}]\
+           [get_pins {_36022_/D}]\
+           [get_pins {_36029_/D}]\
+           [get_pins {_36053_/D}]\
+           [get_pins {_36060_/D}]\
+           [get_pins {_36070_/D}]\
            [get_pins {_36088_/D}]\
            [get_pins {_36095_/D}]\
            [get_pins {_36111_/D}]\
            [get_pins {_36122_/D}]\
-           [get_pins {_36129_/D}]\
-           [get_pins {_36138_/D}]\
-           [get_pins {_36159_/D}]\
+           [get_pins {_36132_/D}]\
+           [get_pins {_36147_/D}]\
+           [get_pins {_36156_/D}]\
            [get_pins {_36166_/D}]\
-           [get_pins {_36175_/D}]\
-           [get_pins {_36193_/D}]\
-           [get_pins {_36200_/D}]\
-           [get_pins {_36209_/D}]\
-           [get_pins {_36217_/D}]\
-           [get_pins {_36228_/D}]\
-           [get_pins {_36235_/D}]\
-           [get_pins {_36245_/D}]\
-           [get_pins {_36253_/D}]\
-           [get_pins {_36262_/D}]\
-           [get_pins {_36271_/D}]\
+           [get_pins {_36281_/D}]\
+           [get_pins {_36293_/D}]\
            [get_pins {_36301_/D}]\
-           [get_pins {_36312_/D}]\
-           [get_pins {_36321_/D}]\
-           [get_pins {_36330_/D}]\
-           [get_pins {_36339_/D}]\
-           [get_pins {_36345_/D}]\
-           [get_pins {_36350_/D}]\
-           [get_pins {_36353_/D}]\
-           [get_pins {_36361_/D}]\
-           [get_pins {_36370_/D}]\
-           [get_pins {_36377_/D}]\
-           [get_pins {_36403_/D}]\
-           [get_pins {_36432_/D}]\
-           [get_pins {_36439_/D}]\
-           [get_pins {_36448_/D}]\
-           [get_pins {_36455_/D}]\
-           [get_pins {_36464_/D}]\
-           [get_pins {_36471_/D}]\
-           [get_pins {_36546_/D}]\
-           [get_pins {_37081_/D}]\
-           [get_pins {_37115_/D}]\
-           [get_pins {_40554_/D}]\
-           [get_pins {_40570_/D}]\
-           [get_pins {_40617_/D}]\
-           [get_pins {_40715_/D}]\
-           [get_pins {_40862_/D}]\
-           [get_pins {_41146_/D}]\
-           [get_pins {_41181_/D}]\
-           [get_pins {_41276_/D}]\
-           [get_pins {_41290_/D}]\
-           [get_pins {_41313_/D}]\
-           [get_pins {_41408_/D}]\
-           [get_pins {_41477_/D}]\
-           [get_pins {_41985_/D}]\
+           [get_pins {_36308_/D}]\
+           [get_pins {_36320_/D}]\
+           [get_pins {_36328_/D}]\
+           [get_pins {_36337_/D}]\
+           [get_pins {_36344_/D}]\
+           [get_pins {_36357_/D}]\
+           [get_pins {_36364_/D}]\
+           [get_pins {_36373_/D}]\
+           [get_pins {_36380_/D}]\
+           [get_pins {_36389_/D}]\
+           [get_pins {_36396_/D}]\
+           [get_pins {_36855_/D}]\
+           [get_pins {_36880_/D}]\
+           [get_pins {_40673_/D}]\
+           [get_pins {_40799_/D}]\
+           [get_pins {_40804_/D}]\
+           [get_pins {_40809_/D}]\
+           [get_pins {_40874_/D}]\
+           [get_pins {_41075_/D}]\
+           [get_pins {_41124_/D}]\
+           [get_pins {_41267_/D}]\
+           [get_pins {_41288_/D}]\
+           [get_pins {_41430_/D}]\
+           [get_pins {_41710_/D}]\
+           [get_pins {_41857_/D}]\
            [get_pins {_41998_/D}]\
-           [get_pins {_42196_/D}]\
-           [get_pins {_42211_/D}]\
-           [get_pins {_42504_/D}]\
-           [get_pins {_42528_/D}]\
-           [get_pins {_42693_/D}]\
-           [get_pins {_42836_/D}]\
-           [get_pins {_43021_/D}]\
-           [get_pins {_43128_/D}]\
-           [get_pins {_43255_/D}]\
-           [get_pins {_43321_/D}]\
-           [get_pins {_43326_/D}]\
-           [get_pins {_43497_/D}]\
-           [get_pins {_43638_/D}]\
-           [get_pins {_43735_/D}]\
-           [get_pins {_43778_/D}]\
-           [get_pins {_43896_/D}]\
-           [get_pins {_44108_/D}]\
-           [get_pins {_44253_/D}]\
-           [get_pins {_44284_/D}]\
-           [get_pins {_45510_/D}]\
-           [get_pins {_45515_/D}]\
-           [get_pins {_45516_/D}]\
-           [get_pins {_45521_/D}]\
-           [get_pins {_45872_/D}]\
-           [get_pins {_45880_/D}]\
-           [get_pins {_45888_/D}]\
-           [get_pins {_46810_/D}]\
-           [get_pins {_46811_/D}]\
-           [get_pins {_46812_/D}]\
-           [get_pins {_46813_/D}]\
+           [get_pins {_42124_/D}]\
+           [get_pins {_42397_/D}]\
+           [get_pins {_42433_/D}]\
+           [get_pins {_42632_/D}]\
+           [get_pins {_42650_/D}]\
+           [get_pins {_42759_/D}]\
+           [get_pins {_42794_/D}]\
+           [get_pins {_42922_/D}]\
+           [get_pins {_43098_/D}]\
+           [get_pins {_43566_/D}]\
+           [get_pins {_43828_/D}]\
+           [get_pins {_43922_/D}]\
+           [get_pins {_44070_/D}]\
+           [get_pins {_44140_/D}]\
+           [get_pins {_44250_/D}]\
+           [get_pins {_44433_/D}]\
+           [get_pins {_45722_/D}]\
+           [get_pins {_45770_/D}]\
+           [get_pins {_45778_/D}]\
+           [get_pins {_45787_/D}]\
+           [get_pins {_45793_/D}]\
+           [get_pins {_46751_/D}]\
+           [get_pins {_46753_/D}]\
+           [get_pins {_46755_/D}]\
+           [get_pins {_46759_/D}]\
+           [get_pins {_46763_/D}]\
+           [get_pins {_46767_/D}]\
+           [get_pins {_46768_/D}]\
+           [get_pins {_46769_/D}]\
+           [get_pins {_46770_/D}]\
+           [get_pins {_46771_/D}]\
+           [get_pins {_46772_/D}]\
+           [get_pins {_46773_/D}]\
+           [get_pins {_46774_/D}]\
+           [get_pins {_46775_/D}]\
+           [get_pins {_46776_/D}]\
+           [get_pins {_46778_/D}]\
+           [get_pins {_46782_/D}]\
+           [get_pins {_46802_/D}]\
+           [get_pins {_46806_/D}]\
            [get_pins {_46814_/D}]\
-           [get_pins {_46815_/D}]\
-           [get_pins {_46816_/D}]\
-           [get_pins {_46817_/D}]\
-           [get_pins {_46818_/D}]\
-           [get_pins {_46819_/D}]\
-           [get_pins {_46821_/D}]\
-           [get_pins {_46824_/D}]\
            [get_pins {_46858_/D}]\
-           [get_pins {_46863_/D}]\
-           [get_pins {_46870_/D}]\
-           [get_pins {_46914_/D}]\
-           [get_pins {_46918_/D}]\
-           [get_pins {_46925_/D}]\
-           [get_pins {_46928_/D}]\
-           [get_pins {_46937_/D}]\
-           [get_pins {_46941_/D}]\
-           [get_pins {_46949_/D}]\
-           [get_pins {_46961_/D}]\
-           [get_pins {_46966_/D}]\
-           [get_pins {_46974_/D}]\
-           [get_pins {_46978_/D}]\
-           [get_pins {_46986_/D}]\
-           [get_pins {_46997_/D}]\
+           [get_pins {_46871_/D}]\
+           [get_pins {_46875_/D}]\
+           [get_pins {_46884_/D}]\
+           [get_pins {_46888_/D}]\
+           [get_pins {_46896_/D}]\
+           [get_pins {_46900_/D}]\
+           [get_pins {_46908_/D}]\
+           [get_pins {_46912_/D}]\
+           [get_pins {_46920_/D}]\
+           [get_pins {_46924_/D}]\
+           [get_pins {_46932_/D}]\
+           [get_pins {_46944_/D}]\
+           [get_pins {_46958_/D}]\
+           [get_pins {_46962_/D}]\
+           [get_pins {_46970_/D}]\
+           [get_pins {_46982_/D}]\
+           [get_pins {_46996_/D}]\
+           [get_pins {_47000_/D}]\
+           [get_pins {_47008_/D}]\
            [get_pins {_47012_/D}]\
-           [get_pins {_47016_/D}]\
+           [get_pins {_47020_/D}]\
            [get_pins {_47024_/D}]\
-           [get_pins {_47037_/D}]\
-           [get_pins {_47050_/D}]\
-           [get_pins {_47054_/D}]\
-           [get_pins {_47061_/D}]\
-           [get_pins {_47065_/D}]\
-           [get_pins {_47074_/D}]\
-           [get_pins {_47078_/D}]\
-           [get_pins {_47086_/D}]\
-           [get_pins {_47090_/D}]\
-           [get_pins {_47098_/D}]\
-           [get_pins {_47111_/D}]\
-           [get_pins {_47123_/D}]\
-           [get_pins {_47128_/D}]\
-           [get_pins {_47135_/D}]\
+           [get_pins {_47032_/D}]\
+           [get_pins {_47036_/D}]\
+           [get_pins {_47044_/D}]\
+           [get_pins {_47055_/D}]\
+           [get_pins {_47058_/D}]\
+           [get_pins {_47067_/D}]\
+           [get_pins {_47071_/D}]\
+           [get_pins {_47079_/D}]\
+           [get_pins {_47083_/D}]\
+           [get_pins {_47091_/D}]\
+           [get_pins {_47095_/D}]\
+           [get_pins {_47103_/D}]\
+           [get_pins {_47107_/D}]\
+           [get_pins {_47115_/D}]\
+           [get_pins {_47118_/D}]\
+           [get_pins {_47127_/D}]\
+           [get_pins {_47131_/D}]\
+           [get_pins {_47137_/D}]\
            [get_pins {_47139_/D}]\
-           [get_pins {_47146_/D}]\
-           [get_pins {_47151_/D}]\
-           [get_pins {_47158_/D}]\
-           [get_pins {_47163_/D}]\
-           [get_pins {_47171_/D}]\
-           [get_pins {_47175_/D}]\
-           [get_pins {_47183_/D}]\
-           [get_pins {_47187_/D}]\
-           [get_pins {_47195_/D}]\
-           [get_pins {_47198_/D}]\
-           [get_pins {_47199_/D}]\
-           [get_pins {_47214_/D}]\
-           [get_pins {_47215_/D}]\
-           [get_pins {_47231_/D}]\
-           [get_pins {_47232_/D}]\
-           [get_pins {_47234_/D}]\
-           [get_pins {_47235_/D}]\
-           [get_pins {_47252_/D}]\
+           [get_pins {_47140_/D}]\
+           [get_pins {_47152_/D}]\
+           [get_pins {_47157_/D}]\
+           [get_pins {_47160_/D}]\
+           [get_pins {_47165_/D}]\
+           [get_pins {_47167_/D}]\
+           [get_pins {_47176_/D}]\
+           [get_pins {_47179_/D}]\
+           [get_pins {_47180_/D}]\
+           [get_pins {_47197_/D}]\
            [get_pins {spare_i00_sdfrtp_1_0/D}]\
            [get_pins {spare_i00_sdfrtp_1_1/D}]\
            [get_pins {spare_i01_sdfrtp_1_0/D}]\
@@ -1622,12 +1618,6 @@ set_false_path -hold\
            [get_pins {spare_i69_sdfrtp_1_1/D}]\
            [get_pins {spare_i70_sdfrtp_1_0/D}]\
            [get_pins {spare_i70_sdfrtp_1_1/D}]\
-           [get_pins {spare_i71_sdfrtp_1_0/D}]\
-           [get_pins {spare_i71_sdfrtp_1_1/D}]\
-           [get_pins {spare_i72_sdfrtp_1_0/D}]\
-           [get_pins {spare_i72_sdfrtp_1_1/D}]\
-           [get_pins {spare_i73_sdfrtp_1_0/D}]\
-           [get_pins {spare_i73_sdfrtp_1_1/D}]\
            [get_pins {u_bank0.add_addr[0]$_DFF_PP0_/D}]\
            [get_pins {u_bank0.add_addr[1]$_DFF_PP0_/D}]\
            [get_pins {u_bank0.add_addr[2]$_DFF_PP0_/D}]\
@@ -8507,9 +8497,9 @@ set_case_analysis 1 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.5580 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
-set_timing_derate -cell_delay -late 2.1450 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
-set_timing_derate -cell_check -late 1.9500 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_delay -early 0.4950 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_delay -late 2.4200 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_check -late 2.2000 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 ###############################################################################
 # Design Rules
 ###############################################################################
