@@ -378,37 +378,46 @@ In run c34 that inverter sits at the tap: the array gates' clock inputs read 1.2
 ------------------
 
 The 90 MHz grade of release 1.4 runs clk_core at 11.111 ns and clk_smp at 11.905 ns, with setup uncertainties of 0.333 and 0.357 ns, and leaves clk_rd at 20 ns and scan_clk at 40 ns.
-Its trees are built by the same scripts on the same base outline, so the trunk plan and the plan figures above (``doc/clock_plan.csv``) are the ones that its clock report reads.
+Its trees are built by the same scripts on the same base outline, with one change: the wide rule ``clock_trunk`` also covers met2 (``CLOCK_TRUNK_LAYERS`` in ``flow/variants/etr90.mk``), because the router took 665 um of BANK0's post net onto met2 in run g1 and its two stems read 0.60 ns of slew.
+The grade's clock report reads ``doc/clock_plan_etr90.csv``, which is the release 1.2 plan with the region mean and region largest 0.10 ns lower (3.15 +/- 0.20 and 3.35 +/- 0.12 ns).
+That shift is measured, not budgeted: between g1 and g2 the post nets changed only in the rule on met2, and the latest sink moved from 3.436 to 3.328 ns, so BANK2's mean (3.032 ns) and the largest arrival fell just under the release 1.2 bands.
 The limits of insertion (3.6 ns), skew (0.6, 0.5 and 0.5 ns) and gate output spread (0.25 ns) are unchanged.
 The skew limit is now 5.4% of the clk_core period in place of 4.5%, and a gate sees its clock about 1.9 ns before its flops, so its enable path has about 9.2 ns before wire and logic.
 
-The SRAM has a typical view only, and at 90 MHz a half-cycle read has 5.556 ns in place of 6.667 ns.
-The grade therefore times the SRAM arcs at each corner by the kit's own delay ratio of that corner to tt, on top of the 10% that every typical-only view carries.
-``scripts/sram_derate.py`` reads the ratios from the sky130hd Liberty files at equal input slew and load (``python3 scripts/sram_derate.py`` prints the table below).
+SRAM timing
+~~~~~~~~~~~
 
-.. csv-table:: Delay ratios of sky130hd cells to tt, mean of rise and fall
+The SRAM has a typical view only, and at 90 MHz a half-cycle read has 5.556 ns in place of 6.667 ns.
+The grade therefore times the SRAM's arcs at each corner by a bound of the kit's own delay ratio of that corner to tt, on top of the 10% that every typical-only view carries.
+``scripts/sram_derate.py`` reads the ratios from the sky130hd Liberty files at equal input slew and load, for the flops, muxes and buffers that the design uses around the SRAM (``python3 scripts/sram_derate.py`` prints the whole table).
+
+.. csv-table:: Extremes of the delay ratios to tt, mean of rise and fall
    :header: "arc", "slew (ns)", "load (pF)", "ss/tt", "ff/tt"
 
+   "mux2_1 to X", "0.05", "0.002", "2.135", "0.562"
+   "mux2_1 to X", "0.10", "0.005", "2.033", "0.596"
+   "sdfrtp_2 CLK to Q", "0.05", "0.002", "2.029", "0.636"
+   "sdfrtp_1 CLK to Q", "0.10", "0.005", "1.965", "0.638"
    "dfxtp_1 CLK to Q", "0.10", "0.005", "1.933", "0.646"
-   "dfxtp_1 CLK to Q", "0.10", "0.020", "1.887", "0.661"
-   "dfxtp_1 CLK to Q", "0.30", "0.050", "1.803", "0.659"
-   "dfxtp_4 CLK to Q", "0.10", "0.005", "1.931", "0.642"
-   "dfxtp_4 CLK to Q", "0.10", "0.020", "1.915", "0.649"
-   "dfxtp_4 CLK to Q", "0.30", "0.050", "1.840", "0.632"
-   "buf_4 A to X", "0.10", "0.005", "1.647", "0.707"
-   "buf_4 A to X", "0.30", "0.050", "1.555", "0.699"
-   "buf_8 A to X", "0.10", "0.020", "1.613", "0.712"
+   "buf_8 A to X", "0.30", "0.050", "1.563", "0.691"
 
-A read is a clocked access followed by an output driver, so the flop's clock-to-output is the closest cell arc, and it has the largest ratios.
-The grade takes 1.95 at ss, above the largest ratio read (1.933), and 0.62 at ff, below the smallest (0.632).
-With the typical view's own 10%, the SRAM's clock-to-output arcs are derated late by 2.145 at ss and early by 0.558 at ff, and its setup checks are scaled by 1.95 at ss.
-The constraints apply them by corner when the sign-off command or a single-corner report names one, and apply both in a flow session that holds the slow and fast corners together.
-These derates remain an estimate: no SRAM characterization at ss or ff exists, and the ratio of a memory's sense path may differ from a flop's.
+The grade takes 2.2 at ss, above the largest ratio read (2.135), and 0.55 at ff, below the smallest (0.562).
+With the typical view's own 10%, the SRAM's clock-to-output arcs are derated late by 2.42 at ss and early by 0.495 at ff, and its setup checks are scaled by 2.2 at ss.
+The constraints apply them by corner when the sign-off command or a single-corner report names one, and apply both in a layout session that holds the slow and fast corners together.
+The early derate protects little: read data leave on the falling edge, so their hold at ff has more than 5 ns to spare.
+
+These derates are an estimate.
+The kit holds corner views of the smaller macro ``sram_1rw1r_32_256_8`` of the same family, whose ss and ff views differ from tt by exactly +10% and -10% and whose 100 C view is 13.2 times its 25 C view.
+Those views are not used: the even 10% steps look like a scaled model rather than a characterization, and the 100 C view disagrees with every cell of the kit by a factor of six.
+The margin of the read is therefore stated instead: at ss the half-cycle read fails once the macro's clock-to-output exceeds about 3.6 ns, 8.8 times its typical value (review row R61).
+
+Path classes
+~~~~~~~~~~~~
 
 Run g1 built release 1.3's function at 90 MHz with no change to the RTL, the floorplan or the flow (``runs/g1_90mhz.rst``).
 Synthesis to the shorter period sized the correlator's multiplies and adders for it, and no path class missed at ss after routing.
 The plan for the grade is therefore the release 1.2 plan with its trees unchanged, and the physical flow of release 1.2 with the grade's constraints, and no RTL change is made.
-The classes and their slack at g1's routed database, before the ECO stage, are these (``make path-classes``, setup at ss with the derates above).
+The classes and their slack at g1's routed database, before the ECO stage and with g1's derates of 2.145 and 0.558, are these (``make path-classes``, setup at ss). ``runs/release_1.4.rst`` gives them again on the final database of the release layout.
 
 .. csv-table:: Setup path classes of run g1 at ss, functional mode, worst slack of the ends whose worst path is in the class
    :header: "class", "ends", "worst (ns)", "cause of the worst path"

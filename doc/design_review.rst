@@ -336,3 +336,28 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
      - low
      - The stage records each spare's and tie net's mark before the change and restores it as it was.
      - a query of both ECO databases: the three spare flops in use carry no dont_touch, and the other spare gates still do
+   * - R60
+     - The 90 MHz grade's clock report failed two points of the release 1.2 plan on the early side once the wide rule covered met2 (BANK2 mean 3.032 ns against 3.25 +/- 0.20, BANK1 largest 3.328 ns against 3.45 +/- 0.12), and the grade's plan ``doc/clock_plan_etr90.csv`` then lowered the region mean and largest by 0.10 ns from the layout, not from a budget element.
+     - medium
+     - The grade's plan is named in ``doc/clocking.rst`` with the reason for the shift: the post nets of g1 and g2 differ only in the rule on met2, which lowered the latest sink from 3.436 to 3.328 ns. No element budget of the post nets on met2 was derived, so the two figures stay a measured adjustment.
+     - open: no element budget for the grade's post nets; ``make clock-report VARIANT=etr90`` against ``doc/clock_plan_etr90.csv``
+   * - R61
+     - The SRAM ratios of the plan (1.95 and 0.62) bounded only the four cells sampled; the design's own flops and ``mux2_1`` reach 2.0 to 2.14 at ss and 0.54 to 0.56 at ff. The kit's corner views of the smaller ``sram_1rw1r_32_256_8`` macro were not cited, and the SDC comment claimed a hold scaling that is not applied.
+     - high
+     - The ratios are 2.2 and 0.55, above and below every ratio that ``scripts/sram_derate.py`` reads over nine cells of the design at four slew and load points (2.135 and 0.562). The clocking document cites the sibling views, gives the read margin as the SRAM delay at which the half-cycle read fails, and the comment names setup checks alone.
+     - whole sign-off run of g3 (slack), ``python3 scripts/sram_derate.py``; open: no SRAM characterization at ss or ff
+   * - R62
+     - Sign-off of g1 ran the bench with clk_smp at 14.285 ns, since the locked testbench fixes that period, so its power, IR activity and crossing runs were made at the 75 MHz grade's sample clock.
+     - high
+     - The grade's bench adds ``grade90/bench_clocks.sv``, which sets the bench's clk_smp period to 11.905 ns once its settings are read, beside the locked files. g1's power figure is marked as made at 70 MHz.
+     - sign-off bench check (clk_smp applied at 11.905 ns) and power check of g3
+   * - R63
+     - The path-class table came from g1's routed database before the ECO stage, and overstated the register-input margin: after hold repair for the layout's -0.4 ns input minimum, ``reg_req`` to ``u_seq.en_csr`` has +1.595 ns at ss, about 1.9 ns of it hold buffers.
+     - medium
+     - The release record gives the classes of the final database beside g1's, and the constraints document gives the 90 MHz figure beside the reason for the input minimum.
+     - ``make path-classes VARIANT=etr90`` on the final database of g3
+   * - R64
+     - 75 MHz figures stood in the grade's documents: the enable budget of 13.333 - 1.9 ns, the minimum reset lengths of 53.3 and 57.1 ns (four cycles), the FIFO entry bound of 13.333 ns, and clock tables that name no grade. The 10 ns reset-pin bound leaves 1.1 ns of a clk_core period at 90 MHz, and the assertion path behind it is not timed.
+     - low
+     - The specification's Speed grades section gives each of them per grade, and the constraints document describes ETR_GRADE and the derates.
+     - open: the reset assertion path is bounded, not timed

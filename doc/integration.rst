@@ -288,10 +288,10 @@ The minimum lengths below count cycles of the domain's clock, which must be runn
      - minimum low time
    * - rst_core_n
      - clk_core
-     - 4 cycles, 53.3 ns
+     - 4 cycles, 53.3 ns (44.4 ns at 90 MHz)
    * - rst_smp_n
      - clk_smp
-     - 4 cycles, 57.1 ns
+     - 4 cycles, 57.1 ns (47.6 ns at 90 MHz)
    * - rst_rd_n
      - clk_rd
      - 4 cycles, 80 ns
@@ -645,3 +645,95 @@ The items below stand open or were not checked at all.
    * - electromigration on the power grid
      - not judged
      -
+
+90 MHz speed grade
+------------------
+
+Release 1.4 adds a speed grade of the block with clk_core at 11.111 ns and clk_smp at 11.905 ns, on the base outline and with release 1.3's function.
+Its views are in ``handoff/etr90/`` (``make handoff VARIANT=etr90``), and its pins, supplies, outline and pin edges are those of the base outline, placed by the same script.
+Its layout is a new implementation, run g2, so its pin positions, loads and timing are its own (``runs/release_1.4.rst``).
+
+.. list-table:: Clock insertion and skew of run g2, from the clock reports in ``handoff/etr90/``
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - ss: insertion, skew (ns)
+     - tt: insertion, skew (ns)
+     - ff: insertion, skew (ns)
+   * - clk_core
+     - 5,962
+     - 3.328, 0.395
+     - 1.852, 0.226
+     - 1.259, 0.157
+   * - clk_smp
+     - 619
+     - 1.651, 0.202
+     - 0.924, 0.117
+     - 0.639, 0.084
+   * - clk_rd
+     - 63
+     - 1.212, 0.030
+     - 0.663, 0.018
+     - 0.451, 0.013
+
+Each clock pin drives one cell input and presents 4.2 to 4.6 fF at ss (scan_clk 9.7 fF).
+The mean arrivals at the port registers, which the port budgets count from, are given below from sign-off's clock check of run g2, with the register furthest from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss: mean, furthest (ns)
+     - tt: mean, furthest (ns)
+     - ff: mean, furthest (ns)
+   * - clk_core (80 port registers)
+     - 2.997, 0.217
+     - 1.675, 0.127
+     - 1.143, 0.094
+   * - clk_smp (66)
+     - 1.490, 0.065
+     - 0.837, 0.038
+     - 0.579, 0.027
+   * - clk_rd (41)
+     - 1.119, 0.011
+     - 0.616, 0.007
+     - 0.420, 0.005
+   * - scan_clk, shift mode (187)
+     - 3.415, 0.382
+     - 1.910, 0.211
+     - 1.301, 0.139
+
+The port budgets in ns are those of the 75 MHz grade, so the chip keeps the same delays outside the block, and the period left for the block's own logic shrinks.
+
+.. list-table:: Port budgets at 90 MHz, as the chip sees them
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - chip side (ns, min and max)
+     - left to the block (ns)
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     - clk_core, 11.111 ns
+     - input 0.0 and 5.3
+     - 5.81 less the 0.333 ns uncertainty
+   * - reg_ack, reg_rdata, sts_busy, sts_lock, sts_irq
+     - clk_core
+     - output 0.0 and 6.0
+     - 5.11 less the uncertainty, 4.78 ns
+   * - smp_valid, smp_ch0 to smp_ch3, smp_tag
+     - clk_smp pin, 11.905 ns
+     - input 1.0 and 6.0
+     - 5.91 less the 0.357 ns uncertainty
+   * - rec_ready
+     - clk_rd, 20 ns
+     - input 0.0 and 8.0
+     - unchanged
+   * - rec_valid, rec_data, rec_last
+     - clk_rd
+     - output 0.0 and 9.0
+     - unchanged
+
+At ss in functional mode the output with least setup slack is reg_rdata[0] (+2.711 ns) and every port path meets hold at ff (run g2, ``make signoff VARIANT=etr90``).
+Each timing model of the grade is written with its own corner's SRAM derate (``doc/clocking.rst``, section 90 MHz speed grade).
+``handoff/etr90/etr_func.sdc`` names no corner, so it carries both, 2.145 late and 0.558 early on the SRAM arcs and 1.95 on their checks, and a chip timer that reads it for flat timing applies both at every corner, which is pessimistic at tt.

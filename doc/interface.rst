@@ -24,7 +24,7 @@ Outputs are driven from registers.
      - 1
      - in
      - 
-     - main clock, 75 MHz, southwest corner
+     - main clock, 75 MHz (90 MHz in the 90 MHz grade), southwest corner
    * - rst_core_n
      - 1
      - in

@@ -6,7 +6,7 @@ An equivalent-time sampler front end delivers sample sets, each holding four 12-
 The block measures the skew of channels 1 to 3 against channel 0 with a correlator, tracks it with an early-late loop, and accumulates the differential and common-mode waveforms of the channel pairs 0-1 and 2-3 into four records of 1,024 bins held in eight SRAM banks.
 A register port sets the block up, and the records leave on a valid/ready stream.
 
-The block is one flat level, `etr`, on sky130hd, clocked at 75 MHz, with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+The block is one flat level, `etr`, on sky130hd, clocked at 75 MHz or, in the 90 MHz grade, at 90 MHz (section Speed grades), with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
 Ports and registers are listed in the interface document, which is part of this specification.
 
 Data and timebase
@@ -317,7 +317,27 @@ The 90 MHz grade runs the sampler 20% faster and so delivers 20% more sample set
 
 clk_rd (20 ns), scan_clk (40 ns), the hold uncertainty (0.05 ns), the port budgets in ns and every other limit are the same in both grades.
 The ratio of clk_core to clk_smp is unchanged, so the sample FIFO drains as before and the sustained rate stays one set per clk_core cycle.
-At 90 MHz a register or status output has 4.78 ns from the mean arrival of the port registers (11.111 less the 6.0 ns budget and the 0.333 ns uncertainty), and a register input 5.48 ns.
+At 90 MHz a register or status output has 4.78 ns from the mean arrival of the port registers (11.111 less the 6.0 ns budget and the 0.333 ns uncertainty), and a register input 5.48 ns, less the capture flop's setup (about 0.66 ns at ss) and its offset from the mean arrival.
+The figures that follow the period are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 75 MHz
+     - 90 MHz
+   * - shortest reset pulse, rst_core_n and rst_smp_n (4 cycles)
+     - 53.3 and 57.1 ns
+     - 44.4 and 47.6 ns
+   * - gate enable path before wire and logic
+     - about 11.4 ns
+     - about 9.2 ns
+   * - bound on a sample FIFO entry into clk_core
+     - 13.333 ns
+     - 11.111 ns
+   * - reset and synchronizer bounds of 10 ns, left of a clk_core period
+     - 3.3 ns
+     - 1.1 ns
 The grade's constraints also scale the SRAM's typical view to the ss and ff corners by the kit's delay ratios (``doc/clocking.rst``, section 90 MHz speed grade).
 
 Clock gating
@@ -361,7 +381,7 @@ Resets
 Each domain has its own active-low reset pin: rst_core_n, rst_smp_n and rst_rd_n.
 Each is asserted asynchronously and released through a two-stage reset synchronizer of its own clock.
 In test_mode the synchronized resets follow the pins.
-Every reset pin must be held low for at least 4 cycles of its own clock, with that clock running: 53.3 ns for rst_core_n, 57.1 ns for rst_smp_n and 80 ns for rst_rd_n.
+Every reset pin must be held low for at least 4 cycles of its own clock, with that clock running: 53.3 ns for rst_core_n, 57.1 ns for rst_smp_n and 80 ns for rst_rd_n in the 75 MHz grade (section Speed grades for the 90 MHz grade).
 Nothing else limits the order or overlap of the resets.
 
 The front end may stop clk_smp, held low, while rst_smp_n is low, because a forwarded clock can stop while its source is reset.
@@ -502,7 +522,7 @@ clk_smp and clk_rd have short local trees at their edges, so that the sample por
 The farthest sink lies 3,665 um (Manhattan) from the clock pin.
 At the slow corner with the 5% late derate, the budget to it is 0.6 ns for the pin and clock mux, 0.75 ns for two trunk stages, 0.55 ns for a gate with its load, and 1.4 ns for the post chain and the local tree below the gate, 3.3 ns in all against the limit of 3.6 ns.
 ``doc/clocking.rst`` gives the structure, the loads and the budget by element.
-A gate sees its clock about 1.9 ns before its flops, so its enable path has about 13.333 - 1.9 ns before wire and logic, and it is timed as a single-cycle path with no exception.
+A gate sees its clock about 1.9 ns before its flops, so its enable path has about 13.333 - 1.9 ns (11.111 - 1.9 ns in the 90 MHz grade) before wire and logic, and it is timed as a single-cycle path with no exception.
 
 RTL freeze
 ----------

@@ -9,7 +9,7 @@ The stages took about 1.5 minutes to routing and 2 more for the ECO stage and fi
 Path classes
 ------------
 
-``make path-classes VARIANT=etr90 PATHS_DB=.../base/5_route.odb`` classifies every setup end at ss by its worst path, with the grade's SRAM derates (``doc/clocking.rst``, section 90 MHz speed grade).
+``make path-classes VARIANT=etr90 PATHS_DB=.../base/5_route.odb`` classifies every setup end at ss by its worst path, with g1's SRAM derates of 2.145 late at ss and 0.558 early at ff, which run g3 raised to 2.42 and 0.495 (``doc/clocking.rst``, section 90 MHz speed grade).
 The routed database before the ECO stage gives these figures in functional mode.
 
 .. csv-table::
@@ -38,7 +38,8 @@ The multiply path that the 75 MHz layout gave +1.711 ns was expected near -0.44 
 Sign-off of g1
 --------------
 
-The whole sign-off run of g1's final database (``make signoff VARIANT=etr90 THREADS=8``, before the grade's hand-off views existed) gave setup +0.923 ns and hold +0.088 ns, 142.41 mW for the workload, and 27 checks passed.
+The whole sign-off run of g1's final database (``make signoff VARIANT=etr90 THREADS=8``, before the grade's hand-off views existed) gave setup +0.923 ns and hold +0.088 ns, and 27 checks passed.
+Its 142.41 mW for the workload was made with clk_smp at 14.285 ns, since the bench ran the sample clock of the 75 MHz grade, so it is not the grade's power.
 It failed four checks:
 
 - bench: the locked testbench drives clk_smp at 14.285 ns whatever the grade (``tb/etr_tb.sv``), and sign-off compares the applied period with design.json's 11.905 ns.
@@ -50,3 +51,12 @@ In the 75 MHz layout base7 it is routed with 826 um on met4 and reads 0.41 ns at
 In g1 the detailed router took 665 um of it on met2, where the wide rule ``clock_trunk`` did not apply, and it read 0.51 ns in the flow's extraction.
 The global route guides keep it on met3 and met4 with or without a clock layer range, so the fix is taken in the wide rule, not in the router's layers (run g2).
 The flow setting ``MIN_CLK_ROUTING_LAYER`` is read by no step of the installed flow scripts.
+
+g2: the wide rule on met2
+-------------------------
+
+Run g2 gave the rule ``clock_trunk`` twice the width and spacing on met2 as well, for the grade alone (``CLOCK_TRUNK_LAYERS`` in ``flow/variants/etr90.mk``).
+The same net then routed 974 um on met4, 161 um on met3 and 46 um on met2, and the ECO stage ended with no pin over its aim.
+A sign-off run of the checks that had failed (``--only electrical,slack,clocks,rebuilt``, with the hand-off views of g2 in ``handoff/etr90``) passed them all, with setup +0.899 ns and hold +0.131 ns.
+Its clock report failed two points of the release 1.2 plan on the early side, BANK2's mean at 3.032 ns and the largest arrival at 3.328 ns, which led to the grade's own plan (review row R60).
+The grade's bench now sets clk_smp to 11.905 ns (``grade90/bench_clocks.sv``), and sign-off's bench check passed with it.
