@@ -349,7 +349,7 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
    * - R62
      - Sign-off of g1 ran the bench with clk_smp at 14.285 ns, since the locked testbench fixes that period, so its power, IR activity and crossing runs were made at the 75 MHz grade's sample clock.
      - high
-     - The grade's bench adds ``grade90/bench_clocks.sv``, which sets the bench's clk_smp period to 11.905 ns once its settings are read, beside the locked files. g1's power figure is marked as made at 70 MHz.
+     - The grade's bench is the wrapper ``grade90/etr90_tb.sv``, which instantiates the locked testbench unchanged and sets its clk_smp period to 11.905 ns once its settings are read. g1's power figure is marked as made at 70 MHz.
      - sign-off bench check (clk_smp applied at 11.905 ns) and power check of g3
    * - R63
      - The path-class table came from g1's routed database before the ECO stage, and overstated the register-input margin: after hold repair for the layout's -0.4 ns input minimum, ``reg_req`` to ``u_seq.en_csr`` has +1.595 ns at ss, about 1.9 ns of it hold buffers.

@@ -59,4 +59,4 @@ Run g2 gave the rule ``clock_trunk`` twice the width and spacing on met2 as well
 The same net then routed 974 um on met4, 161 um on met3 and 46 um on met2, and the ECO stage ended with no pin over its aim.
 A sign-off run of the checks that had failed (``--only electrical,slack,clocks,rebuilt``, with the hand-off views of g2 in ``handoff/etr90``) passed them all, with setup +0.899 ns and hold +0.131 ns.
 Its clock report failed two points of the release 1.2 plan on the early side, BANK2's mean at 3.032 ns and the largest arrival at 3.328 ns, which led to the grade's own plan (review row R60).
-The grade's bench now sets clk_smp to 11.905 ns (``grade90/bench_clocks.sv``), and sign-off's bench check passed with it.
+The grade's bench is now the wrapper ``grade90/etr90_tb.sv`` around the locked testbench, which sets clk_smp to 11.905 ns, and sign-off's bench check passed with it (a first version bound into the testbench, which sign-off's design check refuses).
