@@ -233,6 +233,11 @@ eco1-signoff: eco1-views eco1-synth
 eco-bench-check:
 	tools/eco_sat_irq.sh
 
+# the 90 MHz grade's sources alone, which any make with VARIANT=etr90 also makes
+.PHONY: grade-source
+grade-source:
+	scripts/eco_source.sh build/etr90/src eco grade90
+
 # the SAT_DROP event's acq_start term: a bench checker over every run of the patched copy in both simulators, and an
 # unbounded proof on the patched RTL, each seen to fail on a copy that sets sat_any with acq_start
 .PHONY: sat-any-check sat-any-proof

@@ -49,6 +49,7 @@ step "release 1.3: sign-off lock, design and bench on the patched copy" \
     --out build/ci/eco1-function
 step "release 1.3: sat_any and acq_start never high together, in the bench and by proof, each failing a bad copy" \
   make sat-any-check sat-any-proof THREADS="$threads"
+step "90 MHz grade: patches of eco/ and grade90/ applied to a copy of the sources" make grade-source
 step "90 MHz grade: sign-off lock, design and bench on the grade's copy" \
   signoff_config_ok signoff/etr90.toml build/ci/etr90-function.log --only lock,design,bench -j "$threads" \
     --out build/ci/etr90-function
