@@ -63,3 +63,19 @@ etr-eco1-compact,setup_slack_ns,0.747135
 etr-eco1-compact,synth_cells,28562
 etr-eco1-compact,timed_endpoints,33357
 etr-eco1-compact,wire_length_um,2.62647e+06
+etr90,bench_sets_per_kcycle,1000
+etr90,bench_workload_from_ns,7124
+etr90,bench_workload_to_ns,31626
+etr90,cell_area_um2,514899
+etr90,core_area_um2,5.88374e+06
+etr90,die_area_um2,5.98682e+06
+etr90,excepted_endpoints,1358
+etr90,exceptions,19
+etr90,hold_slack_ns,0.180331
+etr90,max_delays_ns,41.111
+etr90,period_ns,11.111
+etr90,power_mw,141.645
+etr90,setup_slack_ns,1.0709
+etr90,synth_cells,29814
+etr90,timed_endpoints,33363
+etr90,wire_length_um,2.48882e+06
