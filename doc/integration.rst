@@ -651,9 +651,9 @@ The items below stand open or were not checked at all.
 
 Release 1.4 adds a speed grade of the block with clk_core at 11.111 ns and clk_smp at 11.905 ns, on the base outline and with release 1.3's function.
 Its views are in ``handoff/etr90/`` (``make handoff VARIANT=etr90``), and its pins, supplies, outline and pin edges are those of the base outline, placed by the same script.
-Its layout is a new implementation, run g2, so its pin positions, loads and timing are its own (``runs/release_1.4.rst``).
+Its layout is a new implementation, run g3, so its pin positions, loads and timing are its own (``runs/release_1.4.rst``).
 
-.. list-table:: Clock insertion and skew of run g2, from the clock reports in ``handoff/etr90/``
+.. list-table:: Clock insertion and skew of run g3, from the clock reports in ``handoff/etr90/``
    :header-rows: 1
 
    * - clock
@@ -663,22 +663,22 @@ Its layout is a new implementation, run g2, so its pin positions, loads and timi
      - ff: insertion, skew (ns)
    * - clk_core
      - 5,962
-     - 3.328, 0.395
-     - 1.852, 0.226
-     - 1.259, 0.157
+     - 3.341, 0.396
+     - 1.859, 0.223
+     - 1.272, 0.171
    * - clk_smp
      - 619
-     - 1.651, 0.202
-     - 0.924, 0.117
-     - 0.639, 0.084
+     - 1.775, 0.319
+     - 0.992, 0.182
+     - 0.681, 0.126
    * - clk_rd
      - 63
-     - 1.212, 0.030
-     - 0.663, 0.018
-     - 0.451, 0.013
+     - 1.308, 0.021
+     - 0.716, 0.014
+     - 0.487, 0.010
 
-Each clock pin drives one cell input and presents 4.2 to 4.6 fF at ss (scan_clk 9.7 fF).
-The mean arrivals at the port registers, which the port budgets count from, are given below from sign-off's clock check of run g2, with the register furthest from the mean.
+Each clock pin drives one cell input and presents 4.4 to 4.7 fF at ss (scan_clk 9.8 fF).
+The mean arrivals at the port registers, which the port budgets count from, are given below from sign-off's clock check of run g3, with the register furthest from the mean.
 
 .. list-table::
    :header-rows: 1
@@ -688,21 +688,21 @@ The mean arrivals at the port registers, which the port budgets count from, are 
      - tt: mean, furthest (ns)
      - ff: mean, furthest (ns)
    * - clk_core (80 port registers)
-     - 2.997, 0.217
-     - 1.675, 0.127
-     - 1.143, 0.094
+     - 3.018, 0.164
+     - 1.686, 0.101
+     - 1.148, 0.084
    * - clk_smp (66)
-     - 1.490, 0.065
-     - 0.837, 0.038
-     - 0.579, 0.027
-   * - clk_rd (41)
-     - 1.119, 0.011
-     - 0.616, 0.007
-     - 0.420, 0.005
-   * - scan_clk, shift mode (187)
-     - 3.415, 0.382
-     - 1.910, 0.211
-     - 1.301, 0.139
+     - 1.589, 0.028
+     - 0.896, 0.017
+     - 0.622, 0.013
+   * - clk_rd (42)
+     - 1.212, 0.013
+     - 0.668, 0.009
+     - 0.456, 0.006
+   * - scan_clk, shift mode (188)
+     - 3.427, 0.488
+     - 1.916, 0.264
+     - 1.304, 0.171
 
 The port budgets in ns are those of the 75 MHz grade, so the chip keeps the same delays outside the block, and the period left for the block's own logic shrinks.
 
@@ -734,6 +734,7 @@ The port budgets in ns are those of the 75 MHz grade, so the chip keeps the same
      - output 0.0 and 9.0
      - unchanged
 
-At ss in functional mode the output with least setup slack is reg_rdata[0] (+2.711 ns) and every port path meets hold at ff (run g2, ``make signoff VARIANT=etr90``).
+At ss in functional mode the output with least setup slack is reg_rdata[14] (+3.367 ns), and every port path meets hold at ff, the least being reg_rdata[30] at +0.254 ns (run g3, ``make signoff VARIANT=etr90``).
+The workload run draws 141.6 mW at tt with both clocks of the grade, and the static IR drop at 6 mW per SRAM is 0.44% on VGND and 0.39% on VPWR.
 Each timing model of the grade is written with its own corner's SRAM derate (``doc/clocking.rst``, section 90 MHz speed grade).
 ``handoff/etr90/etr_func.sdc`` names no corner, so it carries both, 2.145 late and 0.558 early on the SRAM arcs and 1.95 on their checks, and a chip timer that reads it for flat timing applies both at every corner, which is pessimistic at tt.
