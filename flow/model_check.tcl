@@ -124,7 +124,7 @@ link_design etr_model_top
 
 # the clocks, loads, derates and drivers of the functional constraints, which apply to the model's cell as at the top
 foreach line $lines {
-  if {[regexp {^\s*(create_clock|set_load)\M} $line]} { eval $line }
+  if {[regexp {^\s*(set (grade|core_period|corner|::sram_\w+)|create_clock|set_load)\M} $line]} { eval $line }
 }
 set_propagated_clock [all_clocks]
 zero_budgets $arcs

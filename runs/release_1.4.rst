@@ -50,6 +50,8 @@ Sign-off of g3
 
 ``make signoff VARIANT=etr90 RECORD=1 THREADS=8`` on commit ``4946ccb`` ended SIGNOFF PASS etr90 with 30 checks passed and frozen, levels, faults and record not applicable (``runs/g3_signoff.txt``).
 Its clock report, SRAM slew report, ECO case, scan shift and four-state run passed.
+``make model-check VARIANT=etr90`` compared each corner's timing model of ``handoff/etr90`` with flat timing of the routed netlist: with drivers on both sides they agree within 0.003 ns at ss, tt and ff (``runs/g3_model_check.txt``).
+The model check reads the grade's clock and derate settings from the constraints, which needed ``flow/model_check.tcl`` to evaluate their ``set`` lines as well.
 
 .. csv-table::
    :header: "figure", "g3"
