@@ -562,3 +562,34 @@ Overflow does not apply, because only the touched nets are routed again; area is
      - not applicable
      - 0, deck 0
      - 514,502
+
+Release 1.4 runs, the 90 MHz grade on the base outline (``release_1.4.rst``).
+Setup is the worst at ss in the functional mode and hold the worst at any corner, both from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ns)
+     - hold (ns)
+     - result
+   * - `g1 <g1_90mhz.rst>`_
+     - release 1.3's RTL and flow at 90 MHz
+     - whole sign-off
+     - +0.923
+     - +0.088
+     - bench (clk_smp at 70 MHz) and electrical (two clock stems at 0.5995 ns) failed
+   * - `g2 <g1_90mhz.rst>`_
+     - wide clock rule on met2, bench wrapper at 84 MHz
+     - sign-off of electrical, slack, clocks and rebuilt
+     - +0.899
+     - +0.131
+     - those checks passed; two clock plan points early
+   * - `g3 <release_1.4.rst>`_
+     - SRAM derates 2.2 at ss and 0.55 at ff
+     - whole sign-off with ``--record``
+     - +1.071
+     - +0.180
+     - SIGNOFF PASS, 30 passed

@@ -8,11 +8,12 @@ The README gives the current targets, status and release table.
 Release 1.4
 -----------
 
-Release 1.4 is a 90 MHz speed grade of the block on the base outline, and it is in progress.
+Release 1.4 is a 90 MHz speed grade of the block on the base outline, with release 1.3's function.
 Its limits are locked in ``signoff/etr90.limits.toml``.
 They are those of the 75 MHz block except for the clocks and the SRAM power.
 clk_core runs at 11.111 ns with a setup uncertainty of 0.333 ns, clk_smp at 11.905 ns with 0.357 ns, and each SRAM counts 6 mW for IR analysis.
-No run of the grade is recorded yet, so its figures are open.
+The grade is built with ``VARIANT=etr90`` from release 1.3's patched RTL with no further RTL change, with the SRAM's typical view scaled by the kit's cell ratios at ss and ff and the wide clock rule also on met2.
+Its whole sign-off run g3 ended SIGNOFF PASS with ``--record`` (30 passed), and ``runs/release_1.4.rst`` gives its runs, figures and open items.
 
 Release 1.3
 -----------
