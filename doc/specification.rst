@@ -315,7 +315,7 @@ The 90 MHz grade runs the sampler 20% faster and so delivers 20% more sample set
      - 0.333 and 0.357 ns
      - 6 mW
 
-clk_rd (20 ns), scan_clk (40 ns), the hold uncertainty (0.05 ns), the port budgets in ns and every other limit are the same in both grades.
+clk_rd (20 ns), scan_clk (40 ns), the hold uncertainty (0.05 ns), the port budgets in ns and the other limits of the requirements are the same in both grades, while figures counted in cycles follow the period (table below).
 The ratio of clk_core to clk_smp is unchanged, so the sample FIFO drains as before and the sustained rate stays one set per clk_core cycle.
 At 90 MHz a register or status output has 4.78 ns from the mean arrival of the port registers (11.111 less the 6.0 ns budget and the 0.333 ns uncertainty), and a register input 5.48 ns, less the capture flop's setup (about 0.66 ns at ss) and its offset from the mean arrival.
 The figures that follow the period are these.
@@ -338,6 +338,7 @@ The figures that follow the period are these.
    * - reset and synchronizer bounds of 10 ns, left of a clk_core period
      - 3.3 ns
      - 1.1 ns
+
 The grade's constraints also scale the SRAM's typical view to the ss and ff corners by the kit's delay ratios (``doc/clocking.rst``, section 90 MHz speed grade).
 
 Clock gating
