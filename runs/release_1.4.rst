@@ -71,6 +71,17 @@ The model check reads the grade's clock and derate settings from the constraints
    "coverage, mutants", "100% of lines and branches, 26 of 30 and 17 of 20"
    "DRC, LVS, antennas", "0, pass, 0"
 
+Release runs
+------------
+
+The release runs used clean clones with an empty home folder, at eight threads, the grade's and the base outline's side by side on cores 0 to 7 and 8 to 14.
+
+- ``make signoff VARIANT=etr90 THREADS=8`` in a clean clone of ``7f1b0c9``: SIGNOFF PASS etr90, 31 passed (record compared with g3's row), with the clock report, ECO case, SRAM slew, scan shift and four-state run passing, in 32 minutes. Its final DEF equals g3's byte for byte.
+- ``make signoff THREADS=8`` for the base outline in a clean clone of ``c5d77bb``, whose files differ from ``7f1b0c9`` only in ``runs/``: SIGNOFF PASS etr, 31 passed. Release 1.2's final DEF rebuilt byte for byte, and release 1.3's ECO DEF equals the recorded one.
+  The same target then built release 1.3's ECO and ended SIGNOFF PASS etr-eco1, 32 passed, with its checks, case, clock report and SRAM slew report passing, 64 minutes in all.
+@RELEASE@
+- ``make signoff VARIANT=compact`` was not run in the clean clone in this session. In the working tree, ``make database VARIANT=compact THREADS=8`` rebuilt release 1.2's compact DEF byte for byte after every change of the release.
+
 Still open
 ----------
 
