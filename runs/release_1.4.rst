@@ -79,7 +79,7 @@ The release runs used clean clones with an empty home folder, at eight threads, 
 - ``make signoff VARIANT=etr90 THREADS=8`` in a clean clone of ``7f1b0c9``: SIGNOFF PASS etr90, 31 passed (record compared with g3's row), with the clock report, ECO case, SRAM slew, scan shift and four-state run passing, in 32 minutes. Its final DEF equals g3's byte for byte.
 - ``make signoff THREADS=8`` for the base outline in a clean clone of ``c5d77bb``, whose files differ from ``7f1b0c9`` only in ``runs/``: SIGNOFF PASS etr, 31 passed. Release 1.2's final DEF rebuilt byte for byte, and release 1.3's ECO DEF equals the recorded one.
   The same target then built release 1.3's ECO and ended SIGNOFF PASS etr-eco1, 32 passed, with its checks, case, clock report and SRAM slew report passing, 64 minutes in all.
-@RELEASE@
+- ``signoff run signoff/etr90.toml --release -j 8`` in the grade's clean clone after its ``make signoff``: SIGNOFF PASS etr90, 31 passed, in 31 minutes.
 - ``make signoff VARIANT=compact`` was not run in the clean clone in this session. In the working tree, ``make database VARIANT=compact THREADS=8`` rebuilt release 1.2's compact DEF byte for byte after every change of the release.
 
 Still open
