@@ -139,9 +139,11 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 # the 75 MHz outlines share one configuration; the 90 MHz grade has its own, and no metal-only change of its own
 SIGNOFF_RUN := $(if $(GRADE_SOURCE),signoff/etr90.toml,signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)))
 
-# pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN
+# pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN;
+# the 90 MHz grade's files end in _etr90
 integration-tables: $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).def
-	python3 scripts/integration_tables.py --lef $(FLOW_DIR)/$(TOP).lef --def $(FLOW_DIR)/$(TOP).def --variant $(VARIANT) --flow-dir $(FLOW_DIR) --run $(RUN) --out doc
+	python3 scripts/integration_tables.py --lef $(FLOW_DIR)/$(TOP).lef --def $(FLOW_DIR)/$(TOP).def --variant $(VARIANT) --flow-dir $(FLOW_DIR) --run $(RUN) --out doc \
+	  $(if $(GRADE_SOURCE),--suffix _etr90)
 
 # pictures of a routed layout: cells by unit, flops by clock region, the clock trunk, and a small one for the README
 PICTURE_DEF ?= $(FLOW_DIR)/$(TOP).def

@@ -737,4 +737,15 @@ The port budgets in ns are those of the 75 MHz grade, so the chip keeps the same
 At ss in functional mode the output with least setup slack is reg_rdata[14] (+3.367 ns), and every port path meets hold at ff, the least being reg_rdata[30] at +0.254 ns (run g3, ``make signoff VARIANT=etr90``).
 The workload run draws 141.6 mW at tt with both clocks of the grade, and the static IR drop at 6 mW per SRAM is 0.44% on VGND and 0.39% on VPWR.
 Each timing model of the grade is written with its own corner's SRAM derate (``doc/clocking.rst``, section 90 MHz speed grade).
-``handoff/etr90/etr_func.sdc`` names no corner, so it carries both, 2.145 late and 0.558 early on the SRAM arcs and 1.95 on their checks, and a chip timer that reads it for flat timing applies both at every corner, which is pessimistic at tt.
+``handoff/etr90/etr_func.sdc`` names no corner, so it carries both derates: 2.42 late and 0.495 early on the SRAM cells' delays (2.2 and 0.55 with the 1.10 and 0.90 of every cell delay), and 2.2 on their checks.
+A chip timer that reads it for flat timing applies both at every corner, which is pessimistic at tt.
+
+Pins, supplies and scan chains of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make integration-tables VARIANT=etr90 RUN=g3`` writes the grade's tables from the abstract and routed DEF of g3 to ``doc/*_etr90.rst.inc``.
+Its pin and supply tables equal base7's line for line, apart from the heading comment, so the tables of sections Pins and Supplies and power grid above hold for the grade.
+Its scan chains have the same ports as base7's. Chains 0, 1 and 3 have one flop more each, three in all, since the grade carries release 1.3's function and base7 carries release 1.2's:
+
+.. include:: integration_chains_etr90.rst.inc
+
