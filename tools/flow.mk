@@ -343,3 +343,21 @@ path-classes: flow/path_classes.tcl $(SRAM_FLOW_LIB)
 	    > $(FLOW_DIR)/paths_$(PATHS_TAG)_$$mode.log 2>&1 || { tail $(FLOW_DIR)/paths_$(PATHS_TAG)_$$mode.log; exit 1; }; \
 	  cat $(FLOW_DIR)/paths_$(PATHS_TAG)_$$mode.txt; \
 	done
+
+# the assertion of each reset pin through its synchronizer to every asynchronous pin of its clock's registers, at ss
+# on the final database or the one RESET_DB names; the case must fail with a limit below the layout's own figure
+RESET_DB ?= $(FINAL)/6_final.odb
+RESET_RUN = $(REPORT_ENV) RESET_DB=$(RESET_DB) RESET_RULES=$(SLOW_RC_RULES) \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/reset_assertion.tcl
+.PHONY: reset-assertion test-reset-assertion
+reset-assertion: flow/reset_assertion.tcl $(SRAM_FLOW_LIB)
+	test -f $(RESET_DB) || { echo "reset assertion: no database $(RESET_DB)"; exit 2; }
+	RESET_OUT=$(FLOW_DIR)/reset_assertion.txt $(RESET_RUN) > $(FLOW_DIR)/reset_assertion.log 2>&1; status=$$?; \
+	  cat $(FLOW_DIR)/reset_assertion.txt || tail $(FLOW_DIR)/reset_assertion.log; exit $$status
+
+test-reset-assertion: flow/reset_assertion.tcl $(SRAM_FLOW_LIB)
+	test -f $(RESET_DB) || { echo "reset assertion: no database $(RESET_DB)"; exit 2; }
+	mkdir -p $(CASE_DIR)
+	RESET_OUT=$(CASE_DIR)/reset_tight.txt RESET_ASSERTION_LIMIT_NS=1.0 $(RESET_RUN) > $(CASE_DIR)/reset_tight.log 2>&1; test $$? -eq 1
+	grep -q '^  MISS: rst_core_n reaches .* beyond 1.000 ns' $(CASE_DIR)/reset_tight.txt
+	grep -q '^reset assertion: FAIL' $(CASE_DIR)/reset_tight.txt
