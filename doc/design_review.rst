@@ -359,5 +359,5 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
    * - R64
      - 75 MHz figures stood in the grade's documents: the enable budget of 13.333 - 1.9 ns, the minimum reset lengths of 53.3 and 57.1 ns (four cycles), the FIFO entry bound of 13.333 ns, and clock tables that name no grade. The 10 ns reset-pin bound leaves 1.1 ns of a clk_core period at 90 MHz, and the assertion path behind it is not timed.
      - low
-     - The specification's Speed grades section gives each of them per grade, and the constraints document describes ETR_GRADE and the derates.
-     - open: the reset assertion path is bounded, not timed
+     - The specification's Speed grades section gives each of them per grade, and the constraints document describes ETR_GRADE and the derates. The assertion path through each synchronizer's clear arc and the reset tree is timed at ss by ``make reset-assertion``, which fails unless every asynchronous pin of the clock is reached within one period: rst_core_n reaches its last pin at 8.413 ns of 11.111 in g3.
+     - ``make reset-assertion`` and ``make test-reset-assertion`` on g3, base7 and c38 (``runs/reset_assertion.txt``); the pin bound of 10 ns still leaves 1.1 ns of a period to the chip

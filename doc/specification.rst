@@ -381,6 +381,7 @@ Resets
 
 Each domain has its own active-low reset pin: rst_core_n, rst_smp_n and rst_rd_n.
 Each is asserted asynchronously and released through a two-stage reset synchronizer of its own clock.
+The assertion reaches every asynchronous pin of the domain within one period of its clock at ss (Constraints, Reset assertion).
 In test_mode the synchronized resets follow the pins.
 Every reset pin must be held low for at least 4 cycles of its own clock, with that clock running: 53.3 ns for rst_core_n, 57.1 ns for rst_smp_n and 80 ns for rst_rd_n in the 75 MHz grade (section Speed grades for the 90 MHz grade).
 Nothing else limits the order or overlap of the resets.
