@@ -745,7 +745,7 @@ Pins, supplies and scan chains of the grade
 
 ``make integration-tables VARIANT=etr90 RUN=g3`` writes the grade's tables from the abstract and routed DEF of g3 to ``doc/*_etr90.rst.inc``.
 Its pin and supply tables equal base7's line for line, apart from the heading comment, so the tables of sections Pins and Supplies and power grid above hold for the grade.
-Its scan chains have the same ports as base7's. Chains 0, 1 and 3 have one flop more each, three in all, since the grade carries release 1.3's function and base7 carries release 1.2's:
+Its scan chains have the same ports as base7's. Chains 0, 1 and 3 have one flop more each, three in all: the three flops of release 1.3's change (``u_seq.sat_any``, ``u_seq.irq_enable_sat`` and ``u_seq.irq_status[6]``), which join no chain in the 75 MHz layouts, take their scan input from a neighbouring flop in g3's netlist like every other flop:
 
 .. include:: integration_chains_etr90.rst.inc
 
