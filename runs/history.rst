@@ -14,6 +14,7 @@ They are those of the 75 MHz block except for the clocks and the SRAM power.
 clk_core runs at 11.111 ns with a setup uncertainty of 0.333 ns, clk_smp at 11.905 ns with 0.357 ns, and each SRAM counts 6 mW for IR analysis.
 The grade is built with ``VARIANT=etr90`` from release 1.3's patched RTL with no further RTL change, with the SRAM's typical view scaled by the kit's cell ratios at ss and ff and the wide clock rule also on met2.
 Its whole sign-off run g3 ended SIGNOFF PASS with ``--record`` (30 passed), and ``runs/release_1.4.rst`` gives its runs, figures and open items.
+Release 1.4 is commit ``2e31a91``. In one clean clone of it, ``make signoff`` and ``--release`` ended SIGNOFF PASS for the grade (31 passed) and for release 1.3 on both outlines (32 passed), and release 1.2's and 1.3's DEFs rebuilt byte for byte (``runs/release_1.4.rst``, section Release runs).
 
 Release 1.3
 -----------
@@ -237,8 +238,8 @@ A release is run as follows:
 
 #. Make a clean clone of the release commit in a folder beside the project's checkout, so that the lock check finds the locked files and passes rather than being not applicable.
 #. Leave ``signoff/pending`` as it stands at that commit, with every open item listed.
-#. Run ``make signoff THREADS=8`` in the clone, and ``make signoff VARIANT=compact THREADS=8`` for the compact variant.
-#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``.
+#. Run ``make signoff THREADS=8`` in the clone, and ``make signoff VARIANT=compact THREADS=8`` for the compact variant. From release 1.4 on, also ``make signoff VARIANT=etr90 THREADS=8`` for the 90 MHz grade.
+#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``, and from release 1.4 on ``signoff/etr90.toml`` as well.
 
 The release then gets a row in the README's release table with both verdicts, and a record in ``runs/``.
 The open items are those of the README's Status section.

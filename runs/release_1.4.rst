@@ -74,18 +74,24 @@ The model check reads the grade's clock and derate settings from the constraints
 Release runs
 ------------
 
-The release runs used clean clones with an empty home folder, at eight threads, the grade's and the base outline's side by side on cores 0 to 7 and 8 to 14.
+Release 1.4 is commit ``2e31a91``.
+All of its release runs were made in one clean clone of that commit, beside the project's checkout so that the lock check compared the locked files, at eight threads and with the session's home folder.
+The commits after ``2e31a91`` change documents and add the reset assertion check and the grade's integration tables, and change no input of a build or of a sign-off run.
+The base and compact outlines ran side by side on cores 0 to 7 and 8 to 14, then the grade and the ``--release`` runs, two at a time on the same cores.
 
-- ``make signoff VARIANT=etr90 THREADS=8`` in a clean clone of ``7f1b0c9``: SIGNOFF PASS etr90, 31 passed (record compared with g3's row), with the clock report, ECO case, SRAM slew, scan shift and four-state run passing, in 32 minutes. Its final DEF equals g3's byte for byte.
-- ``make signoff THREADS=8`` for the base outline in a clean clone of ``c5d77bb``, whose files differ from ``7f1b0c9`` only in ``runs/``: SIGNOFF PASS etr, 31 passed. Release 1.2's final DEF rebuilt byte for byte, and release 1.3's ECO DEF equals the recorded one.
-  The same target then built release 1.3's ECO and ended SIGNOFF PASS etr-eco1, 32 passed, with its checks, case, clock report and SRAM slew report passing, 64 minutes in all.
-- ``signoff run signoff/etr90.toml --release -j 8`` in the grade's clean clone after its ``make signoff``: SIGNOFF PASS etr90, 31 passed, in 31 minutes.
-- ``make signoff VARIANT=compact`` was not run in the clean clone in this session. In the working tree, ``make database VARIANT=compact THREADS=8`` rebuilt release 1.2's compact DEF byte for byte after every change of the release.
+- ``make signoff THREADS=8`` (base outline): SIGNOFF PASS etr, 31 passed. Release 1.2's final DEF rebuilt byte for byte (``5e56d340...``). The same target then built release 1.3's ECO, whose DEF equals the recorded one (``d9f766eb...``), and ended SIGNOFF PASS etr-eco1, 32 passed, with its checks, case, clock report and SRAM slew report passing, 66 minutes in all.
+- ``make signoff VARIANT=compact THREADS=8``: SIGNOFF PASS etr-compact, 31 passed, with release 1.2's compact DEF byte for byte (``2ddf8e41...``), then SIGNOFF PASS etr-eco1-compact, 32 passed, with release 1.3's compact ECO DEF byte for byte (``fe5ea9ee...``), 52 minutes in all.
+- ``make signoff VARIANT=etr90 THREADS=8``: SIGNOFF PASS etr90, 31 passed (record compared with g3's row, 18 of 18), with the clock report, ECO case, SRAM slew (0.356 ns), scan shift and four-state run passing, in 33 minutes. Its final DEF equals g3's byte for byte (``d1b34237...``).
+- ``signoff run signoff/etr90.toml --release -j 8``: SIGNOFF PASS etr90, 31 passed, with frozen, levels and faults not applicable, in 26 minutes (``runs/release_1.4_signoff.txt``).
+- ``signoff run signoff/etr_eco1.toml --release -j 8``: SIGNOFF PASS etr-eco1, 32 passed, in 28 minutes.
+- ``signoff run signoff/etr_eco1_compact.toml --release -j 8``: SIGNOFF PASS etr-eco1-compact, 32 passed, in 19 minutes.
+
+The first release runs of the grade, from a clean clone of ``7f1b0c9`` in the same session as g3, ended the same way: ``make signoff VARIANT=etr90`` and ``--release`` on ``signoff/etr90.toml`` each SIGNOFF PASS etr90, 31 passed, and the base ``make signoff`` from a clone of ``c5d77bb`` SIGNOFF PASS etr and etr-eco1.
 
 Still open
 ----------
 
 - The SRAM derates are bounds of the kit's cell ratios, not a characterization of the macro at ss or ff, so every SRAM figure is an estimate (review row R61).
 - The grade's clock plan lowers the release 1.2 region mean and largest by 0.10 ns from the g1 to g2 difference, not from an element budget (review row R60).
-- The reset assertion path behind the 10 ns bound is not timed, and the bound leaves 1.1 ns of a clk_core period at 90 MHz (review row R64).
+- The 10 ns bound on the reset pins leaves 1.1 ns of a clk_core period at 90 MHz (review row R64). The assertion path behind it is timed by ``make reset-assertion`` outside sign-off: 8.413 ns of 11.111 at ss for rst_core_n (``runs/reset_assertion.txt``).
 - The three flops of release 1.3's change are on no scan chain in the 75 MHz layouts; in the grade they are ordinary flops of the new layout and on the chains.
