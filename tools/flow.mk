@@ -168,7 +168,7 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN) \
 	grep -q 'FAIL gated share' $(CASE_DIR)/ungated_region.txt
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/gate_exceptions.txt \
 	  CLOCK_REPORT_SDC=tests/cases/clock_report_gate_exceptions.sdc $(CLOCK_REPORT) > $(CASE_DIR)/gate_exceptions.log 2>&1; test $$? -eq 1
-	grep -q 'FAIL gate enable CORR not a single-cycle path: setup at $(if $(GRADE_SOURCE),22.222,26.666)' $(CASE_DIR)/gate_exceptions.txt
+	grep -q 'FAIL gate enable CORR not a single-cycle path: setup at $(if $(filter etr90,$(VARIANT)),22.222,26.666)' $(CASE_DIR)/gate_exceptions.txt
 	grep -q 'FAIL gate enable CSR not a single-cycle path: hold untimed' $(CASE_DIR)/gate_exceptions.txt
 	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/late_edge_clock.odb \
 	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/clock_report_late_edge_clock.tcl > $(CASE_DIR)/late_edge_clock_edit.log 2>&1
