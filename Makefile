@@ -12,20 +12,24 @@ RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8
 
-# the 90 MHz speed grade of release 1.4 builds release 1.3's function again on the base outline, from a copy of the
-# sources patched by eco/ and grade90/ (build/etr90/src), with synthesis and layout in folders of its own; its
-# constraints are the 75 MHz files, whose periods, uncertainties and sram derates follow ETR_GRADE
+# the revisions of release 1.3's function build it again on the base outline from a copy of the sources patched by
+# eco/ and their own patch folder (build/VARIANT/src), with synthesis and layout in folders of their own: the 90 MHz
+# speed grade of release 1.4 (etr90, grade90/), whose constraints are the 75 MHz files with the periods, uncertainties
+# and sram derates that ETR_GRADE sets, and the low-power revision of release 1.5 (etr-lp, lowpower/) at 75 MHz
+REVISION_PATCHES := $(if $(filter etr90,$(VARIANT)),eco grade90,$(if $(filter etr-lp,$(VARIANT)),eco lowpower))
 DESIGN_JSON := design.json
-ifeq ($(VARIANT),etr90)
-GRADE_SOURCE := build/etr90/src
-DESIGN_JSON := $(GRADE_SOURCE)/design.json
-SYNTH_DIR := build/etr90/synth
+ifneq ($(REVISION_PATCHES),)
+REVISION_SOURCE := build/$(VARIANT)/src
+DESIGN_JSON := $(REVISION_SOURCE)/design.json
+SYNTH_DIR := build/$(VARIANT)/synth
 EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence
+ifeq ($(VARIANT),etr90)
 export ETR_GRADE := 90
+endif
 # the copy is made once for each top-level make, and sub-makes inherit it
-ifndef GRADE_SOURCE_MADE
-$(shell scripts/eco_source.sh $(GRADE_SOURCE) eco grade90 >&2)
-export GRADE_SOURCE_MADE := 1
+ifndef REVISION_SOURCE_MADE
+$(shell scripts/eco_source.sh $(REVISION_SOURCE) $(REVISION_PATCHES) >&2)
+export REVISION_SOURCE_MADE := 1
 endif
 endif
 
@@ -110,7 +114,7 @@ scan-shift: early-def
 	tools/scan_shift.sh $(FLOW_DIR)/$(TOP)_place.v $(FLOW_DIR)/logs/sky130hd/$(TOP)/base/3_1_place_gp_skip_io.log
 
 four-state:
-	$(if $(GRADE_SOURCE),BENCH_DESIGN=$(DESIGN_JSON) tools/four_state.sh $(GRADE_SOURCE)/rtl "+test=regs +cases=$(GRADE_SOURCE)/tests/cases" build/verify/four_state_$(VARIANT),tools/four_state.sh)
+	$(if $(REVISION_SOURCE),BENCH_DESIGN=$(DESIGN_JSON) tools/four_state.sh $(REVISION_SOURCE)/rtl "+test=regs +cases=$(REVISION_SOURCE)/tests/cases" build/verify/four_state_$(VARIANT),tools/four_state.sh)
 
 # the bench's own checks, each seen to fail on a copy of the RTL with one fault
 bench-cases:
@@ -119,7 +123,7 @@ bench-cases:
 
 # every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the
 # project's own checks, then on the 75 MHz outlines release 1.3's ECO on that database with its own checks and
-# sign-off; the clock report, the sram slew report and the eco stage's case run ahead of the sign-off
+# sign-off; the clock report, the sram slew report, the reset assertion and the eco stage's case run ahead of the sign-off
 # command, which runs even when one of them fails, and the target then fails; RECORD=1 records the run's figures in
 # runs/signoff.csv; sign-off's own equivalence checks compare the final netlist with the RTL
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
@@ -130,20 +134,21 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	$(MAKE) --no-print-directory clock-report && echo "clock report: pass" || { echo "clock report: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory test-eco && echo "eco case: pass" || { echo "eco case: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory reset-assertion && echo "reset assertion: pass" || { echo "reset assertion: FAIL"; failed=1; }; \
 	signoff run $(SIGNOFF_RUN) $(if $(RECORD),--record) -j $(THREADS) \
-	  --out build/signoff/$(if $(GRADE_SOURCE),etr90,etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT))) \
+	  --out build/signoff/$(if $(REVISION_SOURCE),$(VARIANT),etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT))) \
 	  || failed=1; \
-	$(if $(GRADE_SOURCE),,$(MAKE) --no-print-directory eco1-signoff || failed=1;) \
+	$(if $(REVISION_SOURCE),,$(MAKE) --no-print-directory eco1-signoff || failed=1;) \
 	exit $$failed
 
-# the 75 MHz outlines share one configuration; the 90 MHz grade has its own, and no metal-only change of its own
-SIGNOFF_RUN := $(if $(GRADE_SOURCE),signoff/etr90.toml,signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)))
+# the 75 MHz outlines share one configuration; each revision has its own, and no metal-only change of its own
+SIGNOFF_RUN := $(if $(REVISION_SOURCE),signoff/$(VARIANT).toml,signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)))
 
 # pin, supply and scan chain tables of doc/integration.rst, from the abstract and routed DEF of the run named by RUN;
-# the 90 MHz grade's files end in _etr90
+# a revision's files end in _VARIANT
 integration-tables: $(FLOW_DIR)/$(TOP).lef $(FLOW_DIR)/$(TOP).def
 	python3 scripts/integration_tables.py --lef $(FLOW_DIR)/$(TOP).lef --def $(FLOW_DIR)/$(TOP).def --variant $(VARIANT) --flow-dir $(FLOW_DIR) --run $(RUN) --out doc \
-	  $(if $(GRADE_SOURCE),--suffix _etr90)
+	  $(if $(REVISION_SOURCE),--suffix _$(VARIANT))
 
 # pictures of a routed layout: cells by unit, flops by clock region, the clock trunk, and a small one for the README
 PICTURE_DEF ?= $(FLOW_DIR)/$(TOP).def
@@ -217,7 +222,7 @@ $(ECO1_DIR)/eco1_plan.inputs $(ECO1_DIR)/eco1.inputs: $(ECO1_DIR)/%.inputs: $(FI
 	digest=$$(cat $(if $(filter eco1_plan,$*),$(ECO1_PLAN_INPUTS),$(ECO1_INPUTS)) | sha256sum | cut -d ' ' -f 1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
 
-# the ECO's own checks, its clock and SRAM slew reports, then the sign-off command on its configuration; the command
+# the ECO's own checks, its clock and SRAM slew reports and its reset assertion, then the sign-off command on its configuration; the command
 # runs even when a check fails, and the target then fails
 eco1-signoff: eco1-views eco1-synth
 	failed=0; \
@@ -225,6 +230,7 @@ eco1-signoff: eco1-views eco1-synth
 	$(MAKE) --no-print-directory test-eco1 && echo "eco1 case: pass" || { echo "eco1 case: FAIL"; failed=1; }; \
 	$(ECO1_MAKE) clock-report && echo "eco1 clock report: pass" || { echo "eco1 clock report: FAIL"; failed=1; }; \
 	$(ECO1_MAKE) sram-slew && echo "eco1 sram slew: pass" || { echo "eco1 sram slew: FAIL"; failed=1; }; \
+	$(ECO1_MAKE) reset-assertion && echo "eco1 reset assertion: pass" || { echo "eco1 reset assertion: FAIL"; failed=1; }; \
 	signoff run $(ECO1_CONFIG) $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/$(notdir $(basename $(ECO1_CONFIG))) \
 	  || failed=1; \
 	exit $$failed
@@ -235,10 +241,13 @@ eco1-signoff: eco1-views eco1-synth
 eco-bench-check:
 	tools/eco_sat_irq.sh
 
-# the 90 MHz grade's sources alone, which any make with VARIANT=etr90 also makes
-.PHONY: grade-source
+# the 90 MHz grade's sources alone, which any make with VARIANT=etr90 also makes, and the low-power revision's
+.PHONY: grade-source lp-source
 grade-source:
 	scripts/eco_source.sh build/etr90/src eco grade90
+
+lp-source:
+	scripts/eco_source.sh build/etr-lp/src eco lowpower
 
 # the SAT_DROP event's acq_start term: a bench checker over every run of the patched copy in both simulators, and an
 # unbounded proof on the patched RTL, each seen to fail on a copy that sets sat_any with acq_start

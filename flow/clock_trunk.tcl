@@ -224,7 +224,22 @@ set tap_y 1e9
 # west tap wherever its middle falls, and its middle is the median of its sinks, so that a group of its flops far to
 # the east does not draw its gate into the array
 set west_regions [expr {[info exists ::env(CLOCK_WEST_REGIONS)] ? $::env(CLOCK_WEST_REGIONS) : {}}]
+# regions matching CLOCK_ARRAY_REGIONS, such as the low-power revision's SRAM port gates, hang on the array tap wherever
+# their sinks lie and leave the tap where the other regions put it, since a west macro's clock pins would otherwise
+# draw the west tap to the bottom of the band and lengthen every west chain (run lp1)
+set forced_array [expr {[info exists ::env(CLOCK_ARRAY_REGIONS)] ? $::env(CLOCK_ARRAY_REGIONS) : {}}]
+set forced_regions {}
+proc forced_to_array {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 dict for {name region} $regions {
+  if {[forced_to_array $name $forced_array]} {
+    lappend forced_regions $name
+    continue
+  }
   lassign [lindex $region 0] x y
   if {$name in $west_regions} {
     set loads [lindex $region 3]
@@ -243,6 +258,8 @@ dict for {name region} $regions {
   }
 }
 set array_tap [clear_of_macros [list $tap_x $tap_y]]
+# the forced regions' gates take the slots after the others
+set array_regions [concat $array_regions $forced_regions]
 
 # the west band's regions are fed from the west tap, the south-west corner of theirs; a gate within three quarters of a
 # pitch of it (CLOCK_WEST_HANG pitches in a variant) hangs on the tap's net itself, since a repeater there would need a

@@ -1,0 +1,23 @@
+# the low-power revision of release 1.5 on the base outline, whose floorplan it keeps
+# 45% of the core is standard cells, taps and macros, at a width of 1.2 times the height
+export DIE_AREA = 0 0 2677.66 2235.84
+export CORE_AREA = 10.12 10.88 2667.54 2224.96
+export FLOORPLAN_UTILIZATION = 45.0
+
+# sram array: west band and channels in um, row gaps from the core bottom up, orientations from the bottom row up
+export ARRAY_WEST_BAND = 600.0
+export ARRAY_CHANNEL = 60.0
+export ARRAY_ROW_GAPS = 80.0 100.0 80.0 100.0
+export ARRAY_ORIENTATIONS = R0 MX R0 MX
+export ARRAY_BLOCKED_CHANNELS =
+export ARRAY_MIN_CHANNEL = 60.0
+# a pinned sram edge facing the core boundary: the keep-out and two rows (flow/README.rst, section SRAM array)
+export ARRAY_MIN_OUTER_CHANNEL = 15.44
+
+export PLACE_DENSITY = 0.45
+
+# global routing capacity taken off met1 to met4
+export ROUTING_ADJUSTMENTS = 0.45 0.35 0.1 0.1
+
+# the SRAM port gates sit at the array tap beside the bank gates, whichever column their macro is in
+export CLOCK_ARRAY_REGIONS = sram*
