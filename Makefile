@@ -260,3 +260,22 @@ sat-any-proof: eco-source
 
 include tools/flow.mk
 include tools/eco.mk
+
+# release 1.5: the SRAM port gate checker in every bench run of the low-power revision, failing on a copy whose read
+# enable closes a cycle early, and the revision's outputs against release 1.3's, cycle for cycle, in every bench run
+.PHONY: sram-gate-check port-trace workload-phases power-breakdown
+sram-gate-check: lp-source
+	tools/sram_gate_check.sh
+
+port-trace: eco-source lp-source
+	tools/port_trace_compare.sh
+
+# the workload's phases and gate open cycles of both, and the power of a sign-off power run by unit and clock region
+workload-phases:
+	tools/workload_phases.sh
+
+POWER_RUN ?= build/signoff/etr-lp
+POWER_CONFIG ?= signoff/etr-lp.toml
+power-breakdown:
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --config $(POWER_CONFIG) --def $(FLOW_DIR)/$(TOP).def \
+	  --out $(POWER_RUN)/power_breakdown.rst

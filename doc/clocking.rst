@@ -436,3 +436,20 @@ The classes and their slack at g1's routed database, before the ECO stage and wi
    "SRAM inputs", "416", "+8.005", "write data register to din0"
 
 In shift mode every class has more than 16 ns of slack.
+
+Low-power revision
+------------------
+
+The revision of release 1.5 adds sixteen SRAM port gates to clk_core (``doc/specification.rst``, section Low-power revision), one for each clock pin of the eight macros.
+They are regional gates in the sense of this plan: each hangs on the array trunk at the array tap, in the slots after the nine gates of release 1.3, and its gated clock is carried by its own post chain to a local tree of one branch and one leaf at the macro's clock pin.
+The bank regions keep their flops and lose their macro pins.
+The port gates' regions are named after their gates (SRAM0_WR to SRAM7_RD), and the clock report reads them as regions with one macro sink and no flop, so the gated share of flops is unchanged.
+
+A port gate of a west-column macro would by the usual rule hang on the west tap, because the macro's clock pins lie west of the middle of that column.
+In run lp1 that drew the west tap to the bottom of the band, lengthened every west chain and put the west gate outputs at 2.47 to 2.60 ns against 2.00 ns at the array tap.
+``CLOCK_ARRAY_REGIONS`` (``flow/variants/etr-lp.mk``) therefore puts every port gate at the array tap and leaves the tap where the other regions place it.
+The wide rule also covers met2 (``CLOCK_TRUNK_LAYERS``), because in run lp2 the router took BANK0's post net onto met2 and its two stems read 0.62 ns of slew at ss, as in the 90 MHz grade's run g1.
+
+The plan is ``doc/clock_plan_etr-lp.csv``, release 1.2's plan with 25 gate outputs in place of nine.
+A macro's clock now arrives through its port gate and tree, not through a leaf of the bank's tree, so the half-cycle read from the macro's falling edge to the bank's ``stored`` register spans two regions, whose means the balance keeps within 0.12 ns on placement estimates and the ECO stage's clock step brings in line after routing.
+Each port gate's enable starts at the bank gate's enable register and at the bank's select registers, both a gate clock input's delay after the flops of their own regions, so the enable path has about 11.4 ns before wire and logic, as for the other gates.

@@ -376,6 +376,62 @@ A gate is opened one cycle before its region is needed and closed at least one c
 Every gate is open while clk_core is in reset, so each region takes its reset values and sees one edge after the reset ends.
 The enables are ordinary single-cycle paths.
 
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 (configuration ``etr-lp``) is a new implementation of the 75 MHz block on the base outline with the function of release 1.3.
+Its goal is at most 100.0 mW on the bench run ``workload`` at tt, including the 5 mW per SRAM that the limits add, against 118.27 mW for release 1.3 on the base outline.
+Every other target of the 75 MHz grade stands, and the revision is cycle for cycle the same as release 1.3 at every port, so its workload ends at the same time (150,942 ns).
+
+Run lp0 measured release 1.3's base layout with the sign-off power check (``runs/lp0_power.rst``).
+
+.. csv-table:: Power of the workload at tt, release 1.3 on the base outline (run lp0)
+   :header: "group", "mW", "group", "mW"
+
+   "internal", "57.94", "clock network", "20.04"
+   "switching", "20.19", "sequential", "20.64"
+   "leakage", "0.14", "combinational", "4.86"
+   "fixed SRAM figure (8 x 5 mW)", "40.00", "macro", "72.72"
+   "total", "118.27", "total", "118.27"
+
+The SRAM macros take 72.72 mW, of which 40 mW is the fixed figure and 32.7 mW is internal power on their clock pins.
+The macro's view charges 13.8 pJ on every edge of clk0 and of clk1 whatever csb says, and both pins hung on the bank gates, which stay open through CLEAR, acquisition, DRAIN and the whole readout (11,113 of the run's 11,319 clk_core cycles), so each pin drew 2.03 mW.
+In those cycles a port is selected in only 15% of them, so the clock pins are the one large item that the function does not need.
+
+The revision therefore gives each macro port a clock gate of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enabled while
+   * - SRAM0_WR to SRAM7_WR
+     - clk0 of the SRAM of bank 0 to 7
+     - the bank's gate is enabled and its write register holds a write (csb0 low)
+   * - SRAM0_RD to SRAM7_RD
+     - clk1 of the SRAM of bank 0 to 7
+     - the bank's gate is enabled and a lookup or a read is issued (csb1 low)
+
+Each enable is the AND of the bank gate's enable register and the bank's own select term, both registers of clk_core, and it is latched by the port gate in the same half cycle as the bank gate latches its own.
+A port therefore sees an edge in exactly the cycles in which release 1.3 gave it an edge with the port selected, and loses only the edges on which it was deselected, which neither read nor write the array.
+The gates are sdlclkp cells like the regional gates, with scan_en on SCE, so in scan shift every macro clock runs as before, and with test_mode high they follow scan_clk through the clock mux and gate on the same selects.
+In reset the selects are low, so the macros see no edge until the first access, where release 1.3 clocked them with both ports deselected.
+The read data of a macro now hold from one access to the next instead of going unknown after a deselected edge. ``stored`` loads them only in the cycle after an access, as before.
+The gate-safety checker (``lowpower/sram_gate_check.sv``, ``make sram-gate-check``) runs in every bench run and fails when a selected port misses its edge or a port sees an edge that its bank gate did not give. It fires on a copy whose read-port enable is taken one cycle early.
+
+.. csv-table:: Candidate changes, estimated from run lp0 before building (``runs/lp0_power.rst``)
+   :header: "change", "estimated saving (mW)", "cost", "status"
+   :widths: 30, 20, 34, 16
+
+   "SRAM port gates", "27.3 (the 26,612 accesses of the run in place of 16 x 11,113 clocked cycles, less about 0.3 for the gates and their post chains)", "16 gates, 16 enable ANDs and 16 one-sink trees at the array tap, a second clock region in the half-cycle read", "built"
+   "bank gates open during READOUT only for the record being read", "8.7 after the port gates (27.1 without them)", "a per-record enable from the readout address, a pipeline tail of three cycles at each record change, the abort cases and a proof", "not built, the goal is met without it"
+   "correlator gate closed when no set is in its pipeline", "12.0, of which 11.8 in READOUT", "an enable from the correlator's pipeline state, which the sequencer must see one cycle ahead, and a proof", "not built"
+   "ungated trunk and tree buffering", "about 0.5", "fewer leaves move the ungated sinks against the 0.6 ns skew limit", "not built"
+   "cell sizing at slack", "about 1.2 (leaf inverters of small load made clkinv_8)", "the clock step rebalances the skew; flops of every size draw the same clock energy", "not built"
+
+The port gates alone bring the estimate to about 91 mW, 9 mW inside the goal, so the other changes, each with a new enable function to prove, are left for a later revision.
+
 Resets
 ------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # every check that runs on a landing: function, release 1.3's patched copy, then for each outline the flow through global placement, scan
-# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan, and the 90 MHz grade through global placement
+# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan, the reset assertion's failing case, and the 90 MHz
+# grade and the low-power revision through global placement
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -70,6 +71,8 @@ for variant in base compact; do
     python3 scripts/nearest_spares.py --def $flow/etr_place.def --lef "$cell_lef" --instance 'u_seq.acq_start$_DFF_PP0_'
   step "$variant: nearest-spare script rejects bad inputs" \
     python3 tests/cases/nearest_spares_bad_inputs.py $flow/etr_place.def "$typical_lib"
+  step "$variant: reset assertion case fails a 1 ns limit on the placed layout" \
+    make test-reset-assertion VARIANT=$variant THREADS="$threads" RESET_DB=$flow/results/sky130hd/etr/base/3_3_place_gp.odb
   step "$variant: equivalence of the placed netlist with the RTL" make equivalence VARIANT=$variant THREADS="$threads"
   step "$variant: early sign-off on the placed layout" \
     signoff_ok build/ci/early-$variant.log --early $flow/etr_place.def -D variant=$variant -j "$threads" \
@@ -83,6 +86,21 @@ step "etr90: equivalence of the placed netlist with the RTL" make equivalence VA
 step "etr90: early sign-off on the placed layout" \
   signoff_config_ok signoff/etr90.toml build/ci/early-etr90.log --early build/flow-etr90/etr_place.def -j "$threads" \
     --out build/ci/early-etr90
+
+# the low-power revision: its copy, function checks and SRAM port gate checker, then the base outline through global
+# placement with its floorplan check, equivalence and early sign-off
+step "etr-lp: patches of eco/ and lowpower/ applied to a copy of the sources" make lp-source
+step "etr-lp: sign-off lock, design and bench on the revision's copy" \
+  signoff_config_ok signoff/etr-lp.toml build/ci/etr-lp-function.log --only lock,design,bench -j "$threads" \
+    --out build/ci/etr-lp-function
+step "etr-lp: SRAM port gate checker in every bench run, failing a copy whose enable closes a cycle early" \
+  make sram-gate-check THREADS="$threads"
+step "etr-lp: flow through global placement with its checks" make place VARIANT=etr-lp THREADS="$threads"
+step "etr-lp: placed DEF and netlist" make early-def VARIANT=etr-lp THREADS="$threads"
+step "etr-lp: equivalence of the placed netlist with the RTL" make equivalence VARIANT=etr-lp THREADS="$threads"
+step "etr-lp: early sign-off on the placed layout" \
+  signoff_config_ok signoff/etr-lp.toml build/ci/early-etr-lp.log --early build/flow-etr-lp/etr_place.def -j "$threads" \
+    --out build/ci/early-etr-lp
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -21,3 +21,7 @@ export ROUTING_ADJUSTMENTS = 0.45 0.35 0.1 0.1
 
 # the SRAM port gates sit at the array tap beside the bank gates, whichever column their macro is in
 export CLOCK_ARRAY_REGIONS = sram*
+
+# the wide clock rule on met2 as well, where the router took BANK0's post net onto met2 and its two stems read 0.62 ns
+# of slew at ss in run lp2, as in the 90 MHz grade's run g1
+export CLOCK_TRUNK_LAYERS = met2 met3 met4
