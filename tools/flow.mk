@@ -83,7 +83,8 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
 
 # the eco stage repairs the routed database into a flow variant of its own, from which the stock final report and
 # GDS merge make 6_final; it is redone when the routed database changes or the content of its scripts does
-ECO_SCRIPTS := flow/clock_eco.tcl flow/eco.tcl flow/via_resistance.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc tools/flow.mk
+ECO_SCRIPTS := flow/clock_eco.tcl flow/eco.tcl flow/via_resistance.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc tools/flow.mk \
+	flow/variants/$(VARIANT).mk
 ECO_LOGS := $(FLOW_DIR)/logs/sky130hd/$(TOP)/eco
 ECO_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/eco
 # placed cells stay where they stand, and hold repair leaves ends that meet the margin alone
