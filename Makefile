@@ -8,6 +8,8 @@ CLOCK_PLAN := doc/clock_plan$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).csv
 EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 # the eco stage routes outside the flow, with the variant's global routing adjustments
 ROUTING_ADJUSTMENTS := $(shell sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/variants/$(VARIANT).mk)
+# and with the setup margin that the variant asks of its repairs, if any
+export ECO_SETUP_MARGIN := $(shell sed -n 's/^export ECO_SETUP_MARGIN = //p' flow/variants/$(VARIANT).mk)
 RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8

@@ -20,8 +20,10 @@ set dbu [$block getDbUnitsPerMicron]
 # cells that the platform keeps out of every step
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
-# the repairs aim this far past a miss, so that the gap between this extraction and sign-off's leaves none
+# the repairs aim this far past a miss, so that the gap between this extraction and sign-off's leaves none; a variant
+# may ask setup repair for more (ECO_SETUP_MARGIN), where the slew repair's buffers eat into a path that met
 set setup_margin 0.05
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} { set setup_margin $::env(ECO_SETUP_MARGIN) }
 set hold_margin 0.05
 set slew_aim 0.45
 set most_rounds 3

@@ -25,3 +25,7 @@ export CLOCK_ARRAY_REGIONS = sram*
 # the wide clock rule on met2 as well, where the router took BANK0's post net onto met2 and its two stems read 0.62 ns
 # of slew at ss in run lp2, as in the 90 MHz grade's run g1
 export CLOCK_TRUNK_LAYERS = met2 met3 met4
+
+# the ECO stage's slew repair chained seven buffers onto a 1.3 mm net of the readout in run lp3 and took its path from
+# +1.105 to +0.079 ns at ss, under the 0.05 ns past which setup repair acts; here it acts on ends under 0.5 ns
+export ECO_SETUP_MARGIN = 0.5
