@@ -265,7 +265,7 @@ include tools/eco.mk
 
 # release 1.5: the SRAM port gate checker in every bench run of the low-power revision, failing on a copy whose read
 # enable closes a cycle early, and the revision's outputs against release 1.3's, cycle for cycle, in every bench run
-.PHONY: sram-gate-check port-trace workload-phases power-breakdown
+.PHONY: sram-gate-check port-trace workload-phases power-breakdown phase-power
 sram-gate-check: lp-source
 	tools/sram_gate_check.sh
 
@@ -281,3 +281,9 @@ POWER_CONFIG ?= signoff/etr-lp.toml
 power-breakdown:
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --config $(POWER_CONFIG) --def $(FLOW_DIR)/$(TOP).def \
 	  --out $(POWER_RUN)/power_breakdown.rst
+
+# each phase's mean power and energy for release 1.3 (run lp0) and a run of the revision, by the open cycles of each
+# region's clock (an estimate by proportion); needs make workload-phases
+phase-power:
+	python3 scripts/phase_power.py --release-name lp0 --revision-run $(POWER_RUN) --revision-def build/flow-etr-lp/etr.def \
+	  --out $(POWER_RUN)/phase_power.rst
