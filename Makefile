@@ -125,7 +125,8 @@ bench-cases:
 
 # every result from a clean checkout through the eco stage to GDS, the hand-off views, the sign-off command and the
 # project's own checks, then on the 75 MHz outlines release 1.3's ECO on that database with its own checks and
-# sign-off; the clock report, the sram slew report, the reset assertion and the eco stage's case run ahead of the sign-off
+# sign-off; the clock report, the sram slew report, the reset assertion and the eco stage's case, and for the low-power
+# revision its gate checker and port trace, run ahead of the sign-off
 # command, which runs even when one of them fails, and the target then fails; RECORD=1 records the run's figures in
 # runs/signoff.csv; sign-off's own equivalence checks compare the final netlist with the RTL
 VIEW_FILES := $(addprefix $(FLOW_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc) \
@@ -137,6 +138,8 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	$(MAKE) --no-print-directory test-eco && echo "eco case: pass" || { echo "eco case: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory reset-assertion && echo "reset assertion: pass" || { echo "reset assertion: FAIL"; failed=1; }; \
+	$(if $(filter etr-lp,$(VARIANT)),$(MAKE) --no-print-directory sram-gate-check && echo "sram gate check: pass" || { echo "sram gate check: FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory port-trace && echo "port trace: pass" || { echo "port trace: FAIL"; failed=1; };) \
 	signoff run $(SIGNOFF_RUN) $(if $(RECORD),--record) -j $(THREADS) \
 	  --out build/signoff/$(if $(REVISION_SOURCE),$(VARIANT),etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT))) \
 	  || failed=1; \

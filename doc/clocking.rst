@@ -452,4 +452,5 @@ The wide rule also covers met2 (``CLOCK_TRUNK_LAYERS``), because in run lp2 the 
 
 The plan is ``doc/clock_plan_etr-lp.csv``, release 1.2's plan with 25 gate outputs in place of nine.
 A macro's clock now arrives through its port gate and tree, not through a leaf of the bank's tree, so the half-cycle read from the macro's falling edge to the bank's ``stored`` register spans two regions, whose means the balance keeps within 0.12 ns on placement estimates and the ECO stage's clock step brings in line after routing.
-Each port gate's enable starts at the bank gate's enable register and at the bank's select registers, both a gate clock input's delay after the flops of their own regions, so the enable path has about 11.4 ns before wire and logic, as for the other gates.
+Each port gate's enable starts at the bank gate's enable register and at the bank's registers, which are clocked about 1.9 ns after the port gate's clock input, so the enable path has about 11.4 ns before wire and logic, as for the other gates.
+The read data go invalid after the macro's next rising edge, for which the view has no arc, while ``stored`` takes them at its own rising edge. The skew between a bank's latest ``stored`` flop and its macro's clk1 pin is now set by two trees. On lp3 it was 0.281 to 0.512 ns at ss and 0.116 to 0.235 ns at ff, against 0.307 to 0.489 and 0.117 to 0.198 ns on release 1.3, and the clock report does not yet bound it (review row L10).

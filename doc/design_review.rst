@@ -4,7 +4,7 @@ Design review
 The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
-Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan, and rows R55 to R59 from a review of release 1.3's ECO plan by a reader who had not seen the work, who worked cases through the plan, its first script and its first layouts.
+Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan, rows R55 to R59 from a review of release 1.3's ECO plan by a reader who had not seen the work, who worked cases through the plan, its first script and its first layouts, and rows L1 to L16 from a review of release 1.5's low-power plan by a reader who had no part in it, who worked cases through the plan, the RTL change, run lp0's figures and the first layout lp3.
 Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section Runs).
 
 .. list-table::
@@ -361,3 +361,83 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
      - low
      - The specification's Speed grades section gives each of them per grade, and the constraints document describes ETR_GRADE and the derates. The assertion path through each synchronizer's clear arc and the reset tree is timed at ss by ``make reset-assertion``, which fails unless every asynchronous pin of the clock is reached within one period: rst_core_n reaches its last pin at 8.413 ns of 11.111 in g3.
      - ``make reset-assertion`` and ``make test-reset-assertion`` on g3, base7 and c38 (``runs/reset_assertion.txt``); the pin bound of 10 ns still leaves 1.1 ns of a period to the chip
+   * - L1
+     - READOUT crossing from one record to the next: the last read of bank (r, odd) at word 511 is followed by the first read of bank (r+1, even) at word 0, with the tails of reads still in the banks' pipelines.
+     - none
+     - No change. The port gates depend only on each bank's own select (take_read, take_update, write_en) and on en_bank, whose four bits are one signal that stays high through READOUT and while readout_busy (rd_en, reads in flight, flushing) is high. So every read keeps its port edge, and its stored load one cycle later, whichever record it belongs to.
+     - bench runs ``regs``, ``workload``, ``banks`` with the gate checker in both simulators (no hit); port trace equal to release 1.3 in all ten runs (``build/lp-trace/run.txt``)
+   * - L2
+     - A readout aborted by rst_rd_n or by rst_core_n, including the aborted reads still in flight.
+     - none (function); see L7 for the state the macro is left in
+     - No change for function. After rst_rd_n, en_bank stays high through readout_busy until the flushed reads return, so their port edges come as in release 1.3 and their data are dropped by flushing. rst_core_n clears the selects asynchronously, so a pending access loses its edge. In release 1.3 it lost its effect instead, because csb was high at the edge. The write in flight is lost and the contents are kept in both cases. A reset asserted inside the port gate's latch window can shorten the macro's clock pulse. This is the same kind of hazard as release 1.3's csb, address and data changing inside the macro's setup window.
+     - bench run ``resets`` (read and core resets in each cycle of a record transfer and in mid-readout, then a readout in the first cycle after) with the gate checker in both simulators; port trace equal
+   * - L3
+     - CLEAR, and ACQ_START or CLEAR written during a readout.
+     - none
+     - No change. clr_en reaches write_en, so each write-port gate opens in exactly 512 of the 518 CLEAR cycles, and the CLEAR length is unchanged. Commands written during a readout are rejected in the sequencer (CMD_REJECTED) before any enable changes.
+     - bench run ``regs`` (commands in each sequencer state); phase tables in ``build/lp-phases/phases.rst`` (512 of 518 on every write port)
+   * - L4
+     - Scan shift and test_mode with the sixteen new gates: does every macro see the clocks that release 1.3 gave it, and can a capture cycle differ?
+     - none
+     - No change. In shift the port gates are held open by SCE, like the bank gates that clocked the macros before. In the routed netlist all 25 gates' SCE pins trace to scan_en through buffers only (9 to 32 stages, no inversion). A capture edge with en_bank high and the port deselected no longer reaches the macro. The first capture is still identical, because stored takes dout from before the edge. Only the macro's own state after that edge differs: dout unknown against held in the model, and the registered chip select (L7). No scan flop observes that within one capture.
+     - bench runs ``testmode``, ``sat_irq`` (test_mode); ``make scan-shift`` (not rerun); query of ``build/flow-etr-lp/etr.v``
+   * - L5
+     - The half-cycle read with a port gate in the macro's clock path: dout leaves after the falling edge of the port region's clock and is taken by stored at the bank region's next rising edge. Also the SRAM inputs (din, addr, csb from bank registers) against the moved macro clock, at ss and at ff.
+     - none
+     - No change. On lp3 the half-cycle read has 4.318 to 4.627 ns at ss, against 4.509 to 4.786 ns on release 1.3's base layout (the worst bank loses 0.47 ns because the common clock path now ends at the array tap). At ff it has 5.385 to 5.473 ns. SRAM input hold at ff is 0.242 to 0.403 ns against 0.203 to 0.420 ns, and input setup at ss is at least 10.316 ns. All rest on the typical view and are estimates.
+     - timing of lp3 by the layout tool and release 1.3's final database at ss (max RC) and ff (min RC), ``build/lp-review/sta/*.txt``; sign-off slack check of etr-lp
+   * - L6
+     - The enable budget from en_bank and from the bank's select registers to each port gate's GATE pin.
+     - none
+     - No change to the design. Both sources are clocked about 1.9 ns after the port gate's clock input, and the latch closes at the next rising edge, so each path has about 11.4 ns before wire and logic. Worst on lp3: +5.679 ns (u_bank1.take_read to u_gate_sram1_rd). No exception is seen on any of the 25 gates. The clocking document now says so.
+     - clock report of lp3 (gate table), path class "gate enables"
+   * - L7
+     - The edges that the revision removes were not idle for the macro. In the kit's netlist of the macro (control_logic_rw and control_logic_r in sky130_sram_macros/spice), cs is registered at the rising edge, and wl_en, w_en and s_en are all gated by clk_bar AND cs. The deselected edge after an access is the one that turns them off. Each port gate now stops its clock low directly after every access, so the port stays in the second half of that access, with one wordline and its write driver or sense amplifier on, until its next access. In the workload the write ports hold their last DRAIN write through all of READOUT (8,375 cycles), the read ports hold word 511 after the readout indefinitely, and a core reset leaves a port held. Release 1.3 never stopped a macro clock there, because the bank gates close only after three idle cycles and stay open in reset. No failure was shown, but the state is outside the macro's view and outside release 1.3's use.
+     - medium
+     - Each port gate also gives the edge after an access and is open in reset like the other gates. The write enable is en_bank[r] & (write_en | prior_en | ~core_rst_n), the read enable en_bank[r] & (take_update | take_read | look_update | look_read | ~core_rst_n), from registers the bank already has (run lp5). The estimate rises by about 1.7 mW, to about 92.3 mW. The specification states the rule and its reason.
+     - ``make sram-gate-check`` with the exact checker of L9 and its copy without the trailing edge; sign-off power check of lp5
+   * - L8
+     - The specification says that the macro's read data now hold from one access to the next. That is a property of ``tb/sram_model.sv`` only. The macro's view has no such arc, its maker's model sets dout unknown after every rising edge ("value is arbitrary"), and the maker states that dout is valid only for its read cycle, also with the clock gated (VLSIDA/OpenRAM issue 135). As a result the bench lost a check: a copy whose banks load stored one cycle late (rd_data_valid and the stored enable from look_read delayed one cycle) passes ``regs``, ``workload`` and ``banks`` in both simulators on the revision. It fails all six on release 1.3 (unknown rec_data in the four-state simulator, wrong bins in Verilator). In READOUT a bank is never read in two consecutive cycles, so no run of the revision can see this fault.
+     - medium
+     - The sentence is removed. With L7's trailing edge the model makes dout unknown at that edge again, as with release 1.3, and the copy with the late load joins the bad copies of ``make sram-gate-check``, where the bench must fail on it.
+     - ``make sram-gate-check`` (bad copy with the late stored load)
+   * - L9
+     - The gate checker only checks one direction. It fails when a selected port misses its edge, but not when a port gets an edge with csb high. A copy whose u_gate_sram0_rd takes en_bank[0] alone (release 1.3's edges back on that port, about 1.7 mW) passes all ten runs in both simulators with no hit. Only the unchecked FIGURE sram0_rd_closed_cycles (0) shows it, and sign-off sets the equivalent mutant aside by rule (mutant 8). Its second half ("a port sees an edge that its bank gate did not give") can never fire: a copy with en_bank dropped from all sixteen enables also passes all ten runs silently, because no select is ever high while its bank gate is closed. The plan's claim that a port sees an edge "in exactly the cycles" of release 1.3's selected edges is therefore untested in one direction and unexercised in the other.
+     - medium
+     - The checker now fails on any port edge that is neither an access edge nor the trailing edge after one, outside scan shift, and on any such edge that is missing, so a port's edges equal its accesses and their trailing edges. Bad copies with the trailing edge removed and with one port always enabled must fail. The en_bank term is kept so that a port never runs while its bank gate is closed, also in scan capture; no select is high while its en_bank bit is low in any bench run, so a copy without the term passes, and no proof covers it.
+     - ``make sram-gate-check`` (both bad copies); open: the en_bank term has neither a proof nor a case that exercises it
+   * - L10
+     - The half-cycle read has an untimed second edge. dout goes invalid after the macro's next rising edge (the view has no arc for it), while stored takes it at its own rising edge. The skew that matters, the latest stored flop against the earliest clk1 pin of the same macro, is now set by two trees, which the balance keeps apart only by region means. On lp3 it is 0.281 to 0.512 ns at ss (bank 2 over the bench model's 0.5 ns hold) and 0.116 to 0.235 ns at ff, against 0.307 to 0.489 and 0.117 to 0.198 ns on release 1.3. It matters for back-to-back updates of one bank.
+     - low, open
+     - Open. The figures above are recorded in ``doc/clocking.rst``, section Low-power revision, and the clock report does not yet print this skew per bank.
+     - ``build/lp-review/sta/race_*.txt``; clock report of the next layout
+   * - L11
+     - The specification says that the gate-safety checker "runs in every bench run". It runs only in ``make sram-gate-check`` (its own copies of the runs, in CI), not in the sign-off bench, which refuses a bind, and not in ``make signoff VARIANT=etr-lp``. The port trace that backs "cycle for cycle the same as release 1.3 at every port" is in neither CI nor ``make signoff``.
+     - low
+     - The specification names where the checker runs. ``make sram-gate-check`` and ``make port-trace`` run in CI and in ``make signoff VARIANT=etr-lp``.
+     - ``scripts/ci_check.sh``; ``make signoff VARIANT=etr-lp``
+   * - L12
+     - The specification's Clock gating section still says that each gate is enabled directly from a sequencer register, is open while clk_core is in reset, and is closed at least one cycle after its region reports idle so that a one-cycle pulse sees a further edge. The port gates break all three, and the Low-power revision section does not say so.
+     - low
+     - The Clock gating section states the port gates' own rule and reason. With L7 they are open in reset and give one edge after every access, so only the first rule differs: their enables are the AND of a sequencer register and bank registers.
+     - document review
+   * - L13
+     - Saving estimate of 27.3 mW for the port gates.
+     - none (figure); low (wording)
+     - No change to the figure. The sign-off run of lp3 read 90.65 mW against the estimated 91 mW. The specification marks the saving as an estimate that rests on the typical view, which charges 13.8 pJ on a deselected edge, and gives the run's 11,320 cycles.
+     - sign-off power check of etr-lp (``build/signoff/etr-lp/power/instances.tsv``)
+   * - L14
+     - Reset values and the four-state run with the new gates.
+     - none
+     - No change. en_bank is set by rst_core_n, and with L7 every port enable is high in reset and known after it. The four-state run of the revision passes with no control output unknown after reset.
+     - ``tools/four_state.sh`` on ``build/etr-lp/src/rtl`` (+test=regs), pass
+   * - L15
+     - Equivalence and the sign-off command's checks: clock tree, gated share, single-cycle enables.
+     - none (design); low (open items)
+     - No change to the design. In the etr-lp run every design, timing, layout and power check passes: equivalence of all 6,644 registers and 472 macro inputs, clocks, 92.4% of the flops behind a gate, 25 gates 0.072 ns apart, no gate-enable exception, power 90.65 mW. The run fails only on rebuilt (``handoff/etr-lp`` not committed) and record (no ``runs/signoff.csv`` row).
+     - whole sign-off run of etr-lp; ``make clock-report VARIANT=etr-lp``
+   * - L16
+     - On lp3 the ECO stage's slew repair chained buffers onto a 1.3 mm readout net, taking u_rec_fifo.wptr[2] to u_readout.index[4] from +1.105 to +0.079 ns at ss (+0.334 ns in sign-off's extraction).
+     - low
+     - The variant raises the ECO stage's setup margin to 0.5 ns (ECO_SETUP_MARGIN). Run lp4 ended the stage at +0.784 ns on the same routed layout.
+     - ``runs/lp_revision.rst`` (lp3 and lp4)

@@ -375,6 +375,7 @@ The sequencer also registers the OR of the banks' drop pulses at the edge at whi
 A gate is opened one cycle before its region is needed and closed at least one cycle after the region reports idle, so that a one-cycle pulse of the region sees a further edge to clear it.
 Every gate is open while clk_core is in reset, so each region takes its reset values and sees one edge after the reset ends.
 The enables are ordinary single-cycle paths.
+The SRAM port gates of the low-power revision follow these rules except the first: their enables are the AND of a bank gate's enable register and registers of the bank (section Low-power revision).
 
 Low-power revision
 ~~~~~~~~~~~~~~~~~~
@@ -395,8 +396,8 @@ Run lp0 measured release 1.3's base layout with the sign-off power check (``runs
    "total", "118.27", "total", "118.27"
 
 The SRAM macros take 72.72 mW, of which 40 mW is the fixed figure and 32.7 mW is internal power on their clock pins.
-The macro's view charges 13.8 pJ on every edge of clk0 and of clk1 whatever csb says, and both pins hung on the bank gates, which stay open through CLEAR, acquisition, DRAIN and the whole readout (11,113 of the run's 11,319 clk_core cycles), so each pin drew 2.03 mW.
-In those cycles a port is selected in only 15% of them, so the clock pins are the one large item that the function does not need.
+The macro's view charges 13.8 pJ on every edge of clk0 and of clk1 whatever csb says, and both pins hung on the bank gates, which stay open through CLEAR, acquisition, DRAIN and the whole readout (11,113 of the run's 11,320 clk_core cycles), so each pin drew 2.03 mW.
+A port is selected in only 15% of those cycles, so most of that power is charged on deselected edges. The saving below exists because the typical view charges 13.8 pJ on such an edge, and like every SRAM power figure here it is an estimate that rests on that view.
 
 The revision therefore gives each macro port a clock gate of its own.
 
@@ -408,29 +409,31 @@ The revision therefore gives each macro port a clock gate of its own.
      - enabled while
    * - SRAM0_WR to SRAM7_WR
      - clk0 of the SRAM of bank 0 to 7
-     - the bank's gate is enabled and its write register holds a write (csb0 low)
+     - the bank's gate is enabled, and the write register holds a write (csb0 low) or held one in the cycle before, or clk_core is in reset
    * - SRAM0_RD to SRAM7_RD
      - clk1 of the SRAM of bank 0 to 7
-     - the bank's gate is enabled and a lookup or a read is issued (csb1 low)
+     - the bank's gate is enabled, and a lookup or a read is issued (csb1 low) or was issued in the cycle before, or clk_core is in reset
 
-Each enable is the AND of the bank gate's enable register and the bank's own select term, both registers of clk_core, and it is latched by the port gate in the same half cycle as the bank gate latches its own.
-A port therefore sees an edge in exactly the cycles in which release 1.3 gave it an edge with the port selected, and loses only the edges on which it was deselected, which neither read nor write the array.
+Each enable is the AND of the bank gate's enable register and a term of the bank's own registers (write_en or prior_en for the write port, take_update, take_read, look_update or look_read for the read port), and it is latched by the port gate in the same half cycle as the bank gate latches its own.
+A port therefore sees every edge that release 1.3 gave it with the port selected, and the deselected edge after each access, which ends the access inside the macro: its control registers csb at the rising edge and turns the wordline and the write driver or sense amplifier off with the clock's low phase gated by that registered select, so a clock stopped low straight after an access would leave them on.
+It loses only the other deselected edges, which neither read nor write the array.
 The gates are sdlclkp cells like the regional gates, with scan_en on SCE, so in scan shift every macro clock runs as before, and with test_mode high they follow scan_clk through the clock mux and gate on the same selects.
-In reset the selects are low, so the macros see no edge until the first access, where release 1.3 clocked them with both ports deselected.
-The read data of a macro now hold from one access to the next instead of going unknown after a deselected edge. ``stored`` loads them only in the cycle after an access, as before.
-The gate-safety checker (``lowpower/sram_gate_check.sv``, ``make sram-gate-check``) runs in every bench run and fails when a selected port misses its edge or a port sees an edge that its bank gate did not give. It fires on a copy whose read-port enable is taken one cycle early.
+In reset the port gates are open like every other gate.
+The macro's read data are valid only until its next rising edge, which the trailing edge provides, so the bench model makes them unknown there as it did in release 1.3, and ``stored`` loads them in the cycle after the access, as before.
+The gate-safety checker (``lowpower/sram_gate_check.sv``) is bound into a copy of every bench run in both simulators by ``make sram-gate-check``, which CI and ``make signoff VARIANT=etr-lp`` run, since the sign-off bench takes no bind. Outside scan shift it fails on any port edge that is not an access edge or the trailing edge after one, and on any such edge that is missing. It fires on a copy whose read enables close one cycle early, without the trailing edge, and on a copy with one port always enabled, and the bench fails a copy whose banks take read data one cycle late.
+``make port-trace`` compares every output of the revision with release 1.3's in every bench run, cycle for cycle.
 
 .. csv-table:: Candidate changes, estimated from run lp0 before building (``runs/lp0_power.rst``)
    :header: "change", "estimated saving (mW)", "cost", "status"
    :widths: 30, 20, 34, 16
 
-   "SRAM port gates", "27.3 (the 26,612 accesses of the run in place of 16 x 11,113 clocked cycles, less about 0.3 for the gates and their post chains)", "16 gates, 16 enable ANDs and 16 one-sink trees at the array tap, a second clock region in the half-cycle read", "built"
+   "SRAM port gates", "27.3 (the 26,612 accesses of the run in place of 16 x 11,113 clocked cycles, less about 0.3 for the gates and their post chains); 25.6 with the trailing edges (about 9,300 more)", "16 gates, 16 enable ANDs and 16 one-sink trees at the array tap, a second clock region in the half-cycle read", "built"
    "bank gates open during READOUT only for the record being read", "8.7 after the port gates (27.1 without them)", "a per-record enable from the readout address, a pipeline tail of three cycles at each record change, the abort cases and a proof", "not built, the goal is met without it"
    "correlator gate closed when no set is in its pipeline", "12.0, of which 11.8 in READOUT", "an enable from the correlator's pipeline state, which the sequencer must see one cycle ahead, and a proof", "not built"
    "ungated trunk and tree buffering", "about 0.5", "fewer leaves move the ungated sinks against the 0.6 ns skew limit", "not built"
    "cell sizing at slack", "about 1.2 (leaf inverters of small load made clkinv_8)", "the clock step rebalances the skew; flops of every size draw the same clock energy", "not built"
 
-The port gates alone bring the estimate to about 91 mW, 9 mW inside the goal, so the other changes, each with a new enable function to prove, are left for a later revision.
+The port gates alone bring the estimate to about 92.3 mW, 7.7 mW inside the goal, so the other changes, each with a new enable function to prove, are left for a later revision.
 
 Resets
 ------

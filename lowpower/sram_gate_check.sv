@@ -1,12 +1,11 @@
 module sram_gate_check (
   input logic       core_clk,
   input logic       rst_n,
+  input logic       scan_en,
   input logic [2:0] state,
   input logic [3:0] bank_clk,
   input logic [7:0] wr_clk,
   input logic [7:0] rd_clk,
-  input logic [7:0] wr_sel,
-  input logic [7:0] rd_sel,
   input logic [7:0] wr_csb,
   input logic [7:0] rd_csb
 );
@@ -27,26 +26,36 @@ module sram_gate_check (
     always @(posedge rd_clk[sram]) port_edges[sram][1]++;
   end
 
-  // selects and chip selects as the macros latch them
+  // values that the gate latches hold at each rising edge, and the chip selects of the edge before
   logic       rst_at_edge;
+  logic       scan_at_edge;
   realtime    edge_time;
   logic [2:0] state_at_edge;
-  logic [7:0] sel_at_edge [2];
   logic [7:0] csb_at_edge [2];
+  logic [7:0] csb_before [2];
   logic [3:0] bank_clk_at_edge;
   logic [7:0] port_clk_at_edge [2];
+  int unsigned reset_edges;
+  bit          armed;
+  bit          checking;
 
+  // Checks start at the second edge seen in reset, because Verilator may start every flop at a random value that
+  // the first edge with the reset low has to clear before the gate latches hold a defined enable.
   always @(posedge core_clk) begin
     rst_at_edge = rst_n;
+    scan_at_edge = scan_en;
     edge_time = $realtime;
     state_at_edge = state;
-    sel_at_edge[0] = wr_sel;
-    sel_at_edge[1] = rd_sel;
+    csb_before = csb_at_edge;
     csb_at_edge[0] = wr_csb;
     csb_at_edge[1] = rd_csb;
     bank_clk_at_edge = bank_clk;
     port_clk_at_edge[0] = wr_clk;
     port_clk_at_edge[1] = rd_clk;
+    reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
+    if (reset_edges >= 2)
+      armed = 1'b1;
+    checking = armed;
   end
 
   // The edges of a cycle are counted from one falling edge of core_clk to the next, because the gate outputs rise
@@ -55,18 +64,23 @@ module sram_gate_check (
   int unsigned port_seen [8][2];
   int unsigned open_cycles [4];
   int unsigned closed_cycles [8][2];
+  int unsigned checked_cycles;
 
   always @(negedge core_clk) begin
     int unsigned bank_rises [4];
     int unsigned port_rises;
-    logic        checking;
     logic        unknown;
     logic        port_clk;
+    logic        access;
+    logic        trailing;
+    logic        expected;
     string       name;
     string       phase;
+    string       reason;
 
-    checking = rst_at_edge === 1'b1 && rst_n === 1'b1;
     phase = $isunknown(state_at_edge) ? "x" : STATE[state_at_edge];
+    if (checking)
+      checked_cycles++;
 
     for (int bank = 0; bank < 4; bank++) begin
       bank_rises[bank] = bank_edges[bank] - bank_seen[bank];
@@ -84,18 +98,34 @@ module sram_gate_check (
 
         name = $sformatf("sram%0d_%s in %s", sram, SIDE[side], phase);
         port_clk = side == 0 ? wr_clk[sram] : rd_clk[sram];
-        unknown = $isunknown({sel_at_edge[side][sram], csb_at_edge[side][sram], bank_clk_at_edge[sram / 2],
-                              port_clk_at_edge[side][sram], bank_clk[sram / 2], port_clk, core_clk});
+        unknown = $isunknown({rst_at_edge, scan_at_edge, csb_at_edge[side][sram], csb_before[side][sram],
+                              bank_clk_at_edge[sram / 2], port_clk_at_edge[side][sram], bank_clk[sram / 2], port_clk,
+                              core_clk});
+        // in scan shift SCE holds every gate open, so the port follows its bank gate alone
+        access = csb_at_edge[side][sram] === 1'b0;
+        trailing = !access && csb_before[side][sram] === 1'b0;
+        expected = bank_rises[sram / 2] != 0 && (access || trailing || rst_at_edge === 1'b0 || scan_at_edge === 1'b1);
+
+        if (access)
+          reason = "access";
+        else if (trailing)
+          reason = "trailing";
+        else if (rst_at_edge === 1'b0)
+          reason = "reset";
+        else
+          reason = "scan shift";
+
         if (checking && unknown) begin
-          $error("sram gate check: %s unknown at %0.3f ns: select %b, csb %b, bank gate %0d %b%b, port clock %b%b",
-                 name, edge_time, sel_at_edge[side][sram], csb_at_edge[side][sram], sram / 2,
+          $error("sram gate check: %s unknown at %0.3f ns: reset %b, scan_en %b, csb %b then %b, clocks %b%b %b%b",
+                 name, edge_time, rst_at_edge, scan_at_edge, csb_before[side][sram], csb_at_edge[side][sram],
                  bank_clk_at_edge[sram / 2], bank_clk[sram / 2], port_clk_at_edge[side][sram], port_clk);
-        end else if (checking && bank_rises[sram / 2] != 0 && csb_at_edge[side][sram] == 1'b0 && port_rises == 0) begin
-          $error("sram gate check: %s selected at %0.3f ns, but its clock did not rise with bank gate %0d",
-                 name, edge_time, sram / 2);
-        end else if (checking && port_rises > bank_rises[sram / 2]) begin
-          $error("sram gate check: %s clock rose %0d times in the cycle of %0.3f ns, bank gate %0d %0d times",
-                 name, port_rises, edge_time, sram / 2, bank_rises[sram / 2]);
+        end else if (checking && expected && port_rises == 0) begin
+          $error("sram gate check: %s missing %s edge at %0.3f ns: bank gate %0d rose, csb %b then %b",
+                 name, reason, edge_time, sram / 2, csb_before[side][sram], csb_at_edge[side][sram]);
+        end else if (checking && (port_rises > (expected ? 1 : 0) || port_rises > bank_rises[sram / 2])) begin
+          $error("sram gate check: %s extra edge at %0.3f ns: port rose %0d, bank gate %0d rose %0d, csb %b then %b",
+                 name, edge_time, port_rises, sram / 2, bank_rises[sram / 2], csb_before[side][sram],
+                 csb_at_edge[side][sram]);
         end
       end
     end
@@ -103,6 +133,7 @@ module sram_gate_check (
 
   // FIGURE lines stay out of the bench verdict, which reads the last other line
   final begin
+    $display("FIGURE gate_checked_cycles %0d", checked_cycles);
     for (int bank = 0; bank < 4; bank++)
       $display("FIGURE bank%0d_open_cycles %0d", bank, open_cycles[bank]);
     for (int sram = 0; sram < 8; sram++)
@@ -115,12 +146,11 @@ endmodule
 bind etr sram_gate_check u_sram_gate_check (
   .core_clk (core_clk),
   .rst_n    (core_rst_n),
+  .scan_en  (scan_en),
   .state    (state),
   .bank_clk (bank_clk),
   .wr_clk   (sram_wr_clk),
   .rd_clk   (sram_rd_clk),
-  .wr_sel   (sram_wr_sel),
-  .rd_sel   (sram_rd_sel),
   .wr_csb   ({u_bank7.memory.u_sram.csb0, u_bank6.memory.u_sram.csb0, u_bank5.memory.u_sram.csb0,
               u_bank4.memory.u_sram.csb0, u_bank3.memory.u_sram.csb0, u_bank2.memory.u_sram.csb0,
               u_bank1.memory.u_sram.csb0, u_bank0.memory.u_sram.csb0}),

@@ -95,6 +95,7 @@ step "etr-lp: sign-off lock, design and bench on the revision's copy" \
     --out build/ci/etr-lp-function
 step "etr-lp: SRAM port gate checker in every bench run, failing a copy whose enable closes a cycle early" \
   make sram-gate-check THREADS="$threads"
+step "etr-lp: every output equal to release 1.3's, cycle for cycle, in every bench run" make port-trace
 step "etr-lp: flow through global placement with its checks" make place VARIANT=etr-lp THREADS="$threads"
 step "etr-lp: placed DEF and netlist" make early-def VARIANT=etr-lp THREADS="$threads"
 step "etr-lp: equivalence of the placed netlist with the RTL" make equivalence VARIANT=etr-lp THREADS="$threads"

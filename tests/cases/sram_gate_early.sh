@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# writes a copy of the low-power revision whose read-port gates take their enable from what loads the read select
-# (upd_valid or rd_en), one cycle early, so each gate closes one cycle before the last read of a burst
+# writes a copy of the low-power revision whose read-port gates lose the trailing edge: the bank's read term is
+# take_update or take_read alone, so each read-port enable closes one cycle early
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -13,7 +13,6 @@ mkdir -p "$folder/rtl"
 python3 - "$design" "$folder" <<'PYTHON'
 import json
 import os
-import re
 import shutil
 import sys
 
@@ -26,27 +25,15 @@ for name in design["files"]:
     files.append(copy)
 design["files"] = files
 
-etr = os.path.join(folder, "rtl", "etr.sv")
-text = open(etr).read()
-
-# rd_en is declared with the banks, after the gates, so the early select is assigned there
-edits = [
-    ("  logic [7:0] sram_rd_sel;\n", "  logic [7:0] sram_rd_sel;\n  logic [7:0] sram_rd_early;\n"),
-    ("  logic [7:0]       bank_busy;\n",
-     "  logic [7:0]       bank_busy;\n\n  assign sram_rd_early = upd_valid | rd_en;\n"),
-]
-for old, new in edits:
-    if text.count(old) != 1:
-        sys.exit(f"{etr}: '{old.strip()}' is not found exactly once")
-    text = text.replace(old, new)
-
-enable = re.compile(r"(\.en\s*\(en_bank\[\d\] & )sram_rd_sel(\[\d\]\))")
-text, count = enable.subn(r"\1sram_rd_early\2", text)
-if count != 8:
-    sys.exit(f"{etr}: {count} read-port gate enables found, 8 expected")
-open(etr, "w").write(text)
+bank = os.path.join(folder, "rtl", "bank.sv")
+text = open(bank).read()
+old = "assign sram_rd_active = take_update || take_read || look_update || look_read;"
+new = "assign sram_rd_active = take_update || take_read;"
+if text.count(old) != 1:
+    sys.exit(f"{bank}: '{old}' is not found exactly once")
+open(bank, "w").write(text.replace(old, new))
 
 json.dump(design, open(os.path.join(folder, "design.json"), "w"), indent=2)
 PYTHON
 
-grep -n "sram_rd_early" "$folder/rtl/etr.sv"
+grep -n "assign sram_rd_active" "$folder/rtl/bank.sv"
