@@ -55,16 +55,24 @@ proc group_middle {items} {
   list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
 }
 
-# halves along the longer side until every group is within its load
-proc split_groups {items limit origin} {
-  if {[llength $items] == 1 || [group_load $items $origin] <= $limit} { return [list $items] }
+proc group_span {items} {
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# halves along the longer side until every group is within its load, and its span where one is given
+proc split_groups {items limit origin {span 0}} {
+  if {[llength $items] == 1 || ([group_load $items $origin] <= $limit && ($span <= 0 || [group_span $items] <= $span))} {
+    return [list $items]
+  }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 $half-1] $limit $origin] [split_groups [lrange $sorted $half end] $limit $origin]
+  concat [split_groups [lrange $sorted 0 $half-1] $limit $origin $span] [split_groups [lrange $sorted $half end] $limit $origin $span]
 }
 
 # two levels below each local root: branch inverters beside it, each driving the leaf inverters of one part of the
@@ -88,7 +96,10 @@ proc build_local {name net point weak} {
     lappend leaves [concat [clear_of_macros [group_middle $group]] $input_cap [list $group] $index]
     incr index
   }
-  set branches [split_groups $leaves $::branch_load $point]
+  # a variant may also bound the span of each branch's leaves (CLOCK_BRANCH_SPAN_UM), so that a far group of leaves gets
+  # a branch of its own (run lp6: BANK1's branch 11 routed 1.73 mm to leaves 400 um apart)
+  set span [expr {[info exists ::env(CLOCK_BRANCH_SPAN_UM)] && $::env(CLOCK_BRANCH_SPAN_UM) ne "" ? $::env(CLOCK_BRANCH_SPAN_UM) : 0}]
+  set branches [split_groups $leaves $::branch_load $point $span]
 
   set stems 0
   set drivers [list $net]

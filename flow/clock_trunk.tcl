@@ -169,6 +169,11 @@ foreach box $::keepouts {
   set macro_east [expr {max($macro_east, [lindex $box 2])}]
 }
 set middle [expr {($macro_west + $macro_east) / 2}]
+# a variant may split the ungated sinks further west (CLOCK_UNGATED_SPLIT_UM), where registers that feed the gates at
+# the array tap are placed beside it and would otherwise hang far off the west tree (run lp6: en_bank[2] and [3]
+# under a 1.6 mm branch of UNGATED_WEST)
+set split $middle
+if {[info exists ::env(CLOCK_UNGATED_SPLIT_UM)] && $::env(CLOCK_UNGATED_SPLIT_UM) ne ""} { set split $::env(CLOCK_UNGATED_SPLIT_UM) }
 set regions {}
 set ungated {west {} east {}}
 foreach iterm $clock_sinks {
@@ -178,7 +183,7 @@ foreach iterm $clock_sinks {
     set loads [sink_pins [driven_net $inst GCLK]]
     dict set regions $name [list [clear_of_macros [span_middle $loads]] $iterm $inst $loads]
   } else {
-    set side [expr {[microns [lindex [$inst getLocation] 0]] > $middle ? "east" : "west"}]
+    set side [expr {[microns [lindex [$inst getLocation] 0]] > $split ? "east" : "west"}]
     dict lappend ungated $side $iterm
   }
 }
@@ -237,6 +242,14 @@ proc forced_to_array {name patterns} {
 }
 dict for {name region} $regions {
   if {[forced_to_array $name $forced_array]} {
+    # such a region's sinks are macro pins, which may lie at the far corner of the macro from its origin, so its
+    # local root goes to the pins themselves; in run lp5 the read ports' branches ran up to 1.15 mm round the macros
+    set xs [lmap iterm [lindex $region 3] { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm [lindex $region 3] { lindex [$iterm getAvgXY] 2 }]
+    set pins_middle [list [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]] \
+      [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]]
+    lset region 0 [clear_of_macros $pins_middle]
+    dict set regions $name $region
     lappend forced_regions $name
     continue
   }

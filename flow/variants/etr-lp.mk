@@ -29,3 +29,8 @@ export CLOCK_TRUNK_LAYERS = met2 met3 met4
 # the ECO stage's slew repair chained seven buffers onto a 1.3 mm net of the readout in run lp3 and took its path from
 # +1.105 to +0.079 ns at ss, under the 0.05 ns past which setup repair acts; here it acts on ends under 0.5 ns
 export ECO_SETUP_MARGIN = 0.5
+
+# the registers that enable the gates at the array tap are placed beside it, so the ungated sinks east of 1,200 um
+# hang on the east tree, whose root is at the tap, and each clock branch's leaves span at most 600 um (run lp6)
+export CLOCK_UNGATED_SPLIT_UM = 1200
+export CLOCK_BRANCH_SPAN_UM = 600
