@@ -288,5 +288,6 @@ power-breakdown:
 # each phase's mean power and energy for release 1.3 (run lp0) and a run of the revision, by the open cycles of each
 # region's clock (an estimate by proportion); needs make workload-phases
 phase-power:
-	python3 scripts/phase_power.py --release-name lp0 --revision-run $(POWER_RUN) --revision-def build/flow-etr-lp/etr.def \
+	python3 scripts/phase_power.py --release-name lp0 --revision-run $(POWER_RUN) --revision-name $(or $(POWER_NAME),$(notdir $(POWER_RUN))) \
+	  --revision-def build/flow-etr-lp/etr.def \
 	  --out $(POWER_RUN)/phase_power.rst

@@ -646,6 +646,60 @@ The items below stand open or were not checked at all.
      - not judged
      -
 
+Low-power revision
+------------------
+
+Release 1.5 adds a low-power revision of the 75 MHz block, configuration ``etr-lp``, on the base outline and with release 1.3's function.
+Every output is the same as release 1.3's in every cycle (``make port-trace``), and the workload run ends at the same time.
+Its views are in ``handoff/etr-lp/`` (``make handoff VARIANT=etr-lp``).
+Its layout is a new implementation, run lp7, with sixteen SRAM port gates added to clk_core (``doc/specification.rst``, section Low-power revision).
+
+.. csv-table:: Power of the workload at tt, sign-off's power check (mW)
+   :header: "group", "release 1.3 (base, lp0)", "revision (lp7)"
+
+   "internal", "57.94", "32.00"
+   "switching", "20.19", "20.21"
+   "leakage", "0.14", "0.14"
+   "fixed SRAM figure (8 x 5 mW)", "40.00", "40.00"
+   "clock network", "20.04", "20.06"
+   "sequential", "20.64", "20.61"
+   "combinational", "4.86", "4.90"
+   "macro", "72.72", "46.78"
+   "total", "118.27", "92.35"
+   "energy of the run (nJ)", "17,851", "13,940"
+
+The power by phase below shares each clock region's power over the phases by the cycles in which its clock runs (``make phase-power``), so it is an estimate by proportion, not a power analysis of each phase.
+
+.. include:: integration_power_etr-lp.rst.inc
+
+The chip sees these changes and no others:
+
+- The pins, their edges and positions, the supplies and the scan chains equal those of the 90 MHz grade line for line (``make integration-tables VARIANT=etr-lp RUN=lp7``), so release 1.3's three flops are on chains 0, 1 and 3, as in the grade.
+- The port budgets are release 1.3's. The SDC files differ only in the reference pins that the layout chose.
+- The pin loads are the new layout's own. The largest input is 0.062 pF at tt (0.061 pF in release 1.3), and no pin moved by more than 0.074 pF.
+- The clock entries are those of release 1.3, and the insertion is below.
+
+.. list-table:: Clock insertion and skew of run lp7, from the clock reports in ``handoff/etr-lp/`` (release 1.3 base in brackets)
+   :header-rows: 1
+
+   * - clock
+     - ss: insertion, skew (ns)
+     - tt: insertion, skew (ns)
+     - ff: insertion, skew (ns)
+   * - clk_core
+     - 3.454, 0.404 (3.377, 0.399)
+     - 1.935, 0.246 (1.890, 0.227)
+     - 1.311, 0.178 (1.294, 0.165)
+   * - clk_smp
+     - 1.699, 0.267 (1.675, 0.224)
+     - 0.956, 0.160 (0.942, 0.133)
+     - 0.662, 0.117 (0.654, 0.099)
+   * - clk_rd
+     - 1.388, 0.087 (1.378, 0.046)
+     - 0.767, 0.050 (0.761, 0.027)
+     - 0.521, 0.040 (0.524, 0.021)
+
+
 90 MHz speed grade
 ------------------
 

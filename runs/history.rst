@@ -2,8 +2,34 @@ Release history
 ===============
 
 Each release is named by its commit, and the repository holds no tags.
-The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and release 1.3 changes the RTL only as a patch applied to a copy.
+The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and releases 1.3 and 1.5 change it only as patches applied to a copy.
 The README gives the current targets, status and release table.
+
+Open items
+----------
+
+These items are open in the current release, and the README names the main ones.
+
+- In release 1.3's metal-only layouts the three flops of its change join no scan chain, so they cannot be loaded or read by shifting there (they are on chains in the 90 MHz grade and the low-power revision), and no fault count of the new logic was run.
+- In the compact ECO layout the old D cone net of ``u_seq.reg_rdata[6]`` reads 0.45 ns of slew in the ECO stage, at the stage's aim and under sign-off's 0.5 ns limit.
+- The compact setup slack falls from +1.006 to +0.747 ns with release 1.3, because the old cone of ``u_seq.sts_irq`` passes two gates of the change.
+- The compact clk_core insertion leaves 0.197 ns of the 3.6 ns limit, 3 ps short of the 0.2 ns aimed at, and the skew margin is 0.195 ns (0.196 ns before release 1.3). The correlator's farthest leaves set the insertion on both outlines, and the clock step can only delay.
+- 39,242 cells are placed on the base outline (39,227 compact) against the about 35,000 of the requirements. Without spares they are 38,108 and 38,003, under the 38,500 aimed at, and the 0.5 ns transition limit sets most of the difference (``runs/p1_placement_repair.rst``).
+- On the compact outline 25 flops of u_bank0 in the top channel are beyond the reach of every spare island, because that channel has no room for one (``flow/README.rst``, section Spare cells).
+- The clock balance accepts gate outputs within 0.15 ns on placement estimates, which routing can move by about 0.12 ns. Its bound on a region's latest sink is read again each round, and region means end up to 0.25 ns apart on placement estimates, so the skew limit rests on the ECO stage's clock step (``doc/design_review.rst``, rows R49 to R51).
+- The region largest of the clock plans is a bound, not a sum of the budget, because no element of the budget follows the correlator's latest sinks.
+- The compact read-channel congestion swings with the placement. On release 1.1's rows it ranged from 4 to 408 gcell edges short between builds that differed only in the die height or the spare islands (``runs/c33_compact_clock.rst``).
+- Sign-off's routing check holds nets with the wide rule to the LEF's spacing only, and no crosstalk analysis is made.
+- The clock report agrees with the trunk plan as revised after the freeze, not with the plan committed at the freeze (section RTL freeze).
+- The SRAM timing rests on a typical-only model and is an estimate.
+- The timing models of release 1.2 were not compared with flat timing, and those of release 1.3 were (``runs/eco1_sat_irq.rst``).
+- The 90 MHz grade's SRAM derates (2.2 at ss, 0.55 at ff) are bounds of the kit's cell ratios, not a characterization of the macro. Its half-cycle read fails only if the read at ss exceeds about 3.6 ns (review row R61).
+- The 90 MHz grade's clock plan takes the release 1.2 region mean and largest 0.10 ns lower, from the g1 to g2 difference rather than from an element budget (review row R60).
+- In the 90 MHz grade the 10 ns reset-pin bound leaves 1.1 ns of a clk_core period (review row R64). ``make reset-assertion``, which ``make signoff`` now runs for every configuration, times the assertion path behind it: rst_core_n reaches its last asynchronous pin at 8.413 ns at ss in g3, within the 11.111 ns period (``runs/reset_assertion.txt``).
+- The sat_any checker runs in its own target and CI, not in the sign-off bench, whose design check refuses a bind into the design.
+- The low-power revision's port gates put a bank's ``stored`` flops and its macro's clk1 pin on two trees, whose skew the clock report does not bound (review row L10).
+- The en_bank term of the port gate enables is neither proved nor exercised by a case, and the gate checker does not see an access in a bank gate's last open cycle (review row L9, ``lp_revision.rst``).
+- The low-power saving rests on the SRAM's typical view, which charges the same energy on every clock edge, and the power by phase is an estimate by proportion.
 
 Release 1.4
 -----------

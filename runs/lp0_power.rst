@@ -32,7 +32,7 @@ Phases and gates
 ----------------
 
 Both versions run the same phases, cycle for cycle.
-The revision's tables come from its RTL, before any layout.
+The revision's tables come from its RTL as released, with the trailing edge after each access (review row L7).
 
 .. include:: lp0_phases.rst.inc
 

@@ -63,6 +63,22 @@ etr-eco1-compact,setup_slack_ns,0.747135
 etr-eco1-compact,synth_cells,28562
 etr-eco1-compact,timed_endpoints,33357
 etr-eco1-compact,wire_length_um,2.62647e+06
+etr-lp,bench_sets_per_kcycle,1000
+etr-lp,bench_workload_from_ns,8522
+etr-lp,bench_workload_to_ns,37923
+etr-lp,cell_area_um2,505577
+etr-lp,core_area_um2,5.88374e+06
+etr-lp,die_area_um2,5.98682e+06
+etr-lp,excepted_endpoints,1358
+etr-lp,exceptions,19
+etr-lp,hold_slack_ns,0.126878
+etr-lp,max_delays_ns,43.333
+etr-lp,period_ns,13.333
+etr-lp,power_mw,92.3521
+etr-lp,setup_slack_ns,0.508781
+etr-lp,synth_cells,28882
+etr-lp,timed_endpoints,33395
+etr-lp,wire_length_um,2.50076e+06
 etr90,bench_sets_per_kcycle,1000
 etr90,bench_workload_from_ns,7124
 etr90,bench_workload_to_ns,31626

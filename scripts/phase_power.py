@@ -163,8 +163,11 @@ class Version:
         if enable is None or enable not in self.summary["open"] or self.weights(("gate", enable)) != edges:
             sys.exit(f"phase power: FAIL, {self.name}: the edges of {port} ({sum(edges)}) are not the open cycles "
                      f"of its region {region}")
+        # a port with a gate of its own is clocked on each access and on the edge after it, so it has at least as
+        # many edges as accesses in every phase and at most twice as many
         accesses = [self.summary["accesses"][port][phase] for phase in range(len(PHASES))]
-        if PORT_REGION.match(region) and accesses != edges:
+        if PORT_REGION.match(region) and any(
+                access > edge or (edge > 2 * access and phase != 0) for phase, (access, edge) in enumerate(zip(accesses, edges))):
             sys.exit(f"phase power: FAIL, {self.name}: {port} has a gate of its own but {sum(edges)} edges for "
                      f"{sum(accesses)} accesses")
 
