@@ -31,6 +31,16 @@ These items are open in the current release, and the README names the main ones.
 - The en_bank term of the port gate enables is neither proved nor exercised by a case, and the gate checker does not see an access in a bank gate's last open cycle (review row L9, ``lp_revision.rst``).
 - The low-power saving rests on the SRAM's typical view, which charges the same energy on every clock edge, and the power by phase is an estimate by proportion.
 
+Release 1.5
+-----------
+
+Release 1.5 is a low-power revision of the 75 MHz block on the base outline, with release 1.3's function and a workload power of at most 100 mW at tt, locked in ``signoff/etr-lp.limits.toml``.
+It is built with ``VARIANT=etr-lp`` from release 1.3's patched RTL and the patch ``lowpower/rtl.patch``, which gives each SRAM port a clock gate of its own.
+Run lp0 measured release 1.3 first (``lp0_power.rst``), a reader who had no part in the plan reviewed it (rows L1 to L16 of ``doc/design_review.rst``), and runs lp1 to lp7 closed the layout (``lp_revision.rst``).
+The whole sign-off run of lp7 ended SIGNOFF PASS with ``--record`` (30 passed) at 92.35 mW against 118.27 mW, and ``release_1.5.rst`` gives its figures and release runs.
+``make signoff`` now also runs the reset assertion for every configuration, and CI its failing case on each outline's placed layout.
+From a clean clone of the release commit ``7e0d695`` with an empty home folder, ``make signoff VARIANT=etr-lp`` and ``--release`` on ``signoff/etr-lp.toml`` each ended SIGNOFF PASS with 31 passed, and ``make signoff`` for the base outline, the compact outline and the 90 MHz grade rebuilt their DEFs byte for byte and ended SIGNOFF PASS.
+
 Release 1.4
 -----------
 
@@ -264,8 +274,8 @@ A release is run as follows:
 
 #. Make a clean clone of the release commit in a folder beside the project's checkout, so that the lock check finds the locked files and passes rather than being not applicable.
 #. Leave ``signoff/pending`` as it stands at that commit, with every open item listed.
-#. Run ``make signoff THREADS=8`` in the clone, and ``make signoff VARIANT=compact THREADS=8`` for the compact variant. From release 1.4 on, also ``make signoff VARIANT=etr90 THREADS=8`` for the 90 MHz grade.
-#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``, and from release 1.4 on ``signoff/etr90.toml`` as well.
+#. Run ``make signoff THREADS=8`` in the clone, and ``make signoff VARIANT=compact THREADS=8`` for the compact variant. From release 1.4 on, also ``make signoff VARIANT=etr90 THREADS=8`` for the 90 MHz grade, and from release 1.5 on ``make signoff VARIANT=etr-lp THREADS=8`` for the low-power revision. From release 1.5 on, every release run has an empty home folder, as CI has.
+#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``, from release 1.4 on ``signoff/etr90.toml`` as well, and from release 1.5 on ``signoff/etr-lp.toml``, while the configurations that the release leaves unchanged may keep their earlier release's ``--release`` verdicts.
 
 The release then gets a row in the README's release table with both verdicts, and a record in ``runs/``.
-The open items are those of the README's Status section.
+The open items are those of section Open items.
