@@ -139,7 +139,8 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	$(MAKE) --no-print-directory sram-slew && echo "sram slew: pass" || { echo "sram slew: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory reset-assertion && echo "reset assertion: pass" || { echo "reset assertion: FAIL"; failed=1; }; \
 	$(if $(filter etr-lp,$(VARIANT)),$(MAKE) --no-print-directory sram-gate-check && echo "sram gate check: pass" || { echo "sram gate check: FAIL"; failed=1; }; \
-	$(MAKE) --no-print-directory port-trace && echo "port trace: pass" || { echo "port trace: FAIL"; failed=1; };) \
+	$(MAKE) --no-print-directory port-trace && echo "port trace: pass" || { echo "port trace: FAIL"; failed=1; }; \
+	$(MAKE) --no-print-directory en-bank-proof && echo "en_bank proof: pass" || { echo "en_bank proof: FAIL"; failed=1; };) \
 	signoff run $(SIGNOFF_RUN) $(if $(RECORD),--record) -j $(THREADS) \
 	  --out build/signoff/$(if $(REVISION_SOURCE),$(VARIANT),etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT))) \
 	  || failed=1; \
@@ -262,6 +263,12 @@ sat-any-check: eco-source
 
 sat-any-proof: eco-source
 	formal/sat_any.sh
+
+# release 1.5: the en_bank term of the SRAM port gate enables, by an unbounded proof on a copy of the revision's
+# sources of its own (review row L9), seen to fail on a copy whose bank gates leave out the readout's busy term
+.PHONY: en-bank-proof
+en-bank-proof:
+	formal/en_bank.sh
 
 include tools/flow.mk
 include tools/eco.mk

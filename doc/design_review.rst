@@ -405,7 +405,7 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
      - The gate checker only checks one direction. It fails when a selected port misses its edge, but not when a port gets an edge with csb high. A copy whose u_gate_sram0_rd takes en_bank[0] alone (release 1.3's edges back on that port, about 1.7 mW) passes all ten runs in both simulators with no hit. Only the unchecked FIGURE sram0_rd_closed_cycles (0) shows it, and sign-off sets the equivalent mutant aside by rule (mutant 8). Its second half ("a port sees an edge that its bank gate did not give") can never fire: a copy with en_bank dropped from all sixteen enables also passes all ten runs silently, because no select is ever high while its bank gate is closed. The plan's claim that a port sees an edge "in exactly the cycles" of release 1.3's selected edges is therefore untested in one direction and unexercised in the other.
      - medium
      - The checker now fails on any port edge that is neither an access edge nor the trailing edge after one, outside scan shift, and on any such edge that is missing, so a port's edges equal its accesses and their trailing edges. Bad copies with the trailing edge removed and with one port always enabled must fail. The en_bank term is kept so that a port never runs while its bank gate is closed, also in scan capture; no select is high while its en_bank bit is low in any bench run, so a copy without the term passes, and no proof covers it.
-     - ``make sram-gate-check`` (both bad copies); open: the en_bank term has neither a proof nor a case that exercises it
+     - ``make sram-gate-check`` (both bad copies); after release 1.5, ``make en-bank-proof``: an unbounded proof that no port is active while its bank gate's enable is low, which fails a copy whose bank gates leave out the readout's busy term (an aborted readout with a read in flight)
    * - L10
      - The half-cycle read has an untimed second edge. dout goes invalid after the macro's next rising edge (the view has no arc for it), while stored takes it at its own rising edge. The skew that matters, the latest stored flop against the earliest clk1 pin of the same macro, is now set by two trees, which the balance keeps apart only by region means. On lp3 it is 0.281 to 0.512 ns at ss (bank 2 over the bench model's 0.5 ns hold) and 0.116 to 0.235 ns at ff, against 0.307 to 0.489 and 0.117 to 0.198 ns on release 1.3. It matters for back-to-back updates of one bank.
      - low, open

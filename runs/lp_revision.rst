@@ -69,8 +69,7 @@ What is open
 ------------
 
 - The skew between a bank's ``stored`` flops and its macro's clk1 pin now comes from two trees, and the clock report does not bound it (review row L10).
-- The en_bank term of the port gate enables is neither proved nor exercised by a case (review row L9).
-- The gate checker does not see an access in the last open cycle of a bank gate, because it expects port edges only with a bank edge. No bench run has such a cycle.
+- At the release commit the en_bank term of the port gate enables was neither proved nor exercised by a case, and the gate checker does not see an access in the last open cycle of a bank gate, because it expects port edges only with a bank edge (review row L9). A later commit closes both with ``make en-bank-proof``: no port is active while its bank gate's enable is low, in any state after a reset, so no access falls in such a cycle (prove PASS and the bad copy FAIL at step 12, 1,336 s with two other proofs on the machine).
 - The saving rests on the SRAM's typical view, which charges the same energy on every clock edge.
 
 Sign-off of lp7
