@@ -421,7 +421,7 @@ The gates are sdlclkp cells like the regional gates, with scan_en on SCE, so in 
 In reset the port gates are open like every other gate.
 The macro's read data are valid only until its next rising edge, which the trailing edge provides, so the bench model makes them unknown there as it did in release 1.3, and ``stored`` loads them in the cycle after the access, as before.
 The gate-safety checker (``lowpower/sram_gate_check.sv``) is bound into a copy of every bench run in both simulators by ``make sram-gate-check``, which CI and ``make signoff VARIANT=etr-lp`` run, since the sign-off bench takes no bind. Outside scan shift it fails on any port edge that is not an access edge or the trailing edge after one, and on any such edge that is missing. It fires on a copy whose read enables close one cycle early, without the trailing edge, and on a copy with one port always enabled, and the bench fails a copy whose banks take read data one cycle late.
-``formal/en_bank.sby`` proves, for every input sequence from reset, that no port's active signal is high while its bank gate's enable is low, so the en_bank term never removes an edge that the port needs (``make en-bank-proof``, which CI and ``make signoff VARIANT=etr-lp`` run). It fails on a copy whose bank gates leave out the readout's busy term.
+``formal/en_bank.sby`` proves, for every input sequence from reset, that no port's active signal is high while its bank gate's enable is low, so the en_bank term never removes an edge that the port needs (``make en-bank-proof``, which ``make signoff VARIANT=etr-lp`` runs and CI does not, for its length). It fails on a copy whose bank gates leave out the readout's busy term.
 ``make port-trace`` compares every output of the revision with release 1.3's in every bench run, cycle for cycle.
 
 .. csv-table:: Candidate changes, estimated from run lp0 before building (``runs/lp0_power.rst``)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # every check that runs on a landing: function, release 1.3's patched copy, then for each outline the flow through global placement, scan
 # exceptions, the nearest-spare script, equivalence, early sign-off and floorplan, the reset assertion's failing case, and the 90 MHz
-# grade and the low-power revision through global placement, and the proof of the revision's en_bank term
+# grade and the low-power revision through global placement
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -23,20 +23,6 @@ step() {
     echo "-- $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
-
-# waits for a check started in the background, shows its log and passes with its exit status
-background_ok() {
-  local pid=$1 log=$2
-  wait "$pid"
-  local status=$?
-  cat "$log"
-  return "$status"
-}
-
-# the proof of the low-power revision's en_bank term takes about a quarter of an hour on one core, so it starts first,
-# on a copy of the revision's sources of its own, and its step at the end waits for it
-formal/en_bank.sh > build/ci/en_bank_proof.log 2>&1 &
-en_bank_proof=$!
 
 # a partial or open verdict passes here, since signoff/pending lists what is still open
 signoff_ok() {
@@ -116,9 +102,6 @@ step "etr-lp: equivalence of the placed netlist with the RTL" make equivalence V
 step "etr-lp: early sign-off on the placed layout" \
   signoff_config_ok signoff/etr-lp.toml build/ci/early-etr-lp.log --early build/flow-etr-lp/etr_place.def -j "$threads" \
     --out build/ci/early-etr-lp
-
-step "etr-lp: en_bank term of the SRAM port gate enables by proof, failing a copy whose bank gates ignore the readout" \
-  background_ok "$en_bank_proof" build/ci/en_bank_proof.log
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
