@@ -38,7 +38,7 @@ It is built with ``VARIANT=etr-lp`` from release 1.3's patched RTL and the patch
 Run lp0 measured release 1.3 first (``lp0_power.rst``), a reader who had no part in the plan reviewed it (rows L1 to L16 of ``doc/design_review.rst``), and runs lp1 to lp7 closed the layout (``lp_revision.rst``).
 The whole sign-off run of lp7 ended SIGNOFF PASS with ``--record`` (30 passed) at 92.35 mW against 118.27 mW, and ``release_1.5.rst`` gives its figures and release runs.
 ``make signoff`` now also runs the reset assertion for every configuration, and CI its failing case on each outline's placed layout.
-After the release commit, ``make en-bank-proof`` proves the en_bank term of the port gate enables, which the release left neither proved nor exercised (review row L9): no port is active while its bank gate's enable is low, so no access falls in a bank gate's last open cycle. ``make signoff VARIANT=etr-lp`` runs it, and CI does not, since it takes more than 20 minutes beside CI's steps (prove PASS and the bad copy FAIL at step 12, 1,336 s with two other proofs on the machine).
+After the release commit, ``make en-bank-proof`` proves the en_bank term of the port gate enables, which the release left neither proved nor exercised (review row L9): no port is active while its bank gate's enable is low, so no access falls in a bank gate's last open cycle. ``make signoff VARIANT=etr-lp`` runs it, and CI does not, since it takes more than 20 minutes beside CI's steps (prove PASS and the bad copy FAIL at step 12, 1,336 s with two other proofs on the machine). In the release clone brought to ``9cbef4e``, ``make signoff VARIANT=etr-lp THREADS=8`` with an empty home folder passed the proof in 1,536 s and ended SIGNOFF PASS etr-lp, 31 passed, with the same final DEF (``41cdf4e1...``).
 From a clean clone of the release commit ``7e0d695`` with an empty home folder, ``make signoff VARIANT=etr-lp`` and ``--release`` on ``signoff/etr-lp.toml`` each ended SIGNOFF PASS with 31 passed, and ``make signoff`` for the base outline, the compact outline and the 90 MHz grade rebuilt their DEFs byte for byte and ended SIGNOFF PASS.
 
 Release 1.4

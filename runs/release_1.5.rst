@@ -78,5 +78,5 @@ What is open
 
 - The bank and correlator gate changes of the plan were not built (``doc/specification.rst``, section Low-power revision).
 - The skew between a bank's ``stored`` flops and its macro's clk1 pin is not bounded by the clock report (L10).
-- At the release commit the en_bank term of the port gate enables is neither proved nor exercised by a case (L9). A later commit proves it (``make en-bank-proof``, ``history.rst``, section Release 1.5).
+- At the release commit the en_bank term of the port gate enables is neither proved nor exercised by a case (L9). A later commit proves it (``make en-bank-proof``, ``history.rst``, section Release 1.5), and ``make signoff VARIANT=etr-lp`` at ``9cbef4e`` passed the proof and ended SIGNOFF PASS etr-lp, 31 passed.
 - The saving rests on the SRAM's typical view.
