@@ -5,6 +5,8 @@ SYNTH_DIR := build/synth
 VARIANT ?= base
 FLOW_DIR := build/flow$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 CLOCK_PLAN := doc/clock_plan$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).csv
+# where each macro's read clock pin and the flops that capture its read data sit; the revision's port gates move clk1
+READ_PLAN := doc/read_clocks$(if $(filter etr-lp,$(VARIANT)),_$(VARIANT)).csv
 EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 # the eco stage routes outside the flow, with the variant's global routing adjustments
 ROUTING_ADJUSTMENTS := $(shell sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/variants/$(VARIANT).mk)
@@ -141,11 +143,22 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	$(if $(filter etr-lp,$(VARIANT)),$(MAKE) --no-print-directory sram-gate-check && echo "sram gate check: pass" || { echo "sram gate check: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory port-trace && echo "port trace: pass" || { echo "port trace: FAIL"; failed=1; }; \
 	$(MAKE) --no-print-directory en-bank-proof && echo "en_bank proof: pass" || { echo "en_bank proof: FAIL"; failed=1; };) \
-	signoff run $(SIGNOFF_RUN) $(if $(RECORD),--record) -j $(THREADS) \
-	  --out build/signoff/$(if $(REVISION_SOURCE),$(VARIANT),etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT))) \
+	signoff run $(SIGNOFF_RUN) $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) \
 	  || failed=1; \
+	python3 scripts/def_digest.py --configuration $(SIGNOFF_NAME) --def $(FLOW_DIR)/$(TOP).def --table $(DEF_DIGESTS) \
+	  $(if $(RECORD),--record $(RUN)) || failed=1; \
 	$(if $(REVISION_SOURCE),,$(MAKE) --no-print-directory eco1-signoff || failed=1;) \
 	exit $$failed
+
+# the final DEF of each configuration's record run by its SHA-256, which every later make signoff must rebuild
+# exactly; RECORD=1 needs RUN, the record run's name
+SIGNOFF_NAME := $(if $(REVISION_SOURCE),$(VARIANT),etr$(if $(filter-out base,$(VARIANT)),-$(VARIANT)))
+DEF_DIGESTS := runs/def_digests.csv
+ifneq ($(RECORD),)
+ifeq ($(RUN),)
+$(error RECORD=1 needs RUN, the name of the record run)
+endif
+endif
 
 # the 75 MHz outlines share one configuration; each revision has its own, and no metal-only change of its own
 SIGNOFF_RUN := $(if $(REVISION_SOURCE),signoff/$(VARIANT).toml,signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)))
@@ -239,6 +252,8 @@ eco1-signoff: eco1-views eco1-synth
 	$(ECO1_MAKE) reset-assertion && echo "eco1 reset assertion: pass" || { echo "eco1 reset assertion: FAIL"; failed=1; }; \
 	signoff run $(ECO1_CONFIG) $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/$(notdir $(basename $(ECO1_CONFIG))) \
 	  || failed=1; \
+	python3 scripts/def_digest.py --configuration etr-eco1$(if $(filter-out base,$(VARIANT)),-$(VARIANT)) --def $(ECO1_DIR)/$(TOP).def \
+	  --table $(DEF_DIGESTS) $(if $(RECORD),--record $(RUN)-eco1) || failed=1; \
 	exit $$failed
 
 # release 1.3: the sat_irq run of eco/model.patch fails on the frozen rtl/, on the new bit alone, and passes on the

@@ -302,6 +302,47 @@ foreach leaf [leaves] {
     incr early_leaves
   }
 }
+# read clocks: no flop that captures a macro's read data may see its clock after the macro's clk1 pin (late arrivals,
+# as the clock report reads them), and the read-hold reliance (flow/read_hold.tcl) must be within the aim at ss; a
+# clk1 pin that misses either gets a delay buffer at the pin, of the size that meets both with the least delay, while
+# the pin stays inside the insertion bound and under the leaf delays' slew; the clock report holds the reliance to
+# 0.10 ns at ss, tt and ff, and the aim leaves room for ff, where the flops' hold times are less negative against the
+# skew, and for the unrouted net that the score reads
+source $::env(ETR_ROOT)/flow/read_hold.tcl
+set read_aim -0.05
+set read_insertion 3.5
+# a clk1 pin within the spread of one leaf's sinks of its latest capture flop is not delayed, since the smallest
+# buffer adds about 0.2 ns
+set read_tolerance 0.02
+proc read_capture_late {captures} {
+  tcl::mathfunc::max {*}[lmap data_pin $captures { get_property [get_pins [file dirname $data_pin]/CLK] arrival_max_rise }]
+}
+proc read_meets {macro captures} {
+  set reliance [lindex [read_reliance $macro $captures] 0]
+  expr {$reliance <= $::read_aim && [get_property [get_pins $macro/clk1] arrival_max_rise] >= [read_capture_late $captures] - $::read_tolerance}
+}
+proc read_score {macro captures} {
+  set pin [get_pins $macro/clk1]
+  if {[get_property $pin arrival_max_rise] > $::read_insertion || [get_property $pin slew_max] > $::slew_aim} { return "" }
+  set reliance [lindex [read_reliance $macro $captures] 0]
+  expr {[read_meets $macro $captures] ? 10.0 + $reliance : -$reliance}
+}
+set read_delays {}
+set read_before {}
+foreach inst [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]] {
+  set captures [read_captures $inst]
+  if {![llength $captures]} continue
+  dict set read_before $inst [list [lindex [read_reliance $inst $captures] 0] [read_capture_late $captures] \
+    [get_property [get_pins $inst/clk1] arrival_max_rise]]
+  if {[read_meets $inst $captures]} continue
+  if {$old eq ""} { set old [start_edit] }
+  set pin [[$block findInst $inst] findITerm clk1]
+  set box [$pin getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set best [delay_pins [list $inst/clk1] $place clock_eco_read_[lindex [split $inst .] 0] "" [list read_score $inst $captures]]
+  lappend read_delays [format "%s %s" [lindex [split $inst .] 0] [expr {$best eq "" ? "none fits" : "clkbuf_[lindex $best 1]"}]]
+}
+
 # a leaf whose input slew is near the limit loads its branch less at a smaller size: the size with the least input
 # slew among those that keep each of its sinks 0.1 ns inside the 3.6 ns insertion limit and within 0.27 ns of slew,
 # which is the 150 ps that sign-off allows at a clock pin at tt, scaled to ss; sign-off read up to 16% more slew than
@@ -340,12 +381,22 @@ lassign [span $after] low high
 lappend report "regions delayed below their gate's first inverter or ahead of their gate: [expr {[llength $delayed] ? [join $delayed {, }] : {none}}]"
 lappend report "leaves delayed ahead of their sinks: $early_leaves"
 lappend report "leaves made smaller for the slew at their input: $resized_leaves"
+lappend report "read clock pins delayed: [expr {[llength $read_delays] ? [join $read_delays {, }] : {none}}]"
 lappend report [format "%d nets rerouted; sinks %.3f to %.3f ns, skew %.3f ns" $touched $low $high [expr {$high - $low}]]
 
 # regions before and after
 lappend report [format "%-8s %6s %8s %8s %8s %8s %8s %8s" region sinks min_ns mean_ns max_ns min_ns mean_ns max_ns]
 foreach row $first_regions later [regions $after] {
   lappend report [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$row {*}[lrange $later 2 4]]
+}
+
+# read-hold reliance of each macro before and after, at ss in functional mode
+lappend report "read-hold reliance, latest capture flop's clock and clk1 of each macro, late arrivals, before and after (ns)"
+lappend report [format "%-24s %9s %8s %8s %9s %8s %8s" macro reliance capture clk1 reliance capture clk1]
+dict for {macro before} $read_before {
+  set captures [read_captures $macro]
+  lappend report [format "%-24s %9.3f %8.3f %8.3f %9.3f %8.3f %8.3f" $macro {*}$before [lindex [read_reliance $macro $captures] 0] \
+    [read_capture_late $captures] [get_property [get_pins $macro/clk1] arrival_max_rise]]
 }
 
 drt::check_drc -output_file $::env(CLOCK_ECO_WORK)/drc.rpt

@@ -6,7 +6,8 @@ foreach variable {CLOCK_REPORT_DB CLOCK_REPORT_OUT SLOW_LIB SRAM_FLOW_LIB PLATFO
 }
 
 # limits, from the requirements
-set limits [dict create insertion_ns 3.6 skew_core_ns 0.6 skew_edge_ns 0.5 gate_spread_ns 0.25 gated_share_pct 90.0]
+set limits [dict create insertion_ns 3.6 skew_core_ns 0.6 skew_edge_ns 0.5 gate_spread_ns 0.25 gated_share_pct 90.0 \
+  read_hold_ns 0.10]
 foreach name [dict keys $limits] {
   set variable CLOCK_LIMIT_[string toupper $name]
   if {[info exists ::env($variable)]} {
@@ -46,7 +47,7 @@ set line 1
 foreach row [lrange $rows 1 end] {
   incr line
   lassign [split $row ,] point clock figure tolerance
-  if {[llength [split $row ,]] < 5 || $point ni {{mux output} {gate clock inputs} {gate outputs} {region mean} {region largest} insertion}
+  if {[llength [split $row ,]] < 5 || $point ni {{mux output} {gate clock inputs} {gate outputs} {region mean} {read region mean} {region largest} insertion}
       || $clock eq "" || ![string is double -strict $figure] || $figure <= 0
       || ![string is double -strict $tolerance] || $tolerance < 0 || [dict exists $plan [list $point $clock]]} {
     puts "clock report: plan line $line not understood: $row"
@@ -60,6 +61,36 @@ foreach key {{{mux output} clk_core} {{gate clock inputs} clk_core} {{gate outpu
     puts "clock report: plan $plan_file has no row for [join $key {, }]"
     exit 2
   }
+}
+
+# where each macro's read clock pin and the flops that capture its read data sit, by clock region
+set read_plan_file $::env(ETR_ROOT)/doc/read_clocks.csv
+if {[info exists ::env(CLOCK_REPORT_READ_PLAN)] && $::env(CLOCK_REPORT_READ_PLAN) ne ""} { set read_plan_file $::env(CLOCK_REPORT_READ_PLAN) }
+if {[catch {open $read_plan_file r} channel]} {
+  puts "clock report: read clock plan $read_plan_file cannot be read"
+  exit 2
+}
+set rows [split [string map {\r ""} [string trim [read $channel]]] \n]
+close $channel
+if {[lindex $rows 0] ne "macro,read_clock_region,capture_region,capture_flops"} {
+  puts "clock report: read clock plan $read_plan_file does not begin with the header macro,read_clock_region,capture_region,capture_flops"
+  exit 2
+}
+set read_plan {}
+set line 1
+foreach row [lrange $rows 1 end] {
+  incr line
+  lassign [split $row ,] macro clock_region capture_region capture_flops
+  if {[llength [split $row ,]] != 4 || $macro eq "" || $clock_region eq "" || $capture_region eq ""
+      || ![string is integer -strict $capture_flops] || $capture_flops <= 0 || [dict exists $read_plan $macro]} {
+    puts "clock report: read clock plan line $line not understood: $row"
+    exit 2
+  }
+  dict set read_plan $macro [list $clock_region $capture_region $capture_flops]
+}
+if {![dict size $read_plan]} {
+  puts "clock report: read clock plan $read_plan_file names no macro"
+  exit 2
 }
 
 # one session at ss, with the flow's derates, as sign-off times it
@@ -172,6 +203,7 @@ foreach clock {clk_core clk_smp clk_rd} {
   dict set measured [list insertion $clock] [list [list "insertion $clock" $insertion]]
 
   if {$clock eq "clk_core"} {
+    set core_sinks $::sinks
     if {$insertion > [dict get $limits insertion_ns]} {
       lappend failures [format "clk_core insertion %.3f ns over %.3f" $insertion [dict get $limits insertion_ns]]
     }
@@ -203,7 +235,13 @@ foreach clock {clk_core clk_smp clk_rd} {
       set largest [tcl::mathfunc::max {*}$values]
       note [format "  %-11s %6d %6d %8s %8.3f %8.3f %8.3f" $region [dict get $counts flop] [dict get $counts macro] \
         [ns_text $gate_text] [tcl::mathfunc::min {*}$values] $mean $largest]
-      dict lappend measured [list "region mean" $clock] [list "region mean $region" $mean]
+      # a region of read clock pins alone follows its bank's capture flops, where the plan gives such regions a row
+      set read_region [expr {[dict exists $plan [list "read region mean" $clock]]}]
+      foreach sink $::sinks {
+        if {[lindex $sink 1] eq $region && ([lindex $sink 2] ne "macro" || ![string match */clk1 [lindex $sink 0]])} { set read_region 0 }
+      }
+      set point [expr {$read_region ? "read region mean" : "region mean"}]
+      dict lappend measured [list $point $clock] [list "$point $region" $mean]
       if {![info exists slowest] || $largest > [lindex $slowest 1]} { set slowest [list "region largest $region" $largest] }
       incr flops [dict get $counts flop]
       if {$region ne "UNGATED"} { incr gated [dict get $counts flop] }
@@ -379,6 +417,81 @@ foreach key [dict keys $plan] {
     if {!$agrees} { lappend failures [format "plan %s %.3f ns, plan %.2f +/- %.2f" $label $value $figure $tolerance] }
   }
 }
+
+# read-hold reliance of each macro
+source $::env(ETR_ROOT)/flow/read_hold.tcl
+
+set sink_regions {}
+foreach sink $core_sinks { dict set sink_regions [lindex $sink 0] [lindex $sink 1] }
+set hold_times {}
+
+proc read_hold {mode} {
+  set rows {}
+  foreach macro [lsort [dict keys $::read_plan]] {
+    set memory [$::block findInst $macro]
+    if {$memory eq "NULL" || ![[$memory getMaster] isBlock]} {
+      lappend ::failures "read clock plan names $macro, which is no macro of the layout"
+      continue
+    }
+    lassign [dict get $::read_plan $macro] clock_region capture_region capture_count
+    set captures [read_captures $macro]
+    if {[catch {read_reliance $macro $captures $::hold_times} worst]} {
+      lappend ::failures "$mode read hold of $macro: $worst"
+      continue
+    }
+    # the database escapes the brackets that timing names carry plain
+    set regions {}
+    foreach data_pin $captures {
+      if {$mode eq "func"} { dict set ::hold_times $data_pin [data_hold $data_pin] }
+      set sink [[$::block findInst [file dirname $data_pin]] getName]/CLK
+      dict set regions [expr {[dict exists $::sink_regions $sink] ? [dict get $::sink_regions $sink] : "none"}] 1
+    }
+    set clock_region_found [expr {[dict exists $::sink_regions $macro/clk1] ? [dict get $::sink_regions $macro/clk1] : "none"}]
+    set plan_text ""
+    if {$clock_region_found ne $clock_region || [dict keys $regions] ne [list $capture_region] || [llength $captures] != $capture_count} {
+      lappend ::failures "$mode read clock plan of $macro: clk1 in $clock_region_found, [llength $captures] capture flops in [join [dict keys $regions] {, }], plan $clock_region, $capture_count in $capture_region"
+      set plan_text outside
+    }
+    if {$worst eq ""} {
+      lappend ::failures "$mode read hold of $macro: no capture flop"
+      continue
+    }
+    lassign $worst reliance flop late hold clock_early pessimism
+    note [string trimright [format "  %-22s %-9s %-9s %3d %-31s %6.3f %6.3f %6.3f %6.3f %8.3f %8.3f  %s" $macro $clock_region_found \
+      [join [dict keys $regions] ,] [llength $captures] $flop $late $hold $clock_early $pessimism \
+      [expr {$reliance + $pessimism}] $reliance $plan_text]]
+    if {$reliance > [dict get $::limits read_hold_ns]} {
+      lappend ::failures [format "%s read hold of %s %.3f ns over %.3f" $mode $macro $reliance [dict get $::limits read_hold_ns]]
+    }
+    lappend rows $reliance
+  }
+  if {[llength $rows]} { note [format "  worst %.3f ns" [tcl::mathfunc::max {*}$rows]] }
+}
+
+note ""
+note "read-hold reliance of each macro at $corner, at most [format %.2f [dict get $limits read_hold_ns]] ns (doc/clocking.rst, section Read hold):"
+note "the worst capture flop's late clock arrival and hold time, less the early arrival at clk1 (gross) and less the"
+note "pessimism of their common clock path (reliance), in ns"
+set read_header [format "  %-22s %-9s %-9s %3s %-31s %6s %6s %6s %6s %8s %8s" macro clk1_in flops_in n "worst capture flop" clock hold clk1 common gross reliance]
+note "functional mode"
+note $read_header
+read_hold func
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![dict exists $read_plan [$inst getName]]} {
+    lappend failures "macro [$inst getName] is not in the read clock plan [file tail $read_plan_file]"
+  }
+}
+
+# shift mode in the same session: the functional clocks and cases give way to the shift constraints
+set shift_constraints $::env(ETR_ROOT)/constraints/etr_shift.sdc
+if {[info exists ::env(CLOCK_REPORT_SHIFT_SDC)] && $::env(CLOCK_REPORT_SHIFT_SDC) ne ""} { set shift_constraints $::env(CLOCK_REPORT_SHIFT_SDC) }
+delete_clock [all_clocks]
+unset_case_analysis [get_ports {test_mode scan_en}]
+read_sdc $shift_constraints
+set_propagated_clock [all_clocks]
+note "shift mode, on scan_clk ([file tail $shift_constraints]); a data pin that scan_en leaves unchecked keeps its functional hold time"
+note $read_header
+read_hold shift
 
 note ""
 if {[llength $failures]} {

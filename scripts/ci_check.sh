@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every check that runs on a landing: function, release 1.3's patched copy, then for each outline the flow through global placement, scan
-# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan, the reset assertion's failing case, and the 90 MHz
+# exceptions, the nearest-spare script, equivalence, early sign-off and floorplan, the reset assertion with its failing case, the DEF digest check's case, and the 90 MHz
 # grade and the low-power revision through global placement
 set -uo pipefail
 
@@ -73,15 +73,22 @@ for variant in base compact; do
     python3 tests/cases/nearest_spares_bad_inputs.py $flow/etr_place.def "$typical_lib"
   step "$variant: reset assertion case fails a 1 ns limit on the placed layout" \
     make test-reset-assertion VARIANT=$variant THREADS="$threads" RESET_DB=$flow/results/sky130hd/etr/base/3_3_place_gp.odb
+  step "$variant: each reset pin reaches its domain within one period on the placed layout" \
+    make reset-assertion VARIANT=$variant THREADS="$threads" RESET_DB=$flow/results/sky130hd/etr/base/3_3_place_gp.odb
   step "$variant: equivalence of the placed netlist with the RTL" make equivalence VARIANT=$variant THREADS="$threads"
   step "$variant: early sign-off on the placed layout" \
     signoff_ok build/ci/early-$variant.log --early $flow/etr_place.def -D variant=$variant -j "$threads" \
       --out build/ci/early-$variant
 done
 
+step "the final DEF digest check fails a DEF that differs from its record run's" \
+  tests/cases/def_digest_mismatch.sh build/flow/etr_place.def
+
 # the 90 MHz grade on the base outline through global placement, with its floorplan check
 step "etr90: flow through global placement with its checks" make place VARIANT=etr90 THREADS="$threads"
 step "etr90: placed DEF and netlist" make early-def VARIANT=etr90 THREADS="$threads"
+step "etr90: each reset pin reaches its domain within one period on the placed layout" \
+  make reset-assertion VARIANT=etr90 THREADS="$threads" RESET_DB=build/flow-etr90/results/sky130hd/etr/base/3_3_place_gp.odb
 step "etr90: equivalence of the placed netlist with the RTL" make equivalence VARIANT=etr90 THREADS="$threads"
 step "etr90: early sign-off on the placed layout" \
   signoff_config_ok signoff/etr90.toml build/ci/early-etr90.log --early build/flow-etr90/etr_place.def -j "$threads" \
@@ -98,6 +105,8 @@ step "etr-lp: SRAM port gate checker in every bench run, failing a copy whose en
 step "etr-lp: every output equal to release 1.3's, cycle for cycle, in every bench run" make port-trace
 step "etr-lp: flow through global placement with its checks" make place VARIANT=etr-lp THREADS="$threads"
 step "etr-lp: placed DEF and netlist" make early-def VARIANT=etr-lp THREADS="$threads"
+step "etr-lp: each reset pin reaches its domain within one period on the placed layout" \
+  make reset-assertion VARIANT=etr-lp THREADS="$threads" RESET_DB=build/flow-etr-lp/results/sky130hd/etr/base/3_3_place_gp.odb
 step "etr-lp: equivalence of the placed netlist with the RTL" make equivalence VARIANT=etr-lp THREADS="$threads"
 step "etr-lp: early sign-off on the placed layout" \
   signoff_config_ok signoff/etr-lp.toml build/ci/early-etr-lp.log --early build/flow-etr-lp/etr_place.def -j "$threads" \
