@@ -83,7 +83,7 @@ $(RESULTS)/5_route.odb: $(FLOW_INPUTS) FORCE
 
 # the eco stage repairs the routed database into a flow variant of its own, from which the stock final report and
 # GDS merge make 6_final; it is redone when the routed database changes or the content of its scripts does
-ECO_SCRIPTS := flow/clock_eco.tcl flow/eco.tcl flow/via_resistance.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc tools/flow.mk \
+ECO_SCRIPTS := flow/clock_eco.tcl flow/read_hold.tcl flow/eco.tcl flow/via_resistance.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl constraints/etr_func.sdc constraints/etr_shift.sdc tools/flow.mk \
 	flow/variants/$(VARIANT).mk
 ECO_LOGS := $(FLOW_DIR)/logs/sky130hd/$(TOP)/eco
 ECO_REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/eco
@@ -143,10 +143,11 @@ $(FLOW_DIR)/$(TOP)_%.lib: $(FINAL)/6_final.def flow/write_model.tcl constraints/
 # against the plan while every requirement holds, a gate off the trunk, and branches longer than a bound below the
 # layout's own
 CASE_DIR := $(FLOW_DIR)/cases
-REPORT_ENV = ETR_ROOT=$(CURDIR) ETR_CORNER=ss_100C_1v60 SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT_PLAN=$(CLOCK_PLAN)
+REPORT_ENV = ETR_ROOT=$(CURDIR) ETR_CORNER=ss_100C_1v60 SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT_PLAN=$(CLOCK_PLAN) \
+	CLOCK_REPORT_READ_PLAN=$(READ_PLAN)
 CLOCK_REPORT = $(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl
-test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN) \
-		$(wildcard tests/cases/clock_report_* tests/cases/clock_plan_*)
+test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl flow/read_hold.tcl $(CLOCK_PLAN) $(READ_PLAN) \
+		$(wildcard tests/cases/clock_report_* tests/cases/clock_plan_* tests/cases/read_clocks_*)
 	mkdir -p $(CASE_DIR)
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_limit.txt CLOCK_LIMIT_GATE_SPREAD_NS=-0.25 \
 	  $(CLOCK_REPORT) > $(CASE_DIR)/bad_limit.log 2>&1; test $$? -eq 2
@@ -188,6 +189,19 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN) \
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/long_branches.txt CLOCK_PLAN_BRANCH_WIRE_UM=400 \
 	  $(CLOCK_REPORT) > $(CASE_DIR)/long_branches.log 2>&1; test $$? -eq 1
 	grep -q 'FAIL clock branch clock_branch_[a-z0-9_]* routed [0-9]* um, over 400 um' $(CASE_DIR)/long_branches.txt
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/bad_read_limit.txt CLOCK_LIMIT_READ_HOLD_NS=0 \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/bad_read_limit.log 2>&1; test $$? -eq 2
+	grep -q 'CLOCK_LIMIT_READ_HOLD_NS is 0, not a positive number' $(CASE_DIR)/bad_read_limit.log
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_OUT=$(CASE_DIR)/read_wrong_region.txt \
+	  CLOCK_REPORT_READ_PLAN=tests/cases/read_clocks_wrong_region.csv $(CLOCK_REPORT) > $(CASE_DIR)/read_wrong_region.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL func read clock plan of u_bank0.memory.u_sram: clk1 in [A-Z0-9_]*, 32 capture flops in BANK0, plan BANK1' $(CASE_DIR)/read_wrong_region.txt
+	grep -q 'FAIL macro u_bank7.memory.u_sram is not in the read clock plan' $(CASE_DIR)/read_wrong_region.txt
+	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/early_read_clock.odb \
+	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/clock_report_early_read_clock.tcl > $(CASE_DIR)/early_read_clock_edit.log 2>&1
+	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/early_read_clock.odb CLOCK_REPORT_OUT=$(CASE_DIR)/early_read_clock.txt \
+	  $(CLOCK_REPORT) > $(CASE_DIR)/early_read_clock.log 2>&1; test $$? -eq 1
+	grep -q 'FAIL func read hold of u_bank2.memory.u_sram [0-9.]* ns over 0.100' $(CASE_DIR)/early_read_clock.txt
+	grep -q 'FAIL shift read hold of u_bank2.memory.u_sram [0-9.]* ns over 0.100' $(CASE_DIR)/early_read_clock.txt
 	@echo "clock report cases: pass"
 
 .PRECIOUS: $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/sram_slew.txt
@@ -197,7 +211,7 @@ SLOW_RC_RULES := $(RC_RULES_ss_100C_1v60)
 NOMINAL_RC_RULES := $(RC_RULES_tt_025C_1v80)
 # a report that stops on its inputs writes none, so the old one is removed and the log's end is shown; a report
 # that is written gets a first line naming its make target, as the copy in handoff/ must equal it
-$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK_PLAN)
+$(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl flow/read_hold.tcl $(CLOCK_PLAN) $(READ_PLAN)
 	rm -f $@.tmp
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(SLOW_RC_RULES) CLOCK_REPORT_OUT=$@.tmp \
 	$(CLOCK_REPORT) > $(FLOW_DIR)/clock_report.log 2>&1; \
@@ -206,7 +220,7 @@ $(FLOW_DIR)/clock_report.txt: $(FINAL)/6_final.def flow/clock_report.tcl $(CLOCK
 	  else rm -f $@; tail -3 $(FLOW_DIR)/clock_report.log; fi; exit $$status
 
 # the clock report at tt and ff, each with its corner's Liberty and extraction rules, for the integration notes
-$(FLOW_DIR)/clock_report_%.txt: $(FINAL)/6_final.def flow/clock_report.tcl
+$(FLOW_DIR)/clock_report_%.txt: $(FINAL)/6_final.def flow/clock_report.tcl flow/read_hold.tcl $(READ_PLAN)
 	rm -f $@.tmp
 	$(REPORT_ENV) SLOW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib CLOCK_REPORT_CORNER=$* ETR_CORNER=$* \
 	CLOCK_REPORT_DB=$(FINAL)/6_final.odb CLOCK_REPORT_RULES=$(RC_RULES_$*) CLOCK_REPORT_OUT=$@.tmp \
