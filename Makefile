@@ -148,6 +148,7 @@ signoff: gds $(VIEW_FILES) scan-shift four-state bench-cases test-clock-report t
 	python3 scripts/def_digest.py --configuration $(SIGNOFF_NAME) --def $(FLOW_DIR)/$(TOP).def --table $(DEF_DIGESTS) \
 	  $(if $(RECORD),--record $(RUN)) || failed=1; \
 	$(if $(REVISION_SOURCE),,$(MAKE) --no-print-directory eco1-signoff || failed=1;) \
+	$(if $(REVISION_SOURCE),,$(MAKE) --no-print-directory eco2-signoff || failed=1;) \
 	exit $$failed
 
 # the final DEF of each configuration's record run by its SHA-256, which every later make signoff must rebuild
@@ -159,6 +160,13 @@ ifeq ($(RUN),)
 $(error RECORD=1 needs RUN, the name of the record run)
 endif
 endif
+
+# the frozen layouts of the 75 MHz outlines, release 1.2's and 1.3's, keep their read clocks, and release 1.6's read
+# clock ECO on top of them holds their read hold (the clocking document, section Read hold); their clock reports give
+# a read-hold miss as open and name that ECO
+READ_HOLD_HELD_BY := $(if $(REVISION_SOURCE),,etr-eco2$(if $(filter-out base,$(VARIANT)),-$(VARIANT)))
+# the ECO stage's clock step sets the read clocks of a revision's own layout; the frozen outlines keep release 1.2's
+CLOCK_ECO_STEPS := balance$(if $(REVISION_SOURCE), read)
 
 # the 75 MHz outlines share one configuration; each revision has its own, and no metal-only change of its own
 SIGNOFF_RUN := $(if $(REVISION_SOURCE),signoff/$(VARIANT).toml,signoff/etr.toml $(if $(filter-out base,$(VARIANT)),-D variant=$(VARIANT)))
@@ -254,6 +262,49 @@ eco1-signoff: eco1-views eco1-synth
 	  || failed=1; \
 	python3 scripts/def_digest.py --configuration etr-eco1$(if $(filter-out base,$(VARIANT)),-$(VARIANT)) --def $(ECO1_DIR)/$(TOP).def \
 	  --table $(DEF_DIGESTS) $(if $(RECORD),--record $(RUN)-eco1) || failed=1; \
+	exit $$failed
+
+# release 1.6: the read clock ECO of each 75 MHz outline on release 1.3's final database, in a layout folder of its
+# own: a delay buffer at each read clock pin that its capture flops follow, by the ECO stage's clock step alone
+ECO2_DIR := $(FLOW_DIR)-eco2
+ECO2_FINAL := $(ECO2_DIR)/results/sky130hd/$(TOP)/eco
+ECO2_HANDOFF := handoff/eco2$(if $(filter-out base,$(VARIANT)),/$(VARIANT))
+ECO2_CONFIG := signoff/etr_eco2$(if $(filter-out base,$(VARIANT)),_$(VARIANT)).toml
+ECO2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_DIR) HANDOFF_DIR=$(ECO2_HANDOFF) READ_HOLD_HELD_BY= \
+	-o $(ECO2_FINAL)/6_1_fill.odb
+
+.PHONY: eco2 eco2-views eco2-handoff eco2-checks eco2-signoff
+
+eco2: eco1
+	$(MAKE) --no-print-directory $(ECO2_FINAL)/6_final.def
+
+eco2-views: eco2
+	$(ECO2_MAKE) views
+
+eco2-handoff: eco2-views
+	$(ECO2_MAKE) handoff
+
+# the chains are those of release 1.2, which neither ECO changes
+eco2-checks: eco2-views
+	tools/scan_shift.sh $(ECO2_DIR)/$(TOP).v $(FLOW_DIR)/logs/sky130hd/$(TOP)/base/3_1_place_gp_skip_io.log $(ECO2_DIR)/scan
+
+ECO2_INPUTS := flow/clock_eco.tcl flow/read_hold.tcl flow/global_route.tcl flow/padding.tcl flow/antennas.tcl \
+	flow/via_resistance.tcl constraints/etr_func.sdc tools/eco.mk
+$(ECO2_DIR)/eco2.inputs: $(ECO1_FINAL)/6_final.def FORCE
+	mkdir -p $(ECO2_DIR)
+	digest=$$(cat $(ECO2_INPUTS) $(ECO1_FINAL)/6_final.def | sha256sum | cut -d ' ' -f 1); \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
+
+eco2-signoff: eco2-views eco1-synth
+	failed=0; \
+	$(MAKE) --no-print-directory eco2-checks && echo "eco2 checks: pass" || { echo "eco2 checks: FAIL"; failed=1; }; \
+	$(ECO2_MAKE) clock-report && echo "eco2 clock report: pass" || { echo "eco2 clock report: FAIL"; failed=1; }; \
+	$(ECO2_MAKE) sram-slew && echo "eco2 sram slew: pass" || { echo "eco2 sram slew: FAIL"; failed=1; }; \
+	$(ECO2_MAKE) reset-assertion && echo "eco2 reset assertion: pass" || { echo "eco2 reset assertion: FAIL"; failed=1; }; \
+	signoff run $(ECO2_CONFIG) $(if $(RECORD),--record) -j $(THREADS) --out build/signoff/$(notdir $(basename $(ECO2_CONFIG))) \
+	  || failed=1; \
+	python3 scripts/def_digest.py --configuration etr-eco2$(if $(filter-out base,$(VARIANT)),-$(VARIANT)) --def $(ECO2_DIR)/$(TOP).def \
+	  --table $(DEF_DIGESTS) $(if $(RECORD),--record $(RUN)-eco2) || failed=1; \
 	exit $$failed
 
 # release 1.3: the sat_irq run of eco/model.patch fails on the frozen rtl/, on the new bit alone, and passes on the

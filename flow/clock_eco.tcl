@@ -19,6 +19,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
+# balance: regions and leaves brought in line (every layout); read: read clock pins set after their capture flops
+# (the revisions of release 1.3's function, and the read clock ECO of the frozen outlines)
+set steps [expr {[info exists ::env(CLOCK_ECO_STEPS)] ? $::env(CLOCK_ECO_STEPS) : "balance"}]
+foreach step $steps {
+  if {$step ni {balance read}} {
+    puts "clock eco: CLOCK_ECO_STEPS holds $step, not balance or read"
+    exit 2
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(ETR_ROOT)/constraints/etr_func.sdc
 set_propagated_clock [all_clocks]
@@ -264,44 +274,47 @@ proc leaf_score {pins ceiling floor} {
 
 set delayed {}
 set old ""
-foreach region [lsort [dict keys $gates]] {
-  set gate [dict get $gates $region]
-  set pins [region_pins $region $before]
-  set first [tcl::mathfunc::min {*}[arrivals $pins]]
-  if {$first >= $floor} continue
-  if {$old eq ""} { set old [start_edit] }
-
-  # below the inverter that the gate drives, where it drives one, so that the gate keeps its output time; the buffer
-  # sits beside that inverter's loads, so that the routed wire keeps its parasitics and only a short new net is
-  # scored unrouted (a buffer beside the inverter left OUT's wire of 900 um unrouted and 0.23 ns late, base6)
-  set targets [list [$gate getName]/CLK]
-  set place [location $gate]
-  set gate_loads [loads [[$gate findITerm GCLK] getNet]]
-  if {[llength $gate_loads] == 1 && [string match *clkinv* [[[[lindex $gate_loads 0] getInst] getMaster] getName]]} {
-    set head [[lindex $gate_loads 0] getInst]
-    set head_loads [loads [output_net $head]]
-    set targets [lmap iterm $head_loads { pin_name $iterm }]
-    set place [location [[lindex $head_loads 0] getInst]]
-  }
-  set others [lmap row $first_regions { expr {[lindex $row 0] ne $region ? [lindex $row 3] : [continue]} }]
-  set mean_ceiling [expr {[tcl::mathfunc::max {*}$others] + 0.05}]
-  set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling \
-    [list region_score $pins $targets $ceiling $mean_ceiling]]
-  if {$best ne ""} {
-    lappend delayed [format "%s clkbuf_%d (first sink %.3f to %.3f ns)" $region [lindex $best 1] $first [lindex $best 0]]
-  }
-}
-
 set early_leaves 0
-foreach leaf [leaves] {
-  lassign $leaf inst region first
-  if {$first >= $floor} continue
-  if {$old eq ""} { set old [start_edit] }
-  set pins [leaf_sinks $inst]
-  if {[delay_pins $pins [location $inst] clock_eco_[$inst getName] $ceiling [list leaf_score $pins $ceiling $floor]] ne ""} {
-    incr early_leaves
+if {"balance" in $steps} {
+  foreach region [lsort [dict keys $gates]] {
+    set gate [dict get $gates $region]
+    set pins [region_pins $region $before]
+    set first [tcl::mathfunc::min {*}[arrivals $pins]]
+    if {$first >= $floor} continue
+    if {$old eq ""} { set old [start_edit] }
+
+    # below the inverter that the gate drives, where it drives one, so that the gate keeps its output time; the buffer
+    # sits beside that inverter's loads, so that the routed wire keeps its parasitics and only a short new net is
+    # scored unrouted (a buffer beside the inverter left OUT's wire of 900 um unrouted and 0.23 ns late, base6)
+    set targets [list [$gate getName]/CLK]
+    set place [location $gate]
+    set gate_loads [loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $gate_loads] == 1 && [string match *clkinv* [[[[lindex $gate_loads 0] getInst] getMaster] getName]]} {
+      set head [[lindex $gate_loads 0] getInst]
+      set head_loads [loads [output_net $head]]
+      set targets [lmap iterm $head_loads { pin_name $iterm }]
+      set place [location [[lindex $head_loads 0] getInst]]
+    }
+    set others [lmap row $first_regions { expr {[lindex $row 0] ne $region ? [lindex $row 3] : [continue]} }]
+    set mean_ceiling [expr {[tcl::mathfunc::max {*}$others] + 0.05}]
+    set best [delay_pins $targets $place clock_eco_delay_[string tolower $region] $ceiling \
+      [list region_score $pins $targets $ceiling $mean_ceiling]]
+    if {$best ne ""} {
+      lappend delayed [format "%s clkbuf_%d (first sink %.3f to %.3f ns)" $region [lindex $best 1] $first [lindex $best 0]]
+    }
+  }
+
+  foreach leaf [leaves] {
+    lassign $leaf inst region first
+    if {$first >= $floor} continue
+    if {$old eq ""} { set old [start_edit] }
+    set pins [leaf_sinks $inst]
+    if {[delay_pins $pins [location $inst] clock_eco_[$inst getName] $ceiling [list leaf_score $pins $ceiling $floor]] ne ""} {
+      incr early_leaves
+    }
   }
 }
+
 # read clocks: no flop that captures a macro's read data may see its clock after the macro's clk1 pin (late arrivals,
 # as the clock report reads them), and the read-hold reliance (flow/read_hold.tcl) must be within the aim at ss; a
 # clk1 pin that misses either gets a delay buffer at the pin, of the size that meets both with the least delay, while
@@ -329,49 +342,53 @@ proc read_score {macro captures} {
 }
 set read_delays {}
 set read_before {}
-foreach inst [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]] {
-  set captures [read_captures $inst]
-  if {![llength $captures]} continue
-  dict set read_before $inst [list [lindex [read_reliance $inst $captures] 0] [read_capture_late $captures] \
-    [get_property [get_pins $inst/clk1] arrival_max_rise]]
-  if {[read_meets $inst $captures]} continue
-  if {$old eq ""} { set old [start_edit] }
-  set pin [[$block findInst $inst] findITerm clk1]
-  set box [$pin getBBox]
-  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set best [delay_pins [list $inst/clk1] $place clock_eco_read_[lindex [split $inst .] 0] "" [list read_score $inst $captures]]
-  lappend read_delays [format "%s %s" [lindex [split $inst .] 0] [expr {$best eq "" ? "none fits" : "clkbuf_[lindex $best 1]"}]]
+if {"read" in $steps} {
+  foreach inst [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]] {
+    set captures [read_captures $inst]
+    if {![llength $captures]} continue
+    dict set read_before $inst [list [lindex [read_reliance $inst $captures] 0] [read_capture_late $captures] \
+      [get_property [get_pins $inst/clk1] arrival_max_rise]]
+    if {[read_meets $inst $captures]} continue
+    if {$old eq ""} { set old [start_edit] }
+    set pin [[$block findInst $inst] findITerm clk1]
+    set box [$pin getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set best [delay_pins [list $inst/clk1] $place clock_eco_read_[lindex [split $inst .] 0] "" [list read_score $inst $captures]]
+    lappend read_delays [format "%s %s" [lindex [split $inst .] 0] [expr {$best eq "" ? "none fits" : "clkbuf_[lindex $best 1]"}]]
+  }
 }
 
 # a leaf whose input slew is near the limit loads its branch less at a smaller size: the size with the least input
 # slew among those that keep each of its sinks 0.1 ns inside the 3.6 ns insertion limit and within 0.27 ns of slew,
 # which is the 150 ps that sign-off allows at a clock pin at tt, scaled to ss; sign-off read up to 16% more slew than
 # this extraction at the far leaves of long branches, so a leaf input is held to 0.42 ns here
-set leaf_slew_limit 0.42
-set leaf_sink_slew 0.27
-set insertion_bound 3.5
 set resized_leaves 0
-foreach leaf [leaves] {
-  set inst [lindex $leaf 0]
-  set input [pin_name [$inst findITerm A]]
-  if {[get_property [get_pins $input] slew_max] <= $leaf_slew_limit} continue
-  if {$old eq ""} { set old [start_edit] }
-  set pins [leaf_sinks $inst]
-  set original [[$inst getMaster] getName]
-  set best [list [get_property [get_pins $input] slew_max] $original]
-  unset_dont_touch [$inst getName]
-  foreach size {8 4 2} {
-    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$size]
-    set slew [get_property [get_pins $input] slew_max]
-    set sink_slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
-    set latest [tcl::mathfunc::max {*}[arrivals $pins]]
-    if {$sink_slew <= $leaf_sink_slew && $latest <= max($first_high, $insertion_bound) && $slew < [lindex $best 0]} {
-      set best [list $slew sky130_fd_sc_hd__clkinv_$size]
+if {"balance" in $steps} {
+  set leaf_slew_limit 0.42
+  set leaf_sink_slew 0.27
+  set insertion_bound 3.5
+  foreach leaf [leaves] {
+    set inst [lindex $leaf 0]
+    set input [pin_name [$inst findITerm A]]
+    if {[get_property [get_pins $input] slew_max] <= $leaf_slew_limit} continue
+    if {$old eq ""} { set old [start_edit] }
+    set pins [leaf_sinks $inst]
+    set original [[$inst getMaster] getName]
+    set best [list [get_property [get_pins $input] slew_max] $original]
+    unset_dont_touch [$inst getName]
+    foreach size {8 4 2} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$size]
+      set slew [get_property [get_pins $input] slew_max]
+      set sink_slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+      set latest [tcl::mathfunc::max {*}[arrivals $pins]]
+      if {$sink_slew <= $leaf_sink_slew && $latest <= max($first_high, $insertion_bound) && $slew < [lindex $best 0]} {
+        set best [list $slew sky130_fd_sc_hd__clkinv_$size]
+      }
     }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    set_dont_touch [$inst getName]
+    if {[lindex $best 1] ne $original} { incr resized_leaves }
   }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-  set_dont_touch [$inst getName]
-  if {[lindex $best 1] ne $original} { incr resized_leaves }
 }
 
 set touched 0
@@ -381,7 +398,9 @@ lassign [span $after] low high
 lappend report "regions delayed below their gate's first inverter or ahead of their gate: [expr {[llength $delayed] ? [join $delayed {, }] : {none}}]"
 lappend report "leaves delayed ahead of their sinks: $early_leaves"
 lappend report "leaves made smaller for the slew at their input: $resized_leaves"
-lappend report "read clock pins delayed: [expr {[llength $read_delays] ? [join $read_delays {, }] : {none}}]"
+if {"read" in $steps} {
+  lappend report "read clock pins delayed: [expr {[llength $read_delays] ? [join $read_delays {, }] : {none}}]"
+}
 lappend report [format "%d nets rerouted; sinks %.3f to %.3f ns, skew %.3f ns" $touched $low $high [expr {$high - $low}]]
 
 # regions before and after
@@ -391,12 +410,14 @@ foreach row $first_regions later [regions $after] {
 }
 
 # read-hold reliance of each macro before and after, at ss in functional mode
-lappend report "read-hold reliance, latest capture flop's clock and clk1 of each macro, late arrivals, before and after (ns)"
-lappend report [format "%-24s %9s %8s %8s %9s %8s %8s" macro reliance capture clk1 reliance capture clk1]
-dict for {macro before} $read_before {
-  set captures [read_captures $macro]
-  lappend report [format "%-24s %9.3f %8.3f %8.3f %9.3f %8.3f %8.3f" $macro {*}$before [lindex [read_reliance $macro $captures] 0] \
-    [read_capture_late $captures] [get_property [get_pins $macro/clk1] arrival_max_rise]]
+if {"read" in $steps} {
+  lappend report "read-hold reliance, latest capture flop's clock and clk1 of each macro, late arrivals, before and after (ns)"
+  lappend report [format "%-24s %9s %8s %8s %9s %8s %8s" macro reliance capture clk1 reliance capture clk1]
+  dict for {macro before} $read_before {
+    set captures [read_captures $macro]
+    lappend report [format "%-24s %9.3f %8.3f %8.3f %9.3f %8.3f %8.3f" $macro {*}$before [lindex [read_reliance $macro $captures] 0] \
+      [read_capture_late $captures] [get_property [get_pins $macro/clk1] arrival_max_rise]]
+  }
 }
 
 drt::check_drc -output_file $::env(CLOCK_ECO_WORK)/drc.rpt

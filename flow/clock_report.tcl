@@ -421,6 +421,10 @@ foreach key [dict keys $plan] {
 # read-hold reliance of each macro
 source $::env(ETR_ROOT)/flow/read_hold.tcl
 
+# a frozen layout that a later ECO of its outline takes over reports its read-hold misses as open, naming that ECO
+set read_hold_held_by [expr {[info exists ::env(CLOCK_REPORT_READ_HOLD_HELD_BY)] ? $::env(CLOCK_REPORT_READ_HOLD_HELD_BY) : ""}]
+set open {}
+
 set sink_regions {}
 foreach sink $core_sinks { dict set sink_regions [lindex $sink 0] [lindex $sink 1] }
 set hold_times {}
@@ -461,7 +465,12 @@ proc read_hold {mode} {
       [join [dict keys $regions] ,] [llength $captures] $flop $late $hold $clock_early $pessimism \
       [expr {$reliance + $pessimism}] $reliance $plan_text]]
     if {$reliance > [dict get $::limits read_hold_ns]} {
-      lappend ::failures [format "%s read hold of %s %.3f ns over %.3f" $mode $macro $reliance [dict get $::limits read_hold_ns]]
+      set miss [format "%s read hold of %s %.3f ns over %.3f" $mode $macro $reliance [dict get $::limits read_hold_ns]]
+      if {$::read_hold_held_by ne ""} {
+        lappend ::open "$miss, held by $::read_hold_held_by"
+      } else {
+        lappend ::failures $miss
+      }
     }
     lappend rows $reliance
   }
@@ -494,9 +503,12 @@ note $read_header
 read_hold shift
 
 note ""
+foreach item $open { note "OPEN $item" }
 if {[llength $failures]} {
   foreach failure $failures { note "FAIL $failure" }
   note "clock report: [llength $failures] failures"
+} elseif {[llength $open]} {
+  note "clock report: pass but for [llength $open] read-hold misses, open on this layout and held by $read_hold_held_by"
 } else {
   note "clock report: pass"
 }
