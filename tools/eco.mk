@@ -23,3 +23,20 @@ test-eco1: $(ECO1_PLAN) flow/eco1.tcl tests/cases/eco1_weak_branch.py $(SRAM_FLO
 	  $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco1.tcl > $(ECO1_DIR)/cases/weak_branch.log 2>&1; test $$? -eq 1
 	grep -q '^slew over the limit at spare_.* (net eco1_sat_status)' $(ECO1_DIR)/cases/weak_branch.txt
 	@echo "eco1 case: pass"
+
+# release 1.6: the read clock ECO on release 1.3's final database, by the ECO stage's clock step with its read step
+# alone, then the stock final report and GDS merge in the ECO's folder
+ECO2_LOGS := $(ECO2_DIR)/logs
+$(ECO2_FINAL)/6_1_fill.odb: $(ECO2_DIR)/eco2.inputs $(SRAM_FLOW_LIB)
+	mkdir -p $(ECO2_FINAL) $(ECO2_LOGS)
+	rm -f $(ECO2_FINAL)/6_final.*
+	$(ECO_ENV) CLOCK_ECO_STEPS=read CLOCK_ECO_DB_IN=$(ECO1_FINAL)/6_final.odb CLOCK_ECO_DB_OUT=$@ \
+	CLOCK_ECO_WORK=$(ECO2_DIR)/objects/eco2 CLOCK_ECO_REPORT=$(ECO2_DIR)/eco2.txt \
+	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_eco.tcl > $(ECO2_LOGS)/eco2.log 2>&1 \
+	  || { tail -20 $(ECO2_LOGS)/eco2.log; rm -f $@; exit 1; }
+	cp $(ECO1_FINAL)/6_1_fill.sdc $(ECO2_FINAL)/6_1_fill.sdc
+	cat $(ECO2_DIR)/eco2.txt
+
+$(ECO2_FINAL)/6_final.def: $(ECO2_FINAL)/6_1_fill.odb
+	$(ECO2_MAKE) $(ECO2_DIR)/lib/$(notdir $(SRAM_FLOW_LIB)) $(ECO2_DIR)/lib/$(notdir $(SRAM_FLOW_LEF)) $@
+

@@ -96,13 +96,13 @@ ECO_ENV = ETR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_FLOW_LIB=$(SRAM_F
 
 $(FINAL)/eco.inputs: FORCE
 	mkdir -p $(FINAL)
-	digest=$$(cat $(ECO_SCRIPTS) | sha256sum | cut -d ' ' -f 1); \
+	digest=$$({ cat $(ECO_SCRIPTS); echo "$(CLOCK_ECO_STEPS)"; } | sha256sum | cut -d ' ' -f 1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$digest" ] || echo $$digest > $@
 
 # the clock step first brings early regions and leaves in line on the routed parasitics, then timing is repaired
 $(FINAL)/6_1_fill.odb: $(RESULTS)/5_route.odb $(FINAL)/eco.inputs $(SRAM_FLOW_LIB)
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) CLOCK_ECO_DB_IN=$(RESULTS)/5_route.odb CLOCK_ECO_DB_OUT=$(FINAL)/5_clock.odb \
+	$(ECO_ENV) CLOCK_ECO_STEPS="$(CLOCK_ECO_STEPS)" CLOCK_ECO_DB_IN=$(RESULTS)/5_route.odb CLOCK_ECO_DB_OUT=$(FINAL)/5_clock.odb \
 	CLOCK_ECO_WORK=$(FLOW_DIR)/objects/sky130hd/$(TOP)/eco/clock CLOCK_ECO_REPORT=$(ECO_REPORTS)/5_clock.txt \
 	$(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_eco.tcl > $(ECO_LOGS)/5_clock.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_clock.log; exit 1; }
@@ -144,7 +144,7 @@ $(FLOW_DIR)/$(TOP)_%.lib: $(FINAL)/6_final.def flow/write_model.tcl constraints/
 # layout's own
 CASE_DIR := $(FLOW_DIR)/cases
 REPORT_ENV = ETR_ROOT=$(CURDIR) ETR_CORNER=ss_100C_1v60 SLOW_LIB=$(SLOW_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_REPORT_PLAN=$(CLOCK_PLAN) \
-	CLOCK_REPORT_READ_PLAN=$(READ_PLAN)
+	CLOCK_REPORT_READ_PLAN=$(READ_PLAN) CLOCK_REPORT_READ_HOLD_HELD_BY=$(READ_HOLD_HELD_BY)
 CLOCK_REPORT = $(LAYPNR) -no_init -exit -threads $(THREADS) flow/clock_report.tcl
 test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl flow/read_hold.tcl $(CLOCK_PLAN) $(READ_PLAN) \
 		$(wildcard tests/cases/clock_report_* tests/cases/clock_plan_* tests/cases/read_clocks_*)
@@ -199,7 +199,7 @@ test-clock-report: $(FINAL)/6_final.def flow/clock_report.tcl flow/read_hold.tcl
 	CASE_DB_IN=$(FINAL)/6_final.odb CASE_DB_OUT=$(CASE_DIR)/early_read_clock.odb \
 	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/clock_report_early_read_clock.tcl > $(CASE_DIR)/early_read_clock_edit.log 2>&1
 	$(REPORT_ENV) CLOCK_REPORT_DB=$(CASE_DIR)/early_read_clock.odb CLOCK_REPORT_OUT=$(CASE_DIR)/early_read_clock.txt \
-	  $(CLOCK_REPORT) > $(CASE_DIR)/early_read_clock.log 2>&1; test $$? -eq 1
+	  CLOCK_REPORT_READ_HOLD_HELD_BY= $(CLOCK_REPORT) > $(CASE_DIR)/early_read_clock.log 2>&1; test $$? -eq 1
 	grep -q 'FAIL func read hold of u_bank2.memory.u_sram [0-9.]* ns over 0.100' $(CASE_DIR)/early_read_clock.txt
 	grep -q 'FAIL shift read hold of u_bank2.memory.u_sram [0-9.]* ns over 0.100' $(CASE_DIR)/early_read_clock.txt
 	@echo "clock report cases: pass"
