@@ -453,4 +453,64 @@ The wide rule also covers met2 (``CLOCK_TRUNK_LAYERS``), because in run lp2 the 
 The plan is ``doc/clock_plan_etr-lp.csv``, release 1.2's plan with 25 gate outputs in place of nine.
 A macro's clock now arrives through its port gate and tree, not through a leaf of the bank's tree, so the half-cycle read from the macro's falling edge to the bank's ``stored`` register spans two regions, whose means the balance keeps within 0.12 ns on placement estimates and the ECO stage's clock step brings in line after routing.
 Each port gate's enable starts at the bank gate's enable register and at the bank's registers, which are clocked about 1.9 ns after the port gate's clock input, so the enable path has about 11.4 ns before wire and logic, as for the other gates.
-The read data go invalid after the macro's next rising edge, for which the view has no arc, while ``stored`` takes them at its own rising edge. The skew between a bank's latest ``stored`` flop and its macro's clk1 pin is now set by two trees. On lp3 it was 0.281 to 0.512 ns at ss and 0.116 to 0.235 ns at ff, against 0.307 to 0.489 and 0.117 to 0.198 ns on release 1.3, and the clock report does not yet bound it (review row L10).
+The read data go invalid after the macro's next rising edge, for which the view has no arc, while ``stored`` takes them at its own rising edge. The skew between a bank's latest ``stored`` flop and its macro's clk1 pin is set by two trees, and section Read hold bounds it in every configuration (review row L10).
+
+Read hold
+---------
+
+Each macro returns dout1 after the falling edge of clk1, and the bank's ``stored`` register takes it at the next rising edge.
+That edge also starts the macro's next cycle, and dout1 is valid only until some time after it.
+The macro's view gives no arc for that output hold, the kit's Verilog model makes dout1 unknown one time unit after every rising edge, and the bench model (``tb/sram_model.sv``) makes it unknown 0.5 ns after the edge.
+The read therefore rests on how far the capture flops' clock trails the macro's clk1 pin, which neither sign-off's timing, with no arc to time, nor the bench, with ideal clocks, can see.
+
+The read-hold reliance of a macro at one corner is the late clock arrival at a flop that captures its read data plus that flop's hold time from its Liberty at that corner and slew, less the early arrival at the macro's clk1 pin.
+Both arrivals carry the 5% derates of sign-off.
+The clock path that the flop and the pin share, from the clock pin down to the last cell they have in common (the array tap's trunk, or a bank gate's tree), is passed once by any one edge, so its late and early delays cannot both occur; its difference is removed as a hold check removes it.
+The macro's figure is that of its worst capture flop, and it must be 0.10 ns or less for every macro at ss, tt and ff in both modes.
+The figure leaves out the delay of the dout1 wire and the gate ahead of D (about 0.06 ns at ff), so it overstates what the read asks of the macro, and it does not add sign-off's hold uncertainty of 0.05 ns, because the limit is itself the margin that the read may take.
+Below the clock muxes the functional, shift and capture edges pass the same trees, so the figure is the same in every mode.
+Today the 32 ``stored`` flops of each bank are its only capture flops, and dout0 is unconnected.
+
+The limit bounds what the design asks of the macro.
+A read rests on no more than 0.10 ns of an output hold that no view gives, which is an estimate: nothing in the kit states that the macro holds dout1 that long.
+The bench model's 0.5 ns of hold is 0.40 ns more than the layout can need, so a bench run with ideal clocks, in which the reliance is zero, would still pass with a layout that used the whole limit.
+
+The clock report (``make clock-report``) prints each macro's figure with its worst flop, late arrival, hold time, clk1 arrival and the pessimism removed, in both modes at each corner, and fails above the limit.
+Shift mode is read in the same session, on the shift constraints, and takes the functional hold time of a data pin that scan_en leaves unchecked.
+The report also reads where each macro's clk1 pin and capture flops sit against the read clock plan (``doc/read_clocks.csv``, and ``doc/read_clocks_etr-lp.csv`` for the low-power revision), by region, and fails a macro that the plan does not name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - clk1 of ``u_bankN``
+     - capture flops
+   * - release 1.6's read clock ECO of the base and compact outlines, the 90 MHz grade
+     - a leaf of BANKr (r = N / 2), through a read delay at the pin where the clock step adds one
+     - ``u_bankN.stored``, 32 flops in BANKr
+   * - the low-power revision
+     - the one leaf of SRAMN_RD, through a read delay at the pin where the clock step adds one
+     - ``u_bankN.stored``, 32 flops in BANKr
+   * - release 1.2's and 1.3's layouts of the base and compact outlines
+     - a leaf of BANKr, as released
+     - ``u_bankN.stored``, 32 flops in BANKr
+
+In the low-power revision a region of read clock pins alone is read against a plan row of its own, the read region mean of 3.40 +/- 0.12 ns, because each such pin now follows its bank's latest ``stored`` flop (3.17 to 3.44 ns at ss) by up to the smallest delay buffer.
+
+The macro clock pins were early sinks of their trees.
+A leaf that drives SRAM clock pins alone sees its sinks before the flops of its region, and the ECO stage's clock step brought such leaves only to within 0.40 ns of the latest sink of all.
+In the low-power revision clk1 hangs on its port gate's tree and ``stored`` on the bank gate's, so only the region means were held together.
+On the released layouts the worst reliance was +0.073, +0.131, +0.051 and +0.136 ns at ss for the base, compact, 90 MHz and low-power layouts, and the compact and low-power layouts were over the limit at ss and tt, the low-power one also at ff (``runs/r16_read_hold.rst``).
+
+Each read clock pin is therefore set after its capture flops by the clock step, in a read step after its balance.
+No capture flop may see its late clock arrival more than 20 ps after the late arrival at its macro's clk1 pin, and the reliance must be -0.05 ns or less at ss.
+A clk1 pin that misses either gets a ``clkbuf`` at the pin, of the size that meets both with the least delay, as long as the pin stays within 3.5 ns and 0.22 ns of slew.
+The delay sits at the pin, so that the leaf keeps its routed wire and only clk1 moves, and clk0, whose write has no such hazard, keeps its edge.
+The smallest buffer adds about 0.2 ns at ss, so a pin within 20 ps of its latest flop is left as it is.
+The aim at ss leaves room for ff, where the flops' hold times (about -0.05 ns against -0.19 ns at ss) offset less of the skew, and for the delay of the new nets, which the step reads before they are routed.
+The pins stay within the insertion limit of 3.6 ns, which counts the SRAM clock pins.
+
+The 90 MHz grade and the low-power revision run the read step in their own ECO stage (``CLOCK_ECO_STEPS``), whose repairs then time the half-cycle read and the SRAM inputs against the moved pins at every corner.
+The frozen layouts of the base and compact outlines keep release 1.2's ECO stage, so that ``make database`` still rebuilds release 1.2's DEFs, and release 1.3's change stays metal-only against them.
+Release 1.6 applies the read step to release 1.3's final databases instead, as an ECO of its own (``make eco2``, configurations ``etr-eco2`` and ``etr-eco2-compact``), which adds one buffer at each delayed pin, moves no cell and routes the touched nets again.
+The clock reports of the frozen layouts give their read-hold misses as open and name that ECO, so the compact outline's release 1.2 and 1.3 layouts stay as released with +0.131 ns at ss and +0.108 ns at tt.

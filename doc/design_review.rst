@@ -4,7 +4,8 @@ Design review
 The block plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
 Each row gives a case that broke the plan, its severity, the change made to the plan or the specification, and the bench run or layout run that covers it.
 Rows R1 to R13 come from the first review of the plan and rows S1 to S5 from a second review.
-Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan, rows R55 to R59 from a review of release 1.3's ECO plan by a reader who had not seen the work, who worked cases through the plan, its first script and its first layouts, and rows L1 to L16 from a review of release 1.5's low-power plan by a reader who had no part in it, who worked cases through the plan, the RTL change, run lp0's figures and the first layout lp3.
+Rows R16 to R18 come from the review of the constraints at hand-off, rows R19 to R29 from the review of the revised trunk plan (``doc/clocking.rst``), which was read against the requirements alone, rows R30 to R39 from the reading of release 1.0 as a chip team reads a block hand-off, rows R40 to R45 from the changes of release 1.2, rows R46 to R54 from a review of release 1.2's clock changes by a reader who had not seen the work, which was read against the requirements and the plan, rows R55 to R59 from a review of release 1.3's ECO plan by a reader who had not seen the work, who worked cases through the plan, its first script and its first layouts, rows L1 to L16 from a review of release 1.5's low-power plan by a reader who had no part in it, who worked cases through the plan, the RTL change, run lp0's figures and the first layout lp3, and rows H1 to H8 from a review of release 1.6's read-hold measure and fix by a reader who had no part in them, who worked five cases through the changed plan, its scripts and the first layouts of the fix.
+Those first layouts put the read delays into the ECO stage of every layout, the frozen ones included, and H5 moved them out of the frozen layouts into an ECO of their own; the figures of H1 to H4 were measured on the first layouts, whose read delays equal those of the release.
 Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section Runs).
 
 .. list-table::
@@ -408,9 +409,9 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
      - ``make sram-gate-check`` (both bad copies); after release 1.5, ``make en-bank-proof``: an unbounded proof that no port is active while its bank gate's enable is low, which fails a copy whose bank gates leave out the readout's busy term (an aborted readout with a read in flight)
    * - L10
      - The half-cycle read has an untimed second edge. dout goes invalid after the macro's next rising edge (the view has no arc for it), while stored takes it at its own rising edge. The skew that matters, the latest stored flop against the earliest clk1 pin of the same macro, is now set by two trees, which the balance keeps apart only by region means. On lp3 it is 0.281 to 0.512 ns at ss (bank 2 over the bench model's 0.5 ns hold) and 0.116 to 0.235 ns at ff, against 0.307 to 0.489 and 0.117 to 0.198 ns on release 1.3. It matters for back-to-back updates of one bank.
-     - low, open
-     - Open. The figures above are recorded in ``doc/clocking.rst``, section Low-power revision, and the clock report does not yet print this skew per bank.
-     - ``build/lp-review/sta/race_*.txt``; clock report of the next layout
+     - low, closed in release 1.6
+     - Release 1.6 bounds the read-hold reliance of every macro at 0.10 ns at ss, tt and ff in both modes (``doc/clocking.rst``, section Read hold). On lp7 it was +0.136 ns at ss, and run lp8 delays each read clock pin past its bank's ``stored`` flops (-0.048, +0.028 and +0.048 ns at ss, tt and ff). Rows H1 to H8 review the fix.
+     - ``make clock-report VARIANT=etr-lp`` and its read-hold cases in ``make test-clock-report``; whole sign-off run of lp8
    * - L11
      - The specification says that the gate-safety checker "runs in every bench run". It runs only in ``make sram-gate-check`` (its own copies of the runs, in CI), not in the sign-off bench, which refuses a bind, and not in ``make signoff VARIANT=etr-lp``. The port trace that backs "cycle for cycle the same as release 1.3 at every port" is in neither CI nor ``make signoff``.
      - low
@@ -441,3 +442,44 @@ Bench runs are named by their ``+test`` argument (see ``tb/README.rst``, section
      - low
      - The variant raises the ECO stage's setup margin to 0.5 ns (ECO_SETUP_MARGIN). Run lp4 ended the stage at +0.784 ns on the same routed layout.
      - ``runs/lp_revision.rst`` (lp3 and lp4)
+   * - H1
+     - Back-to-back reads of one bank at ff: the reliance at ff, where the flops' hold times (about -0.05 ns) offset less of the skew than at ss (-0.19 ns), and the SRAM input hold of addr1 and csb1, launched at the same edge, now that clk1 is later.
+     - none
+     - No change. The worst reliance at ff is -0.005, +0.007, -0.013 and +0.048 ns on base, compact, the 90 MHz grade and the low-power revision, against +0.066, +0.083, +0.056 and +0.115 ns before. The worst addr1 hold at ff falls from 0.249 to 0.166 ns (base), 0.253 to 0.163 (compact), 0.296 to 0.223 (90 MHz) and 0.246 to 0.174 (low-power), with csb1 at 0.204 ns or more, by the clk1 shift of 0.055 to 0.079 ns at ff. The half-cycle read at ss falls by 0.19 to 0.24 ns. All of it rests on the macro's typical view.
+     - clock reports at ff; sign-off hold at ff in the whole runs of the release 1.6 layouts; ``runs/r16_read_hold.rst``
+   * - H2
+     - Scan shift and capture through the clock muxes in test_mode: do the figure and the clk1 delay hold on scan_clk, and does capture (test_mode high, scan_en low), which the report does not time, see the same trees?
+     - low
+     - No change to the design. The delay sits below u_mux_core, so it is on scan_clk too, and the shift rows equal the functional rows in every report, the common path's pessimism aside (0.210 against 0.256 ns on base at ss), which cancels. In shift ``stored`` takes SCD, so capture is the case that matters: with scan_en at 0 under the shift constraints the reliance per bank equals the functional figure at ff (-0.005 ns base, +0.048 ns low-power). The clocking document states that the figure is the same in every mode below the mux.
+     - capture-mode timing of the review on the first layouts, not repeated by ``make``; shift rows of every clock report
+   * - H3
+     - The low-power revision's trailing edge with clk1 moved later: does the edge after each access still come where the plan says, and what does ``stored`` see?
+     - low
+     - No change. The delay lies between the port gate's leaf and clk1, so the 25 gates' clock inputs, outputs and enable slacks are unchanged within 0.01 ns, and the trailing edge comes 0.17 to 0.19 ns later at ss in the cycle after the access, the edge at which ``stored`` loads, whose reliance the report holds. clk0 and clk1 of one macro are now up to 0.30 ns apart at ss (SRAM2_WR 3.173, SRAM2_RD 3.475 ns), and no view relates the two ports' clocks, so their offset is an estimate. The step's aim of -0.05 ns at ss ends at -0.048 ns on lp8's u_bank3 after routing; the limit of the report is 0.10 ns.
+     - clock report of lp8; ``make sram-gate-check`` and ``make port-trace`` (ideal clocks, unaffected)
+   * - H4
+     - A macro whose clk1 pin and ``stored`` flops are far apart.
+     - low
+     - No change. The farthest capture flop lies 623 um (Manhattan) from its clk1 pin (90 MHz, u_bank2.stored[0]), and none of the farthest flops is its macro's worst. Each flop is read with its own common point, slew and hold time, and the hold time taken equals that of the flop's dout1 path within 1 ps. On u_bank6.stored[19] at ff the timer's own pessimism removal is 0.080 ns, the same as the report's. The figure leaves out the dout1 wire and the gate ahead of D (0.057 ns at ff), so it overstates what the read asks of the macro; the clocking document says so.
+     - clock reports; the review's path timing on the first base layout
+   * - H5
+     - The fix against release 1.3's metal-only claim: the first layouts put the read delays into the frozen outlines' ECO stage, so ``make database`` no longer rebuilt release 1.2's DEFs (6 and 7 clkbufs added, 21 and 76 fill cells changed), release 1.3's change was metal-only only against that new start, and the [frozen] table pinned to release 1.2's DEF failed on base layers and the clock tree. The frozen design's scripts must stay as they are.
+     - high
+     - The read step runs only where ``CLOCK_ECO_STEPS`` asks for it, in the 90 MHz grade and the low-power revision, and the frozen layouts' ECO stage again rebuilds release 1.2's DEFs byte for byte (5e56d340 and 2ddf8e41), with release 1.3's ECO on them (d9f766eb and fe5ea9ee). The read delays are release 1.6's ECO on release 1.3's final databases (``make eco2``), with configurations of their own, the same limits and a [frozen] table that keeps ports, logic, placement, pins and the outline: 6 and 7 buffers added, none moved, resized or removed, 12 and 24 nets rerouted.
+     - DEF digests of ``make signoff`` against ``runs/def_digests.csv``; frozen and goals checks of etr-eco2 and etr-eco2-compact
+   * - H6
+     - Insertion and skew: the read pins are now the latest clk_core sinks, the skew exceeds the clock step's own aim of 0.40 ns, and the read step's 3.5 ns bound lies above the 90 MHz plan's band for the region largest (3.35 +/- 0.12 ns).
+     - low
+     - No change. At ss the insertion is 3.409, 3.457, 3.414 and 3.479 ns and the skew 0.431, 0.459, 0.471 and 0.429 ns, within 3.6 and 0.6 ns. A read pin past a plan band fails the clock report, which reads every layout against its plan.
+     - clock reports of the release 1.6 layouts
+   * - H7
+     - The ordering rule delays pins whose reliance already met the aim: compact u_bank1 went from -0.064 to -0.287 ns at ss, at a cost of 0.25 ns of addr1 hold at ss and 0.24 ns of the half-cycle read.
+     - low
+     - Kept. The rule holds the plan's aim that no capture flop sees its clock after its macro's read clock pin, and addr1 keeps 0.5 ns of hold at ss and the read keeps its margin. The cost is stated.
+     - ECO reports of etr-eco2-compact; sign-off slack of the release 1.6 layouts
+   * - H8
+     - The figure leaves out the 0.05 ns hold uncertainty that every hold check of sign-off carries.
+     - low
+     - No change to the limit. The limit is itself the margin that the read may take from the macro, so the uncertainty is not added, and the clocking document says so. With it the worst figure is +0.098 ns (lp8 at ff), still within 0.10 ns.
+     - clock report of lp8 at ff
+

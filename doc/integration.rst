@@ -803,3 +803,39 @@ Its scan chains have the same ports as base7's. Chains 0, 1 and 3 have one flop 
 
 .. include:: integration_chains_etr90.rst.inc
 
+
+Release 1.6: read hold
+----------------------
+
+Release 1.6 sets each SRAM's read clock pin after the flops that capture its read data (Clock distribution, section Read hold), so that a read rests on no more than 0.10 ns of an output hold that the macro's view does not give, an estimate.
+On the base and compact outlines it is an ECO of release 1.3's layouts, ``etr-eco2`` and ``etr-eco2-compact``, whose views are in ``handoff/eco2/`` and ``handoff/eco2/compact/``; the views of releases 1.2 and 1.3 stay as released.
+The 90 MHz grade and the low-power revision are new layouts of the same designs, with their views in ``handoff/etr90/`` and ``handoff/etr-lp/`` as before.
+Pins, supplies, scan chains, the port budgets and the clock entries do not change, and clk_smp and clk_rd keep their insertion.
+clk_core gets later read clock pins, which the chip sees only as a longer insertion:
+
+.. list-table:: clk_core insertion and skew from the clock reports of the hand-off views (release 1.5 in brackets)
+   :header-rows: 1
+
+   * - configuration
+     - ss: insertion, skew (ns)
+     - tt: insertion, skew (ns)
+     - ff: insertion, skew (ns)
+   * - base, ``etr-eco2``
+     - 3.409, 0.431 (3.377, 0.399)
+     - 1.898, 0.239 (1.890, 0.227)
+     - 1.294, 0.167 (1.294, 0.165)
+   * - compact, ``etr-eco2-compact``
+     - 3.457, 0.459 (3.403, 0.404)
+     - 1.924, 0.254 (1.896, 0.226)
+     - 1.305, 0.167 (1.295, 0.157)
+   * - 90 MHz, ``etr90``
+     - 3.414, 0.471 (3.341, 0.396)
+     - 1.900, 0.264 (1.859, 0.223)
+     - 1.289, 0.188 (1.272, 0.171)
+   * - low-power, ``etr-lp``
+     - 3.479, 0.429 (3.454, 0.404)
+     - 1.937, 0.247 (1.935, 0.246)
+     - 1.313, 0.180 (1.311, 0.178)
+
+The timing models carry the new insertion. The SDC files of the two ECOs equal release 1.3's, and those of the grade and the revision differ from release 1.5's only in the reference pins that the layouts chose.
+The read-hold reliance of each macro is in the clock reports of the views, and ``runs/r16_read_hold.rst`` gives it by corner.

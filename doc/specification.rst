@@ -586,6 +586,10 @@ At the slow corner with the 5% late derate, the budget to it is 0.6 ns for the p
 ``doc/clocking.rst`` gives the structure, the loads and the budget by element.
 A gate sees its clock about 1.9 ns before its flops, so its enable path has about 13.333 - 1.9 ns (11.111 - 1.9 ns in the 90 MHz grade) before wire and logic, and it is timed as a single-cycle path with no exception.
 
+Each macro's read clock pin (clk1) must see its edge no earlier than the flops that capture its read data, because the read data go invalid after that edge and the macro's view gives no arc for their hold.
+The read-hold reliance of a macro, the capture flops' late clock arrival and hold time less clk1's early arrival and the pessimism of their common clock path, is held to 0.10 ns at ss, tt and ff in both modes, and the read rests on no more than that much of an output hold that no view gives (an estimate).
+The clocking document, section Read hold, gives the measure, the plan and the clock step that meets it.
+
 RTL freeze
 ----------
 

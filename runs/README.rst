@@ -593,3 +593,45 @@ Setup is the worst at ss in the functional mode and hold the worst at any corner
      - +1.071
      - +0.180
      - SIGNOFF PASS, 30 passed
+
+Release 1.6 runs, the read hold of every configuration (``r16_read_hold.rst``).
+Setup is the worst at ss in the functional mode and hold the worst at any corner, both from sign-off, and the read hold is the worst reliance of the clock reports at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ns)
+     - hold (ns)
+     - read hold (ns)
+     - result
+   * - `base7-eco2 <r16_read_hold.rst>`_
+     - read clock ECO on release 1.3's base layout, 6 buffers
+     - whole sign-off with ``--record``
+     - +1.710
+     - +0.152
+     - -0.005 (ff)
+     - SIGNOFF PASS, 31 passed
+   * - `c38-eco2 <r16_read_hold.rst>`_
+     - read clock ECO on release 1.3's compact layout, 7 buffers
+     - whole sign-off with ``--record``
+     - +0.747
+     - +0.111
+     - +0.007 (ff)
+     - SIGNOFF PASS, 31 passed
+   * - `g4 <r16_read_hold.rst>`_
+     - g3's routed layout with the read step in its ECO stage
+     - whole sign-off with ``--record``
+     - +1.071
+     - +0.180
+     - -0.013 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `lp8 <r16_read_hold.rst>`_
+     - lp7's routed layout with the read step in its ECO stage
+     - whole sign-off with ``--record``
+     - +0.520
+     - +0.124
+     - +0.048 (ff)
+     - SIGNOFF PASS, 30 passed

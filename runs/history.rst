@@ -27,8 +27,20 @@ These items are open in the current release, and the README names the main ones.
 - The 90 MHz grade's clock plan takes the release 1.2 region mean and largest 0.10 ns lower, from the g1 to g2 difference rather than from an element budget (review row R60).
 - In the 90 MHz grade the 10 ns reset-pin bound leaves 1.1 ns of a clk_core period (review row R64). ``make reset-assertion``, which ``make signoff`` now runs for every configuration, times the assertion path behind it: rst_core_n reaches its last asynchronous pin at 8.413 ns at ss in g3, within the 11.111 ns period (``runs/reset_assertion.txt``).
 - The sat_any checker runs in its own target and CI, not in the sign-off bench, whose design check refuses a bind into the design.
-- The low-power revision's port gates put a bank's ``stored`` flops and its macro's clk1 pin on two trees, whose skew the clock report does not bound (review row L10).
+- The read of every SRAM rests on up to 0.10 ns of an output hold that the macro's view does not give, an estimate (``doc/clocking.rst``, section Read hold). Release 1.2's and 1.3's compact layouts stay as released with a read-hold reliance of +0.131 ns at ss, over that limit, which release 1.6's ECO etr-eco2-compact meets.
+- In the low-power revision clk0 and clk1 of one macro are up to 0.30 ns apart at ss, and no view relates the two ports' clocks (review row H3). Capture in test_mode is not timed by the clock report (review row H2).
 - The low-power saving rests on the SRAM's typical view, which charges the same energy on every clock edge, and the power by phase is an estimate by proportion.
+
+Release 1.6
+-----------
+
+Release 1.6 bounds how long each SRAM's read data must stay valid after the macro's next rising edge, which no view gives: the read-hold reliance of every macro, its capture flops' late clock and hold time less clk1's early clock and the pessimism of their shared path, is at most 0.10 ns at ss, tt and ff in both modes (review row L10, ``doc/clocking.rst``, section Read hold).
+The clock report prints it per macro and fails above the limit, and ``make signoff`` runs it for every configuration.
+On the released layouts it was +0.073, +0.131, +0.051 and +0.136 ns at ss on base, compact, the 90 MHz grade and the low-power revision.
+The ECO stage's clock step now delays each read clock pin past its capture flops: in the grade's and the revision's own ECO stage (runs g4 and lp8), and on the base and compact outlines as an ECO of release 1.3's layouts (etr-eco2 and etr-eco2-compact, runs base7-eco2 and c38-eco2), so that release 1.2's and 1.3's layouts are still rebuilt byte for byte.
+The worst figure is now -0.121, -0.083, -0.123 and -0.048 ns at ss and +0.048 ns at ff (``r16_read_hold.rst``).
+A reader who had no part in the fix reviewed it (rows H1 to H8 of ``doc/design_review.rst``).
+``make signoff`` also keeps each final DEF's SHA-256 and compares every rebuild with its record run's (``runs/def_digests.csv``), and CI runs the reset assertion itself on the placed layout of each configuration.
 
 Release 1.5
 -----------

@@ -63,35 +63,67 @@ etr-eco1-compact,setup_slack_ns,0.747135
 etr-eco1-compact,synth_cells,28562
 etr-eco1-compact,timed_endpoints,33357
 etr-eco1-compact,wire_length_um,2.62647e+06
+etr-eco2,bench_sets_per_kcycle,1000
+etr-eco2,bench_workload_from_ns,8522
+etr-eco2,bench_workload_to_ns,37923
+etr-eco2,cell_area_um2,505340
+etr-eco2,core_area_um2,5.88374e+06
+etr-eco2,die_area_um2,5.98682e+06
+etr-eco2,excepted_endpoints,1360
+etr-eco2,exceptions,19
+etr-eco2,hold_slack_ns,0.151859
+etr-eco2,max_delays_ns,43.333
+etr-eco2,period_ns,13.333
+etr-eco2,power_mw,118.283
+etr-eco2,setup_slack_ns,1.7101
+etr-eco2,synth_cells,28562
+etr-eco2,timed_endpoints,33358
+etr-eco2,wire_length_um,2.45125e+06
+etr-eco2-compact,bench_sets_per_kcycle,1000
+etr-eco2-compact,bench_workload_from_ns,8522
+etr-eco2-compact,bench_workload_to_ns,37923
+etr-eco2-compact,cell_area_um2,514540
+etr-eco2-compact,core_area_um2,4.39885e+06
+etr-eco2-compact,die_area_um2,4.48805e+06
+etr-eco2-compact,excepted_endpoints,1358
+etr-eco2-compact,exceptions,19
+etr-eco2-compact,hold_slack_ns,0.11136
+etr-eco2-compact,max_delays_ns,43.333
+etr-eco2-compact,period_ns,13.333
+etr-eco2-compact,power_mw,119.869
+etr-eco2-compact,setup_slack_ns,0.747057
+etr-eco2-compact,synth_cells,28562
+etr-eco2-compact,timed_endpoints,33357
+etr-eco2-compact,wire_length_um,2.62652e+06
 etr-lp,bench_sets_per_kcycle,1000
 etr-lp,bench_workload_from_ns,8522
 etr-lp,bench_workload_to_ns,37923
-etr-lp,cell_area_um2,505577
+etr-lp,cell_area_um2,505625
 etr-lp,core_area_um2,5.88374e+06
 etr-lp,die_area_um2,5.98682e+06
 etr-lp,excepted_endpoints,1358
 etr-lp,exceptions,19
-etr-lp,hold_slack_ns,0.126878
+etr-lp,hold_slack_ns,0.123809
 etr-lp,max_delays_ns,43.333
 etr-lp,period_ns,13.333
-etr-lp,power_mw,92.3521
-etr-lp,setup_slack_ns,0.508781
+etr-lp,power_mw,92.3584
+etr-lp,setup_slack_ns,0.520005
 etr-lp,synth_cells,28882
 etr-lp,timed_endpoints,33395
-etr-lp,wire_length_um,2.50076e+06
+etr-lp,wire_length_um,2.5007e+06
 etr90,bench_sets_per_kcycle,1000
 etr90,bench_workload_from_ns,7124
 etr90,bench_workload_to_ns,31626
-etr90,cell_area_um2,514899
+etr90,cell_area_um2,514924
 etr90,core_area_um2,5.88374e+06
 etr90,die_area_um2,5.98682e+06
 etr90,excepted_endpoints,1358
 etr90,exceptions,19
-etr90,hold_slack_ns,0.180331
+etr90,hold_slack_ns,0.179794
 etr90,max_delays_ns,41.111
 etr90,period_ns,11.111
-etr90,power_mw,141.645
+etr90,power_mw,141.662
 etr90,setup_slack_ns,1.0709
 etr90,synth_cells,29814
 etr90,timed_endpoints,33363
-etr90,wire_length_um,2.48882e+06
+etr90,wire_length_um,2.48887e+06
