@@ -41,6 +41,7 @@ The ECO stage's clock step now delays each read clock pin past its capture flops
 The worst figure is now -0.121, -0.083, -0.123 and -0.048 ns at ss and +0.048 ns at ff (``r16_read_hold.rst``).
 A reader who had no part in the fix reviewed it (rows H1 to H8 of ``doc/design_review.rst``).
 ``make signoff`` also keeps each final DEF's SHA-256 and compares every rebuild with its record run's (``runs/def_digests.csv``), and CI runs the reset assertion itself on the placed layout of each configuration.
+Release 1.6 is commit ``32c5824``. In one clean clone of it, ``make signoff`` for each variant and ``--release`` for each of the eight configurations ended SIGNOFF PASS, and every final DEF equalled its record run's; the revision's unchanged en_bank proof ran out of its hour there on the loaded machine and passed when run again (``release_1.6.rst``).
 
 Release 1.5
 -----------
@@ -287,7 +288,8 @@ A release is run as follows:
 #. Make a clean clone of the release commit in a folder beside the project's checkout, so that the lock check finds the locked files and passes rather than being not applicable.
 #. Leave ``signoff/pending`` as it stands at that commit, with every open item listed.
 #. Run ``make signoff THREADS=8`` in the clone, and ``make signoff VARIANT=compact THREADS=8`` for the compact variant. From release 1.4 on, also ``make signoff VARIANT=etr90 THREADS=8`` for the 90 MHz grade, and from release 1.5 on ``make signoff VARIANT=etr-lp THREADS=8`` for the low-power revision. From release 1.5 on, every release run has an empty home folder, as CI has.
-#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``, from release 1.4 on ``signoff/etr90.toml`` as well, and from release 1.5 on ``signoff/etr-lp.toml``, while the configurations that the release leaves unchanged may keep their earlier release's ``--release`` verdicts.
+#. Run ``signoff run signoff/etr.toml --release`` once, in the same clone, and ``signoff run signoff/etr.toml -D variant=compact --release`` for the compact variant. From release 1.3 on, run it on ``signoff/etr_eco1.toml`` and ``signoff/etr_eco1_compact.toml``, from release 1.4 on ``signoff/etr90.toml`` as well, and from release 1.5 on ``signoff/etr-lp.toml``, while the configurations that the release leaves unchanged may keep their earlier release's ``--release`` verdicts. From release 1.6 on, every configuration gets its ``--release`` run, ``signoff/etr_eco2.toml`` and ``signoff/etr_eco2_compact.toml`` included, and ``make signoff`` holds each final DEF to its record run's digest in ``runs/def_digests.csv``.
+#. Run ``.ci/run`` on a second clean clone of the commit.
 
 The release then gets a row in the README's release table with both verdicts, and a record in ``runs/``.
 The open items are those of section Open items.
