@@ -16,13 +16,14 @@ RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8
 
-# every configuration builds release 1.7's function from a copy of the frozen sources patched by eco/ (release 1.3),
-# rev17/ (release 1.7) and the configuration's own patch folder, with synthesis and layout in folders of their own:
+# every configuration builds release 1.8's function from a copy of the frozen sources patched by eco/ (release 1.3),
+# rev17/ (release 1.7), rev18/ (release 1.8) and the configuration's own patch folder, with synthesis and layout in
+# folders of their own:
 # the base and compact outlines from one netlist (build/etr/src), the 90 MHz speed grade (etr90, grade90/), whose
 # constraints are the 75 MHz files with the periods, uncertainties and sram derates that ETR_GRADE sets, and the
 # low-power revision at 75 MHz (etr-lp, lowpower/); the frozen rtl/ and its programs are release 1.2's
 OUTLINE := $(filter base compact,$(VARIANT))
-REVISION_PATCHES := eco rev17$(if $(filter etr90,$(VARIANT)), grade90)$(if $(filter etr-lp,$(VARIANT)), lowpower)
+REVISION_PATCHES := eco rev17 rev18$(if $(filter etr90,$(VARIANT)), grade90)$(if $(filter etr-lp,$(VARIANT)), lowpower)
 REVISION_SOURCE := build/$(if $(OUTLINE),etr,$(VARIANT))/src
 DESIGN_JSON := $(REVISION_SOURCE)/design.json
 SYNTH_DIR := build/$(if $(OUTLINE),etr,$(VARIANT))/synth
@@ -325,13 +326,18 @@ eco-bench-check:
 # each configuration's sources alone, which any make with its VARIANT also makes
 .PHONY: etr-source grade-source lp-source
 etr-source:
-	scripts/eco_source.sh build/etr/src eco rev17
+	scripts/eco_source.sh build/etr/src eco rev17 rev18
+
+# release 1.7's function alone, on which the sweep testbench's absence case must fail
+.PHONY: rev17-source
+rev17-source:
+	scripts/eco_source.sh build/rev17/src eco rev17
 
 grade-source:
-	scripts/eco_source.sh build/etr90/src eco rev17 grade90
+	scripts/eco_source.sh build/etr90/src eco rev17 rev18 grade90
 
 lp-source:
-	scripts/eco_source.sh build/etr-lp/src eco rev17 lowpower
+	scripts/eco_source.sh build/etr-lp/src eco rev17 rev18 lowpower
 
 # the SAT_DROP event's acq_start term: a bench checker over every run of the patched copy in both simulators, and an
 # unbounded proof on the patched RTL, each seen to fail on a copy that sets sat_any with acq_start

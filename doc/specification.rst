@@ -82,8 +82,20 @@ With k = floor(l / 16) and f = l - 16k,
    z(l) = y\ :sub:`0`\ [n-26+k] + (((y\ :sub:`0`\ [n-25+k] - y\ :sub:`0`\ [n-26+k]) * f) >>> 4)
 
 (>>> is an arithmetic shift, rounding towards minus infinity).
-If Lt > E the skew rises by 1 tag unit, if E > Lt it falls by 1, and on a tie it stays.
+The same window also accumulates
+
+   F = sum of y\ :sub:`p`\ [n-26] * z(s - 400) for s >= 0, or of y\ :sub:`p`\ [n-26] * z(s + 400) for s < 0,     and     P = sum of y\ :sub:`p`\ [n-26] * y\ :sub:`p`\ [n-26]
+
+F correlates the pair at a far point, 25 steps from s on the side that the delay line holds, and P is the pair channel's energy in the window.
+The window holds signal when E + Lt - 2F > floor(P / 8).
+Only a window that holds signal moves the skew: if Lt > E the skew rises by 1 tag unit, if E > Lt it falls by 1, and on a tie it stays.
+A window without signal leaves the skew where it is.
 The result is clamped to ±384.
+Each of E, Lt, F and P stays within 31 bits with sign, and E + Lt - 2F - floor(P / 8) within 34 bits.
+
+A pulse once per sweep puts E and Lt near the peak of its correlation and F on its flank, so E + Lt - 2F is a large share of P.
+A constant level on the channels adds the same amount to E, Lt and F, and noise alone leaves E + Lt - 2F near zero with a spread well below P / 8 in a window of a whole sweep.
+The far point lies 25 steps off, so for a Gaussian pulse of equal height on both channels and a sigma above about 790 tag units (49 steps), E + Lt - 2F falls below P / 8 and tracking holds the skew where it is.
 
 Windows and results
 ~~~~~~~~~~~~~~~~~~~

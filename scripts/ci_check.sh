@@ -41,19 +41,25 @@ signoff_config_ok() {
 }
 
 step "tool check rejects a machine without the tools" tests/cases/tools_missing.sh
-step "release 1.7: patches of eco/ and rev17/ applied to a copy of the sources" make etr-source
+step "release 1.8: patches of eco/, rev17/ and rev18/ applied to a copy of the sources" make etr-source
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "bench checks fail on copies of the RTL with one fault each" make bench-cases
 step "release 1.6's function: patches of eco/ applied to a copy of the sources" make eco-source
-step "sweep testbench: search, tracking and ACQ_STOP at the last set" tests/sweep/run.sh build/etr/src/design.json
+step "sweep testbench: search, tracking, tracking through an absent pulse and ACQ_STOP at the last set" \
+  env THREADS="$threads" tests/sweep/run.sh build/etr/src/design.json
 step "sweep testbench fails each case on release 1.6's function" tests/sweep/fails_on.sh build/eco1/src/design.json
+step "release 1.7's function: patches of eco/ and rev17/ applied to a copy of the sources" make rev17-source
+step "sweep testbench fails tracking through an absent pulse on release 1.7's function" \
+  env THREADS="$threads" SWEEP_BUILD=build/sweep-rev17 tests/sweep/fails_on.sh build/rev17/src/design.json absence
 step "SRAM reset check on the synthesized netlist" make sram-reset-check VARIANT=base THREADS="$threads"
 step "SRAM reset check fails small netlists that break a rule and release 1.6's netlist" \
   make test-sram-reset-check THREADS="$threads"
 step "release 1.3: sat_any and acq_start never high together, in the bench and by proof, each failing a bad copy" \
   make sat-any-check sat-any-proof THREADS="$threads"
-step "90 MHz grade: patches of eco/, rev17/ and grade90/ applied to a copy of the sources" make grade-source
+step "90 MHz grade: patches of eco/, rev17/, rev18/ and grade90/ applied to a copy of the sources" make grade-source
+step "90 MHz grade: sweep testbench tracking through an absent pulse" \
+  env THREADS="$threads" SWEEP_BUILD=build/sweep-etr90 tests/sweep/run.sh build/etr90/src/design.json absence
 step "90 MHz grade: sign-off lock, design and bench on the grade's copy" \
   signoff_config_ok signoff/etr90.toml build/ci/etr90-function.log --only lock,design,bench -j "$threads" \
     --out build/ci/etr90-function
@@ -99,7 +105,9 @@ step "etr90: early sign-off on the placed layout" \
 
 # the low-power revision: its copy, function checks and SRAM port gate checker, then the base outline through global
 # placement with its floorplan check, equivalence and early sign-off
-step "etr-lp: patches of eco/, rev17/ and lowpower/ applied to a copy of the sources" make lp-source
+step "etr-lp: patches of eco/, rev17/, rev18/ and lowpower/ applied to a copy of the sources" make lp-source
+step "etr-lp: sweep testbench tracking through an absent pulse" \
+  env THREADS="$threads" SWEEP_BUILD=build/sweep-etr-lp tests/sweep/run.sh build/etr-lp/src/design.json absence
 step "etr-lp: SRAM reset check on the synthesized netlist" make sram-reset-check VARIANT=etr-lp THREADS="$threads"
 step "etr-lp: sign-off lock, design and bench on the revision's copy" \
   signoff_config_ok signoff/etr-lp.toml build/ci/etr-lp-function.log --only lock,design,bench -j "$threads" \

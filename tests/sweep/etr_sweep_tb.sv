@@ -190,6 +190,7 @@ module etr_sweep_tb #(
   longint  offers;
   real     pulse_center;
   real     pulse_sigma;
+  real     pulse_peak;
   real     pulse_margin;
   int      noise_limit;
   int      skew_true [1:3];
@@ -199,7 +200,7 @@ module etr_sweep_tb #(
     distance = (instant - pulse_center) / pulse_sigma;
     if (distance * distance > 200.0)
       return 0;
-    return int'(1800.0 * $exp(-0.5 * distance * distance));
+    return int'(pulse_peak * $exp(-0.5 * distance * distance));
   endfunction
 
   function automatic logic [11:0] to_sample(int value);
@@ -526,10 +527,10 @@ module etr_sweep_tb #(
   endtask
 
   // pulse draw, kept clear of the first 52 sets after the wrap and of the wrap on every channel
-  task automatic draw_pulse(input int noise, input int room);
+  task automatic draw_pulse(input int noise, input int room, input int trailing_room);
     pulse_sigma = real'(draw_range(200, 600));
     pulse_margin = 5.0 * pulse_sigma + 400.0;
-    pulse_center = real'(draw_range(52 * 16 + room + int'(pulse_margin), 65536 - int'(pulse_margin)));
+    pulse_center = real'(draw_range(52 * 16 + room + int'(pulse_margin), 65536 - trailing_room - int'(pulse_margin)));
     noise_limit = noise;
   endtask
 
@@ -557,7 +558,7 @@ module etr_sweep_tb #(
     expect_value("LAGS", value, 32'(LAGS));
     reg_write(ADDR_CONTROL, 32'h8A0A);
     reg_write(ADDR_IRQ_ENABLE, IRQ_SEARCH_DONE);
-    draw_pulse(8, 52 * 16);
+    draw_pulse(8, 52 * 16, 0);
     $display("pulse at tag %0.0f, sigma %0.0f tag units, noise +-%0d LSB%s", pulse_center, pulse_sigma, noise_limit,
              with_drops ? ", sets dropped" : "");
 
@@ -644,7 +645,7 @@ module etr_sweep_tb #(
     int          worst [1:3];
     longint      start;
 
-    draw_pulse(1, 0);
+    draw_pulse(1, 0, 0);
     for (int pair = 1; pair <= 3; pair++) begin
       skew_true[pair] = draw_range(-300, 300);
       worst[pair] = 0;
@@ -688,6 +689,125 @@ module etr_sweep_tb #(
     end
     stop_stream();
     $display("largest distance from the true skews: %0d %0d %0d tag units", worst[1], worst[2], worst[3]);
+  endtask
+
+  // case absence: tracking on a pulse, on noise alone, then on the pulse again
+  task automatic absence_case();
+    localparam int PULSE_GOES = 100000;
+    localparam int PULSE_RETURNS = 700000;
+    localparam int ABSENCE_CYCLES = 800000;
+    localparam int READ_EVERY = 5000;
+    localparam int TOLERANCE = 4;
+    localparam int BEFORE = 0;
+    localparam int ABSENT = 1;
+    localparam int AFTER = 2;
+    logic [31:0] status;
+    int          skew [1:3];
+    int          held [1:3];
+    int          worst [3][1:3];
+    string       phase_name [3];
+    int          phase;
+    int          distance;
+    int          held_reads;
+    int          moves;
+    bit          settled;
+    longint      start;
+    longint      gone_offers;
+    longint      read_cycle;
+
+    phase_name[BEFORE] = "before the pulse went";
+    phase_name[ABSENT] = "while it was absent";
+    phase_name[AFTER] = "after it returned";
+
+    // keep the pulse clear of the last 26 sets as well, since a pair channel reaches the sums 26 sets late
+    // and those sets never do
+    draw_pulse(1, 0, 26 * 16);
+    for (int pair = 1; pair <= 3; pair++) begin
+      skew_true[pair] = draw_range(-300, 300);
+      for (int index = 0; index < 3; index++)
+        worst[index][pair] = 0;
+    end
+    $display("pulse at tag %0.0f, sigma %0.0f tag units, noise +-%0d LSB, true skews %0d %0d %0d, absent from cycle %0d to %0d",
+             pulse_center, pulse_sigma, noise_limit, skew_true[1], skew_true[2], skew_true[3], PULSE_GOES, PULSE_RETURNS);
+
+    reg_read(ADDR_STATUS, status);
+    expect_value("STATUS.CORR before the skew writes", 32'(status[4:3]), 32'd0);
+    for (int pair = 1; pair <= 3; pair++)
+      reg_write(ADDR_SKEW1 + 8'(pair - 1), 32'(skew_true[pair]));
+    read_skews(skew, status);
+    for (int pair = 1; pair <= 3; pair++)
+      expect_value($sformatf("SKEW%0d after its write", pair), 32'(skew[pair]), 32'(skew_true[pair]));
+    expect_value("STATUS.LOCK after the skew writes", 32'(status[7:5]), 32'b111);
+
+    reg_write(ADDR_CONTROL, 32'h8A1A);
+    reg_write(ADDR_COMMAND, COMMAND_TRACK);
+    reg_read(ADDR_STATUS, status);
+    expect_value("STATUS.CORR after TRACK", 32'(status[4:3]), 32'd2);
+
+    stream_tag = 16'(draw_range(0, 65535));
+    pulse_peak = 1800.0;
+    start = core_cycle;
+    gone_offers = 0;
+    held_reads = 0;
+    moves = 0;
+    stream_left = -1;
+
+    for (int read = 1; read <= ABSENCE_CYCLES / READ_EVERY; read++) begin
+      read_cycle = longint'(read) * READ_EVERY;
+      wait (core_cycle >= start + read_cycle);
+      if (read_cycle == PULSE_GOES) begin
+        pulse_peak = 0.0;
+        gone_offers = offers;
+      end
+      if (read_cycle == PULSE_RETURNS)
+        pulse_peak = 1800.0;
+      phase = read_cycle < PULSE_GOES ? BEFORE : read_cycle < PULSE_RETURNS ? ABSENT : AFTER;
+
+      // the window open when the pulse went, and its gap, end within the next sweep
+      settled = phase == ABSENT && offers - gone_offers >= 2 * SWEEP_SETS;
+      read_skews(skew, status);
+
+      if (settled) begin
+        for (int pair = 1; pair <= 3; pair++) begin
+          if (held_reads > 0) begin
+            checks++;
+            if (skew[pair] != held[pair]) begin
+              moves++;
+              fail($sformatf("cycle %0d, pair %0d: skew moved from %0d to %0d with the pulse absent",
+                             read_cycle, pair, held[pair], skew[pair]));
+            end
+          end
+          held[pair] = skew[pair];
+        end
+        held_reads++;
+      end
+
+      checks++;
+      if (status[4:3] != 2'd2 || status[7:5] != 3'b111)
+        fail($sformatf("cycle %0d: STATUS.CORR %0d and LOCK %b during tracking", read_cycle, status[4:3], status[7:5]));
+      $display("cycle %0d, pulse %s: skews %0d %0d %0d, off by %0d %0d %0d", read_cycle,
+               phase == ABSENT ? "absent" : "present", skew[1], skew[2], skew[3],
+               skew[1] - skew_true[1], skew[2] - skew_true[2], skew[3] - skew_true[3]);
+      for (int pair = 1; pair <= 3; pair++) begin
+        distance = absolute(skew[pair] - skew_true[pair]);
+        checks++;
+        if (distance > worst[phase][pair])
+          worst[phase][pair] = distance;
+        if (distance > TOLERANCE)
+          fail($sformatf("cycle %0d, pair %0d, %s: skew %0d, true skew %0d",
+                         read_cycle, pair, phase_name[phase], skew[pair], skew_true[pair]));
+      end
+    end
+    stop_stream();
+
+    for (int index = 0; index < 3; index++)
+      $display("largest distance from the true skews %s: %0d %0d %0d tag units", phase_name[index],
+               worst[index][1], worst[index][2], worst[index][3]);
+    $display("skews moved %0d times in %0d reads from two sweeps after the pulse went until it returned", moves,
+             held_reads);
+    checks++;
+    if (held_reads < 2)
+      fail($sformatf("only %0d reads while the pulse was absent", held_reads));
   endtask
 
   // case stop: ACQ_STOP posted 0 to 8 clk_core cycles after the last set of an acquisition is offered
@@ -785,7 +905,9 @@ module etr_sweep_tb #(
   initial begin
     wait (settings_ready);
     #(watchdog_ns);
-    fail($sformatf("watchdog: +case=%s did not end within %0.0f ns", case_name, watchdog_ns));
+    // print it past the error limit, so that a run cut short is never taken for one that failed its checks
+    errors++;
+    $display("watchdog: +case=%s did not end within %0.0f ns", case_name, watchdog_ns);
     finish_run();
   end
 
@@ -812,6 +934,7 @@ module etr_sweep_tb #(
     case (case_name)
       "search", "drops": watchdog_ns = 3.0 * (3 * (WINDOWS + 1) + 3) * SWEEP_SETS * period_smp + 1.0e5;
       "track": watchdog_ns = 1.1 * 150000 * period_core + 1.0e5;
+      "absence": watchdog_ns = 1.1 * 800000 * period_core + 1.0e5;
       "stop": watchdog_ns = 3.0e6;
       default: watchdog_ns = 1.0e5;
     endcase
@@ -826,6 +949,7 @@ module etr_sweep_tb #(
     noise_limit = 0;
     pulse_center = 0.0;
     pulse_sigma = 1.0;
+    pulse_peak = 1800.0;
     pulse_margin = 0.0;
     skew_true[1] = 0;
     skew_true[2] = 0;
@@ -858,6 +982,7 @@ module etr_sweep_tb #(
       "search": search_case(1'b0);
       "drops": search_case(1'b1);
       "track": track_case();
+      "absence": absence_case();
       "stop": stop_case();
       default: fail($sformatf("no case named %s", case_name));
     endcase

@@ -2,17 +2,18 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-design=${1:?usage: tests/sweep/run.sh DESIGN_JSON [search] [track] [stop] [drops]}
+design=${1:?usage: tests/sweep/run.sh DESIGN_JSON [search] [track] [absence] [stop] [drops]}
 shift
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(search track stop drops)
+  cases=(search track absence stop drops)
 fi
 build=${SWEEP_BUILD:-build/sweep}
 threads=${THREADS:-4}
 search_lags=${SWEEP_LAGS:-24 16 8}
 search_seeds=${SWEEP_SEARCH_SEEDS:-1 2 3}
 track_seeds=${SWEEP_TRACK_SEEDS:-1 2 3 4 5 6 7 8}
+absence_seeds=${SWEEP_ABSENCE_SEEDS:-1 2 3 4}
 stop_seeds=${SWEEP_STOP_SEEDS:-1 2 3}
 drop_seeds=${SWEEP_DROP_SEEDS:-1 2 3}
 wall_limit=${SWEEP_WALL_LIMIT:-900}
@@ -41,6 +42,12 @@ for name in "${cases[@]}"; do
     track)
       for seed in $track_seeds; do
         runs+=("$tracking_lags +case=track +seed=$seed")
+      done ;;
+    absence)
+      for lags in $search_lags; do
+        for seed in $absence_seeds; do
+          runs+=("$lags +case=absence +seed=$seed")
+        done
       done ;;
     stop)
       for seed in $stop_seeds; do
