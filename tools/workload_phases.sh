@@ -7,8 +7,8 @@ folder=build/lp-phases
 threads=${THREADS:-4}
 mkdir -p "$folder"
 
-scripts/eco_source.sh "$folder/base/src" eco rev17
-scripts/eco_source.sh "$folder/revision/src" eco rev17 lowpower
+scripts/eco_source.sh "$folder/base/src" eco rev17 rev18
+scripts/eco_source.sh "$folder/revision/src" eco rev17 rev18 lowpower
 
 models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cells=("$models/primitives.v" "$models/sky130_fd_sc_hd.v")
