@@ -219,8 +219,8 @@ Up to release 1.6 the mux output, the gates' clock inputs and outputs and the re
 Up to release 1.1 the plan gave 0.61, 1.38 and 1.92 ns at the first three points, r12's routed figures rather than the sums.
 The region largest bounds the correlator's latest sinks, which the budget does not follow, 0.15 ns under the limit.
 In release 1.2 the array net carries the first inverter of the east ungated chain at the tap, among the tap's loads, and no wire towards that region.
-Release 1.7's layouts of both outlines (runs base8 and c39) are new builds of the revised netlist, whose gates and regions came out up to 0.21 ns earlier and whose clk_rd tree on the base outline came out 0.22 ns later than these sums, all within the limits.
-The plans therefore give figures measured on those runs, rounded: 1.82 ns at a gate's output, 3.12 ns for a region's mean and 1.50 ns for clk_rd's insertion on the base outline, and 1.31, 1.79, 3.13 and 1.10 ns at the clock inputs, gate outputs, region mean and clk_rd on the compact outline, with the tolerances as before.
+Since release 1.7 the plans give figures measured on the released layouts, rounded, with the tolerances as before: on the base outline (run base9) 1.82 ns at a gate's output, 3.12 ns for a region's mean and 1.25 ns for clk_rd's insertion, whose edge buffer drives 0.6 mm to its local tree; on the compact outline (run c40) 1.31, 1.72, 3.13 and 1.10 ns at the clock inputs, gate outputs, region mean and clk_rd.
+On the compact outline FRONT's gate output is the earliest of the nine, 1.660 ns in c40, against 1.753 to 1.787 ns at the others.
 On the compact outline of run c39 the west tap lay 1,011 um from the root, just short of the 1,020 um at which the west chain gets an inverter, so the west head drove the whole trunk and three chains at 0.56 ns of slew; the compact variant puts an inverter at the west tap (``CLOCK_TAP_INVERTERS``).
 
 .. csv-table:: Plan figures (``doc/clock_plan.csv``), late arrivals at ss with the 5% derates
@@ -382,8 +382,8 @@ In run c34 that inverter sits at the tap: the array gates' clock inputs read 1.2
 
 The 90 MHz grade of release 1.4 runs clk_core at 11.111 ns and clk_smp at 11.905 ns, with setup uncertainties of 0.333 and 0.357 ns, and leaves clk_rd at 20 ns and scan_clk at 40 ns.
 Its trees are built by the same scripts on the same base outline, with one change: the wide rule ``clock_trunk`` also covers met2 (``CLOCK_TRUNK_LAYERS`` in ``flow/variants/etr90.mk``), because the router took 665 um of BANK0's post net onto met2 in run g1 and its two stems read 0.60 ns of slew.
-The grade's clock report reads ``doc/clock_plan_etr90.csv``, which is the release 1.2 plan with the region mean and region largest 0.10 ns lower (3.15 +/- 0.20 and 3.35 +/- 0.12 ns).
-That shift is measured, not budgeted: between g1 and g2 the post nets changed only in the rule on met2, and the latest sink moved from 3.436 to 3.328 ns, so BANK2's mean (3.032 ns) and the largest arrival fell just under the release 1.2 bands.
+Each leaf's sinks span at most 300 um (``CLOCK_LEAF_SPAN_UM``), since a leaf that the tree builder splits after the branches are formed hangs its twin on its branch's net at the middle of half its sinks, and in run g6 BANK2's branch 1 routed 1,756 um that way.
+The grade's clock report reads ``doc/clock_plan_etr90.csv``, which is the release 1.2 plan with the region mean and region largest measured on run g8: 3.25 +/- 0.20 and 3.45 +/- 0.12 ns.
 The limits of insertion (3.6 ns), skew (0.6, 0.5 and 0.5 ns) and gate output spread (0.25 ns) are unchanged.
 The skew limit is now 5.4% of the clk_core period in place of 4.5%, and a gate sees its clock about 1.9 ns before its flops, so its enable path has about 9.2 ns before wire and logic.
 

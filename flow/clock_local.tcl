@@ -92,7 +92,11 @@ proc build_local {name net point weak} {
   set input_cap [get_property [lindex [get_lib_pins */sky130_fd_sc_hd__clkinv_16/A] 0] capacitance]
   set leaves {}
   set index 0
-  foreach group [split_groups $sinks $::leaf_load ""] {
+  # a variant may bound the span of each leaf's sinks (CLOCK_LEAF_SPAN_UM), since a leaf split later puts its twin at
+  # the middle of half its sinks, on its branch's net (run g6: BANK2's leaf 12 spanned 450 um, and its twin took
+  # branch 1 to 1,756 um of routed wire)
+  set leaf_span [expr {[info exists ::env(CLOCK_LEAF_SPAN_UM)] && $::env(CLOCK_LEAF_SPAN_UM) ne "" ? $::env(CLOCK_LEAF_SPAN_UM) : 0}]
+  foreach group [split_groups $sinks $::leaf_load "" $leaf_span] {
     lappend leaves [concat [clear_of_macros [group_middle $group]] $input_cap [list $group] $index]
     incr index
   }

@@ -21,3 +21,7 @@ export ROUTING_ADJUSTMENTS = 0.45 0.35 0.1 0.1
 
 # the wide clock rule on met2 as well, where the router took 665 um of BANK0's post net in run g1
 export CLOCK_TRUNK_LAYERS = met2 met3 met4
+
+# each clock leaf's sinks span at most 300 um, so that a leaf split after the tree is built stays beside its branch's
+# other leaves (run g6, flow/clock_local.tcl)
+export CLOCK_LEAF_SPAN_UM = 300
