@@ -11,386 +11,386 @@ create_clock -name scan_clk -period 40.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_ready}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_req}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_we}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_last}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_last}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_valid}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {sts_busy}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {sts_irq}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {sts_irq}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {sts_lock}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.reference_delay[10][0]$_DFFE_PP0P_/CLK}] [get_ports {sts_lock}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_ready}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_req}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_we}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_last}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_last}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_valid}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {sts_busy}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {sts_irq}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {sts_irq}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {sts_lock}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_seq.finishing$_DFFE_PP0P_/CLK}] [get_ports {sts_lock}]
 set_false_path -hold\
     -from [list [get_cells {u_rec_fifo.store[0][0]$_DFFE_PP_}]\
            [get_cells {u_rec_fifo.store[0][10]$_DFFE_PP_}]\
@@ -1168,230 +1168,263 @@ set_false_path -hold\
            [get_cells {u_smp_fifo.store[7][7]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][8]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][9]$_DFFE_PP_}]]\
-    -to [list [get_pins {_24441_/D}]\
-           [get_pins {_24612_/D}]\
-           [get_pins {_24613_/D}]\
-           [get_pins {_24621_/D}]\
-           [get_pins {_24689_/D}]\
-           [get_pins {_24703_/D}]\
-           [get_pins {_24706_/D}]\
-           [get_pins {_24728_/D}]\
-           [get_pins {_24738_/D}]\
-           [get_pins {_24747_/D}]\
-           [get_pins {_24761_/D}]\
-           [get_pins {_24796_/D}]\
-           [get_pins {_24797_/D}]\
-           [get_pins {_24806_/D}]\
-           [get_pins {_24831_/D}]\
-           [get_pins {_24832_/D}]\
-           [get_pins {_24842_/D}]\
-           [get_pins {_25160_/D}]\
-           [get_pins {_25273_/D}]\
-           [get_pins {_25275_/D}]\
-           [get_pins {_25279_/D}]\
-           [get_pins {_25325_/D}]\
-           [get_pins {_25367_/D}]\
-           [get_pins {_25370_/D}]\
-           [get_pins {_25372_/D}]\
+    -to [list [get_pins {_25339_/D}]\
+           [get_pins {_25380_/D}]\
+           [get_pins {_25385_/D}]\
+           [get_pins {_25389_/D}]\
+           [get_pins {_25391_/D}]\
+           [get_pins {_25396_/D}]\
            [get_pins {_25401_/D}]\
-           [get_pins {_25402_/D}]\
-           [get_pins {_25422_/D}]\
-           [get_pins {_25542_/D}]\
-           [get_pins {_25592_/D}]\
-           [get_pins {_25597_/D}]\
-           [get_pins {_25601_/D}]\
-           [get_pins {_25603_/D}]\
-           [get_pins {_25609_/D}]\
-           [get_pins {_25615_/D}]\
-           [get_pins {_25620_/D}]\
-           [get_pins {_25637_/D}]\
-           [get_pins {_25645_/D}]\
-           [get_pins {_25646_/D}]\
-           [get_pins {_25689_/D}]\
-           [get_pins {_25690_/D}]\
-           [get_pins {_25696_/D}]\
-           [get_pins {_25698_/D}]\
-           [get_pins {_25707_/D}]\
-           [get_pins {_25788_/D}]\
-           [get_pins {_25942_/D}]\
-           [get_pins {_26126_/D}]\
-           [get_pins {_26127_/D}]\
-           [get_pins {_26210_/D}]\
-           [get_pins {_26273_/D}]\
-           [get_pins {_27692_/D}]\
-           [get_pins {_27699_/D}]\
-           [get_pins {_27704_/D}]\
-           [get_pins {_27724_/D}]\
-           [get_pins {_27731_/D}]\
-           [get_pins {_27744_/D}]\
-           [get_pins {_27749_/D}]\
-           [get_pins {_28071_/D}]\
-           [get_pins {_28076_/D}]\
-           [get_pins {_28083_/D}]\
-           [get_pins {_28090_/D}]\
-           [get_pins {_28095_/D}]\
-           [get_pins {_28113_/D}]\
-           [get_pins {_28118_/D}]\
-           [get_pins {_28123_/D}]\
-           [get_pins {_28128_/D}]\
-           [get_pins {_28135_/D}]\
-           [get_pins {_28140_/D}]\
-           [get_pins {_28146_/D}]\
-           [get_pins {_28152_/D}]\
-           [get_pins {_28157_/D}]\
-           [get_pins {_28163_/D}]\
-           [get_pins {_28169_/D}]\
-           [get_pins {_28174_/D}]\
-           [get_pins {_28179_/D}]\
-           [get_pins {_30609_/D}]\
-           [get_pins {_30713_/D}]\
-           [get_pins {_30755_/D}]\
-           [get_pins {_30834_/D}]\
-           [get_pins {_30836_/D}]\
-           [get_pins {_30879_/D}]\
-           [get_pins {_30884_/D}]\
-           [get_pins {_30964_/D}]\
-           [get_pins {_33221_/D}]\
-           [get_pins {_33223_/D}]\
-           [get_pins {_33231_/D}]\
-           [get_pins {_33232_/D}]\
-           [get_pins {_33242_/D}]\
-           [get_pins {_33249_/D}]\
-           [get_pins {_34767_/D}]\
-           [get_pins {_34790_/D}]\
-           [get_pins {_34808_/D}]\
-           [get_pins {_34827_/D}]\
-           [get_pins {_34845_/D}]\
-           [get_pins {_34864_/D}]\
-           [get_pins {_34880_/D}]\
-           [get_pins {_34898_/D}]\
-           [get_pins {_34914_/D}]\
-           [get_pins {_34933_/D}]\
-           [get_pins {_34942_/D}]\
-           [get_pins {_34951_/D}]\
-           [get_pins {_34987_/D}]\
-           [get_pins {_35004_/D}]\
-           [get_pins {_35022_/D}]\
-           [get_pins {_35053_/D}]\
-           [get_pins {_35080_/D}]\
-           [get_pins {_35089_/D}]\
-           [get_pins {_35097_/D}]\
-           [get_pins {_35131_/D}]\
-           [get_pins {_35138_/D}]\
-           [get_pins {_35143_/D}]\
-           [get_pins {_35148_/D}]\
-           [get_pins {_35156_/D}]\
-           [get_pins {_35161_/D}]\
-           [get_pins {_35169_/D}]\
-           [get_pins {_35177_/D}]\
-           [get_pins {_35186_/D}]\
-           [get_pins {_35194_/D}]\
-           [get_pins {_35195_/D}]\
-           [get_pins {_35203_/D}]\
-           [get_pins {_35211_/D}]\
-           [get_pins {_35212_/D}]\
-           [get_pins {_39212_/D}]\
-           [get_pins {_39925_/D}]\
-           [get_pins {_40027_/D}]\
-           [get_pins {_40056_/D}]\
-           [get_pins {_40136_/D}]\
-           [get_pins {_40142_/D}]\
-           [get_pins {_40147_/D}]\
-           [get_pins {_40208_/D}]\
-           [get_pins {_40352_/D}]\
-           [get_pins {_40375_/D}]\
-           [get_pins {_40659_/D}]\
-           [get_pins {_40835_/D}]\
-           [get_pins {_41161_/D}]\
-           [get_pins {_41176_/D}]\
-           [get_pins {_41312_/D}]\
-           [get_pins {_41354_/D}]\
-           [get_pins {_41776_/D}]\
-           [get_pins {_41794_/D}]\
-           [get_pins {_41972_/D}]\
-           [get_pins {_42249_/D}]\
-           [get_pins {_42523_/D}]\
-           [get_pins {_42578_/D}]\
-           [get_pins {_42719_/D}]\
-           [get_pins {_42894_/D}]\
-           [get_pins {_43217_/D}]\
-           [get_pins {_43238_/D}]\
-           [get_pins {_43371_/D}]\
-           [get_pins {_43538_/D}]\
-           [get_pins {_43614_/D}]\
-           [get_pins {_44928_/D}]\
-           [get_pins {_44929_/D}]\
-           [get_pins {_44964_/D}]\
-           [get_pins {_44974_/D}]\
-           [get_pins {_44980_/D}]\
-           [get_pins {_44998_/D}]\
-           [get_pins {_45794_/D}]\
-           [get_pins {_45795_/D}]\
-           [get_pins {_45796_/D}]\
-           [get_pins {_45797_/D}]\
-           [get_pins {_45805_/D}]\
-           [get_pins {_45824_/D}]\
-           [get_pins {_45836_/D}]\
-           [get_pins {_45841_/D}]\
-           [get_pins {_45848_/D}]\
-           [get_pins {_45849_/D}]\
-           [get_pins {_45851_/D}]\
-           [get_pins {_45861_/D}]\
-           [get_pins {_45882_/D}]\
-           [get_pins {_45886_/D}]\
-           [get_pins {_45893_/D}]\
-           [get_pins {_45894_/D}]\
-           [get_pins {_45968_/D}]\
-           [get_pins {_45972_/D}]\
-           [get_pins {_45982_/D}]\
-           [get_pins {_45986_/D}]\
-           [get_pins {_45995_/D}]\
-           [get_pins {_45999_/D}]\
-           [get_pins {_46008_/D}]\
-           [get_pins {_46012_/D}]\
-           [get_pins {_46021_/D}]\
-           [get_pins {_46025_/D}]\
-           [get_pins {_46034_/D}]\
-           [get_pins {_46038_/D}]\
-           [get_pins {_46046_/D}]\
-           [get_pins {_46050_/D}]\
-           [get_pins {_46059_/D}]\
-           [get_pins {_46063_/D}]\
-           [get_pins {_46072_/D}]\
-           [get_pins {_46076_/D}]\
-           [get_pins {_46084_/D}]\
-           [get_pins {_46088_/D}]\
-           [get_pins {_46097_/D}]\
-           [get_pins {_46101_/D}]\
-           [get_pins {_46112_/D}]\
-           [get_pins {_46116_/D}]\
-           [get_pins {_46125_/D}]\
-           [get_pins {_46129_/D}]\
-           [get_pins {_46138_/D}]\
-           [get_pins {_46142_/D}]\
-           [get_pins {_46151_/D}]\
-           [get_pins {_46155_/D}]\
-           [get_pins {_46164_/D}]\
-           [get_pins {_46168_/D}]\
-           [get_pins {_46177_/D}]\
-           [get_pins {_46181_/D}]\
-           [get_pins {_46189_/D}]\
-           [get_pins {_46193_/D}]\
-           [get_pins {_46202_/D}]\
-           [get_pins {_46206_/D}]\
-           [get_pins {_46215_/D}]\
-           [get_pins {_46219_/D}]\
-           [get_pins {_46228_/D}]\
-           [get_pins {_46237_/D}]\
-           [get_pins {_46241_/D}]\
-           [get_pins {_46250_/D}]\
-           [get_pins {_46254_/D}]\
-           [get_pins {_46255_/D}]\
-           [get_pins {_46271_/D}]\
-           [get_pins {_46279_/D}]\
-           [get_pins {_46291_/D}]\
-           [get_pins {_46293_/D}]\
-           [get_pins {_46318_/D}]\
+           [get_pins {_25412_/D}]\
+           [get_pins {_25421_/D}]\
+           [get_pins {_25427_/D}]\
+           [get_pins {_25429_/D}]\
+           [get_pins {_25432_/D}]\
+           [get_pins {_25434_/D}]\
+           [get_pins {_25563_/D}]\
+           [get_pins {_25571_/D}]\
+           [get_pins {_25587_/D}]\
+           [get_pins {_25844_/D}]\
+           [get_pins {_25929_/D}]\
+           [get_pins {_25986_/D}]\
+           [get_pins {_26007_/D}]\
+           [get_pins {_26063_/D}]\
+           [get_pins {_26091_/D}]\
+           [get_pins {_26096_/D}]\
+           [get_pins {_26105_/D}]\
+           [get_pins {_26117_/D}]\
+           [get_pins {_26217_/D}]\
+           [get_pins {_26245_/D}]\
+           [get_pins {_26257_/D}]\
+           [get_pins {_26260_/D}]\
+           [get_pins {_26261_/D}]\
+           [get_pins {_26272_/D}]\
+           [get_pins {_26293_/D}]\
+           [get_pins {_26294_/D}]\
+           [get_pins {_26340_/D}]\
+           [get_pins {_26601_/D}]\
+           [get_pins {_26618_/D}]\
+           [get_pins {_26633_/D}]\
+           [get_pins {_26634_/D}]\
+           [get_pins {_26758_/D}]\
+           [get_pins {_26822_/D}]\
+           [get_pins {_26823_/D}]\
+           [get_pins {_26824_/D}]\
+           [get_pins {_26948_/D}]\
+           [get_pins {_27005_/D}]\
+           [get_pins {_27045_/D}]\
+           [get_pins {_27060_/D}]\
+           [get_pins {_27081_/D}]\
+           [get_pins {_27134_/D}]\
+           [get_pins {_27151_/D}]\
+           [get_pins {_27168_/D}]\
+           [get_pins {_27634_/D}]\
+           [get_pins {_27659_/D}]\
+           [get_pins {_28192_/D}]\
+           [get_pins {_28202_/D}]\
+           [get_pins {_28204_/D}]\
+           [get_pins {_28285_/D}]\
+           [get_pins {_28289_/D}]\
+           [get_pins {_28734_/D}]\
+           [get_pins {_28744_/D}]\
+           [get_pins {_28754_/D}]\
+           [get_pins {_28756_/D}]\
+           [get_pins {_29471_/D}]\
+           [get_pins {_29519_/D}]\
+           [get_pins {_29521_/D}]\
+           [get_pins {_29557_/D}]\
+           [get_pins {_29564_/D}]\
+           [get_pins {_29573_/D}]\
+           [get_pins {_29578_/D}]\
+           [get_pins {_29580_/D}]\
+           [get_pins {_29633_/D}]\
+           [get_pins {_29675_/D}]\
+           [get_pins {_30133_/D}]\
+           [get_pins {_30138_/D}]\
+           [get_pins {_30143_/D}]\
+           [get_pins {_30148_/D}]\
+           [get_pins {_30153_/D}]\
+           [get_pins {_30158_/D}]\
+           [get_pins {_30163_/D}]\
+           [get_pins {_30168_/D}]\
+           [get_pins {_30173_/D}]\
+           [get_pins {_30178_/D}]\
+           [get_pins {_30183_/D}]\
+           [get_pins {_30188_/D}]\
+           [get_pins {_30193_/D}]\
+           [get_pins {_30198_/D}]\
+           [get_pins {_30204_/D}]\
+           [get_pins {_30209_/D}]\
+           [get_pins {_30214_/D}]\
+           [get_pins {_30219_/D}]\
+           [get_pins {_30224_/D}]\
+           [get_pins {_30229_/D}]\
+           [get_pins {_30240_/D}]\
+           [get_pins {_30245_/D}]\
+           [get_pins {_30250_/D}]\
+           [get_pins {_30255_/D}]\
+           [get_pins {_30261_/D}]\
+           [get_pins {_30267_/D}]\
+           [get_pins {_30272_/D}]\
+           [get_pins {_30277_/D}]\
+           [get_pins {_30282_/D}]\
+           [get_pins {_30287_/D}]\
+           [get_pins {_30292_/D}]\
+           [get_pins {_30295_/D}]\
+           [get_pins {_30296_/D}]\
+           [get_pins {_30306_/D}]\
+           [get_pins {_31742_/D}]\
+           [get_pins {_32647_/D}]\
+           [get_pins {_32821_/D}]\
+           [get_pins {_32952_/D}]\
+           [get_pins {_32953_/D}]\
+           [get_pins {_32966_/D}]\
+           [get_pins {_33015_/D}]\
+           [get_pins {_33016_/D}]\
+           [get_pins {_33031_/D}]\
+           [get_pins {_33065_/D}]\
+           [get_pins {_33066_/D}]\
+           [get_pins {_36691_/D}]\
+           [get_pins {_36700_/D}]\
+           [get_pins {_36710_/D}]\
+           [get_pins {_36758_/D}]\
+           [get_pins {_36774_/D}]\
+           [get_pins {_36786_/D}]\
+           [get_pins {_36791_/D}]\
+           [get_pins {_36821_/D}]\
+           [get_pins {_36837_/D}]\
+           [get_pins {_36856_/D}]\
+           [get_pins {_36871_/D}]\
+           [get_pins {_36879_/D}]\
+           [get_pins {_36926_/D}]\
+           [get_pins {_36948_/D}]\
+           [get_pins {_36970_/D}]\
+           [get_pins {_36971_/D}]\
+           [get_pins {_36987_/D}]\
+           [get_pins {_37004_/D}]\
+           [get_pins {_37020_/D}]\
+           [get_pins {_37037_/D}]\
+           [get_pins {_37047_/D}]\
+           [get_pins {_37055_/D}]\
+           [get_pins {_37114_/D}]\
+           [get_pins {_37153_/D}]\
+           [get_pins {_37218_/D}]\
+           [get_pins {_37237_/D}]\
+           [get_pins {_37246_/D}]\
+           [get_pins {_37278_/D}]\
+           [get_pins {_37302_/D}]\
+           [get_pins {_37311_/D}]\
+           [get_pins {_37334_/D}]\
+           [get_pins {_37359_/D}]\
+           [get_pins {_37402_/D}]\
+           [get_pins {_37427_/D}]\
+           [get_pins {_37436_/D}]\
+           [get_pins {_37449_/D}]\
+           [get_pins {_38651_/D}]\
+           [get_pins {_38660_/D}]\
+           [get_pins {_38669_/D}]\
+           [get_pins {_38730_/D}]\
+           [get_pins {_38739_/D}]\
+           [get_pins {_38748_/D}]\
+           [get_pins {_38759_/D}]\
+           [get_pins {_38760_/D}]\
+           [get_pins {_38779_/D}]\
+           [get_pins {_38789_/D}]\
+           [get_pins {_38816_/D}]\
+           [get_pins {_38825_/D}]\
+           [get_pins {_38845_/D}]\
+           [get_pins {_42257_/D}]\
+           [get_pins {_42323_/D}]\
+           [get_pins {_42553_/D}]\
+           [get_pins {_42698_/D}]\
+           [get_pins {_42974_/D}]\
+           [get_pins {_43002_/D}]\
+           [get_pins {_43104_/D}]\
+           [get_pins {_43184_/D}]\
+           [get_pins {_43602_/D}]\
+           [get_pins {_43635_/D}]\
+           [get_pins {_43650_/D}]\
+           [get_pins {_43707_/D}]\
+           [get_pins {_43805_/D}]\
+           [get_pins {_43866_/D}]\
+           [get_pins {_44019_/D}]\
+           [get_pins {_44172_/D}]\
+           [get_pins {_44240_/D}]\
+           [get_pins {_44354_/D}]\
+           [get_pins {_44510_/D}]\
+           [get_pins {_44951_/D}]\
+           [get_pins {_45019_/D}]\
+           [get_pins {_45039_/D}]\
+           [get_pins {_45046_/D}]\
+           [get_pins {_45090_/D}]\
+           [get_pins {_45239_/D}]\
+           [get_pins {_45245_/D}]\
+           [get_pins {_45333_/D}]\
+           [get_pins {_45360_/D}]\
+           [get_pins {_45465_/D}]\
+           [get_pins {_45543_/D}]\
+           [get_pins {_47233_/D}]\
+           [get_pins {_47252_/D}]\
+           [get_pins {_47273_/D}]\
+           [get_pins {_47291_/D}]\
+           [get_pins {_47953_/D}]\
+           [get_pins {_47954_/D}]\
+           [get_pins {_47955_/D}]\
+           [get_pins {_47956_/D}]\
+           [get_pins {_47962_/D}]\
+           [get_pins {_47965_/D}]\
+           [get_pins {_47968_/D}]\
+           [get_pins {_47970_/D}]\
+           [get_pins {_47972_/D}]\
+           [get_pins {_47974_/D}]\
+           [get_pins {_47996_/D}]\
+           [get_pins {_47997_/D}]\
+           [get_pins {_47999_/D}]\
+           [get_pins {_48003_/D}]\
+           [get_pins {_48019_/D}]\
+           [get_pins {_48080_/D}]\
+           [get_pins {_48094_/D}]\
+           [get_pins {_48098_/D}]\
+           [get_pins {_48107_/D}]\
+           [get_pins {_48121_/D}]\
+           [get_pins {_48125_/D}]\
+           [get_pins {_48134_/D}]\
+           [get_pins {_48138_/D}]\
+           [get_pins {_48147_/D}]\
+           [get_pins {_48151_/D}]\
+           [get_pins {_48160_/D}]\
+           [get_pins {_48174_/D}]\
+           [get_pins {_48178_/D}]\
+           [get_pins {_48189_/D}]\
+           [get_pins {_48190_/D}]\
+           [get_pins {_48199_/D}]\
+           [get_pins {_48212_/D}]\
+           [get_pins {_48216_/D}]\
+           [get_pins {_48226_/D}]\
+           [get_pins {_48243_/D}]\
+           [get_pins {_48244_/D}]\
+           [get_pins {_48253_/D}]\
+           [get_pins {_48257_/D}]\
+           [get_pins {_48266_/D}]\
+           [get_pins {_48270_/D}]\
+           [get_pins {_48278_/D}]\
+           [get_pins {_48294_/D}]\
+           [get_pins {_48304_/D}]\
+           [get_pins {_48318_/D}]\
+           [get_pins {_48322_/D}]\
+           [get_pins {_48329_/D}]\
+           [get_pins {_48342_/D}]\
+           [get_pins {_48346_/D}]\
+           [get_pins {_48355_/D}]\
+           [get_pins {_48359_/D}]\
+           [get_pins {_48368_/D}]\
+           [get_pins {_48372_/D}]\
+           [get_pins {_48381_/D}]\
+           [get_pins {_48385_/D}]\
+           [get_pins {_48406_/D}]\
+           [get_pins {_48413_/D}]\
+           [get_pins {_48416_/D}]\
+           [get_pins {_48449_/D}]\
            [get_pins {spare_i00_sdfrtp_1_0/D}]\
            [get_pins {spare_i00_sdfrtp_1_1/D}]\
            [get_pins {spare_i01_sdfrtp_1_0/D}]\
@@ -1526,6 +1559,8 @@ set_false_path -hold\
            [get_pins {spare_i65_sdfrtp_1_1/D}]\
            [get_pins {spare_i66_sdfrtp_1_0/D}]\
            [get_pins {spare_i66_sdfrtp_1_1/D}]\
+           [get_pins {spare_i67_sdfrtp_1_0/D}]\
+           [get_pins {spare_i67_sdfrtp_1_1/D}]\
            [get_pins {u_bank0.add_addr[0]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[1]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[2]$_DFF_P_/D}]\
@@ -4251,6 +4286,37 @@ set_false_path -hold\
            [get_pins {u_corr.expected_tag[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.expected_tag[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.fall$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.fresh$_DFF_PP0_/D}]\
            [get_pins {u_corr.gap_count[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.gap_count[1]$_DFFE_PP0P_/D}]\
@@ -5765,6 +5831,7 @@ set_false_path -hold\
            [get_pins {u_corr.search_add$_DFF_PP0_/D}]\
            [get_pins {u_corr.search_clear$_DFF_PP0_/D}]\
            [get_pins {u_corr.search_done$_DFF_PP0_/D}]\
+           [get_pins {u_corr.signal$_DFF_PP0_/D}]\
            [get_pins {u_corr.skew[0][0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[0][1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[0][2]$_DFFE_PP0P_/D}]\

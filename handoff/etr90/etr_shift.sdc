@@ -11,386 +11,386 @@ create_clock -name scan_clk -period 40.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][7]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
 set_false_path -hold\
     -from [list [get_cells {u_rec_fifo.store[0][0]$_DFFE_PP_}]\
            [get_cells {u_rec_fifo.store[0][10]$_DFFE_PP_}]\
@@ -1168,286 +1168,277 @@ set_false_path -hold\
            [get_cells {u_smp_fifo.store[7][7]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][8]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][9]$_DFFE_PP_}]]\
-    -to [list [get_pins {_25244_/D}]\
-           [get_pins {_25245_/D}]\
-           [get_pins {_25290_/D}]\
-           [get_pins {_25295_/D}]\
-           [get_pins {_25318_/D}]\
-           [get_pins {_25325_/D}]\
-           [get_pins {_25331_/D}]\
-           [get_pins {_25340_/D}]\
-           [get_pins {_25366_/D}]\
-           [get_pins {_25376_/D}]\
-           [get_pins {_25407_/D}]\
-           [get_pins {_25408_/D}]\
-           [get_pins {_25411_/D}]\
-           [get_pins {_25412_/D}]\
-           [get_pins {_25417_/D}]\
-           [get_pins {_25418_/D}]\
-           [get_pins {_25472_/D}]\
-           [get_pins {_25565_/D}]\
-           [get_pins {_25590_/D}]\
-           [get_pins {_25656_/D}]\
-           [get_pins {_25723_/D}]\
-           [get_pins {_25750_/D}]\
-           [get_pins {_25761_/D}]\
-           [get_pins {_25786_/D}]\
-           [get_pins {_25798_/D}]\
-           [get_pins {_25816_/D}]\
-           [get_pins {_25817_/D}]\
-           [get_pins {_25851_/D}]\
-           [get_pins {_25857_/D}]\
-           [get_pins {_26080_/D}]\
-           [get_pins {_26096_/D}]\
-           [get_pins {_26156_/D}]\
-           [get_pins {_26268_/D}]\
-           [get_pins {_26343_/D}]\
-           [get_pins {_26383_/D}]\
-           [get_pins {_26421_/D}]\
-           [get_pins {_26453_/D}]\
-           [get_pins {_26564_/D}]\
-           [get_pins {_26728_/D}]\
-           [get_pins {_26732_/D}]\
-           [get_pins {_26911_/D}]\
-           [get_pins {_27024_/D}]\
-           [get_pins {_27192_/D}]\
-           [get_pins {_27201_/D}]\
-           [get_pins {_27209_/D}]\
-           [get_pins {_27355_/D}]\
-           [get_pins {_27441_/D}]\
-           [get_pins {_27542_/D}]\
-           [get_pins {_27554_/D}]\
-           [get_pins {_27564_/D}]\
-           [get_pins {_27589_/D}]\
-           [get_pins {_27617_/D}]\
-           [get_pins {_27631_/D}]\
-           [get_pins {_27875_/D}]\
-           [get_pins {_28239_/D}]\
-           [get_pins {_28292_/D}]\
-           [get_pins {_28431_/D}]\
-           [get_pins {_28513_/D}]\
-           [get_pins {_29228_/D}]\
-           [get_pins {_29233_/D}]\
-           [get_pins {_29238_/D}]\
-           [get_pins {_29243_/D}]\
-           [get_pins {_29248_/D}]\
-           [get_pins {_29253_/D}]\
-           [get_pins {_29258_/D}]\
-           [get_pins {_29263_/D}]\
-           [get_pins {_29268_/D}]\
-           [get_pins {_29273_/D}]\
-           [get_pins {_29283_/D}]\
-           [get_pins {_29288_/D}]\
-           [get_pins {_29299_/D}]\
-           [get_pins {_29304_/D}]\
-           [get_pins {_29311_/D}]\
-           [get_pins {_29316_/D}]\
-           [get_pins {_29323_/D}]\
-           [get_pins {_29328_/D}]\
-           [get_pins {_29333_/D}]\
-           [get_pins {_29338_/D}]\
-           [get_pins {_29343_/D}]\
-           [get_pins {_29348_/D}]\
-           [get_pins {_29355_/D}]\
-           [get_pins {_29362_/D}]\
-           [get_pins {_29368_/D}]\
-           [get_pins {_29373_/D}]\
-           [get_pins {_29378_/D}]\
-           [get_pins {_29383_/D}]\
-           [get_pins {_29389_/D}]\
-           [get_pins {_29395_/D}]\
-           [get_pins {_29543_/D}]\
-           [get_pins {_29963_/D}]\
-           [get_pins {_31073_/D}]\
-           [get_pins {_31424_/D}]\
-           [get_pins {_31549_/D}]\
-           [get_pins {_31645_/D}]\
-           [get_pins {_31893_/D}]\
-           [get_pins {_32094_/D}]\
-           [get_pins {_32280_/D}]\
-           [get_pins {_32336_/D}]\
-           [get_pins {_34437_/D}]\
-           [get_pins {_34704_/D}]\
-           [get_pins {_34710_/D}]\
-           [get_pins {_34716_/D}]\
-           [get_pins {_34722_/D}]\
-           [get_pins {_34728_/D}]\
-           [get_pins {_34734_/D}]\
-           [get_pins {_34740_/D}]\
-           [get_pins {_34784_/D}]\
-           [get_pins {_34790_/D}]\
-           [get_pins {_34799_/D}]\
-           [get_pins {_34805_/D}]\
-           [get_pins {_34811_/D}]\
-           [get_pins {_34817_/D}]\
-           [get_pins {_34823_/D}]\
-           [get_pins {_34868_/D}]\
-           [get_pins {_34874_/D}]\
-           [get_pins {_34880_/D}]\
-           [get_pins {_34886_/D}]\
-           [get_pins {_34892_/D}]\
-           [get_pins {_34898_/D}]\
-           [get_pins {_34904_/D}]\
-           [get_pins {_34910_/D}]\
-           [get_pins {_34948_/D}]\
-           [get_pins {_34954_/D}]\
-           [get_pins {_34960_/D}]\
-           [get_pins {_34966_/D}]\
-           [get_pins {_34972_/D}]\
-           [get_pins {_34978_/D}]\
-           [get_pins {_34984_/D}]\
-           [get_pins {_34990_/D}]\
-           [get_pins {_35020_/D}]\
-           [get_pins {_35022_/D}]\
-           [get_pins {_36555_/D}]\
-           [get_pins {_36572_/D}]\
-           [get_pins {_36586_/D}]\
-           [get_pins {_36610_/D}]\
-           [get_pins {_36647_/D}]\
-           [get_pins {_36654_/D}]\
-           [get_pins {_36671_/D}]\
-           [get_pins {_36680_/D}]\
-           [get_pins {_36713_/D}]\
-           [get_pins {_36735_/D}]\
-           [get_pins {_36743_/D}]\
-           [get_pins {_36753_/D}]\
-           [get_pins {_36760_/D}]\
-           [get_pins {_36771_/D}]\
-           [get_pins {_36782_/D}]\
-           [get_pins {_36804_/D}]\
-           [get_pins {_36814_/D}]\
-           [get_pins {_36822_/D}]\
-           [get_pins {_36834_/D}]\
-           [get_pins {_36841_/D}]\
-           [get_pins {_36857_/D}]\
-           [get_pins {_36858_/D}]\
-           [get_pins {_36869_/D}]\
-           [get_pins {_36889_/D}]\
-           [get_pins {_36913_/D}]\
-           [get_pins {_36960_/D}]\
-           [get_pins {_36965_/D}]\
-           [get_pins {_36977_/D}]\
-           [get_pins {_37005_/D}]\
-           [get_pins {_37022_/D}]\
-           [get_pins {_37040_/D}]\
-           [get_pins {_37042_/D}]\
-           [get_pins {_37057_/D}]\
-           [get_pins {_37074_/D}]\
-           [get_pins {_37075_/D}]\
-           [get_pins {_37901_/D}]\
-           [get_pins {_37988_/D}]\
-           [get_pins {_37995_/D}]\
-           [get_pins {_38027_/D}]\
-           [get_pins {_38040_/D}]\
-           [get_pins {_38051_/D}]\
-           [get_pins {_38080_/D}]\
-           [get_pins {_42084_/D}]\
-           [get_pins {_42278_/D}]\
-           [get_pins {_42370_/D}]\
-           [get_pins {_42484_/D}]\
-           [get_pins {_42519_/D}]\
-           [get_pins {_42571_/D}]\
-           [get_pins {_42711_/D}]\
-           [get_pins {_42931_/D}]\
-           [get_pins {_42985_/D}]\
-           [get_pins {_43139_/D}]\
-           [get_pins {_43221_/D}]\
-           [get_pins {_43835_/D}]\
-           [get_pins {_44041_/D}]\
-           [get_pins {_44223_/D}]\
-           [get_pins {_44267_/D}]\
-           [get_pins {_44385_/D}]\
-           [get_pins {_44451_/D}]\
-           [get_pins {_44560_/D}]\
-           [get_pins {_44713_/D}]\
-           [get_pins {_44721_/D}]\
-           [get_pins {_44791_/D}]\
-           [get_pins {_44946_/D}]\
-           [get_pins {_45096_/D}]\
-           [get_pins {_45109_/D}]\
-           [get_pins {_45138_/D}]\
-           [get_pins {_45225_/D}]\
-           [get_pins {_45399_/D}]\
-           [get_pins {_45428_/D}]\
-           [get_pins {_45438_/D}]\
-           [get_pins {_45441_/D}]\
-           [get_pins {_45521_/D}]\
-           [get_pins {_45554_/D}]\
-           [get_pins {_45634_/D}]\
-           [get_pins {_45751_/D}]\
-           [get_pins {_45907_/D}]\
-           [get_pins {_45948_/D}]\
-           [get_pins {_46954_/D}]\
-           [get_pins {_47014_/D}]\
-           [get_pins {_47026_/D}]\
+    -to [list [get_pins {_26695_/D}]\
+           [get_pins {_26717_/D}]\
+           [get_pins {_26723_/D}]\
+           [get_pins {_26731_/D}]\
+           [get_pins {_26740_/D}]\
+           [get_pins {_26869_/D}]\
+           [get_pins {_26873_/D}]\
+           [get_pins {_26884_/D}]\
+           [get_pins {_26893_/D}]\
+           [get_pins {_26905_/D}]\
+           [get_pins {_26915_/D}]\
+           [get_pins {_26923_/D}]\
+           [get_pins {_26935_/D}]\
+           [get_pins {_26938_/D}]\
+           [get_pins {_26939_/D}]\
+           [get_pins {_27061_/D}]\
+           [get_pins {_27263_/D}]\
+           [get_pins {_27298_/D}]\
+           [get_pins {_27330_/D}]\
+           [get_pins {_27506_/D}]\
+           [get_pins {_27550_/D}]\
+           [get_pins {_27628_/D}]\
+           [get_pins {_27640_/D}]\
+           [get_pins {_27751_/D}]\
+           [get_pins {_27846_/D}]\
+           [get_pins {_28006_/D}]\
+           [get_pins {_28057_/D}]\
+           [get_pins {_28186_/D}]\
+           [get_pins {_28197_/D}]\
+           [get_pins {_28198_/D}]\
+           [get_pins {_28224_/D}]\
+           [get_pins {_28246_/D}]\
+           [get_pins {_28301_/D}]\
+           [get_pins {_28308_/D}]\
+           [get_pins {_28312_/D}]\
+           [get_pins {_28323_/D}]\
+           [get_pins {_28395_/D}]\
+           [get_pins {_28396_/D}]\
+           [get_pins {_28397_/D}]\
+           [get_pins {_28398_/D}]\
+           [get_pins {_28399_/D}]\
+           [get_pins {_28400_/D}]\
+           [get_pins {_28401_/D}]\
+           [get_pins {_28455_/D}]\
+           [get_pins {_28456_/D}]\
+           [get_pins {_28473_/D}]\
+           [get_pins {_28535_/D}]\
+           [get_pins {_28871_/D}]\
+           [get_pins {_28919_/D}]\
+           [get_pins {_28928_/D}]\
+           [get_pins {_28948_/D}]\
+           [get_pins {_28959_/D}]\
+           [get_pins {_28963_/D}]\
+           [get_pins {_29053_/D}]\
+           [get_pins {_29189_/D}]\
+           [get_pins {_29416_/D}]\
+           [get_pins {_29551_/D}]\
+           [get_pins {_29571_/D}]\
+           [get_pins {_29592_/D}]\
+           [get_pins {_29622_/D}]\
+           [get_pins {_29837_/D}]\
+           [get_pins {_30490_/D}]\
+           [get_pins {_30824_/D}]\
+           [get_pins {_30857_/D}]\
+           [get_pins {_30876_/D}]\
+           [get_pins {_31499_/D}]\
+           [get_pins {_31504_/D}]\
+           [get_pins {_31509_/D}]\
+           [get_pins {_31514_/D}]\
+           [get_pins {_31527_/D}]\
+           [get_pins {_31532_/D}]\
+           [get_pins {_31537_/D}]\
+           [get_pins {_31542_/D}]\
+           [get_pins {_31547_/D}]\
+           [get_pins {_31552_/D}]\
+           [get_pins {_31557_/D}]\
+           [get_pins {_31562_/D}]\
+           [get_pins {_31567_/D}]\
+           [get_pins {_31572_/D}]\
+           [get_pins {_31578_/D}]\
+           [get_pins {_31585_/D}]\
+           [get_pins {_31591_/D}]\
+           [get_pins {_31596_/D}]\
+           [get_pins {_31601_/D}]\
+           [get_pins {_31606_/D}]\
+           [get_pins {_31611_/D}]\
+           [get_pins {_31616_/D}]\
+           [get_pins {_31622_/D}]\
+           [get_pins {_31627_/D}]\
+           [get_pins {_31632_/D}]\
+           [get_pins {_31637_/D}]\
+           [get_pins {_31642_/D}]\
+           [get_pins {_31647_/D}]\
+           [get_pins {_31652_/D}]\
+           [get_pins {_31657_/D}]\
+           [get_pins {_31662_/D}]\
+           [get_pins {_32135_/D}]\
+           [get_pins {_32144_/D}]\
+           [get_pins {_32207_/D}]\
+           [get_pins {_32511_/D}]\
+           [get_pins {_33452_/D}]\
+           [get_pins {_33941_/D}]\
+           [get_pins {_34285_/D}]\
+           [get_pins {_34380_/D}]\
+           [get_pins {_34418_/D}]\
+           [get_pins {_34464_/D}]\
+           [get_pins {_34465_/D}]\
+           [get_pins {_34472_/D}]\
+           [get_pins {_34492_/D}]\
+           [get_pins {_34750_/D}]\
+           [get_pins {_34895_/D}]\
+           [get_pins {_36904_/D}]\
+           [get_pins {_36916_/D}]\
+           [get_pins {_36917_/D}]\
+           [get_pins {_36919_/D}]\
+           [get_pins {_38373_/D}]\
+           [get_pins {_38382_/D}]\
+           [get_pins {_38428_/D}]\
+           [get_pins {_38465_/D}]\
+           [get_pins {_38482_/D}]\
+           [get_pins {_38492_/D}]\
+           [get_pins {_38502_/D}]\
+           [get_pins {_38519_/D}]\
+           [get_pins {_38527_/D}]\
+           [get_pins {_38537_/D}]\
+           [get_pins {_38554_/D}]\
+           [get_pins {_38562_/D}]\
+           [get_pins {_38572_/D}]\
+           [get_pins {_38588_/D}]\
+           [get_pins {_38607_/D}]\
+           [get_pins {_38623_/D}]\
+           [get_pins {_38632_/D}]\
+           [get_pins {_38642_/D}]\
+           [get_pins {_38658_/D}]\
+           [get_pins {_38783_/D}]\
+           [get_pins {_38811_/D}]\
+           [get_pins {_38832_/D}]\
+           [get_pins {_38833_/D}]\
+           [get_pins {_38849_/D}]\
+           [get_pins {_38850_/D}]\
+           [get_pins {_38866_/D}]\
+           [get_pins {_38867_/D}]\
+           [get_pins {_38883_/D}]\
+           [get_pins {_38884_/D}]\
+           [get_pins {_38899_/D}]\
+           [get_pins {_38900_/D}]\
+           [get_pins {_38941_/D}]\
+           [get_pins {_38952_/D}]\
+           [get_pins {_38976_/D}]\
+           [get_pins {_38995_/D}]\
+           [get_pins {_39019_/D}]\
+           [get_pins {_39034_/D}]\
+           [get_pins {_39041_/D}]\
+           [get_pins {_39050_/D}]\
+           [get_pins {_39061_/D}]\
+           [get_pins {_39071_/D}]\
+           [get_pins {_39079_/D}]\
+           [get_pins {_39109_/D}]\
+           [get_pins {_39143_/D}]\
+           [get_pins {_39153_/D}]\
+           [get_pins {_39164_/D}]\
+           [get_pins {_39174_/D}]\
+           [get_pins {_39210_/D}]\
+           [get_pins {_39219_/D}]\
+           [get_pins {_39233_/D}]\
+           [get_pins {_39244_/D}]\
+           [get_pins {_39253_/D}]\
+           [get_pins {_40341_/D}]\
+           [get_pins {_40418_/D}]\
+           [get_pins {_40445_/D}]\
+           [get_pins {_40449_/D}]\
+           [get_pins {_40461_/D}]\
+           [get_pins {_40470_/D}]\
+           [get_pins {_40496_/D}]\
+           [get_pins {_40514_/D}]\
+           [get_pins {_40583_/D}]\
+           [get_pins {_40865_/D}]\
+           [get_pins {_41000_/D}]\
+           [get_pins {_44371_/D}]\
+           [get_pins {_44545_/D}]\
+           [get_pins {_44884_/D}]\
+           [get_pins {_44936_/D}]\
+           [get_pins {_44971_/D}]\
+           [get_pins {_44981_/D}]\
+           [get_pins {_45252_/D}]\
+           [get_pins {_45297_/D}]\
+           [get_pins {_45420_/D}]\
+           [get_pins {_45756_/D}]\
+           [get_pins {_45807_/D}]\
+           [get_pins {_45941_/D}]\
+           [get_pins {_46138_/D}]\
+           [get_pins {_46225_/D}]\
+           [get_pins {_46272_/D}]\
+           [get_pins {_46330_/D}]\
+           [get_pins {_46641_/D}]\
+           [get_pins {_46655_/D}]\
+           [get_pins {_46673_/D}]\
+           [get_pins {_46833_/D}]\
+           [get_pins {_47075_/D}]\
+           [get_pins {_47301_/D}]\
+           [get_pins {_47403_/D}]\
+           [get_pins {_47454_/D}]\
+           [get_pins {_47500_/D}]\
+           [get_pins {_47536_/D}]\
+           [get_pins {_47866_/D}]\
+           [get_pins {_47966_/D}]\
            [get_pins {_48029_/D}]\
-           [get_pins {_48030_/D}]\
-           [get_pins {_48031_/D}]\
-           [get_pins {_48032_/D}]\
-           [get_pins {_48041_/D}]\
-           [get_pins {_48051_/D}]\
-           [get_pins {_48053_/D}]\
-           [get_pins {_48063_/D}]\
-           [get_pins {_48065_/D}]\
-           [get_pins {_48073_/D}]\
-           [get_pins {_48074_/D}]\
-           [get_pins {_48076_/D}]\
-           [get_pins {_48080_/D}]\
-           [get_pins {_48106_/D}]\
-           [get_pins {_48109_/D}]\
-           [get_pins {_48114_/D}]\
-           [get_pins {_48122_/D}]\
-           [get_pins {_48123_/D}]\
-           [get_pins {_48130_/D}]\
-           [get_pins {_48198_/D}]\
-           [get_pins {_48202_/D}]\
-           [get_pins {_48211_/D}]\
-           [get_pins {_48215_/D}]\
-           [get_pins {_48224_/D}]\
-           [get_pins {_48228_/D}]\
-           [get_pins {_48236_/D}]\
-           [get_pins {_48240_/D}]\
-           [get_pins {_48249_/D}]\
-           [get_pins {_48263_/D}]\
-           [get_pins {_48277_/D}]\
-           [get_pins {_48281_/D}]\
-           [get_pins {_48290_/D}]\
-           [get_pins {_48294_/D}]\
-           [get_pins {_48305_/D}]\
-           [get_pins {_48309_/D}]\
-           [get_pins {_48318_/D}]\
-           [get_pins {_48322_/D}]\
-           [get_pins {_48331_/D}]\
-           [get_pins {_48335_/D}]\
-           [get_pins {_48343_/D}]\
-           [get_pins {_48347_/D}]\
-           [get_pins {_48356_/D}]\
-           [get_pins {_48360_/D}]\
-           [get_pins {_48369_/D}]\
-           [get_pins {_48373_/D}]\
-           [get_pins {_48382_/D}]\
-           [get_pins {_48386_/D}]\
-           [get_pins {_48395_/D}]\
-           [get_pins {_48399_/D}]\
-           [get_pins {_48408_/D}]\
-           [get_pins {_48412_/D}]\
-           [get_pins {_48420_/D}]\
-           [get_pins {_48424_/D}]\
-           [get_pins {_48433_/D}]\
-           [get_pins {_48437_/D}]\
-           [get_pins {_48446_/D}]\
-           [get_pins {_48450_/D}]\
-           [get_pins {_48456_/D}]\
-           [get_pins {_48466_/D}]\
-           [get_pins {_48470_/D}]\
-           [get_pins {_48479_/D}]\
-           [get_pins {_48483_/D}]\
-           [get_pins {_48512_/D}]\
-           [get_pins {_48514_/D}]\
-           [get_pins {_48525_/D}]\
-           [get_pins {_48528_/D}]\
-           [get_pins {_48531_/D}]\
-           [get_pins {_48551_/D}]\
+           [get_pins {_49050_/D}]\
+           [get_pins {_49060_/D}]\
+           [get_pins {_49063_/D}]\
+           [get_pins {_49103_/D}]\
+           [get_pins {_49111_/D}]\
+           [get_pins {_49115_/D}]\
+           [get_pins {_49123_/D}]\
+           [get_pins {_49136_/D}]\
+           [get_pins {_49139_/D}]\
+           [get_pins {_50230_/D}]\
+           [get_pins {_50236_/D}]\
+           [get_pins {_50237_/D}]\
+           [get_pins {_50238_/D}]\
+           [get_pins {_50239_/D}]\
+           [get_pins {_50248_/D}]\
+           [get_pins {_50256_/D}]\
+           [get_pins {_50269_/D}]\
+           [get_pins {_50272_/D}]\
+           [get_pins {_50281_/D}]\
+           [get_pins {_50283_/D}]\
+           [get_pins {_50285_/D}]\
+           [get_pins {_50287_/D}]\
+           [get_pins {_50288_/D}]\
+           [get_pins {_50290_/D}]\
+           [get_pins {_50308_/D}]\
+           [get_pins {_50321_/D}]\
+           [get_pins {_50391_/D}]\
+           [get_pins {_50395_/D}]\
+           [get_pins {_50403_/D}]\
+           [get_pins {_50409_/D}]\
+           [get_pins {_50418_/D}]\
+           [get_pins {_50422_/D}]\
+           [get_pins {_50432_/D}]\
+           [get_pins {_50445_/D}]\
+           [get_pins {_50461_/D}]\
+           [get_pins {_50464_/D}]\
+           [get_pins {_50473_/D}]\
+           [get_pins {_50477_/D}]\
+           [get_pins {_50486_/D}]\
+           [get_pins {_50490_/D}]\
+           [get_pins {_50499_/D}]\
+           [get_pins {_50513_/D}]\
+           [get_pins {_50517_/D}]\
+           [get_pins {_50528_/D}]\
+           [get_pins {_50529_/D}]\
+           [get_pins {_50538_/D}]\
+           [get_pins {_50551_/D}]\
+           [get_pins {_50555_/D}]\
+           [get_pins {_50565_/D}]\
+           [get_pins {_50579_/D}]\
+           [get_pins {_50583_/D}]\
+           [get_pins {_50593_/D}]\
+           [get_pins {_50597_/D}]\
+           [get_pins {_50606_/D}]\
+           [get_pins {_50610_/D}]\
+           [get_pins {_50619_/D}]\
+           [get_pins {_50623_/D}]\
+           [get_pins {_50632_/D}]\
+           [get_pins {_50646_/D}]\
+           [get_pins {_50650_/D}]\
+           [get_pins {_50674_/D}]\
+           [get_pins {_50688_/D}]\
+           [get_pins {_50692_/D}]\
+           [get_pins {_50696_/D}]\
            [get_pins {spare_i00_sdfrtp_1_0/D}]\
            [get_pins {spare_i00_sdfrtp_1_1/D}]\
            [get_pins {spare_i01_sdfrtp_1_0/D}]\
@@ -1578,16 +1569,6 @@ set_false_path -hold\
            [get_pins {spare_i63_sdfrtp_1_1/D}]\
            [get_pins {spare_i64_sdfrtp_1_0/D}]\
            [get_pins {spare_i64_sdfrtp_1_1/D}]\
-           [get_pins {spare_i65_sdfrtp_1_0/D}]\
-           [get_pins {spare_i65_sdfrtp_1_1/D}]\
-           [get_pins {spare_i66_sdfrtp_1_0/D}]\
-           [get_pins {spare_i66_sdfrtp_1_1/D}]\
-           [get_pins {spare_i67_sdfrtp_1_0/D}]\
-           [get_pins {spare_i67_sdfrtp_1_1/D}]\
-           [get_pins {spare_i68_sdfrtp_1_0/D}]\
-           [get_pins {spare_i68_sdfrtp_1_1/D}]\
-           [get_pins {spare_i69_sdfrtp_1_0/D}]\
-           [get_pins {spare_i69_sdfrtp_1_1/D}]\
            [get_pins {u_bank0.add_addr[0]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[1]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[2]$_DFF_P_/D}]\
@@ -4313,6 +4294,37 @@ set_false_path -hold\
            [get_pins {u_corr.expected_tag[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.expected_tag[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.fall$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_base[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_offset[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_point[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.far_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.fresh$_DFF_PP0_/D}]\
            [get_pins {u_corr.gap_count[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.gap_count[1]$_DFFE_PP0P_/D}]\
@@ -5827,6 +5839,7 @@ set_false_path -hold\
            [get_pins {u_corr.search_add$_DFF_PP0_/D}]\
            [get_pins {u_corr.search_clear$_DFF_PP0_/D}]\
            [get_pins {u_corr.search_done$_DFF_PP0_/D}]\
+           [get_pins {u_corr.signal$_DFF_PP0_/D}]\
            [get_pins {u_corr.skew[0][0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[0][1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[0][2]$_DFFE_PP0P_/D}]\
