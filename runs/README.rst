@@ -676,3 +676,51 @@ Release 1.7's layouts, each from release 1.7's function with ``THREADS=4`` (``r1
      - not run
      - +0.050 (ss)
      - clock report FAIL, one branch of 1,649 um over 1,400 um; not signed off
+
+Release 1.8's layouts, each from release 1.8's function with ``THREADS=4`` (``r18_revision.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ns)
+     - hold (ns)
+     - read hold (ns)
+     - result
+   * - `base9 <r18_revision.rst>`_
+     - the base outline, clk_rd's plan measured again
+     - whole sign-off with ``--record``
+     - +1.333
+     - +0.127
+     - +0.035 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `c40 <r18_revision.rst>`_
+     - the compact outline, the gate outputs' plan measured again
+     - whole sign-off with ``--record``
+     - +0.770
+     - +0.099
+     - +0.009 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `g8 <r18_revision.rst>`_
+     - the 90 MHz grade, leaves of at most 300 um, region plan measured again
+     - whole sign-off with ``--record``
+     - +0.872
+     - +0.082
+     - -0.001 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `lp10 <r18_revision.rst>`_
+     - the low-power revision as in release 1.7
+     - GDS and clock report
+     - not run
+     - not run
+     - +0.293 (ss)
+     - clock report FAIL, 51 failures (insertion 3.646 ns); not signed off
+   * - `lpA to lpE <r18_revision.rst>`_
+     - the wide rule on met1, leaf span, west hang and gate balance bounds
+     - GDS and clock report (lpB: ECO stage)
+     - not run
+     - not run
+     - +0.066 to +0.235
+     - clock report FAIL in each; not signed off

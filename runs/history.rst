@@ -2,7 +2,7 @@ Release history
 ===============
 
 Each release is named by its commit, and the repository holds no tags.
-The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and releases 1.3, 1.5 and 1.7 change it only as patches applied to a copy.
+The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and releases 1.3, 1.5, 1.7 and 1.8 change it only as patches applied to a copy.
 The README gives the current targets, status and release table.
 
 Open items
@@ -10,15 +10,15 @@ Open items
 
 These items are open in the current release, and the README names the main ones.
 
-- The low-power revision of release 1.7 is not signed off: one branch of its ungated east clock tree routes 1,649 um against the clock report's bound of 1,400 um, so its clock reports and hand-off views fail and no sign-off run was made; ``handoff/etr-lp`` holds lp8's views (``runs/r17_revision.rst``).
-- The en_bank proof of release 1.7's low-power revision had not finished, from an arbitrary start after more than an hour, or with every reset assumed to last six clk_core edges.
+- The low-power revision of release 1.8 is not signed off: its layout lp10 misses the clock report's insertion (3.646 ns against 3.6 ns), read-hold, branch and plan limits, so its clock reports and hand-off views fail and no sign-off run was made; ``handoff/etr-lp`` holds lp8's views, which carry release 1.6's function (``runs/r18_revision.rst``).
+- Tracking moves a skew only on a window whose E + Lt - 2F exceeds P / 8, so a pulse wider than a sigma of about 790 tag units is held, not tracked, and windows much shorter than a sweep of 4,096 sets can step on noise now and then (by the sums' statistics, not simulated).
 - The locked bench's programs complete searches only on short sweeps ended by tag errors and wraps, and its line and branch coverage is 99.8% and 99.1%; whole sweeps are tested by the sweep testbench, which the sign-off command does not run.
-- Release 1.7's clock plans of both outlines are the figures measured on runs base8 and c39, not an element budget.
+- The clock plans of both outlines and of the 90 MHz grade are figures measured on runs base9, c40 and g8, not an element budget.
 - In release 1.3's metal-only layouts the three flops of its change join no scan chain, so they cannot be loaded or read by shifting there (they are on chains in the 90 MHz grade and the low-power revision), and no fault count of the new logic was run.
 - In the compact ECO layout the old D cone net of ``u_seq.reg_rdata[6]`` reads 0.45 ns of slew in the ECO stage, at the stage's aim and under sign-off's 0.5 ns limit.
 - The compact setup slack falls from +1.006 to +0.747 ns with release 1.3, because the old cone of ``u_seq.sts_irq`` passes two gates of the change.
 - The compact clk_core insertion leaves 0.197 ns of the 3.6 ns limit, 3 ps short of the 0.2 ns aimed at, and the skew margin is 0.195 ns (0.196 ns before release 1.3). The correlator's farthest leaves set the insertion on both outlines, and the clock step can only delay.
-- 40,370 cells are placed on the base outline (39,847 compact, 41,210 in the 90 MHz grade) against the about 35,000 of the requirements, and the 0.5 ns transition limit sets most of the difference (``runs/p1_placement_repair.rst``).
+- 41,491 cells are placed on the base outline (41,329 compact, 42,777 in the 90 MHz grade) against the about 35,000 of the requirements, and the 0.5 ns transition limit sets most of the difference (``runs/p1_placement_repair.rst``).
 - On the compact outline 25 flops of u_bank0 in the top channel are beyond the reach of every spare island, because that channel has no room for one (``flow/README.rst``, section Spare cells).
 - The clock balance accepts gate outputs within 0.15 ns on placement estimates, which routing can move by about 0.12 ns. Its bound on a region's latest sink is read again each round, and region means end up to 0.25 ns apart on placement estimates, so the skew limit rests on the ECO stage's clock step (``doc/design_review.rst``, rows R49 to R51).
 - The region largest of the clock plans is a bound, not a sum of the budget, because no element of the budget follows the correlator's latest sinks.
@@ -34,6 +34,17 @@ These items are open in the current release, and the README names the main ones.
 - The read of every SRAM rests on up to 0.10 ns of an output hold that the macro's view does not give, an estimate (``doc/clocking.rst``, section Read hold). Release 1.2's and 1.3's compact layouts stay as released with a read-hold reliance of +0.131 ns at ss, over that limit, which release 1.6's ECO etr-eco2-compact meets.
 - In the low-power revision clk0 and clk1 of one macro are up to 0.30 ns apart at ss, and no view relates the two ports' clocks (review row H3). Capture in test_mode is not timed by the clock report (review row H2).
 - The low-power saving rests on the SRAM's typical view, which charges the same energy on every clock edge, and the power by phase is an estimate by proportion.
+
+Release 1.8
+-----------
+
+Release 1.8 holds a tracked skew where it is on tracking windows without signal (``rev18/``): a window moves the skew only when E + Lt - 2F > floor(P / 8), where F is the pair's correlation at a far point 25 steps off and P the pair channel's energy, summed on the two multiply-accumulates that tracking left idle.
+The sweep testbench's absence case (a pulse once per sweep, absent for 600,000 cycles, then back) passes on every configuration's sources at LAGS 24, 16 and 8 and fails on release 1.7's function, and CI runs both.
+The base and compact outlines and the 90 MHz grade were laid out again and ended SIGNOFF PASS with ``--record`` (runs base9, c40 and g8, 30 passed each); the 90 MHz grade bounds each clock leaf's span to 300 um, and the clock plans were measured on the new runs.
+The low-power revision was laid out again (run lp10 and five attempts) and is not signed off (``r18_revision.rst``); its en_bank proof, which had no result in release 1.7, passed on release 1.8's sources in 3,475 s.
+Release 1.7's layouts are built at commit ``b738aa2``.
+
+Release 1.8 is commit ``d6dfb8f``. In one clean clone of it, ``make signoff`` and ``--release`` ended SIGNOFF PASS for the base and compact outlines and the 90 MHz grade (30 passed each), the base outline's ``make signoff`` and the grade's runs in a second round after the sign-off command's routing check was killed for memory in the first, and every final DEF equalled its record run's (``release_1.8.rst``).
 
 Release 1.7
 -----------
