@@ -12,18 +12,20 @@ EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence$(if $(filter-out base,$(VARIANT)),-$
 ROUTING_ADJUSTMENTS := $(shell sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/variants/$(VARIANT).mk)
 # and with the setup margin that the variant asks of its repairs, if any
 export ECO_SETUP_MARGIN := $(shell sed -n 's/^export ECO_SETUP_MARGIN = //p' flow/variants/$(VARIANT).mk)
+# and how late its read clock pins may end
+export CLOCK_ECO_READ_INSERTION := $(shell sed -n 's/^export CLOCK_ECO_READ_INSERTION = //p' flow/variants/$(VARIANT).mk)
 RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base
 FINAL := $(FLOW_DIR)/results/sky130hd/$(TOP)/eco
 THREADS ?= 8
 
-# every configuration builds release 1.8's function from a copy of the frozen sources patched by eco/ (release 1.3),
-# rev17/ (release 1.7), rev18/ (release 1.8) and the configuration's own patch folder, with synthesis and layout in
-# folders of their own:
+# every configuration builds release 1.9's function from a copy of the frozen sources patched by eco/ (release 1.3),
+# rev17/ (release 1.7), rev18/ (release 1.8), rev19/ (release 1.9) and the configuration's own patch folder, with
+# synthesis and layout in folders of their own:
 # the base and compact outlines from one netlist (build/etr/src), the 90 MHz speed grade (etr90, grade90/), whose
 # constraints are the 75 MHz files with the periods, uncertainties and sram derates that ETR_GRADE sets, and the
 # low-power revision at 75 MHz (etr-lp, lowpower/); the frozen rtl/ and its programs are release 1.2's
 OUTLINE := $(filter base compact,$(VARIANT))
-REVISION_PATCHES := eco rev17 rev18$(if $(filter etr90,$(VARIANT)), grade90)$(if $(filter etr-lp,$(VARIANT)), lowpower)
+REVISION_PATCHES := eco rev17 rev18 rev19$(if $(filter etr90,$(VARIANT)), grade90)$(if $(filter etr-lp,$(VARIANT)), lowpower)
 REVISION_SOURCE := build/$(if $(OUTLINE),etr,$(VARIANT))/src
 DESIGN_JSON := $(REVISION_SOURCE)/design.json
 SYNTH_DIR := build/$(if $(OUTLINE),etr,$(VARIANT))/synth
@@ -326,18 +328,24 @@ eco-bench-check:
 # each configuration's sources alone, which any make with its VARIANT also makes
 .PHONY: etr-source grade-source lp-source
 etr-source:
-	scripts/eco_source.sh build/etr/src eco rev17 rev18
+	scripts/eco_source.sh build/etr/src eco rev17 rev18 rev19
 
 # release 1.7's function alone, on which the sweep testbench's absence case must fail
 .PHONY: rev17-source
 rev17-source:
 	scripts/eco_source.sh build/rev17/src eco rev17
 
+# release 1.8's function alone, on which the sweep testbench's tracking cases on ordinary signals and on windows
+# without a common signal must fail
+.PHONY: rev18-source
+rev18-source:
+	scripts/eco_source.sh build/rev18/src eco rev17 rev18
+
 grade-source:
-	scripts/eco_source.sh build/etr90/src eco rev17 rev18 grade90
+	scripts/eco_source.sh build/etr90/src eco rev17 rev18 rev19 grade90
 
 lp-source:
-	scripts/eco_source.sh build/etr-lp/src eco rev17 rev18 lowpower
+	scripts/eco_source.sh build/etr-lp/src eco rev17 rev18 rev19 lowpower
 
 # the SAT_DROP event's acq_start term: a bench checker over every run of the patched copy in both simulators, and an
 # unbounded proof on the patched RTL, each seen to fail on a copy that sets sat_any with acq_start

@@ -74,28 +74,53 @@ After the search, with CONTROL.TRACK_EN set, or after COMMAND.TRACK, the correla
 With no pair locked it returns to idle.
 A tracking window for pair p takes the pair's skew s at its first set and accumulates over whole sweeps of at least 2^TRACK_SHIFT valid sets in all
 
-   E = sum of y\ :sub:`p`\ [n-26] * z(s - 16)     and     Lt = sum of y\ :sub:`p`\ [n-26] * z(s + 16)
+   D = sum of (2 * y\ :sub:`p`\ [n-26] + 1) * (Z(s + 16) - Z(s - 16))
 
-where z(l) is channel 0 interpolated at a lag of l tag units.
+where Z(l) is sixteen times channel 0 interpolated at a lag of l tag units, without rounding.
 With k = floor(l / 16) and f = l - 16k,
 
-   z(l) = y\ :sub:`0`\ [n-26+k] + (((y\ :sub:`0`\ [n-25+k] - y\ :sub:`0`\ [n-26+k]) * f) >>> 4)
+   Z(l) = 16 * y\ :sub:`0`\ [n-26+k] + (y\ :sub:`0`\ [n-25+k] - y\ :sub:`0`\ [n-26+k]) * f.
 
-(>>> is an arithmetic shift, rounding towards minus infinity).
-The same window also accumulates
+D is the late sum less the early sum, Lt - E, of the pair channel against channel 0 a delay step after and before s.
+The correlator's sample y = x[11:4] lies half a step below the sample on average, so the pair's sample enters at the middle of its step, as 2y + 1: an offset there would weight the two flanks of an edge or of a wide pulse unequally and hold the loop several tag units off the skew.
+Each product lies within 2^20, and D within 36 bits with sign.
+The same window tests whether the pair shares a signal with channel 0 at the skew.
+Each channel c has a level register a\ :sub:`c` of 19 bits with sign.
+The first set that the correlator takes after SEARCH or TRACK from idle loads a\ :sub:`c` = 1024 * y\ :sub:`c`\ [n], and each later set that it takes while it searches or tracks updates it to
 
-   F = sum of y\ :sub:`p`\ [n-26] * z(s - 400) for s >= 0, or of y\ :sub:`p`\ [n-26] * z(s + 400) for s < 0,     and     P = sum of y\ :sub:`p`\ [n-26] * y\ :sub:`p`\ [n-26]
+   a\ :sub:`c` + 16 * y\ :sub:`c`\ [n] - m\ :sub:`c`,     where     m\ :sub:`c` = (a\ :sub:`c` + 32) >>> 6,
 
-F correlates the pair at a far point, 25 steps from s on the side that the delay line holds, and P is the pair channel's energy in the window.
-The window holds signal when E + Lt - 2F > floor(P / 8).
-Only a window that holds signal moves the skew: if Lt > E the skew rises by 1 tag unit, if E > Lt it falls by 1, and on a tie it stays.
+(>>> is an arithmetic shift, rounding towards minus infinity), so that m\ :sub:`c` follows sixteen times the channel's mean over about the last 64 sets.
+For each valid set n of the window, with the levels as they stand after set n is taken, the window takes
+
+   u = clamp(16 * y\ :sub:`p`\ [n-26] - m\ :sub:`p`, -128, 127)     and     v = clamp(Z(s) - m\ :sub:`0`, -128, 127),
+
+both clamped to within 8 LSB of the correlator's 8-bit samples (128 LSB at the sample port) from the level; the levels carry the samples' offset of half a step as well, so u and v need no correction for it.
+It sums
+
+   C = sum of u * v,     U = sum of u * u     and     V = sum of v * v
+
+and counts its sets in N, in the multiply-accumulates of lags 0 to 3, which a tracking window has to itself at every LAGS.
+Each product lies within 2^14, so C, U, V and N stay within 31 bits with sign.
+
+For x >= 1, the log code Λ(x) is 8 * floor(log2 x) plus the three bits of x that follow its leading one, with zeros past bit 0.
+It is never above 8 * log2 x and never more than 1.7 below it.
+The window holds signal when C > 0 and
+
+   Λ(N) + 2 * Λ(C) >= Λ(U) + Λ(V) + 40.
+
+This is N * r\ :sup:`2` >= 32 for the correlation coefficient r = C / sqrt(U * V) of the two channels about their levels, where the codes' rounding moves the point at which the test switches to between 24 and 50.
+Only a window that holds signal moves the skew: if D > 0 the skew rises by 1 tag unit, if D < 0 it falls by 1, and at D = 0 it stays.
 A window without signal leaves the skew where it is.
 The result is clamped to ±384.
-Each of E, Lt, F and P stays within 31 bits with sign, and E + Lt - 2F - floor(P / 8) within 34 bits.
 
-A pulse once per sweep puts E and Lt near the peak of its correlation and F on its flank, so E + Lt - 2F is a large share of P.
-A constant level on the channels adds the same amount to E, Lt and F, and noise alone leaves E + Lt - 2F near zero with a spread well below P / 8 in a window of a whole sweep.
-The far point lies 25 steps off, so for a Gaussian pulse of equal height on both channels and a sigma above about 790 tag units (49 steps), E + Lt - 2F falls below P / 8 and tracking holds the skew where it is.
+u and v are taken about each channel's own level, so a constant level on either channel adds nothing to the test, and r is scaled by both channels' own spread, so it does not depend on their amplitudes.
+The clamp keeps a signal's sign and timing beyond 8 LSB, so a signal that the pair shares stays correlated, and noise that the channels do not share stays uncorrelated.
+A signal that the pair shares, such as a pulse or an edge once per sweep, a wave, or a pulse wider than the delay line, gives r near 1 while s lies within a few delay steps of the skew, and the window then moves the skew as D says.
+In a window where either channel carries only noise that the other does not share, including a window in which channel 0 alone carries a signal, N * r\ :sup:`2` has a chi-squared spread of one degree of freedom and a mean near 1, whatever the channels' amplitudes, so it reaches 24 in fewer than one window in 10\ :sup:`6`.
+Noise that changes slowly on both channels has fewer independent samples than N and passes more often.
+A window of fewer than 24 sets never moves the skew.
+The levels follow a mean over about 64 sets, so they take in part of a signal that changes more slowly; a Gaussian pulse with a sigma of 1,200 tag units (75 sets) still gives r above 0.9.
 
 Windows and results
 ~~~~~~~~~~~~~~~~~~~
@@ -112,7 +137,7 @@ The 51 sets after a wrap are never valid, so the next window starts at the first
 The front uses, for each set, the skews applied before that set was taken, so a result of a window whose last set before the wrap is n first affects set n+9.
 
 A sweep holds at most 4,096 sets from wrap to wrap, of which at most 4,045 are valid.
-A window therefore accumulates fewer than 2^SHIFT + 4,045 sets, and its sums stay within 31 bits with sign.
+A window therefore accumulates fewer than 2^SHIFT + 4,045 sets, so that a search window's sums and a tracking window's C, U, V and N stay within 31 bits with sign, and D within 36 bits.
 With a steady sweep and SHIFT up to 11, each window is exactly one sweep.
 
 A write of SKEW1 to SKEW3 is accepted only while the correlator is idle.

@@ -10,7 +10,7 @@ folder=build/en-bank-check
 rm -rf "$folder"
 mkdir -p "$folder/bad"
 # a copy of the revision's sources of its own, so that a make of the revision alongside does not rewrite them
-scripts/eco_source.sh "$folder/src" eco rev17 rev18 lowpower > "$folder/source.log" 2>&1 \
+scripts/eco_source.sh "$folder/src" eco rev17 rev18 rev19 lowpower > "$folder/source.log" 2>&1 \
   || { cat "$folder/source.log"; echo "EN_BANK PROOF FAIL, no copy of the revision's sources"; exit 1; }
 
 line='      en_bank <= {4{(state_next != IDLE) | (state != IDLE) | readout_busy}};'
