@@ -219,8 +219,11 @@ Up to release 1.6 the mux output, the gates' clock inputs and outputs and the re
 Up to release 1.1 the plan gave 0.61, 1.38 and 1.92 ns at the first three points, r12's routed figures rather than the sums.
 The region largest bounds the correlator's latest sinks, which the budget does not follow, 0.15 ns under the limit.
 In release 1.2 the array net carries the first inverter of the east ungated chain at the tap, among the tap's loads, and no wire towards that region.
-Since release 1.7 the plans give figures measured on the released layouts, rounded, with the tolerances as before: on the base outline (run base9) 1.82 ns at a gate's output, 3.12 ns for a region's mean and 1.25 ns for clk_rd's insertion, whose edge buffer drives 0.6 mm to its local tree; on the compact outline (run c40) 1.31, 1.72, 3.13 and 1.10 ns at the clock inputs, gate outputs, region mean and clk_rd.
-On the compact outline FRONT's gate output is the earliest of the nine, 1.660 ns in c40, against 1.753 to 1.787 ns at the others.
+Since release 1.7 the plans give figures measured on the released layouts, rounded.
+On the base outline (run base13) they are 1.82 ns at a gate's output, 3.40 +/- 0.12 ns for a region's mean, 3.52 +/- 0.10 ns for the latest sink, BANK1's at 3.595 ns, and 1.25 ns for clk_rd's insertion, whose edge buffer drives 0.6 mm to its local tree.
+On the compact outline (run c44) they are 1.31, 1.80, 3.24 +/- 0.15 and 1.10 ns at the clock inputs, gate outputs, region mean and clk_rd, and 3.50 +/- 0.08 ns for the latest sink, BANK2's at 3.553 ns.
+Release 1.9's correlator has some 220 more flops than release 1.8's and fills more of the west band, so its tree reaches farther and every region is balanced to a later mean: 3.29 to 3.50 ns on the base outline in base13, against 3.05 to 3.25 ns in base9.
+On the compact outline the balance puts BANK3's capture flops at 3.48 ns, so the ECO stage may take a read clock pin up to 3.55 ns there (``CLOCK_ECO_READ_INSERTION``), where 3.5 ns left u_bank3's pin without a buffer that fits and its read-hold reliance at 0.147 ns (run c43).
 On the compact outline of run c39 the west tap lay 1,011 um from the root, just short of the 1,020 um at which the west chain gets an inverter, so the west head drove the whole trunk and three chains at 0.56 ns of slew; the compact variant puts an inverter at the west tap (``CLOCK_TAP_INVERTERS``).
 
 .. csv-table:: Plan figures (``doc/clock_plan.csv``), late arrivals at ss with the 5% derates
@@ -383,7 +386,7 @@ In run c34 that inverter sits at the tap: the array gates' clock inputs read 1.2
 The 90 MHz grade of release 1.4 runs clk_core at 11.111 ns and clk_smp at 11.905 ns, with setup uncertainties of 0.333 and 0.357 ns, and leaves clk_rd at 20 ns and scan_clk at 40 ns.
 Its trees are built by the same scripts on the same base outline, with one change: the wide rule ``clock_trunk`` also covers met2 (``CLOCK_TRUNK_LAYERS`` in ``flow/variants/etr90.mk``), because the router took 665 um of BANK0's post net onto met2 in run g1 and its two stems read 0.60 ns of slew.
 Each leaf's sinks span at most 300 um (``CLOCK_LEAF_SPAN_UM``), since a leaf that the tree builder splits after the branches are formed hangs its twin on its branch's net at the middle of half its sinks, and in run g6 BANK2's branch 1 routed 1,756 um that way.
-The grade's clock report reads ``doc/clock_plan_etr90.csv``, which is the release 1.2 plan with the region mean and region largest measured on run g8: 3.25 +/- 0.20 and 3.45 +/- 0.12 ns.
+The grade's clock report reads ``doc/clock_plan_etr90.csv``, which is the release 1.2 plan with the region mean and region largest measured on run g8, 3.25 +/- 0.20 and 3.45 +/- 0.12 ns, and the gate outputs on run g12, 1.81 +/- 0.10 ns.
 The limits of insertion (3.6 ns), skew (0.6, 0.5 and 0.5 ns) and gate output spread (0.25 ns) are unchanged.
 The skew limit is now 5.4% of the clk_core period in place of 4.5%, and a gate sees its clock about 1.9 ns before its flops, so its enable path has about 9.2 ns before wire and logic.
 

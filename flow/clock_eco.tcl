@@ -323,7 +323,10 @@ if {"balance" in $steps} {
 # skew, and for the unrouted net that the score reads
 source $::env(ETR_ROOT)/flow/read_hold.tcl
 set read_aim -0.05
-set read_insertion 3.5
+# a variant may let a read clock pin end later (CLOCK_ECO_READ_INSERTION), where a region delay has put its capture
+# flops so late that no buffer brings the pin after them by 3.5 ns (compact outline, run c43: BANK3's capture flops
+# at 3.480 ns, clk1 of u_bank3 at 3.271 ns)
+set read_insertion [expr {[info exists ::env(CLOCK_ECO_READ_INSERTION)] && $::env(CLOCK_ECO_READ_INSERTION) ne "" ? $::env(CLOCK_ECO_READ_INSERTION) : 3.5}]
 # a clk1 pin within the spread of one leaf's sinks of its latest capture flop is not delayed, since the smallest
 # buffer adds about 0.2 ns
 set read_tolerance 0.02

@@ -32,3 +32,7 @@ export ROUTING_ADJUSTMENTS = 0.1 0.1 0.1 0.1
 # the west tap lies just short of a pitch from the root, so its chain has no inverter and each west region had one
 # for the polarity; an inverter at the tap drives the three west gates instead (run c39)
 export CLOCK_TAP_INVERTERS = west
+
+# the balance puts BANK3's capture flops at 3.48 ns, so its read clock pin may end by 3.55 ns, 50 ps inside the
+# insertion limit, where 3.5 ns left no buffer that fits (run c43)
+export CLOCK_ECO_READ_INSERTION = 3.55
