@@ -41,25 +41,32 @@ signoff_config_ok() {
 }
 
 step "tool check rejects a machine without the tools" tests/cases/tools_missing.sh
-step "release 1.8: patches of eco/, rev17/ and rev18/ applied to a copy of the sources" make etr-source
+step "release 1.9: patches of eco/, rev17/, rev18/ and rev19/ applied to a copy of the sources" make etr-source
 step "sign-off lock, design, bench, coverage and mutants" \
   signoff_ok build/ci/function.log --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step "bench checks fail on copies of the RTL with one fault each" make bench-cases
 step "release 1.6's function: patches of eco/ applied to a copy of the sources" make eco-source
-step "sweep testbench: search, tracking, tracking through an absent pulse and ACQ_STOP at the last set" \
+step "sweep testbench: search, ACQ_STOP at the last set, and tracking of ordinary signals, an absent pulse, no common signal and windows of 2^14 sets" \
   env THREADS="$threads" tests/sweep/run.sh build/etr/src/design.json
+step "sweep testbench fails the span case on a copy whose log code of V ignores bit 28" \
+  env THREADS="$threads" tests/sweep/span_mutant.sh build/etr/src/design.json
 step "sweep testbench fails each case on release 1.6's function" tests/sweep/fails_on.sh build/eco1/src/design.json
 step "release 1.7's function: patches of eco/ and rev17/ applied to a copy of the sources" make rev17-source
 step "sweep testbench fails tracking through an absent pulse on release 1.7's function" \
   env THREADS="$threads" SWEEP_BUILD=build/sweep-rev17 tests/sweep/fails_on.sh build/rev17/src/design.json absence
+step "release 1.8's function: patches of eco/, rev17/ and rev18/ applied to a copy of the sources" make rev18-source
+step "sweep testbench fails tracking of ordinary signals and without a common signal on release 1.8's function" \
+  env THREADS="$threads" SWEEP_BUILD=build/sweep-rev18 tests/sweep/fails_on.sh build/rev18/src/design.json \
+    level edge sine wide alone unequal
 step "SRAM reset check on the synthesized netlist" make sram-reset-check VARIANT=base THREADS="$threads"
 step "SRAM reset check fails small netlists that break a rule and release 1.6's netlist" \
   make test-sram-reset-check THREADS="$threads"
 step "release 1.3: sat_any and acq_start never high together, in the bench and by proof, each failing a bad copy" \
   make sat-any-check sat-any-proof THREADS="$threads"
-step "90 MHz grade: patches of eco/, rev17/, rev18/ and grade90/ applied to a copy of the sources" make grade-source
-step "90 MHz grade: sweep testbench tracking through an absent pulse" \
-  env THREADS="$threads" SWEEP_BUILD=build/sweep-etr90 tests/sweep/run.sh build/etr90/src/design.json absence
+step "90 MHz grade: patches of eco/, rev17/, rev18/, rev19/ and grade90/ applied to a copy of the sources" make grade-source
+step "90 MHz grade: sweep testbench tracking of ordinary signals, through an absent pulse and without a common signal" \
+  env THREADS="$threads" SWEEP_BUILD=build/sweep-etr90 tests/sweep/run.sh build/etr90/src/design.json \
+    absence level edge sine wide alone unequal
 step "90 MHz grade: sign-off lock, design and bench on the grade's copy" \
   signoff_config_ok signoff/etr90.toml build/ci/etr90-function.log --only lock,design,bench -j "$threads" \
     --out build/ci/etr90-function
@@ -105,9 +112,10 @@ step "etr90: early sign-off on the placed layout" \
 
 # the low-power revision: its copy, function checks and SRAM port gate checker, then the base outline through global
 # placement with its floorplan check, equivalence and early sign-off
-step "etr-lp: patches of eco/, rev17/, rev18/ and lowpower/ applied to a copy of the sources" make lp-source
-step "etr-lp: sweep testbench tracking through an absent pulse" \
-  env THREADS="$threads" SWEEP_BUILD=build/sweep-etr-lp tests/sweep/run.sh build/etr-lp/src/design.json absence
+step "etr-lp: patches of eco/, rev17/, rev18/, rev19/ and lowpower/ applied to a copy of the sources" make lp-source
+step "etr-lp: sweep testbench tracking of ordinary signals, through an absent pulse and without a common signal" \
+  env THREADS="$threads" SWEEP_BUILD=build/sweep-etr-lp tests/sweep/run.sh build/etr-lp/src/design.json \
+    absence level edge sine wide alone unequal
 step "etr-lp: SRAM reset check on the synthesized netlist" make sram-reset-check VARIANT=etr-lp THREADS="$threads"
 step "etr-lp: sign-off lock, design and bench on the revision's copy" \
   signoff_config_ok signoff/etr-lp.toml build/ci/etr-lp-function.log --only lock,design,bench -j "$threads" \

@@ -62,6 +62,12 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register is wider than 24 bits, and writes ignore bits 31 to 24"
 
+# tracking windows of five sweeps, whose V reaches 2^28, are longer than any program of the main bench
+[[extra_bench]]
+top = "etr_sweep_tb"
+files = ["tb/sram_model.sv", "tests/sweep/etr_sweep_tb.sv"]
+plusargs = ["+case=span"]
+
 # crossings between the three functional clocks
 [[crossing]]
 scheme = "synchroniser"

@@ -2,11 +2,11 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-design=${1:?usage: tests/sweep/run.sh DESIGN_JSON [search] [track] [absence] [stop] [drops]}
+design=${1:?usage: tests/sweep/run.sh DESIGN_JSON [search] [track] [absence] [stop] [drops] [level] [edge] [sine] [wide] [alone] [unequal] [span]}
 shift
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(search track absence stop drops)
+  cases=(search track absence stop drops level edge sine wide alone unequal span)
 fi
 build=${SWEEP_BUILD:-build/sweep}
 threads=${THREADS:-4}
@@ -16,6 +16,8 @@ track_seeds=${SWEEP_TRACK_SEEDS:-1 2 3 4 5 6 7 8}
 absence_seeds=${SWEEP_ABSENCE_SEEDS:-1 2 3 4}
 stop_seeds=${SWEEP_STOP_SEEDS:-1 2 3}
 drop_seeds=${SWEEP_DROP_SEEDS:-1 2 3}
+signal_seeds=${SWEEP_SIGNAL_SEEDS:-1 2 3 4}
+common_seeds=${SWEEP_COMMON_SEEDS:-1 2 3 4}
 wall_limit=${SWEEP_WALL_LIMIT:-900}
 
 [ -f "$design" ] || { echo "no design file $design"; exit 1; }
@@ -59,6 +61,22 @@ for name in "${cases[@]}"; do
           runs+=("$lags +case=drops +seed=$seed")
         done
       done ;;
+    level|edge|sine|wide)
+      for lags in $search_lags; do
+        for seed in $signal_seeds; do
+          runs+=("$lags +case=$name +seed=$seed")
+        done
+      done ;;
+    alone|unequal)
+      for lags in $search_lags; do
+        for seed in $common_seeds; do
+          runs+=("$lags +case=$name +seed=$seed")
+        done
+      done ;;
+    span)
+      for lags in $search_lags; do
+        runs+=("$lags +case=span +seed=1")
+      done ;;
     *)
       echo "no case named $name"; exit 1 ;;
   esac
@@ -73,7 +91,7 @@ for lags in "${builds[@]}"; do
   start=$(date +%s.%N)
   rm -rf "$build/lags$lags"
   verilator --cc --main --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j "$threads" \
+    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -DPASS_LAGS --x-initial unique --x-assign unique -j "$threads" \
     --top-module etr_sweep_tb -GLAGS="$lags" --Mdir "$build/lags$lags" -o bench \
     "${cells[@]}" "${rtl[@]}" "${bench[@]}" > "$build/logs/build.lags$lags.log" 2>&1 \
     || { grep -m 5 -e '%Error' -e 'error:' "$build/logs/build.lags$lags.log"; echo "build at LAGS $lags failed"; exit 1; }
