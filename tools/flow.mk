@@ -281,11 +281,14 @@ test-scan-exceptions: $(FLOW_DIR)/$(TOP)_place.def flow/check_scan_exceptions.tc
 	grep -q '^scan exceptions: 1 failures$$' $(CASE_DIR)/scan_enable_tied.log
 	@echo "scan exception case: pass"
 
-# the eco stage must find and repair every miss of a routed copy with weakened drivers and bypassed hold delays
-test-eco: $(RESULTS)/5_route.odb flow/eco.tcl tests/cases/eco_weak_drivers.tcl $(SRAM_FLOW_LIB)
+# the eco stage must find and repair every miss of a routed copy with weakened drivers and bypassed hold delays; the
+# copy is taken after the clock step, as the stage's own input is, since the clock nets that the repairs leave alone
+# come out of that step within the slew aim (on base13's routed database before it, ten correlator leaves read 0.45 to
+# 0.47 ns at ss)
+test-eco: $(FINAL)/6_1_fill.odb flow/eco.tcl tests/cases/eco_weak_drivers.tcl $(SRAM_FLOW_LIB)
 	mkdir -p $(CASE_DIR)/eco
 	ETR_ROOT=$(CURDIR) FAST_LIB=$(FAST_LIB) SRAM_FLOW_LIB=$(SRAM_FLOW_LIB) FAST_RC_RULES=$(RC_RULES_ff_n40C_1v95) \
-	CASE_DB_IN=$(RESULTS)/5_route.odb CASE_DB_OUT=$(CASE_DIR)/eco_weak.odb \
+	CASE_DB_IN=$(FINAL)/5_clock.odb CASE_DB_OUT=$(CASE_DIR)/eco_weak.odb \
 	  $(LAYPNR) -no_init -exit -threads $(THREADS) tests/cases/eco_weak_drivers.tcl > $(CASE_DIR)/eco_weak_edit.log 2>&1
 	$(ECO_ENV) ECO_DB_IN=$(CASE_DIR)/eco_weak.odb ECO_DB_OUT=$(CASE_DIR)/eco/6_1_fill.odb ECO_WORK=$(CASE_DIR)/eco \
 	ECO_REPORT=$(CASE_DIR)/eco/6_eco.txt $(LAYPNR) -no_init -exit -threads $(THREADS) flow/eco.tcl > $(CASE_DIR)/eco/6_eco.log 2>&1
