@@ -12,6 +12,8 @@ EQUIVALENCE_DIR := $(SYNTH_DIR)/equivalence$(if $(filter-out base,$(VARIANT)),-$
 ROUTING_ADJUSTMENTS := $(shell sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/variants/$(VARIANT).mk)
 # and with the setup margin that the variant asks of its repairs, if any
 export ECO_SETUP_MARGIN := $(shell sed -n 's/^export ECO_SETUP_MARGIN = //p' flow/variants/$(VARIANT).mk)
+# and how far inside the slew limit its repairs aim
+export ECO_SLEW_AIM := $(shell sed -n 's/^export ECO_SLEW_AIM = //p' flow/variants/$(VARIANT).mk)
 # and how late its read clock pins may end
 export CLOCK_ECO_READ_INSERTION := $(shell sed -n 's/^export CLOCK_ECO_READ_INSERTION = //p' flow/variants/$(VARIANT).mk)
 RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/base

@@ -25,7 +25,10 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 set setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} { set setup_margin $::env(ECO_SETUP_MARGIN) }
 set hold_margin 0.05
+# a variant may aim slew further inside the limit (ECO_SLEW_AIM), where a net that a repair buffered meanders so that
+# sign-off reads more than this extraction
 set slew_aim 0.45
+if {[info exists ::env(ECO_SLEW_AIM)] && $::env(ECO_SLEW_AIM) ne ""} { set slew_aim $::env(ECO_SLEW_AIM) }
 set most_rounds 3
 set round_limit 8
 

@@ -38,3 +38,8 @@ export CLOCK_BRANCH_SPAN_UM = 600
 # no chain inverter within 150 um of a region's middle: BANK0's middle lay 1,030 um from its gate, just over a pitch,
 # and its post chain took an inverter 30 um short of it and a second for the polarity, 0.35 ns more (lp9)
 export CLOCK_CHAIN_END_UM = 150
+
+# sign-off read 0.551 ns at the SCE pin of u_gate_sram0_rd's gate, on a net that a slew repair's buffer drives along a
+# meandering route of about 180 um and that the ECO stage's extraction put under its 0.45 ns aim (run lp11), so the
+# revision's repairs aim at 0.40 ns
+export ECO_SLEW_AIM = 0.40
