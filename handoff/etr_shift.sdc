@@ -11,386 +11,386 @@ create_clock -name scan_clk -period 40.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_front.bin_a[1][3]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[13][23]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
 set_false_path -hold\
     -from [list [get_cells {u_rec_fifo.store[0][0]$_DFFE_PP_}]\
            [get_cells {u_rec_fifo.store[0][10]$_DFFE_PP_}]\
@@ -1168,263 +1168,248 @@ set_false_path -hold\
            [get_cells {u_smp_fifo.store[7][7]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][8]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][9]$_DFFE_PP_}]]\
-    -to [list [get_pins {_25339_/D}]\
-           [get_pins {_25380_/D}]\
-           [get_pins {_25385_/D}]\
-           [get_pins {_25389_/D}]\
-           [get_pins {_25391_/D}]\
-           [get_pins {_25396_/D}]\
-           [get_pins {_25401_/D}]\
-           [get_pins {_25412_/D}]\
-           [get_pins {_25421_/D}]\
-           [get_pins {_25427_/D}]\
-           [get_pins {_25429_/D}]\
-           [get_pins {_25432_/D}]\
-           [get_pins {_25434_/D}]\
-           [get_pins {_25563_/D}]\
-           [get_pins {_25571_/D}]\
-           [get_pins {_25587_/D}]\
-           [get_pins {_25844_/D}]\
-           [get_pins {_25929_/D}]\
-           [get_pins {_25986_/D}]\
-           [get_pins {_26007_/D}]\
-           [get_pins {_26063_/D}]\
-           [get_pins {_26091_/D}]\
-           [get_pins {_26096_/D}]\
-           [get_pins {_26105_/D}]\
-           [get_pins {_26117_/D}]\
-           [get_pins {_26217_/D}]\
-           [get_pins {_26245_/D}]\
-           [get_pins {_26257_/D}]\
-           [get_pins {_26260_/D}]\
-           [get_pins {_26261_/D}]\
-           [get_pins {_26272_/D}]\
-           [get_pins {_26293_/D}]\
-           [get_pins {_26294_/D}]\
-           [get_pins {_26340_/D}]\
-           [get_pins {_26601_/D}]\
-           [get_pins {_26618_/D}]\
-           [get_pins {_26633_/D}]\
-           [get_pins {_26634_/D}]\
-           [get_pins {_26758_/D}]\
-           [get_pins {_26822_/D}]\
-           [get_pins {_26823_/D}]\
-           [get_pins {_26824_/D}]\
-           [get_pins {_26948_/D}]\
-           [get_pins {_27005_/D}]\
-           [get_pins {_27045_/D}]\
-           [get_pins {_27060_/D}]\
-           [get_pins {_27081_/D}]\
-           [get_pins {_27134_/D}]\
-           [get_pins {_27151_/D}]\
-           [get_pins {_27168_/D}]\
-           [get_pins {_27634_/D}]\
-           [get_pins {_27659_/D}]\
-           [get_pins {_28192_/D}]\
-           [get_pins {_28202_/D}]\
-           [get_pins {_28204_/D}]\
-           [get_pins {_28285_/D}]\
-           [get_pins {_28289_/D}]\
-           [get_pins {_28734_/D}]\
-           [get_pins {_28744_/D}]\
-           [get_pins {_28754_/D}]\
-           [get_pins {_28756_/D}]\
-           [get_pins {_29471_/D}]\
-           [get_pins {_29519_/D}]\
-           [get_pins {_29521_/D}]\
-           [get_pins {_29557_/D}]\
-           [get_pins {_29564_/D}]\
-           [get_pins {_29573_/D}]\
-           [get_pins {_29578_/D}]\
-           [get_pins {_29580_/D}]\
-           [get_pins {_29633_/D}]\
-           [get_pins {_29675_/D}]\
-           [get_pins {_30133_/D}]\
-           [get_pins {_30138_/D}]\
-           [get_pins {_30143_/D}]\
-           [get_pins {_30148_/D}]\
-           [get_pins {_30153_/D}]\
-           [get_pins {_30158_/D}]\
-           [get_pins {_30163_/D}]\
-           [get_pins {_30168_/D}]\
-           [get_pins {_30173_/D}]\
-           [get_pins {_30178_/D}]\
-           [get_pins {_30183_/D}]\
-           [get_pins {_30188_/D}]\
-           [get_pins {_30193_/D}]\
-           [get_pins {_30198_/D}]\
-           [get_pins {_30204_/D}]\
-           [get_pins {_30209_/D}]\
-           [get_pins {_30214_/D}]\
-           [get_pins {_30219_/D}]\
-           [get_pins {_30224_/D}]\
-           [get_pins {_30229_/D}]\
-           [get_pins {_30240_/D}]\
-           [get_pins {_30245_/D}]\
-           [get_pins {_30250_/D}]\
-           [get_pins {_30255_/D}]\
-           [get_pins {_30261_/D}]\
-           [get_pins {_30267_/D}]\
-           [get_pins {_30272_/D}]\
-           [get_pins {_30277_/D}]\
-           [get_pins {_30282_/D}]\
-           [get_pins {_30287_/D}]\
-           [get_pins {_30292_/D}]\
-           [get_pins {_30295_/D}]\
-           [get_pins {_30296_/D}]\
-           [get_pins {_30306_/D}]\
-           [get_pins {_31742_/D}]\
-           [get_pins {_32647_/D}]\
-           [get_pins {_32821_/D}]\
-           [get_pins {_32952_/D}]\
-           [get_pins {_32953_/D}]\
-           [get_pins {_32966_/D}]\
-           [get_pins {_33015_/D}]\
-           [get_pins {_33016_/D}]\
-           [get_pins {_33031_/D}]\
-           [get_pins {_33065_/D}]\
-           [get_pins {_33066_/D}]\
-           [get_pins {_36691_/D}]\
-           [get_pins {_36700_/D}]\
-           [get_pins {_36710_/D}]\
-           [get_pins {_36758_/D}]\
-           [get_pins {_36774_/D}]\
-           [get_pins {_36786_/D}]\
-           [get_pins {_36791_/D}]\
-           [get_pins {_36821_/D}]\
-           [get_pins {_36837_/D}]\
-           [get_pins {_36856_/D}]\
-           [get_pins {_36871_/D}]\
-           [get_pins {_36879_/D}]\
-           [get_pins {_36926_/D}]\
-           [get_pins {_36948_/D}]\
-           [get_pins {_36970_/D}]\
-           [get_pins {_36971_/D}]\
-           [get_pins {_36987_/D}]\
-           [get_pins {_37004_/D}]\
-           [get_pins {_37020_/D}]\
-           [get_pins {_37037_/D}]\
-           [get_pins {_37047_/D}]\
-           [get_pins {_37055_/D}]\
-           [get_pins {_37114_/D}]\
-           [get_pins {_37153_/D}]\
-           [get_pins {_37218_/D}]\
-           [get_pins {_37237_/D}]\
-           [get_pins {_37246_/D}]\
-           [get_pins {_37278_/D}]\
-           [get_pins {_37302_/D}]\
-           [get_pins {_37311_/D}]\
-           [get_pins {_37334_/D}]\
-           [get_pins {_37359_/D}]\
-           [get_pins {_37402_/D}]\
-           [get_pins {_37427_/D}]\
-           [get_pins {_37436_/D}]\
-           [get_pins {_37449_/D}]\
-           [get_pins {_38651_/D}]\
-           [get_pins {_38660_/D}]\
-           [get_pins {_38669_/D}]\
-           [get_pins {_38730_/D}]\
-           [get_pins {_38739_/D}]\
-           [get_pins {_38748_/D}]\
-           [get_pins {_38759_/D}]\
-           [get_pins {_38760_/D}]\
-           [get_pins {_38779_/D}]\
-           [get_pins {_38789_/D}]\
-           [get_pins {_38816_/D}]\
-           [get_pins {_38825_/D}]\
-           [get_pins {_38845_/D}]\
-           [get_pins {_42257_/D}]\
-           [get_pins {_42323_/D}]\
-           [get_pins {_42553_/D}]\
-           [get_pins {_42698_/D}]\
-           [get_pins {_42974_/D}]\
-           [get_pins {_43002_/D}]\
-           [get_pins {_43104_/D}]\
-           [get_pins {_43184_/D}]\
-           [get_pins {_43602_/D}]\
-           [get_pins {_43635_/D}]\
-           [get_pins {_43650_/D}]\
-           [get_pins {_43707_/D}]\
-           [get_pins {_43805_/D}]\
-           [get_pins {_43866_/D}]\
-           [get_pins {_44019_/D}]\
-           [get_pins {_44172_/D}]\
-           [get_pins {_44240_/D}]\
-           [get_pins {_44354_/D}]\
-           [get_pins {_44510_/D}]\
-           [get_pins {_44951_/D}]\
-           [get_pins {_45019_/D}]\
-           [get_pins {_45039_/D}]\
-           [get_pins {_45046_/D}]\
-           [get_pins {_45090_/D}]\
-           [get_pins {_45239_/D}]\
-           [get_pins {_45245_/D}]\
-           [get_pins {_45333_/D}]\
-           [get_pins {_45360_/D}]\
-           [get_pins {_45465_/D}]\
-           [get_pins {_45543_/D}]\
-           [get_pins {_47233_/D}]\
-           [get_pins {_47252_/D}]\
-           [get_pins {_47273_/D}]\
-           [get_pins {_47291_/D}]\
-           [get_pins {_47953_/D}]\
-           [get_pins {_47954_/D}]\
-           [get_pins {_47955_/D}]\
-           [get_pins {_47956_/D}]\
-           [get_pins {_47962_/D}]\
-           [get_pins {_47965_/D}]\
-           [get_pins {_47968_/D}]\
-           [get_pins {_47970_/D}]\
-           [get_pins {_47972_/D}]\
-           [get_pins {_47974_/D}]\
-           [get_pins {_47996_/D}]\
-           [get_pins {_47997_/D}]\
-           [get_pins {_47999_/D}]\
-           [get_pins {_48003_/D}]\
-           [get_pins {_48019_/D}]\
-           [get_pins {_48080_/D}]\
-           [get_pins {_48094_/D}]\
-           [get_pins {_48098_/D}]\
-           [get_pins {_48107_/D}]\
-           [get_pins {_48121_/D}]\
-           [get_pins {_48125_/D}]\
-           [get_pins {_48134_/D}]\
-           [get_pins {_48138_/D}]\
-           [get_pins {_48147_/D}]\
-           [get_pins {_48151_/D}]\
-           [get_pins {_48160_/D}]\
-           [get_pins {_48174_/D}]\
-           [get_pins {_48178_/D}]\
-           [get_pins {_48189_/D}]\
-           [get_pins {_48190_/D}]\
-           [get_pins {_48199_/D}]\
-           [get_pins {_48212_/D}]\
-           [get_pins {_48216_/D}]\
-           [get_pins {_48226_/D}]\
-           [get_pins {_48243_/D}]\
-           [get_pins {_48244_/D}]\
-           [get_pins {_48253_/D}]\
-           [get_pins {_48257_/D}]\
-           [get_pins {_48266_/D}]\
-           [get_pins {_48270_/D}]\
-           [get_pins {_48278_/D}]\
-           [get_pins {_48294_/D}]\
-           [get_pins {_48304_/D}]\
-           [get_pins {_48318_/D}]\
-           [get_pins {_48322_/D}]\
-           [get_pins {_48329_/D}]\
-           [get_pins {_48342_/D}]\
-           [get_pins {_48346_/D}]\
-           [get_pins {_48355_/D}]\
-           [get_pins {_48359_/D}]\
-           [get_pins {_48368_/D}]\
-           [get_pins {_48372_/D}]\
-           [get_pins {_48381_/D}]\
-           [get_pins {_48385_/D}]\
-           [get_pins {_48406_/D}]\
-           [get_pins {_48413_/D}]\
-           [get_pins {_48416_/D}]\
-           [get_pins {_48449_/D}]\
+    -to [list [get_pins {_26465_/D}]\
+           [get_pins {_26686_/D}]\
+           [get_pins {_26743_/D}]\
+           [get_pins {_26783_/D}]\
+           [get_pins {_26787_/D}]\
+           [get_pins {_26792_/D}]\
+           [get_pins {_26793_/D}]\
+           [get_pins {_26795_/D}]\
+           [get_pins {_26832_/D}]\
+           [get_pins {_26847_/D}]\
+           [get_pins {_26852_/D}]\
+           [get_pins {_26856_/D}]\
+           [get_pins {_26858_/D}]\
+           [get_pins {_26865_/D}]\
+           [get_pins {_26870_/D}]\
+           [get_pins {_26878_/D}]\
+           [get_pins {_26879_/D}]\
+           [get_pins {_26892_/D}]\
+           [get_pins {_26893_/D}]\
+           [get_pins {_27125_/D}]\
+           [get_pins {_27149_/D}]\
+           [get_pins {_27199_/D}]\
+           [get_pins {_27212_/D}]\
+           [get_pins {_27220_/D}]\
+           [get_pins {_27229_/D}]\
+           [get_pins {_27261_/D}]\
+           [get_pins {_27270_/D}]\
+           [get_pins {_27326_/D}]\
+           [get_pins {_27332_/D}]\
+           [get_pins {_27502_/D}]\
+           [get_pins {_27507_/D}]\
+           [get_pins {_27508_/D}]\
+           [get_pins {_27516_/D}]\
+           [get_pins {_27552_/D}]\
+           [get_pins {_27553_/D}]\
+           [get_pins {_27994_/D}]\
+           [get_pins {_28427_/D}]\
+           [get_pins {_28500_/D}]\
+           [get_pins {_28510_/D}]\
+           [get_pins {_28512_/D}]\
+           [get_pins {_28513_/D}]\
+           [get_pins {_28585_/D}]\
+           [get_pins {_28629_/D}]\
+           [get_pins {_28896_/D}]\
+           [get_pins {_28921_/D}]\
+           [get_pins {_28922_/D}]\
+           [get_pins {_28945_/D}]\
+           [get_pins {_28951_/D}]\
+           [get_pins {_28981_/D}]\
+           [get_pins {_29048_/D}]\
+           [get_pins {_29319_/D}]\
+           [get_pins {_29344_/D}]\
+           [get_pins {_29513_/D}]\
+           [get_pins {_29523_/D}]\
+           [get_pins {_29525_/D}]\
+           [get_pins {_30151_/D}]\
+           [get_pins {_30476_/D}]\
+           [get_pins {_30856_/D}]\
+           [get_pins {_30861_/D}]\
+           [get_pins {_30867_/D}]\
+           [get_pins {_30873_/D}]\
+           [get_pins {_30880_/D}]\
+           [get_pins {_30885_/D}]\
+           [get_pins {_30890_/D}]\
+           [get_pins {_30895_/D}]\
+           [get_pins {_30906_/D}]\
+           [get_pins {_30922_/D}]\
+           [get_pins {_30931_/D}]\
+           [get_pins {_30936_/D}]\
+           [get_pins {_30941_/D}]\
+           [get_pins {_30953_/D}]\
+           [get_pins {_30960_/D}]\
+           [get_pins {_30975_/D}]\
+           [get_pins {_30981_/D}]\
+           [get_pins {_30987_/D}]\
+           [get_pins {_30993_/D}]\
+           [get_pins {_30999_/D}]\
+           [get_pins {_31004_/D}]\
+           [get_pins {_31009_/D}]\
+           [get_pins {_31014_/D}]\
+           [get_pins {_31037_/D}]\
+           [get_pins {_31044_/D}]\
+           [get_pins {_31045_/D}]\
+           [get_pins {_31061_/D}]\
+           [get_pins {_31626_/D}]\
+           [get_pins {_31772_/D}]\
+           [get_pins {_31773_/D}]\
+           [get_pins {_31949_/D}]\
+           [get_pins {_32876_/D}]\
+           [get_pins {_32904_/D}]\
+           [get_pins {_34003_/D}]\
+           [get_pins {_34005_/D}]\
+           [get_pins {_34010_/D}]\
+           [get_pins {_34065_/D}]\
+           [get_pins {_34076_/D}]\
+           [get_pins {_34077_/D}]\
+           [get_pins {_34086_/D}]\
+           [get_pins {_34128_/D}]\
+           [get_pins {_34134_/D}]\
+           [get_pins {_34179_/D}]\
+           [get_pins {_35585_/D}]\
+           [get_pins {_35871_/D}]\
+           [get_pins {_35897_/D}]\
+           [get_pins {_35903_/D}]\
+           [get_pins {_35985_/D}]\
+           [get_pins {_36042_/D}]\
+           [get_pins {_36063_/D}]\
+           [get_pins {_36095_/D}]\
+           [get_pins {_36260_/D}]\
+           [get_pins {_36267_/D}]\
+           [get_pins {_36305_/D}]\
+           [get_pins {_36344_/D}]\
+           [get_pins {_36355_/D}]\
+           [get_pins {_36641_/D}]\
+           [get_pins {_37974_/D}]\
+           [get_pins {_38004_/D}]\
+           [get_pins {_38079_/D}]\
+           [get_pins {_38106_/D}]\
+           [get_pins {_38122_/D}]\
+           [get_pins {_38142_/D}]\
+           [get_pins {_38158_/D}]\
+           [get_pins {_38196_/D}]\
+           [get_pins {_38214_/D}]\
+           [get_pins {_38241_/D}]\
+           [get_pins {_38296_/D}]\
+           [get_pins {_38305_/D}]\
+           [get_pins {_38314_/D}]\
+           [get_pins {_38325_/D}]\
+           [get_pins {_38336_/D}]\
+           [get_pins {_38347_/D}]\
+           [get_pins {_38471_/D}]\
+           [get_pins {_38489_/D}]\
+           [get_pins {_38490_/D}]\
+           [get_pins {_38497_/D}]\
+           [get_pins {_38506_/D}]\
+           [get_pins {_38515_/D}]\
+           [get_pins {_38525_/D}]\
+           [get_pins {_38532_/D}]\
+           [get_pins {_38541_/D}]\
+           [get_pins {_38546_/D}]\
+           [get_pins {_38555_/D}]\
+           [get_pins {_38556_/D}]\
+           [get_pins {_38565_/D}]\
+           [get_pins {_38566_/D}]\
+           [get_pins {_39371_/D}]\
+           [get_pins {_39528_/D}]\
+           [get_pins {_39537_/D}]\
+           [get_pins {_43352_/D}]\
+           [get_pins {_43577_/D}]\
+           [get_pins {_43843_/D}]\
+           [get_pins {_43916_/D}]\
+           [get_pins {_43994_/D}]\
+           [get_pins {_44062_/D}]\
+           [get_pins {_44202_/D}]\
+           [get_pins {_44313_/D}]\
+           [get_pins {_44444_/D}]\
+           [get_pins {_44687_/D}]\
+           [get_pins {_44726_/D}]\
+           [get_pins {_44804_/D}]\
+           [get_pins {_44872_/D}]\
+           [get_pins {_45276_/D}]\
+           [get_pins {_45483_/D}]\
+           [get_pins {_45552_/D}]\
+           [get_pins {_46055_/D}]\
+           [get_pins {_46178_/D}]\
+           [get_pins {_46553_/D}]\
+           [get_pins {_46577_/D}]\
+           [get_pins {_48492_/D}]\
+           [get_pins {_48706_/D}]\
+           [get_pins {_48776_/D}]\
+           [get_pins {_48794_/D}]\
+           [get_pins {_48809_/D}]\
+           [get_pins {_49613_/D}]\
+           [get_pins {_49622_/D}]\
+           [get_pins {_49684_/D}]\
+           [get_pins {_49745_/D}]\
+           [get_pins {_50076_/D}]\
+           [get_pins {_50079_/D}]\
+           [get_pins {_50082_/D}]\
+           [get_pins {_50085_/D}]\
+           [get_pins {_50125_/D}]\
+           [get_pins {_50128_/D}]\
+           [get_pins {_50129_/D}]\
+           [get_pins {_50130_/D}]\
+           [get_pins {_50131_/D}]\
+           [get_pins {_50134_/D}]\
+           [get_pins {_50135_/D}]\
+           [get_pins {_50137_/D}]\
+           [get_pins {_50138_/D}]\
+           [get_pins {_50139_/D}]\
+           [get_pins {_50191_/D}]\
+           [get_pins {_50195_/D}]\
+           [get_pins {_50209_/D}]\
+           [get_pins {_50228_/D}]\
+           [get_pins {_50231_/D}]\
+           [get_pins {_50236_/D}]\
+           [get_pins {_50237_/D}]\
+           [get_pins {_50311_/D}]\
+           [get_pins {_50325_/D}]\
+           [get_pins {_50329_/D}]\
+           [get_pins {_50338_/D}]\
+           [get_pins {_50342_/D}]\
+           [get_pins {_50350_/D}]\
+           [get_pins {_50354_/D}]\
+           [get_pins {_50362_/D}]\
+           [get_pins {_50367_/D}]\
+           [get_pins {_50376_/D}]\
+           [get_pins {_50389_/D}]\
+           [get_pins {_50393_/D}]\
+           [get_pins {_50402_/D}]\
+           [get_pins {_50406_/D}]\
+           [get_pins {_50415_/D}]\
+           [get_pins {_50419_/D}]\
+           [get_pins {_50427_/D}]\
+           [get_pins {_50441_/D}]\
+           [get_pins {_50445_/D}]\
+           [get_pins {_50454_/D}]\
+           [get_pins {_50467_/D}]\
+           [get_pins {_50471_/D}]\
+           [get_pins {_50480_/D}]\
+           [get_pins {_50484_/D}]\
+           [get_pins {_50493_/D}]\
+           [get_pins {_50497_/D}]\
+           [get_pins {_50505_/D}]\
+           [get_pins {_50509_/D}]\
+           [get_pins {_50518_/D}]\
+           [get_pins {_50522_/D}]\
+           [get_pins {_50529_/D}]\
+           [get_pins {_50533_/D}]\
+           [get_pins {_50541_/D}]\
+           [get_pins {_50545_/D}]\
+           [get_pins {_50554_/D}]\
+           [get_pins {_50568_/D}]\
+           [get_pins {_50572_/D}]\
+           [get_pins {_50580_/D}]\
+           [get_pins {_50584_/D}]\
+           [get_pins {_50593_/D}]\
+           [get_pins {_50597_/D}]\
+           [get_pins {_50605_/D}]\
+           [get_pins {_50606_/D}]\
+           [get_pins {_50628_/D}]\
+           [get_pins {_50653_/D}]\
            [get_pins {spare_i00_sdfrtp_1_0/D}]\
            [get_pins {spare_i00_sdfrtp_1_1/D}]\
            [get_pins {spare_i01_sdfrtp_1_0/D}]\
@@ -1561,6 +1546,16 @@ set_false_path -hold\
            [get_pins {spare_i66_sdfrtp_1_1/D}]\
            [get_pins {spare_i67_sdfrtp_1_0/D}]\
            [get_pins {spare_i67_sdfrtp_1_1/D}]\
+           [get_pins {spare_i68_sdfrtp_1_0/D}]\
+           [get_pins {spare_i68_sdfrtp_1_1/D}]\
+           [get_pins {spare_i69_sdfrtp_1_0/D}]\
+           [get_pins {spare_i69_sdfrtp_1_1/D}]\
+           [get_pins {spare_i70_sdfrtp_1_0/D}]\
+           [get_pins {spare_i70_sdfrtp_1_1/D}]\
+           [get_pins {spare_i71_sdfrtp_1_0/D}]\
+           [get_pins {spare_i71_sdfrtp_1_1/D}]\
+           [get_pins {spare_i72_sdfrtp_1_0/D}]\
+           [get_pins {spare_i72_sdfrtp_1_1/D}]\
            [get_pins {u_bank0.add_addr[0]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[1]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[2]$_DFF_P_/D}]\
@@ -4218,6 +4213,23 @@ set_false_path -hold\
            [get_pins {u_corr.best_sum[7]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.centre_base[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[0].pair_node.right_wins$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[10].pair_node.right_wins$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[11].pair_node.right_wins$_DFF_PP0_/D}]\
@@ -4251,14 +4263,6 @@ set_false_path -hold\
            [get_pins {u_corr.early_base[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_base[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[2]$_DFF_PP0_/D}]\
@@ -4286,37 +4290,6 @@ set_false_path -hold\
            [get_pins {u_corr.expected_tag[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.expected_tag[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.fall$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.fresh$_DFF_PP0_/D}]\
            [get_pins {u_corr.gap_count[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.gap_count[1]$_DFFE_PP0P_/D}]\
@@ -4329,14 +4302,6 @@ set_false_path -hold\
            [get_pins {u_corr.late_base[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_base[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[2]$_DFF_PP0_/D}]\
@@ -4346,11 +4311,109 @@ set_false_path -hold\
            [get_pins {u_corr.late_step[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.level_loaded$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[0][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[1][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[2][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[3][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.mode[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.mode[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.own_centred[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[9]$_DFF_PP0_/D}]\
            [get_pins {u_corr.pair[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.pair[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.pair_delay[0][0][0]$_DFFE_PP0P_/D}]\
@@ -5390,6 +5453,14 @@ set_false_path -hold\
            [get_pins {u_corr.range[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.range[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.range[2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.reference_centred[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.reference_delay[0][0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[0][1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[0][2]$_DFFE_PP0P_/D}]\
@@ -5806,6 +5877,19 @@ set_false_path -hold\
            [get_pins {u_corr.reference_delay[9][5]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[9][6]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[9][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.reference_level[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[9]$_DFF_PP0_/D}]\
            [get_pins {u_corr.remaining[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.remaining[10]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.remaining[11]$_DFFE_PP0P_/D}]\
@@ -5862,6 +5946,76 @@ set_false_path -hold\
            [get_pins {u_corr.skew[2][7]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[2][8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[2][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_point[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[13]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[14]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[15]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[16]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[17]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[18]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[19]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[20]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_total[0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[19]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[20]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[21]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[22]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[23]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[24]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[25]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[26]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[27]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[28]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[29]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[30]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[31]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[32]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[33]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[34]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[35]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[5]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.swept$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.taken$_DFF_PP0_/D}]\
            [get_pins {u_corr.tap[0][0]$_DFF_PP0_/D}]\

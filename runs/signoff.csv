@@ -2,35 +2,35 @@ name,figure,value
 etr,bench_sets_per_kcycle,1000
 etr,bench_workload_from_ns,8522
 etr,bench_workload_to_ns,37923
-etr,cell_area_um2,510198
+etr,cell_area_um2,527154
 etr,core_area_um2,5.88374e+06
 etr,die_area_um2,5.98682e+06
-etr,excepted_endpoints,1361
+etr,excepted_endpoints,1541
 etr,exceptions,19
-etr,hold_slack_ns,0.126807
+etr,hold_slack_ns,0.087443
 etr,max_delays_ns,43.333
 etr,period_ns,13.333
-etr,power_mw,117.35
-etr,setup_slack_ns,1.33305
-etr,synth_cells,30385
-etr,timed_endpoints,31752
-etr,wire_length_um,2.50493e+06
+etr,power_mw,119.364
+etr,setup_slack_ns,0.090775
+etr,synth_cells,31586
+etr,timed_endpoints,32547
+etr,wire_length_um,2.55648e+06
 etr-compact,bench_sets_per_kcycle,1000
 etr-compact,bench_workload_from_ns,8522
 etr-compact,bench_workload_to_ns,37923
-etr-compact,cell_area_um2,517194
+etr-compact,cell_area_um2,539804
 etr-compact,core_area_um2,4.39885e+06
 etr-compact,die_area_um2,4.48805e+06
-etr-compact,excepted_endpoints,1361
+etr-compact,excepted_endpoints,1541
 etr-compact,exceptions,19
-etr-compact,hold_slack_ns,0.099385
+etr-compact,hold_slack_ns,0.09729
 etr-compact,max_delays_ns,43.333
 etr-compact,period_ns,13.333
-etr-compact,power_mw,117.422
-etr-compact,setup_slack_ns,0.770383
-etr-compact,synth_cells,30385
-etr-compact,timed_endpoints,31752
-etr-compact,wire_length_um,2.68116e+06
+etr-compact,power_mw,119.944
+etr-compact,setup_slack_ns,0.621942
+etr-compact,synth_cells,31586
+etr-compact,timed_endpoints,32547
+etr-compact,wire_length_um,2.75161e+06
 etr-eco1,bench_sets_per_kcycle,1000
 etr-eco1,bench_workload_from_ns,8522
 etr-eco1,bench_workload_to_ns,37923
@@ -114,16 +114,16 @@ etr-lp,wire_length_um,2.5007e+06
 etr90,bench_sets_per_kcycle,1000
 etr90,bench_workload_from_ns,7124
 etr90,bench_workload_to_ns,31626
-etr90,cell_area_um2,521170
+etr90,cell_area_um2,524300
 etr90,core_area_um2,5.88374e+06
 etr90,die_area_um2,5.98682e+06
-etr90,excepted_endpoints,1361
+etr90,excepted_endpoints,1541
 etr90,exceptions,19
-etr90,hold_slack_ns,0.08208
+etr90,hold_slack_ns,0.101613
 etr90,max_delays_ns,41.111
 etr90,period_ns,11.111
-etr90,power_mw,142.565
-etr90,setup_slack_ns,0.871619
-etr90,synth_cells,31595
-etr90,timed_endpoints,31752
-etr90,wire_length_um,2.57373e+06
+etr90,power_mw,142.128
+etr90,setup_slack_ns,0.511728
+etr90,synth_cells,32580
+etr90,timed_endpoints,32547
+etr90,wire_length_um,2.53471e+06

@@ -11,386 +11,386 @@ create_clock -name scan_clk -period 40.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_corr.accumulator[11][20]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.wdata[10]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
 set_false_path -hold\
     -from [list [get_cells {u_rec_fifo.store[0][0]$_DFFE_PP_}]\
            [get_cells {u_rec_fifo.store[0][10]$_DFFE_PP_}]\
@@ -1168,277 +1168,354 @@ set_false_path -hold\
            [get_cells {u_smp_fifo.store[7][7]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][8]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][9]$_DFFE_PP_}]]\
-    -to [list [get_pins {_26695_/D}]\
-           [get_pins {_26717_/D}]\
-           [get_pins {_26723_/D}]\
-           [get_pins {_26731_/D}]\
-           [get_pins {_26740_/D}]\
-           [get_pins {_26869_/D}]\
-           [get_pins {_26873_/D}]\
-           [get_pins {_26884_/D}]\
-           [get_pins {_26893_/D}]\
-           [get_pins {_26905_/D}]\
-           [get_pins {_26915_/D}]\
-           [get_pins {_26923_/D}]\
-           [get_pins {_26935_/D}]\
-           [get_pins {_26938_/D}]\
-           [get_pins {_26939_/D}]\
-           [get_pins {_27061_/D}]\
-           [get_pins {_27263_/D}]\
-           [get_pins {_27298_/D}]\
-           [get_pins {_27330_/D}]\
-           [get_pins {_27506_/D}]\
-           [get_pins {_27550_/D}]\
-           [get_pins {_27628_/D}]\
-           [get_pins {_27640_/D}]\
-           [get_pins {_27751_/D}]\
-           [get_pins {_27846_/D}]\
-           [get_pins {_28006_/D}]\
-           [get_pins {_28057_/D}]\
-           [get_pins {_28186_/D}]\
-           [get_pins {_28197_/D}]\
-           [get_pins {_28198_/D}]\
-           [get_pins {_28224_/D}]\
-           [get_pins {_28246_/D}]\
-           [get_pins {_28301_/D}]\
-           [get_pins {_28308_/D}]\
-           [get_pins {_28312_/D}]\
-           [get_pins {_28323_/D}]\
-           [get_pins {_28395_/D}]\
-           [get_pins {_28396_/D}]\
-           [get_pins {_28397_/D}]\
-           [get_pins {_28398_/D}]\
-           [get_pins {_28399_/D}]\
-           [get_pins {_28400_/D}]\
-           [get_pins {_28401_/D}]\
-           [get_pins {_28455_/D}]\
-           [get_pins {_28456_/D}]\
-           [get_pins {_28473_/D}]\
-           [get_pins {_28535_/D}]\
-           [get_pins {_28871_/D}]\
-           [get_pins {_28919_/D}]\
+    -to [list [get_pins {_27297_/D}]\
+           [get_pins {_27752_/D}]\
+           [get_pins {_27763_/D}]\
+           [get_pins {_27864_/D}]\
+           [get_pins {_27897_/D}]\
+           [get_pins {_27993_/D}]\
+           [get_pins {_28022_/D}]\
+           [get_pins {_28031_/D}]\
+           [get_pins {_28040_/D}]\
+           [get_pins {_28074_/D}]\
+           [get_pins {_28088_/D}]\
+           [get_pins {_28098_/D}]\
+           [get_pins {_28099_/D}]\
+           [get_pins {_28156_/D}]\
+           [get_pins {_28163_/D}]\
+           [get_pins {_28521_/D}]\
+           [get_pins {_28557_/D}]\
+           [get_pins {_28596_/D}]\
            [get_pins {_28928_/D}]\
-           [get_pins {_28948_/D}]\
-           [get_pins {_28959_/D}]\
-           [get_pins {_28963_/D}]\
-           [get_pins {_29053_/D}]\
-           [get_pins {_29189_/D}]\
-           [get_pins {_29416_/D}]\
-           [get_pins {_29551_/D}]\
-           [get_pins {_29571_/D}]\
-           [get_pins {_29592_/D}]\
-           [get_pins {_29622_/D}]\
-           [get_pins {_29837_/D}]\
-           [get_pins {_30490_/D}]\
-           [get_pins {_30824_/D}]\
-           [get_pins {_30857_/D}]\
+           [get_pins {_28933_/D}]\
+           [get_pins {_28937_/D}]\
+           [get_pins {_28939_/D}]\
+           [get_pins {_28951_/D}]\
+           [get_pins {_28957_/D}]\
+           [get_pins {_28960_/D}]\
+           [get_pins {_29011_/D}]\
+           [get_pins {_29019_/D}]\
+           [get_pins {_29029_/D}]\
+           [get_pins {_29054_/D}]\
+           [get_pins {_29066_/D}]\
+           [get_pins {_29075_/D}]\
+           [get_pins {_29084_/D}]\
+           [get_pins {_29103_/D}]\
+           [get_pins {_29133_/D}]\
+           [get_pins {_29140_/D}]\
+           [get_pins {_29142_/D}]\
+           [get_pins {_29151_/D}]\
+           [get_pins {_29199_/D}]\
+           [get_pins {_29201_/D}]\
+           [get_pins {_29204_/D}]\
+           [get_pins {_29206_/D}]\
+           [get_pins {_29219_/D}]\
+           [get_pins {_29246_/D}]\
+           [get_pins {_29284_/D}]\
+           [get_pins {_29331_/D}]\
+           [get_pins {_29394_/D}]\
+           [get_pins {_29397_/D}]\
+           [get_pins {_29645_/D}]\
+           [get_pins {_29646_/D}]\
+           [get_pins {_29669_/D}]\
+           [get_pins {_29679_/D}]\
+           [get_pins {_29687_/D}]\
+           [get_pins {_29736_/D}]\
+           [get_pins {_29890_/D}]\
+           [get_pins {_29961_/D}]\
+           [get_pins {_29965_/D}]\
+           [get_pins {_29993_/D}]\
+           [get_pins {_30000_/D}]\
+           [get_pins {_30187_/D}]\
+           [get_pins {_30468_/D}]\
+           [get_pins {_30620_/D}]\
+           [get_pins {_30751_/D}]\
            [get_pins {_30876_/D}]\
-           [get_pins {_31499_/D}]\
-           [get_pins {_31504_/D}]\
-           [get_pins {_31509_/D}]\
-           [get_pins {_31514_/D}]\
+           [get_pins {_30972_/D}]\
+           [get_pins {_31410_/D}]\
+           [get_pins {_31434_/D}]\
+           [get_pins {_31443_/D}]\
+           [get_pins {_31448_/D}]\
+           [get_pins {_31453_/D}]\
+           [get_pins {_31458_/D}]\
+           [get_pins {_31463_/D}]\
+           [get_pins {_31468_/D}]\
+           [get_pins {_31473_/D}]\
+           [get_pins {_31478_/D}]\
+           [get_pins {_31483_/D}]\
+           [get_pins {_31488_/D}]\
+           [get_pins {_31493_/D}]\
+           [get_pins {_31498_/D}]\
+           [get_pins {_31503_/D}]\
+           [get_pins {_31510_/D}]\
+           [get_pins {_31517_/D}]\
+           [get_pins {_31522_/D}]\
            [get_pins {_31527_/D}]\
-           [get_pins {_31532_/D}]\
-           [get_pins {_31537_/D}]\
-           [get_pins {_31542_/D}]\
-           [get_pins {_31547_/D}]\
-           [get_pins {_31552_/D}]\
-           [get_pins {_31557_/D}]\
-           [get_pins {_31562_/D}]\
-           [get_pins {_31567_/D}]\
+           [get_pins {_31534_/D}]\
+           [get_pins {_31540_/D}]\
+           [get_pins {_31546_/D}]\
+           [get_pins {_31551_/D}]\
+           [get_pins {_31556_/D}]\
+           [get_pins {_31561_/D}]\
+           [get_pins {_31566_/D}]\
            [get_pins {_31572_/D}]\
-           [get_pins {_31578_/D}]\
-           [get_pins {_31585_/D}]\
-           [get_pins {_31591_/D}]\
-           [get_pins {_31596_/D}]\
-           [get_pins {_31601_/D}]\
-           [get_pins {_31606_/D}]\
+           [get_pins {_31589_/D}]\
+           [get_pins {_31594_/D}]\
+           [get_pins {_31599_/D}]\
            [get_pins {_31611_/D}]\
-           [get_pins {_31616_/D}]\
-           [get_pins {_31622_/D}]\
-           [get_pins {_31627_/D}]\
-           [get_pins {_31632_/D}]\
-           [get_pins {_31637_/D}]\
-           [get_pins {_31642_/D}]\
-           [get_pins {_31647_/D}]\
-           [get_pins {_31652_/D}]\
-           [get_pins {_31657_/D}]\
-           [get_pins {_31662_/D}]\
-           [get_pins {_32135_/D}]\
-           [get_pins {_32144_/D}]\
-           [get_pins {_32207_/D}]\
-           [get_pins {_32511_/D}]\
-           [get_pins {_33452_/D}]\
-           [get_pins {_33941_/D}]\
-           [get_pins {_34285_/D}]\
-           [get_pins {_34380_/D}]\
-           [get_pins {_34418_/D}]\
-           [get_pins {_34464_/D}]\
-           [get_pins {_34465_/D}]\
-           [get_pins {_34472_/D}]\
-           [get_pins {_34492_/D}]\
-           [get_pins {_34750_/D}]\
-           [get_pins {_34895_/D}]\
-           [get_pins {_36904_/D}]\
-           [get_pins {_36916_/D}]\
-           [get_pins {_36917_/D}]\
-           [get_pins {_36919_/D}]\
-           [get_pins {_38373_/D}]\
-           [get_pins {_38382_/D}]\
-           [get_pins {_38428_/D}]\
-           [get_pins {_38465_/D}]\
-           [get_pins {_38482_/D}]\
-           [get_pins {_38492_/D}]\
-           [get_pins {_38502_/D}]\
-           [get_pins {_38519_/D}]\
-           [get_pins {_38527_/D}]\
-           [get_pins {_38537_/D}]\
-           [get_pins {_38554_/D}]\
-           [get_pins {_38562_/D}]\
-           [get_pins {_38572_/D}]\
-           [get_pins {_38588_/D}]\
-           [get_pins {_38607_/D}]\
-           [get_pins {_38623_/D}]\
-           [get_pins {_38632_/D}]\
-           [get_pins {_38642_/D}]\
-           [get_pins {_38658_/D}]\
-           [get_pins {_38783_/D}]\
-           [get_pins {_38811_/D}]\
-           [get_pins {_38832_/D}]\
-           [get_pins {_38833_/D}]\
-           [get_pins {_38849_/D}]\
-           [get_pins {_38850_/D}]\
-           [get_pins {_38866_/D}]\
-           [get_pins {_38867_/D}]\
-           [get_pins {_38883_/D}]\
-           [get_pins {_38884_/D}]\
-           [get_pins {_38899_/D}]\
-           [get_pins {_38900_/D}]\
-           [get_pins {_38941_/D}]\
-           [get_pins {_38952_/D}]\
-           [get_pins {_38976_/D}]\
-           [get_pins {_38995_/D}]\
-           [get_pins {_39019_/D}]\
-           [get_pins {_39034_/D}]\
-           [get_pins {_39041_/D}]\
-           [get_pins {_39050_/D}]\
-           [get_pins {_39061_/D}]\
-           [get_pins {_39071_/D}]\
-           [get_pins {_39079_/D}]\
-           [get_pins {_39109_/D}]\
-           [get_pins {_39143_/D}]\
-           [get_pins {_39153_/D}]\
-           [get_pins {_39164_/D}]\
-           [get_pins {_39174_/D}]\
-           [get_pins {_39210_/D}]\
-           [get_pins {_39219_/D}]\
-           [get_pins {_39233_/D}]\
-           [get_pins {_39244_/D}]\
-           [get_pins {_39253_/D}]\
-           [get_pins {_40341_/D}]\
-           [get_pins {_40418_/D}]\
-           [get_pins {_40445_/D}]\
-           [get_pins {_40449_/D}]\
-           [get_pins {_40461_/D}]\
-           [get_pins {_40470_/D}]\
-           [get_pins {_40496_/D}]\
-           [get_pins {_40514_/D}]\
-           [get_pins {_40583_/D}]\
-           [get_pins {_40865_/D}]\
-           [get_pins {_41000_/D}]\
-           [get_pins {_44371_/D}]\
-           [get_pins {_44545_/D}]\
-           [get_pins {_44884_/D}]\
-           [get_pins {_44936_/D}]\
-           [get_pins {_44971_/D}]\
-           [get_pins {_44981_/D}]\
-           [get_pins {_45252_/D}]\
-           [get_pins {_45297_/D}]\
-           [get_pins {_45420_/D}]\
-           [get_pins {_45756_/D}]\
-           [get_pins {_45807_/D}]\
-           [get_pins {_45941_/D}]\
-           [get_pins {_46138_/D}]\
-           [get_pins {_46225_/D}]\
-           [get_pins {_46272_/D}]\
-           [get_pins {_46330_/D}]\
-           [get_pins {_46641_/D}]\
-           [get_pins {_46655_/D}]\
-           [get_pins {_46673_/D}]\
-           [get_pins {_46833_/D}]\
-           [get_pins {_47075_/D}]\
-           [get_pins {_47301_/D}]\
-           [get_pins {_47403_/D}]\
-           [get_pins {_47454_/D}]\
-           [get_pins {_47500_/D}]\
-           [get_pins {_47536_/D}]\
-           [get_pins {_47866_/D}]\
-           [get_pins {_47966_/D}]\
-           [get_pins {_48029_/D}]\
-           [get_pins {_49050_/D}]\
-           [get_pins {_49060_/D}]\
-           [get_pins {_49063_/D}]\
-           [get_pins {_49103_/D}]\
-           [get_pins {_49111_/D}]\
-           [get_pins {_49115_/D}]\
-           [get_pins {_49123_/D}]\
-           [get_pins {_49136_/D}]\
-           [get_pins {_49139_/D}]\
-           [get_pins {_50230_/D}]\
-           [get_pins {_50236_/D}]\
-           [get_pins {_50237_/D}]\
-           [get_pins {_50238_/D}]\
-           [get_pins {_50239_/D}]\
-           [get_pins {_50248_/D}]\
-           [get_pins {_50256_/D}]\
-           [get_pins {_50269_/D}]\
-           [get_pins {_50272_/D}]\
-           [get_pins {_50281_/D}]\
-           [get_pins {_50283_/D}]\
-           [get_pins {_50285_/D}]\
-           [get_pins {_50287_/D}]\
-           [get_pins {_50288_/D}]\
-           [get_pins {_50290_/D}]\
-           [get_pins {_50308_/D}]\
-           [get_pins {_50321_/D}]\
-           [get_pins {_50391_/D}]\
-           [get_pins {_50395_/D}]\
-           [get_pins {_50403_/D}]\
-           [get_pins {_50409_/D}]\
-           [get_pins {_50418_/D}]\
-           [get_pins {_50422_/D}]\
-           [get_pins {_50432_/D}]\
-           [get_pins {_50445_/D}]\
-           [get_pins {_50461_/D}]\
-           [get_pins {_50464_/D}]\
-           [get_pins {_50473_/D}]\
-           [get_pins {_50477_/D}]\
-           [get_pins {_50486_/D}]\
-           [get_pins {_50490_/D}]\
-           [get_pins {_50499_/D}]\
-           [get_pins {_50513_/D}]\
-           [get_pins {_50517_/D}]\
-           [get_pins {_50528_/D}]\
-           [get_pins {_50529_/D}]\
-           [get_pins {_50538_/D}]\
-           [get_pins {_50551_/D}]\
-           [get_pins {_50555_/D}]\
-           [get_pins {_50565_/D}]\
-           [get_pins {_50579_/D}]\
-           [get_pins {_50583_/D}]\
-           [get_pins {_50593_/D}]\
-           [get_pins {_50597_/D}]\
-           [get_pins {_50606_/D}]\
-           [get_pins {_50610_/D}]\
-           [get_pins {_50619_/D}]\
-           [get_pins {_50623_/D}]\
-           [get_pins {_50632_/D}]\
-           [get_pins {_50646_/D}]\
+           [get_pins {_32116_/D}]\
+           [get_pins {_32394_/D}]\
+           [get_pins {_33100_/D}]\
+           [get_pins {_33417_/D}]\
+           [get_pins {_33420_/D}]\
+           [get_pins {_33488_/D}]\
+           [get_pins {_34177_/D}]\
+           [get_pins {_34178_/D}]\
+           [get_pins {_34228_/D}]\
+           [get_pins {_34230_/D}]\
+           [get_pins {_34239_/D}]\
+           [get_pins {_34249_/D}]\
+           [get_pins {_34294_/D}]\
+           [get_pins {_34301_/D}]\
+           [get_pins {_34381_/D}]\
+           [get_pins {_34438_/D}]\
+           [get_pins {_34454_/D}]\
+           [get_pins {_34718_/D}]\
+           [get_pins {_36378_/D}]\
+           [get_pins {_36567_/D}]\
+           [get_pins {_36573_/D}]\
+           [get_pins {_36579_/D}]\
+           [get_pins {_36585_/D}]\
+           [get_pins {_36603_/D}]\
+           [get_pins {_36630_/D}]\
+           [get_pins {_36636_/D}]\
+           [get_pins {_36654_/D}]\
+           [get_pins {_36666_/D}]\
+           [get_pins {_36672_/D}]\
+           [get_pins {_36679_/D}]\
+           [get_pins {_36696_/D}]\
+           [get_pins {_36702_/D}]\
+           [get_pins {_36708_/D}]\
+           [get_pins {_36715_/D}]\
+           [get_pins {_36721_/D}]\
+           [get_pins {_36741_/D}]\
+           [get_pins {_36747_/D}]\
+           [get_pins {_36753_/D}]\
+           [get_pins {_36759_/D}]\
+           [get_pins {_36766_/D}]\
+           [get_pins {_36772_/D}]\
+           [get_pins {_36779_/D}]\
+           [get_pins {_36785_/D}]\
+           [get_pins {_36802_/D}]\
+           [get_pins {_36815_/D}]\
+           [get_pins {_36836_/D}]\
+           [get_pins {_36842_/D}]\
+           [get_pins {_36849_/D}]\
+           [get_pins {_36856_/D}]\
+           [get_pins {_36875_/D}]\
+           [get_pins {_36893_/D}]\
+           [get_pins {_36894_/D}]\
+           [get_pins {_36896_/D}]\
+           [get_pins {_38433_/D}]\
+           [get_pins {_38443_/D}]\
+           [get_pins {_38473_/D}]\
+           [get_pins {_38487_/D}]\
+           [get_pins {_38506_/D}]\
+           [get_pins {_38513_/D}]\
+           [get_pins {_38521_/D}]\
+           [get_pins {_38529_/D}]\
+           [get_pins {_38545_/D}]\
+           [get_pins {_38552_/D}]\
+           [get_pins {_38561_/D}]\
+           [get_pins {_38569_/D}]\
+           [get_pins {_38579_/D}]\
+           [get_pins {_38586_/D}]\
+           [get_pins {_38594_/D}]\
+           [get_pins {_38602_/D}]\
+           [get_pins {_38614_/D}]\
+           [get_pins {_38621_/D}]\
+           [get_pins {_38630_/D}]\
+           [get_pins {_38638_/D}]\
+           [get_pins {_38648_/D}]\
+           [get_pins {_38659_/D}]\
+           [get_pins {_38667_/D}]\
+           [get_pins {_38678_/D}]\
+           [get_pins {_38685_/D}]\
+           [get_pins {_38694_/D}]\
+           [get_pins {_38700_/D}]\
+           [get_pins {_38748_/D}]\
+           [get_pins {_38825_/D}]\
+           [get_pins {_39011_/D}]\
+           [get_pins {_39702_/D}]\
+           [get_pins {_39716_/D}]\
+           [get_pins {_39717_/D}]\
+           [get_pins {_39724_/D}]\
+           [get_pins {_39727_/D}]\
+           [get_pins {_39737_/D}]\
+           [get_pins {_39738_/D}]\
+           [get_pins {_39747_/D}]\
+           [get_pins {_39748_/D}]\
+           [get_pins {_39756_/D}]\
+           [get_pins {_39765_/D}]\
+           [get_pins {_40856_/D}]\
+           [get_pins {_40863_/D}]\
+           [get_pins {_45144_/D}]\
+           [get_pins {_45162_/D}]\
+           [get_pins {_45304_/D}]\
+           [get_pins {_45330_/D}]\
+           [get_pins {_45542_/D}]\
+           [get_pins {_45688_/D}]\
+           [get_pins {_45713_/D}]\
+           [get_pins {_45820_/D}]\
+           [get_pins {_46044_/D}]\
+           [get_pins {_46155_/D}]\
+           [get_pins {_46169_/D}]\
+           [get_pins {_46242_/D}]\
+           [get_pins {_46454_/D}]\
+           [get_pins {_46558_/D}]\
+           [get_pins {_46602_/D}]\
+           [get_pins {_46837_/D}]\
+           [get_pins {_46846_/D}]\
+           [get_pins {_46893_/D}]\
+           [get_pins {_46995_/D}]\
+           [get_pins {_47032_/D}]\
+           [get_pins {_47056_/D}]\
+           [get_pins {_47116_/D}]\
+           [get_pins {_47125_/D}]\
+           [get_pins {_47139_/D}]\
+           [get_pins {_47224_/D}]\
+           [get_pins {_47340_/D}]\
+           [get_pins {_47388_/D}]\
+           [get_pins {_47489_/D}]\
+           [get_pins {_47503_/D}]\
+           [get_pins {_47553_/D}]\
+           [get_pins {_47601_/D}]\
+           [get_pins {_47638_/D}]\
+           [get_pins {_47683_/D}]\
+           [get_pins {_47769_/D}]\
+           [get_pins {_48086_/D}]\
+           [get_pins {_48104_/D}]\
+           [get_pins {_48158_/D}]\
+           [get_pins {_48207_/D}]\
+           [get_pins {_48242_/D}]\
+           [get_pins {_48256_/D}]\
+           [get_pins {_48274_/D}]\
+           [get_pins {_48338_/D}]\
+           [get_pins {_48371_/D}]\
+           [get_pins {_48405_/D}]\
+           [get_pins {_48432_/D}]\
+           [get_pins {_48570_/D}]\
+           [get_pins {_48670_/D}]\
+           [get_pins {_48706_/D}]\
+           [get_pins {_48858_/D}]\
+           [get_pins {_48977_/D}]\
+           [get_pins {_49140_/D}]\
+           [get_pins {_49876_/D}]\
+           [get_pins {_49942_/D}]\
+           [get_pins {_49997_/D}]\
+           [get_pins {_50013_/D}]\
+           [get_pins {_50030_/D}]\
+           [get_pins {_50038_/D}]\
+           [get_pins {_50049_/D}]\
+           [get_pins {_50059_/D}]\
+           [get_pins {_50062_/D}]\
+           [get_pins {_50076_/D}]\
+           [get_pins {_50112_/D}]\
+           [get_pins {_50220_/D}]\
+           [get_pins {_50575_/D}]\
+           [get_pins {_50587_/D}]\
+           [get_pins {_50594_/D}]\
+           [get_pins {_50600_/D}]\
            [get_pins {_50650_/D}]\
-           [get_pins {_50674_/D}]\
-           [get_pins {_50688_/D}]\
+           [get_pins {_50669_/D}]\
+           [get_pins {_50684_/D}]\
            [get_pins {_50692_/D}]\
-           [get_pins {_50696_/D}]\
+           [get_pins {_51609_/D}]\
+           [get_pins {_51615_/D}]\
+           [get_pins {_51631_/D}]\
+           [get_pins {_51644_/D}]\
+           [get_pins {_51646_/D}]\
+           [get_pins {_51904_/D}]\
+           [get_pins {_51909_/D}]\
+           [get_pins {_51915_/D}]\
+           [get_pins {_51934_/D}]\
+           [get_pins {_51993_/D}]\
+           [get_pins {_51994_/D}]\
+           [get_pins {_52000_/D}]\
+           [get_pins {_52001_/D}]\
+           [get_pins {_52002_/D}]\
+           [get_pins {_52003_/D}]\
+           [get_pins {_52004_/D}]\
+           [get_pins {_52005_/D}]\
+           [get_pins {_52006_/D}]\
+           [get_pins {_52008_/D}]\
+           [get_pins {_52009_/D}]\
+           [get_pins {_52010_/D}]\
+           [get_pins {_52015_/D}]\
+           [get_pins {_52017_/D}]\
+           [get_pins {_52021_/D}]\
+           [get_pins {_52022_/D}]\
+           [get_pins {_52028_/D}]\
+           [get_pins {_52031_/D}]\
+           [get_pins {_52034_/D}]\
+           [get_pins {_52036_/D}]\
+           [get_pins {_52043_/D}]\
+           [get_pins {_52045_/D}]\
+           [get_pins {_52046_/D}]\
+           [get_pins {_52048_/D}]\
+           [get_pins {_52051_/D}]\
+           [get_pins {_52071_/D}]\
+           [get_pins {_52077_/D}]\
+           [get_pins {_52086_/D}]\
+           [get_pins {_52120_/D}]\
+           [get_pins {_52179_/D}]\
+           [get_pins {_52183_/D}]\
+           [get_pins {_52192_/D}]\
+           [get_pins {_52196_/D}]\
+           [get_pins {_52205_/D}]\
+           [get_pins {_52209_/D}]\
+           [get_pins {_52217_/D}]\
+           [get_pins {_52231_/D}]\
+           [get_pins {_52235_/D}]\
+           [get_pins {_52245_/D}]\
+           [get_pins {_52250_/D}]\
+           [get_pins {_52260_/D}]\
+           [get_pins {_52264_/D}]\
+           [get_pins {_52275_/D}]\
+           [get_pins {_52277_/D}]\
+           [get_pins {_52287_/D}]\
+           [get_pins {_52300_/D}]\
+           [get_pins {_52304_/D}]\
+           [get_pins {_52314_/D}]\
+           [get_pins {_52318_/D}]\
+           [get_pins {_52328_/D}]\
+           [get_pins {_52332_/D}]\
+           [get_pins {_52357_/D}]\
+           [get_pins {_52361_/D}]\
+           [get_pins {_52373_/D}]\
+           [get_pins {_52377_/D}]\
+           [get_pins {_52386_/D}]\
+           [get_pins {_52390_/D}]\
+           [get_pins {_52399_/D}]\
+           [get_pins {_52403_/D}]\
+           [get_pins {_52411_/D}]\
+           [get_pins {_52415_/D}]\
+           [get_pins {_52422_/D}]\
+           [get_pins {_52428_/D}]\
+           [get_pins {_52440_/D}]\
+           [get_pins {_52444_/D}]\
+           [get_pins {_52453_/D}]\
+           [get_pins {_52457_/D}]\
+           [get_pins {_52466_/D}]\
+           [get_pins {_52470_/D}]\
+           [get_pins {_52488_/D}]\
+           [get_pins {_52491_/D}]\
+           [get_pins {_52493_/D}]\
+           [get_pins {_52498_/D}]\
+           [get_pins {_52500_/D}]\
+           [get_pins {_52513_/D}]\
+           [get_pins {_52529_/D}]\
+           [get_pins {_52543_/D}]\
            [get_pins {spare_i00_sdfrtp_1_0/D}]\
            [get_pins {spare_i00_sdfrtp_1_1/D}]\
            [get_pins {spare_i01_sdfrtp_1_0/D}]\
@@ -1569,6 +1646,8 @@ set_false_path -hold\
            [get_pins {spare_i63_sdfrtp_1_1/D}]\
            [get_pins {spare_i64_sdfrtp_1_0/D}]\
            [get_pins {spare_i64_sdfrtp_1_1/D}]\
+           [get_pins {spare_i65_sdfrtp_1_0/D}]\
+           [get_pins {spare_i65_sdfrtp_1_1/D}]\
            [get_pins {u_bank0.add_addr[0]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[1]$_DFF_P_/D}]\
            [get_pins {u_bank0.add_addr[2]$_DFF_P_/D}]\
@@ -4226,6 +4305,23 @@ set_false_path -hold\
            [get_pins {u_corr.best_sum[7]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.centre_base[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[0].pair_node.right_wins$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[10].pair_node.right_wins$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[11].pair_node.right_wins$_DFF_PP0_/D}]\
@@ -4259,14 +4355,6 @@ set_false_path -hold\
            [get_pins {u_corr.early_base[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_base[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[2]$_DFF_PP0_/D}]\
@@ -4294,37 +4382,6 @@ set_false_path -hold\
            [get_pins {u_corr.expected_tag[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.expected_tag[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.fall$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_offset[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_point[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.far_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.fresh$_DFF_PP0_/D}]\
            [get_pins {u_corr.gap_count[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.gap_count[1]$_DFFE_PP0P_/D}]\
@@ -4337,14 +4394,6 @@ set_false_path -hold\
            [get_pins {u_corr.late_base[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_base[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[2]$_DFF_PP0_/D}]\
@@ -4354,11 +4403,109 @@ set_false_path -hold\
            [get_pins {u_corr.late_step[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.level_loaded$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[0][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[1][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[2][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[3][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.mode[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.mode[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.own_centred[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[9]$_DFF_PP0_/D}]\
            [get_pins {u_corr.pair[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.pair[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.pair_delay[0][0][0]$_DFFE_PP0P_/D}]\
@@ -5398,6 +5545,14 @@ set_false_path -hold\
            [get_pins {u_corr.range[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.range[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.range[2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.reference_centred[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.reference_delay[0][0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[0][1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[0][2]$_DFFE_PP0P_/D}]\
@@ -5814,6 +5969,19 @@ set_false_path -hold\
            [get_pins {u_corr.reference_delay[9][5]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[9][6]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[9][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.reference_level[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[9]$_DFF_PP0_/D}]\
            [get_pins {u_corr.remaining[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.remaining[10]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.remaining[11]$_DFFE_PP0P_/D}]\
@@ -5870,6 +6038,76 @@ set_false_path -hold\
            [get_pins {u_corr.skew[2][7]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[2][8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[2][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_point[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[13]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[14]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[15]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[16]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[17]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[18]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[19]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[20]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_total[0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[19]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[20]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[21]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[22]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[23]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[24]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[25]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[26]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[27]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[28]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[29]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[30]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[31]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[32]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[33]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[34]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[35]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[5]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.swept$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.taken$_DFF_PP0_/D}]\
            [get_pins {u_corr.tap[0][0]$_DFF_PP0_/D}]\
