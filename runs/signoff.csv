@@ -98,19 +98,19 @@ etr-eco2-compact,wire_length_um,2.62652e+06
 etr-lp,bench_sets_per_kcycle,1000
 etr-lp,bench_workload_from_ns,8522
 etr-lp,bench_workload_to_ns,37923
-etr-lp,cell_area_um2,505625
+etr-lp,cell_area_um2,531102
 etr-lp,core_area_um2,5.88374e+06
 etr-lp,die_area_um2,5.98682e+06
-etr-lp,excepted_endpoints,1358
+etr-lp,excepted_endpoints,1541
 etr-lp,exceptions,19
-etr-lp,hold_slack_ns,0.123809
+etr-lp,hold_slack_ns,0.115305
 etr-lp,max_delays_ns,43.333
 etr-lp,period_ns,13.333
-etr-lp,power_mw,92.3584
-etr-lp,setup_slack_ns,0.520005
-etr-lp,synth_cells,28882
-etr-lp,timed_endpoints,33395
-etr-lp,wire_length_um,2.5007e+06
+etr-lp,power_mw,93.0912
+etr-lp,setup_slack_ns,0.686122
+etr-lp,synth_cells,31560
+etr-lp,timed_endpoints,32579
+etr-lp,wire_length_um,2.58704e+06
 etr90,bench_sets_per_kcycle,1000
 etr90,bench_workload_from_ns,7124
 etr90,bench_workload_to_ns,31626

@@ -11,386 +11,386 @@ create_clock -name scan_clk -period 40.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 1.2000 scan_clk
 set_clock_uncertainty -hold 0.0500 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_we}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch0[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch1[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch2[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_ch3[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_last}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {rec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {sts_busy}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {sts_irq}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
-set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.set_data[10]$_DFF_PP0_/CLK}] [get_ports {sts_lock}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_ready}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_req}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_we}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch0[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch1[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch2[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_ch3[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_last}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_last}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_valid}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {rec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {sts_busy}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {sts_busy}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {sts_irq}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {sts_irq}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {sts_lock}]
+set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_bank5.look_read$_DFF_P_/CLK}] [get_ports {sts_lock}]
 set_false_path -hold\
     -from [list [get_cells {u_rec_fifo.store[0][0]$_DFFE_PP_}]\
            [get_cells {u_rec_fifo.store[0][10]$_DFFE_PP_}]\
@@ -1168,299 +1168,252 @@ set_false_path -hold\
            [get_cells {u_smp_fifo.store[7][7]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][8]$_DFFE_PP_}]\
            [get_cells {u_smp_fifo.store[7][9]$_DFFE_PP_}]]\
-    -to [list [get_pins {_23871_/D}]\
-           [get_pins {_24149_/D}]\
-           [get_pins {_24155_/D}]\
-           [get_pins {_24164_/D}]\
-           [get_pins {_24290_/D}]\
-           [get_pins {_24298_/D}]\
-           [get_pins {_24300_/D}]\
-           [get_pins {_24303_/D}]\
-           [get_pins {_24315_/D}]\
-           [get_pins {_24324_/D}]\
-           [get_pins {_24333_/D}]\
-           [get_pins {_24510_/D}]\
-           [get_pins {_24519_/D}]\
-           [get_pins {_24807_/D}]\
-           [get_pins {_24808_/D}]\
-           [get_pins {_24809_/D}]\
-           [get_pins {_24810_/D}]\
-           [get_pins {_24811_/D}]\
-           [get_pins {_24812_/D}]\
-           [get_pins {_24818_/D}]\
-           [get_pins {_24823_/D}]\
-           [get_pins {_24836_/D}]\
-           [get_pins {_24843_/D}]\
-           [get_pins {_24850_/D}]\
-           [get_pins {_24857_/D}]\
-           [get_pins {_24864_/D}]\
-           [get_pins {_24870_/D}]\
-           [get_pins {_24871_/D}]\
-           [get_pins {_24916_/D}]\
-           [get_pins {_24917_/D}]\
-           [get_pins {_24954_/D}]\
-           [get_pins {_24955_/D}]\
-           [get_pins {_25365_/D}]\
-           [get_pins {_25510_/D}]\
-           [get_pins {_25940_/D}]\
-           [get_pins {_25948_/D}]\
-           [get_pins {_26054_/D}]\
-           [get_pins {_26055_/D}]\
-           [get_pins {_26057_/D}]\
-           [get_pins {_26062_/D}]\
-           [get_pins {_26120_/D}]\
-           [get_pins {_26136_/D}]\
-           [get_pins {_26169_/D}]\
-           [get_pins {_26219_/D}]\
-           [get_pins {_26231_/D}]\
-           [get_pins {_26264_/D}]\
+    -to [list [get_pins {_26457_/D}]\
+           [get_pins {_26458_/D}]\
+           [get_pins {_26459_/D}]\
+           [get_pins {_26461_/D}]\
+           [get_pins {_26467_/D}]\
+           [get_pins {_26479_/D}]\
+           [get_pins {_26497_/D}]\
+           [get_pins {_26501_/D}]\
+           [get_pins {_26510_/D}]\
+           [get_pins {_26515_/D}]\
            [get_pins {_26522_/D}]\
+           [get_pins {_26523_/D}]\
+           [get_pins {_26533_/D}]\
            [get_pins {_26535_/D}]\
-           [get_pins {_26754_/D}]\
-           [get_pins {_26755_/D}]\
-           [get_pins {_26764_/D}]\
-           [get_pins {_27104_/D}]\
-           [get_pins {_27111_/D}]\
-           [get_pins {_27128_/D}]\
-           [get_pins {_27147_/D}]\
+           [get_pins {_26795_/D}]\
+           [get_pins {_26956_/D}]\
+           [get_pins {_26959_/D}]\
+           [get_pins {_27018_/D}]\
+           [get_pins {_27171_/D}]\
+           [get_pins {_27183_/D}]\
+           [get_pins {_27191_/D}]\
            [get_pins {_27201_/D}]\
-           [get_pins {_27343_/D}]\
-           [get_pins {_27398_/D}]\
-           [get_pins {_27405_/D}]\
-           [get_pins {_27413_/D}]\
-           [get_pins {_27556_/D}]\
-           [get_pins {_27566_/D}]\
-           [get_pins {_27578_/D}]\
-           [get_pins {_27587_/D}]\
-           [get_pins {_27596_/D}]\
-           [get_pins {_27604_/D}]\
-           [get_pins {_27613_/D}]\
-           [get_pins {_27673_/D}]\
-           [get_pins {_27675_/D}]\
-           [get_pins {_27754_/D}]\
-           [get_pins {_28302_/D}]\
-           [get_pins {_28389_/D}]\
+           [get_pins {_27228_/D}]\
+           [get_pins {_27253_/D}]\
+           [get_pins {_27260_/D}]\
+           [get_pins {_27261_/D}]\
+           [get_pins {_27269_/D}]\
+           [get_pins {_27291_/D}]\
+           [get_pins {_27357_/D}]\
+           [get_pins {_27364_/D}]\
+           [get_pins {_27491_/D}]\
+           [get_pins {_27525_/D}]\
+           [get_pins {_28438_/D}]\
            [get_pins {_28609_/D}]\
-           [get_pins {_29011_/D}]\
-           [get_pins {_29016_/D}]\
-           [get_pins {_29029_/D}]\
-           [get_pins {_29035_/D}]\
-           [get_pins {_29045_/D}]\
-           [get_pins {_29049_/D}]\
-           [get_pins {_29054_/D}]\
-           [get_pins {_29059_/D}]\
-           [get_pins {_29064_/D}]\
-           [get_pins {_29069_/D}]\
-           [get_pins {_29074_/D}]\
-           [get_pins {_29079_/D}]\
-           [get_pins {_29084_/D}]\
-           [get_pins {_29089_/D}]\
-           [get_pins {_29094_/D}]\
-           [get_pins {_29099_/D}]\
-           [get_pins {_29104_/D}]\
-           [get_pins {_29109_/D}]\
-           [get_pins {_29114_/D}]\
-           [get_pins {_29119_/D}]\
-           [get_pins {_29124_/D}]\
-           [get_pins {_29129_/D}]\
-           [get_pins {_29134_/D}]\
-           [get_pins {_29139_/D}]\
-           [get_pins {_29144_/D}]\
-           [get_pins {_29149_/D}]\
-           [get_pins {_29154_/D}]\
-           [get_pins {_29159_/D}]\
-           [get_pins {_29164_/D}]\
-           [get_pins {_29169_/D}]\
-           [get_pins {_29607_/D}]\
-           [get_pins {_31658_/D}]\
-           [get_pins {_31669_/D}]\
-           [get_pins {_31677_/D}]\
-           [get_pins {_31681_/D}]\
-           [get_pins {_31726_/D}]\
-           [get_pins {_31737_/D}]\
-           [get_pins {_31745_/D}]\
-           [get_pins {_31791_/D}]\
-           [get_pins {_31792_/D}]\
-           [get_pins {_31871_/D}]\
-           [get_pins {_31971_/D}]\
-           [get_pins {_33420_/D}]\
-           [get_pins {_33426_/D}]\
-           [get_pins {_33432_/D}]\
-           [get_pins {_33438_/D}]\
-           [get_pins {_33444_/D}]\
-           [get_pins {_33450_/D}]\
-           [get_pins {_33456_/D}]\
-           [get_pins {_33464_/D}]\
-           [get_pins {_33472_/D}]\
-           [get_pins {_33478_/D}]\
-           [get_pins {_33485_/D}]\
-           [get_pins {_33511_/D}]\
-           [get_pins {_33517_/D}]\
-           [get_pins {_33523_/D}]\
-           [get_pins {_33529_/D}]\
-           [get_pins {_33536_/D}]\
-           [get_pins {_33543_/D}]\
-           [get_pins {_33549_/D}]\
-           [get_pins {_33555_/D}]\
-           [get_pins {_33561_/D}]\
-           [get_pins {_33568_/D}]\
-           [get_pins {_33574_/D}]\
-           [get_pins {_33599_/D}]\
-           [get_pins {_33605_/D}]\
-           [get_pins {_33611_/D}]\
-           [get_pins {_33617_/D}]\
-           [get_pins {_33623_/D}]\
-           [get_pins {_33630_/D}]\
-           [get_pins {_33637_/D}]\
-           [get_pins {_33643_/D}]\
-           [get_pins {_33649_/D}]\
-           [get_pins {_33655_/D}]\
-           [get_pins {_33681_/D}]\
-           [get_pins {_33687_/D}]\
-           [get_pins {_33693_/D}]\
-           [get_pins {_33699_/D}]\
-           [get_pins {_33706_/D}]\
-           [get_pins {_33712_/D}]\
-           [get_pins {_33718_/D}]\
-           [get_pins {_33724_/D}]\
-           [get_pins {_33730_/D}]\
-           [get_pins {_33736_/D}]\
-           [get_pins {_33750_/D}]\
-           [get_pins {_33839_/D}]\
-           [get_pins {_33849_/D}]\
-           [get_pins {_33850_/D}]\
-           [get_pins {_33864_/D}]\
-           [get_pins {_33866_/D}]\
-           [get_pins {_33867_/D}]\
-           [get_pins {_34064_/D}]\
-           [get_pins {_35306_/D}]\
-           [get_pins {_35329_/D}]\
-           [get_pins {_35358_/D}]\
-           [get_pins {_35366_/D}]\
-           [get_pins {_35376_/D}]\
-           [get_pins {_35413_/D}]\
-           [get_pins {_35433_/D}]\
-           [get_pins {_35459_/D}]\
-           [get_pins {_35469_/D}]\
-           [get_pins {_35476_/D}]\
-           [get_pins {_35492_/D}]\
-           [get_pins {_35502_/D}]\
-           [get_pins {_35509_/D}]\
-           [get_pins {_35525_/D}]\
-           [get_pins {_35535_/D}]\
-           [get_pins {_35553_/D}]\
-           [get_pins {_35564_/D}]\
-           [get_pins {_35580_/D}]\
-           [get_pins {_35601_/D}]\
-           [get_pins {_35610_/D}]\
-           [get_pins {_35643_/D}]\
-           [get_pins {_35651_/D}]\
-           [get_pins {_35659_/D}]\
-           [get_pins {_35674_/D}]\
-           [get_pins {_35679_/D}]\
-           [get_pins {_35690_/D}]\
-           [get_pins {_35698_/D}]\
-           [get_pins {_35705_/D}]\
-           [get_pins {_35722_/D}]\
-           [get_pins {_35728_/D}]\
-           [get_pins {_35738_/D}]\
-           [get_pins {_35744_/D}]\
-           [get_pins {_39811_/D}]\
-           [get_pins {_39944_/D}]\
-           [get_pins {_40063_/D}]\
-           [get_pins {_40089_/D}]\
-           [get_pins {_40165_/D}]\
-           [get_pins {_40184_/D}]\
-           [get_pins {_40449_/D}]\
-           [get_pins {_40492_/D}]\
-           [get_pins {_40566_/D}]\
-           [get_pins {_40676_/D}]\
-           [get_pins {_40957_/D}]\
-           [get_pins {_40998_/D}]\
-           [get_pins {_41010_/D}]\
-           [get_pins {_41223_/D}]\
-           [get_pins {_41358_/D}]\
-           [get_pins {_41627_/D}]\
-           [get_pins {_41715_/D}]\
-           [get_pins {_41824_/D}]\
-           [get_pins {_41941_/D}]\
-           [get_pins {_41966_/D}]\
-           [get_pins {_42127_/D}]\
-           [get_pins {_42196_/D}]\
-           [get_pins {_42383_/D}]\
-           [get_pins {_42435_/D}]\
-           [get_pins {_42599_/D}]\
-           [get_pins {_42630_/D}]\
-           [get_pins {_42949_/D}]\
-           [get_pins {_42983_/D}]\
-           [get_pins {_43032_/D}]\
-           [get_pins {_43265_/D}]\
+           [get_pins {_28696_/D}]\
+           [get_pins {_28704_/D}]\
+           [get_pins {_28712_/D}]\
+           [get_pins {_28772_/D}]\
+           [get_pins {_28854_/D}]\
+           [get_pins {_28915_/D}]\
+           [get_pins {_29180_/D}]\
+           [get_pins {_29201_/D}]\
+           [get_pins {_29207_/D}]\
+           [get_pins {_29237_/D}]\
+           [get_pins {_29925_/D}]\
+           [get_pins {_29993_/D}]\
+           [get_pins {_30101_/D}]\
+           [get_pins {_30776_/D}]\
+           [get_pins {_30782_/D}]\
+           [get_pins {_30787_/D}]\
+           [get_pins {_30792_/D}]\
+           [get_pins {_30799_/D}]\
+           [get_pins {_30804_/D}]\
+           [get_pins {_30809_/D}]\
+           [get_pins {_30822_/D}]\
+           [get_pins {_30828_/D}]\
+           [get_pins {_30833_/D}]\
+           [get_pins {_30845_/D}]\
+           [get_pins {_30865_/D}]\
+           [get_pins {_30876_/D}]\
+           [get_pins {_30882_/D}]\
+           [get_pins {_30889_/D}]\
+           [get_pins {_30909_/D}]\
+           [get_pins {_30915_/D}]\
+           [get_pins {_30963_/D}]\
+           [get_pins {_30986_/D}]\
+           [get_pins {_31340_/D}]\
+           [get_pins {_32427_/D}]\
+           [get_pins {_32428_/D}]\
+           [get_pins {_33161_/D}]\
+           [get_pins {_33741_/D}]\
+           [get_pins {_33742_/D}]\
+           [get_pins {_33910_/D}]\
+           [get_pins {_34002_/D}]\
+           [get_pins {_34003_/D}]\
+           [get_pins {_34055_/D}]\
+           [get_pins {_34105_/D}]\
+           [get_pins {_34140_/D}]\
+           [get_pins {_35926_/D}]\
+           [get_pins {_35939_/D}]\
+           [get_pins {_35962_/D}]\
+           [get_pins {_36005_/D}]\
+           [get_pins {_36011_/D}]\
+           [get_pins {_36078_/D}]\
+           [get_pins {_36085_/D}]\
+           [get_pins {_36119_/D}]\
+           [get_pins {_36157_/D}]\
+           [get_pins {_36164_/D}]\
+           [get_pins {_36170_/D}]\
+           [get_pins {_36257_/D}]\
+           [get_pins {_36259_/D}]\
+           [get_pins {_36278_/D}]\
+           [get_pins {_38053_/D}]\
+           [get_pins {_38088_/D}]\
+           [get_pins {_38104_/D}]\
+           [get_pins {_38115_/D}]\
+           [get_pins {_38131_/D}]\
+           [get_pins {_38168_/D}]\
+           [get_pins {_38202_/D}]\
+           [get_pins {_38249_/D}]\
+           [get_pins {_38291_/D}]\
+           [get_pins {_38343_/D}]\
+           [get_pins {_38355_/D}]\
+           [get_pins {_38365_/D}]\
+           [get_pins {_38375_/D}]\
+           [get_pins {_38386_/D}]\
+           [get_pins {_38397_/D}]\
+           [get_pins {_38450_/D}]\
+           [get_pins {_38462_/D}]\
+           [get_pins {_38472_/D}]\
+           [get_pins {_38475_/D}]\
+           [get_pins {_38484_/D}]\
+           [get_pins {_38486_/D}]\
+           [get_pins {_38495_/D}]\
+           [get_pins {_38496_/D}]\
+           [get_pins {_38505_/D}]\
+           [get_pins {_38506_/D}]\
+           [get_pins {_38515_/D}]\
+           [get_pins {_38516_/D}]\
+           [get_pins {_38524_/D}]\
+           [get_pins {_39471_/D}]\
+           [get_pins {_40166_/D}]\
+           [get_pins {_43044_/D}]\
+           [get_pins {_43060_/D}]\
+           [get_pins {_43150_/D}]\
+           [get_pins {_43281_/D}]\
+           [get_pins {_43466_/D}]\
+           [get_pins {_43644_/D}]\
+           [get_pins {_43658_/D}]\
+           [get_pins {_43894_/D}]\
+           [get_pins {_43958_/D}]\
+           [get_pins {_43984_/D}]\
+           [get_pins {_43989_/D}]\
+           [get_pins {_44135_/D}]\
            [get_pins {_44151_/D}]\
-           [get_pins {_44165_/D}]\
-           [get_pins {_44177_/D}]\
-           [get_pins {_44185_/D}]\
-           [get_pins {_44959_/D}]\
-           [get_pins {_44960_/D}]\
-           [get_pins {_44961_/D}]\
-           [get_pins {_44962_/D}]\
-           [get_pins {_44975_/D}]\
-           [get_pins {_44976_/D}]\
-           [get_pins {_44977_/D}]\
-           [get_pins {_44978_/D}]\
-           [get_pins {_44979_/D}]\
-           [get_pins {_44980_/D}]\
-           [get_pins {_44981_/D}]\
-           [get_pins {_44982_/D}]\
-           [get_pins {_44983_/D}]\
-           [get_pins {_44984_/D}]\
-           [get_pins {_44986_/D}]\
-           [get_pins {_44989_/D}]\
-           [get_pins {_45000_/D}]\
-           [get_pins {_45013_/D}]\
-           [get_pins {_45024_/D}]\
-           [get_pins {_45072_/D}]\
-           [get_pins {_45085_/D}]\
-           [get_pins {_45098_/D}]\
-           [get_pins {_45102_/D}]\
-           [get_pins {_45110_/D}]\
-           [get_pins {_45123_/D}]\
-           [get_pins {_45136_/D}]\
-           [get_pins {_45140_/D}]\
-           [get_pins {_45148_/D}]\
-           [get_pins {_45152_/D}]\
-           [get_pins {_45161_/D}]\
-           [get_pins {_45165_/D}]\
-           [get_pins {_45174_/D}]\
-           [get_pins {_45178_/D}]\
-           [get_pins {_45186_/D}]\
-           [get_pins {_45190_/D}]\
-           [get_pins {_45195_/D}]\
-           [get_pins {_45207_/D}]\
-           [get_pins {_45211_/D}]\
-           [get_pins {_45219_/D}]\
-           [get_pins {_45223_/D}]\
-           [get_pins {_45233_/D}]\
-           [get_pins {_45242_/D}]\
-           [get_pins {_45253_/D}]\
-           [get_pins {_45256_/D}]\
-           [get_pins {_45265_/D}]\
-           [get_pins {_45269_/D}]\
-           [get_pins {_45277_/D}]\
-           [get_pins {_45281_/D}]\
-           [get_pins {_45305_/D}]\
-           [get_pins {_45309_/D}]\
-           [get_pins {_45317_/D}]\
-           [get_pins {_45321_/D}]\
-           [get_pins {_45329_/D}]\
-           [get_pins {_45333_/D}]\
-           [get_pins {_45341_/D}]\
-           [get_pins {_45345_/D}]\
-           [get_pins {_45357_/D}]\
-           [get_pins {_45365_/D}]\
-           [get_pins {_45374_/D}]\
-           [get_pins {_45384_/D}]\
-           [get_pins {_45387_/D}]\
-           [get_pins {_45408_/D}]\
+           [get_pins {_44305_/D}]\
+           [get_pins {_44310_/D}]\
+           [get_pins {_44533_/D}]\
+           [get_pins {_44733_/D}]\
+           [get_pins {_44738_/D}]\
+           [get_pins {_44880_/D}]\
+           [get_pins {_44900_/D}]\
+           [get_pins {_45061_/D}]\
+           [get_pins {_45204_/D}]\
+           [get_pins {_45367_/D}]\
+           [get_pins {_45380_/D}]\
+           [get_pins {_45974_/D}]\
+           [get_pins {_45985_/D}]\
+           [get_pins {_46007_/D}]\
+           [get_pins {_46233_/D}]\
+           [get_pins {_46493_/D}]\
+           [get_pins {_46640_/D}]\
+           [get_pins {_48152_/D}]\
+           [get_pins {_48169_/D}]\
+           [get_pins {_48322_/D}]\
+           [get_pins {_48323_/D}]\
+           [get_pins {_48753_/D}]\
+           [get_pins {_48778_/D}]\
+           [get_pins {_48789_/D}]\
+           [get_pins {_48819_/D}]\
+           [get_pins {_48833_/D}]\
+           [get_pins {_48839_/D}]\
+           [get_pins {_48852_/D}]\
+           [get_pins {_48856_/D}]\
+           [get_pins {_49601_/D}]\
+           [get_pins {_49611_/D}]\
+           [get_pins {_49612_/D}]\
+           [get_pins {_49613_/D}]\
+           [get_pins {_49614_/D}]\
+           [get_pins {_49638_/D}]\
+           [get_pins {_50156_/D}]\
+           [get_pins {_50175_/D}]\
+           [get_pins {_50182_/D}]\
+           [get_pins {_50188_/D}]\
+           [get_pins {_50191_/D}]\
+           [get_pins {_50192_/D}]\
+           [get_pins {_50193_/D}]\
+           [get_pins {_50194_/D}]\
+           [get_pins {_50195_/D}]\
+           [get_pins {_50196_/D}]\
+           [get_pins {_50197_/D}]\
+           [get_pins {_50199_/D}]\
+           [get_pins {_50200_/D}]\
+           [get_pins {_50201_/D}]\
+           [get_pins {_50214_/D}]\
+           [get_pins {_50219_/D}]\
+           [get_pins {_50226_/D}]\
+           [get_pins {_50228_/D}]\
+           [get_pins {_50230_/D}]\
+           [get_pins {_50242_/D}]\
+           [get_pins {_50243_/D}]\
+           [get_pins {_50245_/D}]\
+           [get_pins {_50248_/D}]\
+           [get_pins {_50259_/D}]\
+           [get_pins {_50270_/D}]\
+           [get_pins {_50273_/D}]\
+           [get_pins {_50278_/D}]\
+           [get_pins {_50280_/D}]\
+           [get_pins {_50288_/D}]\
+           [get_pins {_50359_/D}]\
+           [get_pins {_50363_/D}]\
+           [get_pins {_50372_/D}]\
+           [get_pins {_50376_/D}]\
+           [get_pins {_50385_/D}]\
+           [get_pins {_50389_/D}]\
+           [get_pins {_50398_/D}]\
+           [get_pins {_50402_/D}]\
+           [get_pins {_50411_/D}]\
+           [get_pins {_50415_/D}]\
+           [get_pins {_50423_/D}]\
+           [get_pins {_50437_/D}]\
+           [get_pins {_50441_/D}]\
+           [get_pins {_50450_/D}]\
+           [get_pins {_50454_/D}]\
+           [get_pins {_50463_/D}]\
+           [get_pins {_50477_/D}]\
+           [get_pins {_50481_/D}]\
+           [get_pins {_50490_/D}]\
+           [get_pins {_50494_/D}]\
+           [get_pins {_50503_/D}]\
+           [get_pins {_50517_/D}]\
+           [get_pins {_50521_/D}]\
+           [get_pins {_50530_/D}]\
+           [get_pins {_50534_/D}]\
+           [get_pins {_50543_/D}]\
+           [get_pins {_50547_/D}]\
+           [get_pins {_50557_/D}]\
+           [get_pins {_50571_/D}]\
+           [get_pins {_50579_/D}]\
+           [get_pins {_50583_/D}]\
+           [get_pins {_50592_/D}]\
+           [get_pins {_50596_/D}]\
+           [get_pins {_50605_/D}]\
+           [get_pins {_50609_/D}]\
+           [get_pins {_50617_/D}]\
+           [get_pins {_50621_/D}]\
+           [get_pins {_50630_/D}]\
+           [get_pins {_50634_/D}]\
+           [get_pins {_50643_/D}]\
+           [get_pins {_50647_/D}]\
+           [get_pins {_50663_/D}]\
+           [get_pins {_50668_/D}]\
+           [get_pins {_50669_/D}]\
+           [get_pins {_50672_/D}]\
+           [get_pins {_50691_/D}]\
+           [get_pins {_50714_/D}]\
            [get_pins {spare_i00_sdfrtp_1_0/D}]\
            [get_pins {spare_i00_sdfrtp_1_1/D}]\
            [get_pins {spare_i01_sdfrtp_1_0/D}]\
@@ -1601,1868 +1554,1878 @@ set_false_path -hold\
            [get_pins {spare_i68_sdfrtp_1_1/D}]\
            [get_pins {spare_i69_sdfrtp_1_0/D}]\
            [get_pins {spare_i69_sdfrtp_1_1/D}]\
-           [get_pins {spare_i70_sdfrtp_1_0/D}]\
-           [get_pins {spare_i70_sdfrtp_1_1/D}]\
-           [get_pins {spare_i71_sdfrtp_1_0/D}]\
-           [get_pins {spare_i71_sdfrtp_1_1/D}]\
-           [get_pins {spare_i72_sdfrtp_1_0/D}]\
-           [get_pins {spare_i72_sdfrtp_1_1/D}]\
-           [get_pins {u_bank0.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank0.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank0.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank1.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank1.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank2.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank2.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank3.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank3.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank4.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank4.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank5.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank5.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank6.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank6.write_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.add_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.busy$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.look_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.match_older$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.match_prior$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.match_write$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.older_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.prior_en$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.rd_data_valid$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.sat_drop$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.stored[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[10]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[11]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[12]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[13]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[14]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[15]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[16]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[17]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[18]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[19]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[20]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[21]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[22]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[23]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[24]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[25]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[26]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[27]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[28]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[29]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[30]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[31]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[8]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.stored[9]$_DFFE_PP0P_/D}]\
-           [get_pins {u_bank7.take_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_read$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_two$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_update$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.take_value[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_addr[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[0]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[10]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[11]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[12]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[13]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[14]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[15]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[16]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[17]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[18]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[19]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[1]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[20]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[21]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[22]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[23]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[24]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[25]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[26]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[27]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[28]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[29]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[2]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[30]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[31]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[3]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[4]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[5]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[6]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[7]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[8]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_data[9]$_DFF_PP0_/D}]\
-           [get_pins {u_bank7.write_en$_DFF_PP0_/D}]\
+           [get_pins {u_bank0.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank0.busy$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank0.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank0.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank0.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank0.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank0.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank0.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank0.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank0.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank0.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank0.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank0.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank0.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank1.busy$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank1.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank1.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank1.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank1.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank1.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank1.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank1.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank1.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank1.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank1.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank1.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank1.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank2.busy$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank2.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank2.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank2.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank2.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank2.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank2.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank2.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank2.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank2.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank2.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank2.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank2.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank3.busy$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank3.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank3.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank3.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank3.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank3.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank3.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank3.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank3.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank3.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank3.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank3.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank3.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank4.busy$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank4.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank4.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank4.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank4.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank4.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank4.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank4.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank4.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank4.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank4.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank4.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank4.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank5.busy$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank5.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank5.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank5.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank5.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank5.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank5.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank5.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank5.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank5.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank5.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank5.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank5.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank6.busy$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank6.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank6.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank6.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank6.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank6.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank6.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank6.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank6.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank6.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank6.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank6.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank6.write_en$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_two$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_update$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.add_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank7.busy$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_read$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_two$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_update$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.look_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank7.match_older$_DFF_P_/D}]\
+           [get_pins {u_bank7.match_prior$_DFF_P_/D}]\
+           [get_pins {u_bank7.match_write$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank7.older_en$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank7.prior_en$_DFF_P_/D}]\
+           [get_pins {u_bank7.rd_data_valid$_DFF_P_/D}]\
+           [get_pins {u_bank7.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_bank7.resetting$_DFF_P_/D}]\
+           [get_pins {u_bank7.sat_drop$_DFF_P_/D}]\
+           [get_pins {u_bank7.stored[0]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[10]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[11]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[12]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[13]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[14]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[15]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[16]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[17]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[18]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[19]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[1]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[20]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[21]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[22]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[23]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[24]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[25]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[26]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[27]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[28]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[29]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[2]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[30]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[31]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[3]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[4]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[5]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[6]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[7]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[8]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.stored[9]$_DFFE_PP_/D}]\
+           [get_pins {u_bank7.take_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_read$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_two$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_update$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[10]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[11]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[12]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[13]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.take_value[9]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_addr[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_data[9]$_DFF_P_/D}]\
+           [get_pins {u_bank7.write_en$_DFF_P_/D}]\
            [get_pins {u_corr.accumulator[0][0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.accumulator[0][10]$_DFF_PP0_/D}]\
            [get_pins {u_corr.accumulator[0][11]$_DFF_PP0_/D}]\
@@ -4207,12 +4170,16 @@ set_false_path -hold\
            [get_pins {u_corr.accumulator[9][7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.accumulator[9][8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.accumulator[9][9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.best_edge$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_lag[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_lag[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_lag[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_lag[3]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_lag[4]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_lag[5]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.best_refinement[0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.best_refinement[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.best_refinement[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[10]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[11]$_DFFE_PP0P_/D}]\
@@ -4244,6 +4211,23 @@ set_false_path -hold\
            [get_pins {u_corr.best_sum[7]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.best_sum[9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.centre_base[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_base[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.centre_step[8]$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[0].pair_node.right_wins$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[10].pair_node.right_wins$_DFF_PP0_/D}]\
            [get_pins {u_corr.compare_level[1].compare_node[11].pair_node.right_wins$_DFF_PP0_/D}]\
@@ -4277,14 +4261,6 @@ set_false_path -hold\
            [get_pins {u_corr.early_base[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_base[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.early_point[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.early_step[2]$_DFF_PP0_/D}]\
@@ -4324,14 +4300,6 @@ set_false_path -hold\
            [get_pins {u_corr.late_base[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_base[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_base[7]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[0]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[1]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[2]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[3]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[4]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[5]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[6]$_DFF_PP0_/D}]\
-           [get_pins {u_corr.late_point[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[2]$_DFF_PP0_/D}]\
@@ -4341,11 +4309,109 @@ set_false_path -hold\
            [get_pins {u_corr.late_step[6]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.late_step[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.level_loaded$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[0][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[0][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[1][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[1][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[2][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[2][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][5]$_DFFE_PP1P_/D}]\
+           [get_pins {u_corr.level_sum[3][6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.level_sum[3][9]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.lock[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.mode[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.mode[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.own_centred[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_centred[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.own_level[9]$_DFF_PP0_/D}]\
            [get_pins {u_corr.pair[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.pair[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.pair_delay[0][0][0]$_DFFE_PP0P_/D}]\
@@ -5385,6 +5451,14 @@ set_false_path -hold\
            [get_pins {u_corr.range[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.range[1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.range[2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.reference_centred[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_centred[7]$_DFF_PP0_/D}]\
            [get_pins {u_corr.reference_delay[0][0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[0][1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[0][2]$_DFFE_PP0P_/D}]\
@@ -5801,6 +5875,19 @@ set_false_path -hold\
            [get_pins {u_corr.reference_delay[9][5]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[9][6]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.reference_delay[9][7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.reference_level[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.reference_level[9]$_DFF_PP0_/D}]\
            [get_pins {u_corr.remaining[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.remaining[10]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.remaining[11]$_DFFE_PP0P_/D}]\
@@ -5826,6 +5913,7 @@ set_false_path -hold\
            [get_pins {u_corr.search_add$_DFF_PP0_/D}]\
            [get_pins {u_corr.search_clear$_DFF_PP0_/D}]\
            [get_pins {u_corr.search_done$_DFF_PP0_/D}]\
+           [get_pins {u_corr.signal$_DFF_PP0_/D}]\
            [get_pins {u_corr.skew[0][0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[0][1]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[0][2]$_DFFE_PP0P_/D}]\
@@ -5856,6 +5944,77 @@ set_false_path -hold\
            [get_pins {u_corr.skew[2][7]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[2][8]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.skew[2][9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_point[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_point[9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[0]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[10]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[11]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[12]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[13]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[14]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[15]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[16]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[17]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[18]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[19]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[1]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[20]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[2]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[4]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[5]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[6]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[7]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[8]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_product[9]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.slope_total[0]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[10]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[11]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[12]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[13]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[14]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[15]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[16]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[17]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[18]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[19]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[20]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[21]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[22]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[23]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[24]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[25]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[26]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[27]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[28]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[29]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[2]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[30]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[31]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[32]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[33]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[34]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[35]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[3]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[4]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[5]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[6]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[7]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.slope_total[9]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.swept$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.taken$_DFF_PP0_/D}]\
            [get_pins {u_corr.tap[0][0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.tap[0][1]$_DFF_PP0_/D}]\
@@ -6067,10 +6226,12 @@ set_false_path -hold\
            [get_pins {u_corr.track_offset[5]$_DFF_PP0_/D}]\
            [get_pins {u_corr.window[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.window[1]$_DFFE_PP0P_/D}]\
+           [get_pins {u_corr.window[2]$_DFFE_PP0P_/D}]\
            [get_pins {u_corr.window_shift[0]$_DFF_PP0_/D}]\
            [get_pins {u_corr.window_shift[1]$_DFF_PP0_/D}]\
            [get_pins {u_corr.window_shift[2]$_DFF_PP0_/D}]\
            [get_pins {u_corr.window_shift[3]$_DFF_PP0_/D}]\
+           [get_pins {u_corr.wrapped$_DFFE_PP0P_/D}]\
            [get_pins {u_front.bin_a[0][0]$_DFF_PP0_/D}]\
            [get_pins {u_front.bin_a[0][1]$_DFF_PP0_/D}]\
            [get_pins {u_front.bin_a[0][2]$_DFF_PP0_/D}]\
@@ -6997,15 +7158,15 @@ set_false_path -hold\
            [get_pins {u_ingress.set_data[8]$_DFF_PP0_/D}]\
            [get_pins {u_ingress.set_data[9]$_DFF_PP0_/D}]\
            [get_pins {u_ingress.set_valid$_DFF_PP0_/D}]\
-           [get_pins {u_readout.address[0]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[1]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[2]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[3]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[4]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[5]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[6]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[7]$_DFFE_PP0P_/D}]\
-           [get_pins {u_readout.address[8]$_DFFE_PP0P_/D}]\
+           [get_pins {u_readout.address[0]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[1]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[2]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[3]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[4]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[5]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[6]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[7]$_DFF_P_/D}]\
+           [get_pins {u_readout.address[8]$_DFF_P_/D}]\
            [get_pins {u_readout.beats[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_readout.beats[10]$_DFFE_PP0P_/D}]\
            [get_pins {u_readout.beats[11]$_DFFE_PP0P_/D}]\
@@ -7509,10 +7670,10 @@ set_false_path -hold\
            [get_pins {u_seq.cmd_stop$_DFF_PP0_/D}]\
            [get_pins {u_seq.cmd_track$_DFF_PP0_/D}]\
            [get_pins {u_seq.corr_need_late$_DFF_PP0_/D}]\
-           [get_pins {u_seq.en_bank[0]$_DFF_PP1_/D}]\
-           [get_pins {u_seq.en_bank[1]$_DFF_PP1_/D}]\
-           [get_pins {u_seq.en_bank[2]$_DFF_PP1_/D}]\
-           [get_pins {u_seq.en_bank[3]$_DFF_PP1_/D}]\
+           [get_pins {u_seq.en_bank[0]$_DFF_P_/D}]\
+           [get_pins {u_seq.en_bank[1]$_DFF_P_/D}]\
+           [get_pins {u_seq.en_bank[2]$_DFF_P_/D}]\
+           [get_pins {u_seq.en_bank[3]$_DFF_P_/D}]\
            [get_pins {u_seq.en_corr$_DFF_PP1_/D}]\
            [get_pins {u_seq.en_csr$_DFF_PP1_/D}]\
            [get_pins {u_seq.en_front$_DFF_PP1_/D}]\
@@ -7564,6 +7725,8 @@ set_false_path -hold\
            [get_pins {u_seq.reg_rdata[7]$_DFF_PP0_/D}]\
            [get_pins {u_seq.reg_rdata[8]$_DFF_PP0_/D}]\
            [get_pins {u_seq.reg_rdata[9]$_DFF_PP0_/D}]\
+           [get_pins {u_seq.reset_seen$_DFF_PP1_/D}]\
+           [get_pins {u_seq.resetting$_DFF_P_/D}]\
            [get_pins {u_seq.sat_any$_DFF_PP0_/D}]\
            [get_pins {u_seq.sets_taken[0]$_DFFE_PP0P_/D}]\
            [get_pins {u_seq.sets_taken[10]$_DFFE_PP0P_/D}]\
