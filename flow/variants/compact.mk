@@ -1,8 +1,8 @@
-# compact outline of at most 4.5 mm2, at a width of 1.2 times the height: 60% of the core is standard cells, taps and
-# macros at placement, 62% after routing
+# compact outline of at most 4.5 mm2, at a width of 1.2 times the height: with release 1.9's correlator 63% of the core
+# is standard cells, taps and macros at placement (63.2% in c44)
 export DIE_AREA = 0 0 2320.70 1933.92
 export CORE_AREA = 10.12 10.88 2310.58 1923.04
-export FLOORPLAN_UTILIZATION = 60.0
+export FLOORPLAN_UTILIZATION = 63.0
 
 # sram array: west band and channels in um, row gaps from the core bottom up, orientations from the bottom row up;
 # the top channel takes the rest, and the channel between records 1 and 2 carries only write port wires; the outer
