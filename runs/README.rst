@@ -724,3 +724,72 @@ Release 1.8's layouts, each from release 1.8's function with ``THREADS=4`` (``r1
      - not run
      - +0.066 to +0.235
      - clock report FAIL in each; not signed off
+
+Release 1.9's layouts, each from release 1.9's function with ``THREADS=4`` (``r19_revision.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - stage reached
+     - setup WNS (ns)
+     - hold (ns)
+     - read hold (ns)
+     - result
+   * - `base10 to base12 <r19_revision.rst>`_
+     - the test's first forms: 13-bit operands in multipliers of their own (base10), operands clamped to 8 bits in the idle multiply-accumulates (base11), with the early and late sums widened (base12)
+     - GDS and clock report
+     - not run
+     - not run
+     - not run
+     - clock report FAIL: insertion 3.653 ns (base10), plan figures (base11, base12)
+   * - `base13 <r19_revision.rst>`_
+     - the base outline, region mean and latest sink of the plan measured again
+     - whole sign-off with ``--record``
+     - +0.091
+     - +0.087
+     - +0.019 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `c41 to c43 <r19_revision.rst>`_
+     - the compact outline with the first forms (c41, c42) and with release 1.9's (c43)
+     - GDS and clock report
+     - not run
+     - not run
+     - +0.147 (c43, ss)
+     - clock report FAIL: read hold of u_bank3 and plan figures (c43)
+   * - `c44 <r19_revision.rst>`_
+     - read clock pins may end by 3.55 ns, plan measured again
+     - whole sign-off with ``--record``
+     - +0.622
+     - +0.097
+     - +0.011 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `g9 to g11 <r19_revision.rst>`_
+     - the 90 MHz grade with the first forms
+     - GDS and clock report
+     - not run
+     - not run
+     - not run
+     - clock report FAIL: insertion 3.917 ns (g9) and 3.652 ns (g11); g10 passed with the form of base11
+   * - `g12 <r19_revision.rst>`_
+     - the 90 MHz grade, gate outputs of the plan measured again
+     - whole sign-off with ``--record``
+     - +0.512
+     - +0.102
+     - -0.005 (ff)
+     - SIGNOFF PASS, 30 passed
+   * - `lp11 <r19_revision.rst>`_
+     - the low-power revision as in release 1.8
+     - whole sign-off with ``--record``
+     - +0.685
+     - +0.115
+     - +0.062 (ff)
+     - SIGNOFF FAIL, 29 passed: slew of 0.551 ns at the SCE pin of u_gate_sram0_rd's gate
+   * - `lp12 <r19_revision.rst>`_
+     - the low-power revision, the ECO stage's slew aim at 0.40 ns
+     - whole sign-off with ``--record``
+     - +0.686
+     - +0.115
+     - +0.062 (ff)
+     - SIGNOFF PASS, 30 passed

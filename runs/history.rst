@@ -2,7 +2,7 @@ Release history
 ===============
 
 Each release is named by its commit, and the repository holds no tags.
-The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and releases 1.3, 1.5, 1.7 and 1.8 change it only as patches applied to a copy.
+The RTL has been that of the freeze at commit ``e2aff97`` in every release (section RTL freeze), and releases 1.3, 1.5, 1.7, 1.8 and 1.9 change it only as patches applied to a copy.
 The README gives the current targets, status and release table.
 
 Open items
@@ -10,15 +10,17 @@ Open items
 
 These items are open in the current release, and the README names the main ones.
 
-- The low-power revision of release 1.8 is not signed off: its layout lp10 misses the clock report's insertion (3.646 ns against 3.6 ns), read-hold, branch and plan limits, so its clock reports and hand-off views fail and no sign-off run was made; ``handoff/etr-lp`` holds lp8's views, which carry release 1.6's function (``runs/r18_revision.rst``).
-- Tracking moves a skew only on a window whose E + Lt - 2F exceeds P / 8, so a pulse wider than a sigma of about 790 tag units is held, not tracked, and windows much shorter than a sweep of 4,096 sets can step on noise now and then (by the sums' statistics, not simulated).
+- The release runs of release 1.9 miss the mutant bar by one (25 of 30): the survivor that the sweep testbench's span case catches needs a tracking window of 16,384 sets or more, which no program of the locked bench holds, and a release run does not count the extra bench (``tb/README.rst``).
+- The compact outline's ECO stage case ends with 8 misses: BANK2's four clock leaf inputs at 0.46 ns in each mode, against the stage's aim of 0.45 ns, on clock nets that its repairs leave alone; base13's and c44's make signoff ran the case before it took the clock step's output, where it failed on the base outline too.
+- Tracking moves a skew only on windows of 24 sets or more; slowly changing noise on both channels has fewer independent samples than N and passes the signal test more often than the chi-squared law gives; the levels take in part of a signal slower than about 64 sets (``doc/specification.rst``, section Tracking).
+- The base outline's clk_core insertion is 3.595 ns in base13, 5 ps inside the limit, set by BANK1's latest sink after the balance.
 - The locked bench's programs complete searches only on short sweeps ended by tag errors and wraps, and its line and branch coverage is 99.8% and 99.1%; whole sweeps are tested by the sweep testbench, which the sign-off command does not run.
-- The clock plans of both outlines and of the 90 MHz grade are figures measured on runs base9, c40 and g8, not an element budget.
+- The clock plans of both outlines and of the 90 MHz grade are figures measured on runs base13, c44 and g12, not an element budget.
 - In release 1.3's metal-only layouts the three flops of its change join no scan chain, so they cannot be loaded or read by shifting there (they are on chains in the 90 MHz grade and the low-power revision), and no fault count of the new logic was run.
 - In the compact ECO layout the old D cone net of ``u_seq.reg_rdata[6]`` reads 0.45 ns of slew in the ECO stage, at the stage's aim and under sign-off's 0.5 ns limit.
 - The compact setup slack falls from +1.006 to +0.747 ns with release 1.3, because the old cone of ``u_seq.sts_irq`` passes two gates of the change.
 - The compact clk_core insertion leaves 0.197 ns of the 3.6 ns limit, 3 ps short of the 0.2 ns aimed at, and the skew margin is 0.195 ns (0.196 ns before release 1.3). The correlator's farthest leaves set the insertion on both outlines, and the clock step can only delay.
-- 41,491 cells are placed on the base outline (41,329 compact, 42,777 in the 90 MHz grade) against the about 35,000 of the requirements, and the 0.5 ns transition limit sets most of the difference (``runs/p1_placement_repair.rst``).
+- 43,152 cells are placed on the base outline (42,709 compact, 43,668 in the 90 MHz grade) against the about 35,000 of the requirements, and the 0.5 ns transition limit sets most of the difference (``runs/p1_placement_repair.rst``).
 - On the compact outline 25 flops of u_bank0 in the top channel are beyond the reach of every spare island, because that channel has no room for one (``flow/README.rst``, section Spare cells).
 - The clock balance accepts gate outputs within 0.15 ns on placement estimates, which routing can move by about 0.12 ns. Its bound on a region's latest sink is read again each round, and region means end up to 0.25 ns apart on placement estimates, so the skew limit rests on the ECO stage's clock step (``doc/design_review.rst``, rows R49 to R51).
 - The region largest of the clock plans is a bound, not a sum of the budget, because no element of the budget follows the correlator's latest sinks.
@@ -34,6 +36,19 @@ These items are open in the current release, and the README names the main ones.
 - The read of every SRAM rests on up to 0.10 ns of an output hold that the macro's view does not give, an estimate (``doc/clocking.rst``, section Read hold). Release 1.2's and 1.3's compact layouts stay as released with a read-hold reliance of +0.131 ns at ss, over that limit, which release 1.6's ECO etr-eco2-compact meets.
 - In the low-power revision clk0 and clk1 of one macro are up to 0.30 ns apart at ss, and no view relates the two ports' clocks (review row H3). Capture in test_mode is not timed by the clock report (review row H2).
 - The low-power saving rests on the SRAM's typical view, which charges the same energy on every clock edge, and the power by phase is an estimate by proportion.
+
+Release 1.9
+-----------
+
+Release 1.9 tracks the skew on ordinary signals and holds it where the pair shares none (``rev19/``): a window moves the skew only when the correlation of the pair channel and channel 0 at s, each about a running level and clamped to 8 LSB, gives N r^2 >= 32 in log codes, and the early-late difference takes the pair's sample at the middle of its step, which held edges and wide pulses up to 7 tag units off.
+The sums take the multiply-accumulates of lags 0 to 3, and synthesis gives 32,356 cells with 6,907 registers, 222 more than release 1.8.
+The sweep testbench gains cases of a pulse on a level, an edge, a wave and a wide pulse, of windows without a common signal, and of windows of 2^14 sets at the test's threshold; on release 1.9 all 116 runs pass, and the new tracking cases fail on release 1.8's function, where CI runs them.
+The base and compact outlines and the 90 MHz grade were laid out again and ended SIGNOFF PASS with ``--record`` (runs base13, c44 and g12, 30 passed each); their clock plans were measured on the new runs, and the compact outline's read clock pins may end by 3.55 ns.
+The low-power revision was laid out again and ended SIGNOFF PASS with ``--record`` (run lp12, 30 passed), with its ECO stage's slew aim at 0.40 ns after run lp11 failed sign-off on one slew of 0.551 ns; its workload draws 93.09 mW at tt, and ``handoff/etr-lp`` holds its views.
+The sign-off configurations count the sweep testbench's span case as an extra bench, which catches the one drawn mutant that no program of the locked bench can reach; the release runs count the locked bench alone and fail the mutant bar, 25 of 30.
+The ECO stage's case takes its copy after the clock step and ends with misses on clock pins on the compact outline and the low-power revision (``signoff/pending``).
+
+Release 1.9 is commit ``c38f3e5``. In clean clones, ``make signoff`` ended SIGNOFF PASS for all four configurations (30 passed) with every final DEF equal to its record run's, the compact outline's and the low-power revision's target failing on the ECO stage's case alone, and ``--release`` ended SIGNOFF FAIL for each on the mutant bar alone (29 passed; 25 of 30 by the locked bench), the 90 MHz grade's runs in a second round after its routing check was killed for memory (``release_1.9.rst``).
 
 Release 1.8
 -----------
