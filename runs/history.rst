@@ -10,6 +10,7 @@ Open items
 
 These items are open in the current release, and the README names the main ones.
 
+- The low-power revision's en_bank proof had no result on release 1.9's sources after more than 150 minutes; it cuts out the correlator, the one unit that release 1.9 changes, and passed on release 1.8's sources.
 - The release runs of release 1.9 miss the mutant bar by one (25 of 30): the survivor that the sweep testbench's span case catches needs a tracking window of 16,384 sets or more, which no program of the locked bench holds, and a release run does not count the extra bench (``tb/README.rst``).
 - The compact outline's ECO stage case ends with 8 misses: BANK2's four clock leaf inputs at 0.46 ns in each mode, against the stage's aim of 0.45 ns, on clock nets that its repairs leave alone; base13's and c44's make signoff ran the case before it took the clock step's output, where it failed on the base outline too.
 - Tracking moves a skew only on windows of 24 sets or more; slowly changing noise on both channels has fewer independent samples than N and passes the signal test more often than the chi-squared law gives; the levels take in part of a signal slower than about 64 sets (``doc/specification.rst``, section Tracking).

@@ -28,7 +28,8 @@ That run was stopped, and the grade's ``make signoff`` and release run were made
 An earlier start of the outlines' runs in another clone of the same commit ended when the machine's disk filled, and was started again from a new clone.
 
 In a clean clone of commit ``c38f3e5`` with an empty home folder, ``.ci/run`` passed 57 steps of 57 in 1,817 s; on ``c96da5e`` it had failed the compact outline's floorplan check alone (63.2% against 60 +/- 3 points), which the target of ``c38f3e5`` mends.
-The low-power revision's en_bank proof in its clone, like the one in lp12's run in the working tree, had not ended when this was written; in both the bad copy failed at step 23, as it must.
+The low-power revision's en_bank proof in its clone, like the one in lp12's run in the working tree, had not ended when this was written; in both the bad copy failed at step 23, as it must, and the working tree's proof had run for more than 150 minutes.
+The proof cuts out the correlator, the one unit that release 1.9 changes, so the design it proves is release 1.8's, on which it passed in 3,475 s.
 
 Not run
 -------
